@@ -1,0 +1,540 @@
+=====================================================
+Caura-NWL network-listen engine: specification
+=====================================================
+
+1 Design
+========
+
+Caura-NWL is the LTE network-listen cell search and timing engine of the small-cell
+synchronization chip. It captures 10.7 ms of front-end samples, searches one half-frame
+for the primary synchronization signal (PSS) of all three roots, keeps the 16 strongest
+candidates in a sorted peak list, and replays each candidate through a carrier frequency
+offset (CFO) derotator and a shared 256-point FFT. From the replay it decides the cell
+identity from the secondary synchronization signal (SSS) and measures the delay profile
+from the port 0 and port 1 cell-specific reference signals (CRS). The small cell takes
+its frame timing from these results without GPS.
+
+The block is one flat hard macro, ``nwl``, in ASAP7 at 1.0 GHz. It has two clocks: the
+core clock ``clk`` and the configuration ring clock ``ring_clk``. Ports, registers, stream
+formats and result records are given in the interface specification (Caura-NWL network-
+listen engine: interface). This document gives the function, number formats, timing and
+physical plan. The reference model in ``model/`` implements this specification and is the
+arbiter for every figure marked *exact*.
+
+Normal operation is:
+
+1. The ring master writes a configuration word with the ``capture`` command (or ``load``,
+   to fill the capture banks from the host).
+2. The capture unit packs the next 40,960 front-end samples into 20,480 words in ten
+   banks, and records the running sample count of the first one.
+3. The search reads the banks three times, once for each PSS root, and updates the peak
+   list once per lag.
+4. Up to the configured number of candidates are replayed in list order. Each gives one
+   result record of four words on the host out stream.
+
+2 Number formats
+================
+
+All arithmetic is two's complement integer. ``>>>`` is an arithmetic right shift (floor
+division by a power of two). ``satN(v)`` clamps ``v`` to the range of an N-bit signed
+number, and ``usatN(v)`` to ``0 .. 2^N - 1``. Rounding is by floor unless a step says
+otherwise.
+
+The following table lists the formats along the data path.
+
+=========================  ==========  ==========================================
+Signal                     Width       Definition
+=========================  ==========  ==========================================
+front-end sample I, Q      9 bits      signed, from ``s_axis_fe_tdata``
+gain index ``g``           3 bits      unsigned, 0 to 7
+capture word               39 bits     two samples and the first sample's gain index
+normalized sample I, Q     16 bits     ``x << g``, sign-extended
+halfband output ``y``      16 bits     section 6
+correlator input ``c``     12 bits     ``sat12(y >>> 3)``
+segment sum ``S_k``        18 bits     section 7, per component
+metric ``M``               24 bits     unsigned, section 7
+CFO phase ``phi``          16 bits     signed, 2^16 units per turn
+NCO phase                  22 bits     2^22 units per turn
+derotated sample           16 bits     section 11
+FFT data                   24 bits     per component, section 12
+delay profile bin          32 bits     unsigned, section 14
+=========================  ==========  ==========================================
+
+3 Capture and the banks
+=======================
+
+3.1 Capture word
+----------------
+
+A capture word ``w`` holds the 3.84 Msps samples ``2w`` and ``2w + 1`` of one capture, and
+the gain index of sample ``2w``. The gain index of sample ``2w + 1`` is not stored. The
+word layout is:
+
+=========  ======================
+Bits       Field
+=========  ======================
+8:0        I of sample ``2w``
+17:9       Q of sample ``2w``
+26:18      I of sample ``2w + 1``
+35:27      Q of sample ``2w + 1``
+38:36      gain index of sample ``2w``
+=========  ======================
+
+Word ``w`` lies in bank ``w / 2048`` at address ``w mod 2048``. The ten banks hold 20,480
+words, or 40,960 samples (10.67 ms), which covers one frame and the 0.67 ms needed for
+the CRS symbols of a candidate found late in the first half-frame.
+
+3.2 Front-end stream and sample count
+-------------------------------------
+
+``s_axis_fe_tready`` is high in every cycle in which the core is out of reset, so the
+front end never stalls and no sample is held over between captures. Every accepted beat
+increments a 32-bit sample counter, which wraps and is cleared only by the core reset.
+Beats are accepted at any rate up to one per cycle. Between captures, accepted samples
+are counted and discarded.
+
+A ``capture`` command starts a capture with the first beat accepted after the command is
+taken by the core (interface section 4). That beat becomes sample 0 of word 0, and the
+sample counter's value before it is counted is the capture's *timestamp*. The small cell
+converts a lag ``L`` into its own sample time as ``timestamp + 2L``. The capture ends with
+sample 40,959. Each pair is written to its bank in the cycle after its second sample is
+accepted.
+
+3.3 Host load and dump
+----------------------
+
+A ``load`` command makes ``s_axis_host_tready`` high. Beats are written as words 0, 1, 2,
+... in order, one per accepted beat, from ``tdata[38:0]``. The load ends with the beat
+that has ``tlast`` set. Beats after word 20,479 and before ``tlast`` are accepted and
+dropped. ``tdata[63:39]`` is ignored.
+
+A ``dump`` command reads ``dump_length`` words from ``dump_start`` and sends each as one
+beat on ``m_axis_host``. Addresses wrap from 20,479 to 0. Dump reads are issued only
+against free space in the 16-word output FIFO (section 15), because the bank read path
+has a fixed latency and cannot stall.
+
+3.4 Memory models
+-----------------
+
+The platform's fakeram views have a typical timing view only, so every timing figure
+that rests on them is an estimate and carries a 10% derate. The project's own simulation
+models have exactly the LEF's pins. A write is a plain write of the enabled bits (no
+OR with the old word). Read data appears after the clock edge that samples the read, and
+holds while no read is enabled. A read and a write to one address in the same cycle
+return the old word. No unit of the design relies on that case: the FFT delay stages read
+one address ahead of the write (section 12.3).
+
+4 Operations and the sequencer
+==============================
+
+The sequencer runs one operation at a time: ``capture``, ``load``, ``search`` or
+``dump``. A command that arrives while an operation runs is dropped and sets the sticky
+status bit ``command_dropped``. A configuration that arrives during an operation is held
+as the pending configuration. The pending configuration becomes the active one when the
+next operation starts, so a search always runs with one configuration from start to end.
+
+With ``search_after`` set in the active configuration, a search starts in the cycle after
+a capture or a load ends, with the configuration active at that moment.
+
+A search (sections 5 to 8) is followed by candidate replay (sections 9 to 14) for
+``min(candidate_count, valid entries)`` candidates, in list order, and then by the search
+record. The search record precedes the candidate records on the host out stream, but is
+written after the search, so its cycle count is known.
+
+5 Replay path
+=============
+
+The sequencer issues at most one bank read per cycle. A read of word ``w`` issued in cycle
+``t`` leaves the replay path in cycle ``t + 6`` (the replay latency, *exact*), through one
+address register stage in the bank channel, the macro, one read register stage in the
+channel, two OR stages that combine the banks, and the gain normalization register.
+
+Gain normalization is applied once on the replay path, ahead of the split into the search
+path and the FFT path: each sample of the word becomes ``x << g`` with the word's gain
+index. The dump path takes the raw word from the same pipeline.
+
+6 Halfband decimator
+====================
+
+The halfband filter turns the two 3.84 Msps samples of a word into one 1.92 Msps sample.
+For word ``w`` with normalized samples ``x[2w]`` and ``x[2w + 1]``, each component is
+
+``y[w] = sat16((-x[2w-3] + 9 x[2w-1] + 16 x[2w] + 9 x[2w+1] - x[2w+3]) >>> 5)``
+
+``y[w]`` needs the odd sample of word ``w + 1``, so it is produced when that word arrives.
+At the start of every replay window the filter's history is cleared, so samples before
+the window's first word are zero. A window of words ``a`` to ``b`` gives ``y[a]`` to
+``y[b - 1]``. The correlator takes ``c = sat12(y >>> 3)``.
+
+7 PSS correlator
+================
+
+7.1 Reference
+-------------
+
+The correlator matches each lag against a QPSK-quantized copy of the PSS of one root, at
+1.92 Msps, in the manner of the partial matched filter of the reference document
+*Resource Utilization Optimized Design Method for Matched Filter of PSS Searcher*
+(section III), here with one lag per cycle. Root ``r`` (``N_ID_2``) uses the Zadoff-Chu
+index ``u = 25, 29, 34`` for ``r = 0, 1, 2``. The 62-element sequence ``d_u(n)`` is
+placed on subcarriers -31 to -1 (``n = 0 .. 30``) and +1 to +31 (``n = 31 .. 61``) of a
+128-point inverse DFT. The reference ``q_r[n]`` for ``n = 0 .. 127`` is
+``sgn(Re p[n]) + j sgn(Im p[n])`` of that time signal, with ``sgn(v) = +1`` for
+``v >= 0`` and -1 otherwise. The three tables are generated by ``model/tables.py`` into
+``rtl/nwl_tables_pkg.sv``.
+
+7.2 Segment sums and metric
+---------------------------
+
+Lag ``L`` is the PSS start at word ``L``. For each of four segments ``k = 0 .. 3``
+
+``S_k(L) = sum over n = 32k .. 32k+31 of c[L + n] * conj(q_r[n])``
+
+where ``(a + jb) * conj(qr + j qi) = (a qr + b qi) + j (b qr - a qi)``. Each component of
+``S_k`` fits 18 bits. The segments are combined non-coherently:
+
+``M(L) = usat24((sum over k of Re(S_k)^2 + Im(S_k)^2) >> 12)``
+
+7.3 Search passes
+-----------------
+
+With one root lane, a search has three passes, for roots 0, 1 and 2 in that order. Each
+pass reads words 0 to 9,728 (9,729 reads, one per cycle), which gives ``y[0 .. 9727]``
+and the metrics of lags 0 to 9,599. The next pass's reads follow without a gap. The
+pipeline latency from the read of word ``L + 128`` to the list update of lag ``L`` is
+fixed (*exact*, section 8.3).
+
+The search cycle count runs from the cycle of the first read of pass 0 to the cycle in
+which the last metric of pass 2 updates the list, both included. It is
+``3 x 9,729 + K_search`` cycles, where ``K_search`` is the latency of section 8.3, and the
+specification's limit is 30,000 cycles.
+
+8 Peak list
+===========
+
+8.1 Update rule
+---------------
+
+The list has 16 entries, each holding a metric, a lag (0 to 9,599), a root and a valid
+bit, kept in order of decreasing metric with the valid entries first. A search start
+clears every valid bit. Every metric of the search is applied in the cycle it arrives,
+with no stall and no metric skipped, and each sees the list exactly as the previous
+metric left it.
+
+For a new metric ``m`` at lag ``L`` and root ``r``:
+
+1. Entry ``i`` is *below* the new metric when it is invalid or ``m > metric_i`` (strict).
+2. Entry ``i`` *matches* when it is valid and its lag lies within the window
+   ``(L - 2) mod 9600 .. (L + 2) mod 9600``, which wraps at the half-frame.
+3. If any entry matches, the first matching entry in list order is the candidate for
+   replacement. It is replaced when it is below the new metric; otherwise the list is
+   unchanged.
+4. If no entry matches, entry 15 is displaced when it is below the new metric; otherwise
+   the list is unchanged.
+5. The removed entry leaves the list, and the new entry is inserted below every
+   remaining entry whose metric is equal to or larger than ``m``.
+
+A new metric equal to an entry's metric therefore never replaces or displaces it, and
+goes below it. An invalid entry is below every metric, including zero. Within the
+window, rule 3 takes precedence: a match that is not below the new metric blocks the
+update even when entry 15 is below it.
+
+Because the list is sorted and the match is taken only when it is below the new metric,
+the insertion position ``p`` (the number of entries not below ``m``) is never after the
+removed entry ``j``. The next state is: entries before ``p`` unchanged, entry ``p`` new,
+entries ``p + 1 .. j`` take the old entries ``p .. j - 1``, entries after ``j`` unchanged.
+
+8.2 Structure
+-------------
+
+The window bounds ``(L - 2) mod 9600`` and ``(L + 2) mod 9600`` and the wrap flag are
+computed one cycle ahead from the lag of the next metric, because the lag is a counter.
+In the cycle of the update each entry only compares its lag with the two bounds. The
+in-window result of each entry passes through a module ``nwl_peak_match`` whose boundary
+is kept through synthesis, so that the functional change of section 18 touches a small
+cone. Each entry has one strict comparator against the new metric.
+
+8.3 Timing
+----------
+
+The peak list state changes only in cycles in which a metric arrives. ``K_search``, the
+number of cycles from the read of word ``L + 128`` of a pass to the cycle in which the
+list holds the result of lag ``L``, is 16 (*exact*). A read request presented in cycle
+``t`` gives the normalized word at the halfband input in cycle ``t + 6``; ``y`` of the
+word before it is at the correlator input in ``t + 7``; the metric of lag ``L`` is at the
+list input in ``t + 15`` (8 cycles of adder and square pipeline); and the list registers
+hold the result from ``t + 16``.
+The model gives the whole list after every cycle of the search.
+
+8.4 Two lanes
+-------------
+
+``ROOT_LANES`` is a parameter of ``nwl`` with no override. It is 1. Two lanes would apply
+two metrics in one cycle, lane 0 first, and two chained updates do not fit the clock
+period at SS. Two lanes are accepted only with a restructured two-metric update that
+closes at SS on a prototype before the size is chosen.
+
+9 Candidate replay
+==================
+
+Candidates are taken in list order, from entry 0, up to ``candidate_count``. Entry ``i``
+with lag ``L`` and root ``r`` is replayed at its second PSS occurrence ``L' = L + 9,600``,
+so that its SSS and CRS symbols lie inside the capture. Every FFT window starts 8 samples
+(4 words) before the symbol's useful part, inside its cyclic prefix, so that a path up to
+8 samples earlier than the PSS timing lands at a non-negative delay.
+
+The windows of one candidate, in the order they are replayed, are given in the next
+table (word addresses relative to ``L'``; normal cyclic prefix, 256-sample useful part).
+
+==============  ===================  =========  =====================================
+Window          Words                Rate       Use
+==============  ===================  =========  =====================================
+CFO             ``-2 .. +128``       1 / cycle  segment sums at lag ``L'``
+PSS             ``-4 .. +123``       1 / 2      PSS symbol (slot 0 or 10, symbol 6)
+SSS             ``-141 .. -14``      1 / 2      SSS symbol (symbol 5)
+CRS l=0         ``+134 .. +261``     1 / 2      CRS, next slot, symbol 0
+CRS l=4         ``+682 .. +809``     1 / 2      CRS, next slot, symbol 4
+==============  ===================  =========  =====================================
+
+The last CRS word is ``L' + 809``, at most 20,008, inside the 20,480 words. The CFO
+window runs through the halfband and correlator with root ``r``, and its third lag output
+(relative lag 2) gives the segment sums at ``L'``. The FFT windows read one word every
+second cycle, because the derotator and the FFT take one sample per cycle.
+
+The sequence for one candidate is: CFO window and CFO estimate; PSS and SSS windows,
+then 256 flush samples; SSS decision; CRS windows, then 256 flush samples; the inverse
+FFT of port 0 and port 1 tones, then 256 flush samples; delay profile search; result
+record. The CRS windows are replayed only after the SSS decision, because the pilot
+positions and the scrambling follow from the cell identity.
+
+10 CFO estimator
+================
+
+From the four segment sums at ``L'`` the estimator forms
+
+``P = sum over k = 0 .. 2 of S_(k+1) * conj(S_k)``
+
+exactly, as 40-bit components, and takes its angle with a 16-iteration vectoring CORDIC:
+
+1. If ``Re(P) < 0``, ``P`` is rotated by 180 degrees (both components negated) and the
+   angle accumulator starts at ``-32768`` (that is, +-pi in 2^16 units); otherwise at 0.
+2. For ``i = 0 .. 15``: if ``Im >= 0``: ``(Re, Im) = (Re + (Im >>> i), Im - (Re >>> i))``
+   and ``z = z + A[i]``; else ``(Re, Im) = (Re - (Im >>> i), Im + (Re >>> i))`` and
+   ``z = z - A[i]``, with ``A[i] = round(atan(2^-i) * 2^16 / (2 pi))`` and the components
+   held in 42 bits.
+3. ``phi`` is ``z`` as a 16-bit signed number (wrapping).
+
+``phi`` is the phase advance over 32 samples at 1.92 Msps (64 samples at 3.84 Msps). It
+covers offsets up to +-30 kHz.
+
+11 Derotator
+============
+
+The derotator takes one 3.84 Msps sample per cycle. Its NCO phase for a sample at offset
+``s`` from the reference sample (the first sample of the PSS window, word ``L' - 4``) is
+``theta = (-phi) * s mod 2^22`` (22-bit, so ``-phi`` is the per-sample increment in units
+of ``2^-22`` turn). At the start of each window the phase is set from the window's first
+offset (-274 for SSS, 0 for PSS, +276 and +1372 for the CRS windows), and it advances by
+``-phi`` per sample. With ``i = theta[21:12]``, ``C = COS[i]`` and ``S = SIN[i]``, where
+``COS[i] = round(2047 cos(2 pi i / 1024))`` and ``SIN[i] = round(2047 sin(2 pi i / 1024))``
+from the generated table package:
+
+``out_re = sat16((x_re C - x_im S) >>> 11)``, ``out_im = sat16((x_re S + x_im C) >>> 11)``
+
+12 FFT
+======
+
+12.1 Algorithm
+--------------
+
+The FFT is a 256-point radix-2^2 single-path delay feedback pipeline. It takes one complex
+sample per cycle in natural order and gives bins in bit-reversed order. The FFT input is
+the derotated sample shifted left by 6 (``x << 6``, 24 bits), or a tone from the CRS unit,
+or zero during a flush. Its arithmetic is *exact* and equals the following array program
+on ``X[0 .. 255]``:
+
+1. For stage ``s = 0 .. 3``, with ``N = 256 / 4^s``, ``H = N/2``, ``Q = N/4``, and each block
+   base ``b`` (a multiple of ``N``):
+
+   a. Butterfly I: for ``n < H``, ``(X[b+n], X[b+n+H]) = ((u + v) >>> 1, (u - v) >>> 1)``
+      with ``u = X[b+n]``, ``v = X[b+n+H]``.
+   b. Butterfly II: in each half ``h = 0, 1`` at ``c = b + hH``, for ``n < Q``,
+      ``(X[c+n], X[c+n+Q]) = ((u + v) >>> 1, (u - v) >>> 1)`` with ``u = X[c+n]`` and
+      ``v = X[c+n+Q]``, where for ``h = 1`` ``v`` is first multiplied by ``-j``
+      (``(v_re, v_im)`` becomes ``(v_im, -v_re)``).
+   c. Twiddle, for ``s < 3``: element ``n`` of the block, with quarter ``q = n / Q`` and
+      ``k = n mod Q``, is multiplied by ``W^e`` with ``e = R(q) k 4^s``, ``R = (0, 2, 1, 3)``,
+      where ``W^e`` is ``(WR[e], WI[e])`` with ``WR[e] = round(16384 cos(2 pi e/256))`` and
+      ``WI[e] = round(-16384 sin(2 pi e/256))``. The product is
+      ``re = (a WR - b WI + 8192) >>> 14``, ``im = (a WI + b WR + 8192) >>> 14``, then
+      wrapped to 24 bits.
+
+2. Output bin ``bitrev8(i)`` is ``X[i]``, and it leaves the pipeline as the ``i``-th
+   output of the symbol.
+
+The butterflies scale by one half at each of the eight steps, so the FFT computes the DFT
+divided by 256. The inverse transform conjugates the input and the output.
+
+12.2 Timing
+-----------
+
+The pipeline advances only on valid input samples, so the last symbol of a group is
+pushed out by 256 flush samples of value zero. The delay of a sample through the FFT is
+fixed by the pipeline and given by the RTL (``K_fft``). Each output carries the symbol's
+tag and its natural bin index.
+
+12.3 Delay stages
+-----------------
+
+The delay of 128 of stage 0 and the delay of 64 of stage 0's second butterfly sit in the
+two-port register files fakeregfile_128x64 and fakeregfile_64x64, each word holding one
+complex sample in bits 47:0. Each reads the address one ahead of the address it writes,
+with the registered read, so a read and a write never meet on one address. The shorter
+delays are registers.
+
+13 SSS detector
+===============
+
+The SSS unit takes the FFT outputs of the PSS and SSS windows of a candidate (bins -31 to
+-1 and +1 to +31, 62 bins). For each bin of the PSS symbol it forms the channel estimate
+``P_k = sat16(((Y'_k * conj(d_u(k))) >>> 11)`` per component, with ``Y' = sat16(Y >>> 4)``
+and ``d_u`` from the generated table (``round(2047 cos)``, ``round(2047 sin)``). For the
+same bin of the SSS symbol it takes the hard decision ``b_k = 1`` when
+``Re(Y'_k conj(P_k)) < 0``, else 0, which equals the transmitted SSS bit of that bin when
+the decision is right.
+
+The SSS elements ``d(0 .. 61)`` lie on the same subcarriers as the PSS elements (section
+7.1), and the sequences ``s``, ``c0``, ``c1`` and ``z1`` are those of the LTE physical layer
+specification, as +-1 values. The even elements ``d(2n)``, ``n = 0 .. 30``, are descrambled
+with ``c0`` (root ``r``) and correlated with the 31 cyclic shifts of ``s``; the shift
+``e`` with the most agreements wins (the lowest shift on a tie). The odd bins are
+descrambled with ``c1`` and ``z1^(e)`` and correlated in the same way, giving ``o``. Both
+half-frame hypotheses are decided by this one pass, because in both the odd elements are
+scrambled by the even elements' shift: if ``e < o`` the PSS lies in subframe 0 with
+``(m0, m1) = (e, o)``, and otherwise in subframe 5 with ``(m0, m1) = (o, e)``. ``N_ID_1``
+is the index of ``(m0, m1)`` in the SSS table. The SSS metric is the sum of the two
+winning agreement counts (0 to 62). The decision is valid when the pair is in the table
+and the metric is at least 40. The cell identity is ``3 N_ID_1 + r``.
+
+14 CRS delay profile
+====================
+
+14.1 Pilots
+-----------
+
+The CRS of ports 0 and 1 lie in symbols 0 and 4 of the slot after the PSS (slot 1 when the
+PSS is in subframe 0, slot 11 in subframe 5), on the central 72 subcarriers
+(``k = 0 .. 71``, 36 either side of DC). Port 0 uses ``v = 0`` in symbol 0 and ``v = 3`` in
+symbol 4; port 1 the opposite. With ``v_shift = cell_id mod 6``, pilot ``m = 0 .. 11`` of a
+port lies at ``k = 6m + (v + v_shift) mod 6``, which is FFT bin ``k - 36`` for ``k < 36``
+and ``k - 35`` otherwise (mod 256).
+
+The scrambling sequence is the length-31 Gold sequence ``c(n)`` of the LTE physical layer
+specification with ``c_init = 2^10 (7 (ns + 1) + l + 1)(2 cell_id + 1) + 2 cell_id + 1``.
+Pilot ``m`` uses ``c(2m')`` and ``c(2m' + 1)`` with ``m' = m + 104``. The generator's
+state after ``1600 + 2 x 104`` steps is taken in one step by a constant GF(2) matrix from
+the generated table package.
+
+14.2 Tones and inverse FFT
+--------------------------
+
+A pilot's descrambled value is ``Y * conj(a + jb)`` with ``a = 1 - 2 c(2m')`` and
+``b = 1 - 2 c(2m' + 1)``, that is ``(a Y_re + b Y_im) + j (a Y_im - b Y_re)``, and the tone
+written is ``sat24(value << 2)`` per component at tone address ``(k - 36) mod 256`` of the
+port's tone buffer. Both symbols' pilots of a port are placed so, which gives 24 tones
+spaced three subcarriers apart. The DC gap is ignored in this placement, which adds a
+phase step of ``2 pi d / 256`` between the upper and lower halves for a path at delay
+``d``: 11 degrees at the 8-sample window advance.
+
+Each port's tones are read out in address order through the FFT in inverse mode, with
+zero at every address that is not a pilot of that port. Each output bin ``t`` adds
+``usat32((re^2 + im^2) >> 14)`` to profile bin ``t``, with port 0 writing and port 1
+accumulating, saturating at 32 bits. The profile register file holds bins ``t`` and
+``t + 128`` in one word (low half, high half).
+
+14.3 Peak and first path
+------------------------
+
+Pilots three subcarriers apart make the profile repeat every 85.3 bins, so only bins 0 to
+84 are searched, in time order. A bin is one 3.84 Msps sample (260 ns), and bin ``t`` is a
+path at ``t - 8`` samples from the PSS timing, so paths from 8 samples early to 76
+samples late are seen without aliasing. The peak is the largest bin (the first on a
+tie). The first path is the first bin whose value, times 8, is at least the peak's
+value (within 9 dB of the peak).
+
+15 Host out
+===========
+
+Dump words and result records leave through a 16-word FIFO. The search record and the
+candidate records of one search are written in that order, each record as consecutive
+words, and ``tlast`` marks the last word of a search's results and the last word of a
+dump. Formats are in the interface specification.
+
+16 Clocks and resets
+====================
+
+16.1 Core reset
+---------------
+
+``rst_n`` is asserted and released through a two-stage synchronizer with no asynchronous
+clear, so the core's logic, its clock gate enables and the forcing of its stream outputs
+change only on ``clk``. A pulse must be at least four ``clk`` cycles long. The core is in
+reset from the cycle in which the synchronizer's output asserts. In that cycle and for as
+long as it stays asserted, ``s_axis_fe_tready``, ``s_axis_host_tready`` and
+``m_axis_host_tvalid`` are low, so no port accepts or offers a transfer while the logic
+behind it is in reset. A beat accepted in the two cycles between ``rst_n`` falling and
+the synchronized reset is taken by the live logic and then lost with the reset.
+
+A core reset alone aborts any operation, empties the output FIFO, clears the peak list,
+the sample counter and the status, and restores the default configuration. The banks
+keep their contents. The ring domain is not touched: a configuration request that is
+pending in the ring stays pending through the core reset and is taken by the core after
+release (section 16.3).
+
+With ``scan_mode`` high, the synchronizer is bypassed and ``rst_n`` drives the reset
+directly, so that the tester controls it.
+
+16.2 Ring reset
+---------------
+
+``ring_rst_n`` is the ring domain's synchronous reset, timed with the ring's input budget
+and not resynchronized, so that the ring master can shift on the first ``ring_clk`` edge
+after release. A ring reset alone clears the ring's shift register, its held word and its
+request, and leaves the core's configuration, status and any running operation untouched.
+The core sees the ring reset through a synchronizer and ignores the request while it is
+asserted.
+
+16.3 Configuration handshake
+----------------------------
+
+Configuration crosses from the ring into the core by a four-phase request and acknowledge
+handshake with held data. On ``ring_update`` the ring copies its shift register into the
+held word and raises the request, unless a request is already pending, in which case the
+update is not taken and the status word says so. The core takes the held word when it
+sees the synchronized request high and its own acknowledge low, and raises the
+acknowledge. The ring drops the request when it sees the synchronized acknowledge, and the
+core drops the acknowledge when it sees the request low. The ring holds a request until it
+sees its acknowledge, through any core reset, and a request still pending when the core
+leaves reset is then taken. An update is therefore taken exactly once unless a core reset
+falls between its acknowledge and the ring's sight of it, in which case the same held
+word is taken again after release. Status crosses back as a snapshot that the core takes
+in the cycle in which it raises the acknowledge.
+
+17 Clock gating and scan
+========================
+
+Clock gates are ICG cells behind a wrapper, one for each unit and for each wide register
+group with an enable. The test enable is ``scan_en``. Every gate's enable includes the
+synchronized reset, so the reset reaches every gated register. The port handshake
+registers are on the ungated clock.
+
+Full scan uses mux-D scan flops swapped in after the floorplan and stitched by location
+after the first global placement: 16 chains on ``clk`` of equal length and one chain on
+``ring_clk``. No chain ends on a synchronizer's first stage.
+
+18 Functional change of the ECO revision
+========================================
+
+The ECO revision ``nwl_eco`` changes rule 2 of section 8.1: an entry matches only when its
+root equals the new metric's root, and the window widens to
+``(L - 4) mod 9600 .. (L + 4) mod 9600``. Everything else is unchanged.
