@@ -1,0 +1,34 @@
+// =============================================================================
+// fakeregfile_64x64.v: simulation model of the two-port register file macro
+// =============================================================================
+
+// Both ports run on one clock in this design. A write changes only the bits set in
+// wmask_in. The read data is registered, returns the old word when the same cycle
+// writes its address, and holds while ren_in is low.
+module fakeregfile_64x64 (
+  input  wire         wclk,
+  input  wire         wen_in,
+  input  wire [5:0]   waddr_in,
+  input  wire [63:0]  wdata_in,
+  input  wire [63:0]  wmask_in,
+  input  wire         rclk,
+  input  wire         ren_in,
+  input  wire [5:0]   raddr_in,
+  output reg  [63:0]  rdata_out
+);
+
+  reg [63:0] mem [0:63];
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
