@@ -204,10 +204,10 @@ and the metrics of lags 0 to 9,599. The next pass's reads follow without a gap. 
 pipeline latency from the read of word ``L + 128`` to the list update of lag ``L`` is
 fixed (*exact*, section 8.3).
 
-The search cycle count runs from the cycle of the first read of pass 0 to the cycle in
-which the last metric of pass 2 updates the list, both included. It is
-``3 x 9,729 + K_search`` cycles, where ``K_search`` is the latency of section 8.3, and the
-specification's limit is 30,000 cycles.
+The search cycle count is the number of cycles from the cycle of the first read of pass 0
+to the first cycle in which the list holds the result of the last lag of pass 2. It is
+``3 x 9,729 - 1 + K_search = 29,202`` cycles, where ``K_search`` is the latency of section
+8.3, and the specification's limit is 30,000 cycles.
 
 8 Peak list
 ===========

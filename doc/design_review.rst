@@ -1,0 +1,153 @@
+=================================================
+Caura-NWL network-listen engine: design review
+=================================================
+
+1 Plan review
+=============
+
+The plan was reviewed against the requirements alone, before any design work, by working
+concrete cases through it. Each finding below gives the failing case, its severity, the
+change made, and the test or run that covers it. A cover marked *later* is a stage of the
+flow that has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Replay at one word per cycle gave a 256-sample symbol in 128 cycles against an FFT
+       path that takes one sample per cycle, so half of each symbol was lost.
+     - high
+     - FFT windows read one word every second cycle (specification 9).
+     - bench run ``workload``: SSS and delay profile against the model
+   * - R2
+     - The platform's register file models have one port against two-port views, and every
+       model ORs a write into the old word, so the first capture word read back unknown.
+     - high
+     - Own models with the LEF's pins, plain masked writes and a stated read-during-write
+       result (specification 3.4).
+     - sign-off check ``macros``; bench run ``workload`` through every macro type
+   * - R3
+     - An "at least" comparison put an equal metric above an existing entry and let an equal
+       metric inside the window rewrite it.
+     - medium
+     - One strict comparator per entry; replace and displace need a larger metric; the new
+       entry goes below every equal or larger one (specification 8.1).
+     - peak list unit bench, directed ties in and out of the window, against entry 15, wrap
+   * - R4
+     - Gain normalization in the halfband only: a 6 dB gain step between two CRS symbols put
+       a replica about 43 bins from each path.
+     - medium
+     - Normalization once on the replay path ahead of the split (specification 5).
+     - bench run ``gain_step``
+   * - R5
+     - CRS replayed before the SSS decision descrambled its first bins without the cell
+       identity.
+     - low
+     - CRS windows start only after the SSS decision (specification 9).
+     - bench runs against the model's delay profile
+   * - R6
+     - A toggle crossing loaded reset values into the core after a lone ring reset, depending
+       on the parity of earlier updates.
+     - high
+     - Four-phase request and acknowledge with held data, each side ignoring the other while
+       it is in reset (specification 16.3).
+     - bench run ``resets``: each reset alone after odd and even update counts
+   * - R7
+     - Clock gates closed by the sequencer kept their registers out of reset, so a netlist
+       started from all ones held unknown results.
+     - high
+     - Every gate's enable includes the synchronized reset; port handshake registers on the
+       ungated clock (specification 17).
+     - gate-level runs from random and all-ones starts (*later*); four-state reset run
+   * - R8
+     - A registered ``tready`` stayed high on the first edge of reset and retired a beat that
+       the reset dropped; a resynchronized ring reset lost the first two ring bits.
+     - high
+     - Stream handshakes low while the synchronized reset is asserted; ``ring_rst_n`` used
+       synchronously without resynchronization (specification 16).
+     - bench run ``resets``: a beat in a reset's first cycle, an access in the first cycle
+       after each reset
+   * - R9
+     - The SSS of a candidate at lag 50 started at word -87.
+     - medium
+     - Every candidate is replayed at ``L + 9,600`` (specification 9).
+     - bench run ``edge_lags``: lags 0, 136 and 9,599
+   * - R10
+     - About 12 words in flight on the fixed-latency read path were lost on one cycle of host
+       back-pressure.
+     - medium
+     - Dump reads issued against free space in the 16-word output FIFO.
+     - bench run ``dump_backpressure``
+   * - R11
+     - A flat match logic made the ECO change every entry's next state, 1,000 to 3,300 cells
+       against the limit of 400.
+     - high
+     - Window bounds a cycle ahead, kept ``nwl_peak_match`` boundary, spare gates, rehearsal.
+     - ECO rehearsal on the first routed database (*later*)
+   * - R12
+     - The west half of the north band held about 62% of its area, the east half about 4%.
+     - medium
+     - Derotator and FFT east; SSS, CRS, host out and ring west.
+     - placed density map and the floorplan check
+   * - R13
+     - Two chained list updates need about 1,550 ps against about 930 ps at SS.
+     - medium
+     - One lane; two only with a restructured update shown to close.
+     - loop slack in every run record
+   * - R14
+     - 906 macro inputs with 50 ps of hold against a 165 ps macro tree spread would need
+       thousands of hold buffers.
+     - medium
+     - Macro clock pins on the leaf nets of their neighbouring registers.
+     - clock tree run record (*later*)
+
+2 Second review
+===============
+
+A second reading of the plan against the requirements found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - With the front-end stream stopped between captures, word 0 of the next capture paired
+       a stale sample with a new one, and no port told which sample became word 0, so a lag
+       could not be turned into frame time.
+     - high
+     - ``s_axis_fe_tready`` high out of reset, samples between captures counted and
+       discarded, a 32-bit sample count taken as the capture timestamp and returned in
+       every search record and status (specification 3.2).
+     - bench run ``fe_capture``: timestamp and dumped words
+   * - S2
+     - A weaker path 8 samples before the strongest fell at delay -8 (bin 248), and a search
+       from bin 0 reported the first path 2.1 us late.
+     - medium
+     - FFT windows start 8 samples early; pilots placed three subcarriers apart; only bins 0
+       to 84 searched, in time order (specification 14).
+     - bench run ``early_path``
+   * - S3
+     - An asynchronously asserted reset dropped ``tready`` and ``tvalid`` at any time,
+       inside the setup window of the neighbour's registers.
+     - high
+     - Reset assertion synchronized as well as release, minimum pulse of four cycles
+       (specification 16.1).
+     - bench run ``resets``: handshakes change only on ``clk``; sign-off check ``crossings``
+   * - S4
+     - A core reset shorter than the ring's view of the acknowledge made the core take the
+       same configuration again, and a long one left open whether a pending update was kept.
+     - medium
+     - The ring holds a request through any core reset and the core takes it after release;
+       status bit ``update_taken`` (specification 16.3, interface 4.3).
+     - bench run ``resets``: update during a core reset
