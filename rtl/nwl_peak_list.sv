@@ -1,0 +1,189 @@
+// ============================================================================
+// nwl_peak_list.sv    Sorted list of the 16 strongest PSS peaks
+// ============================================================================
+
+module nwl_peak_list (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        clear,
+  input  logic        ahead_valid,
+  input  logic [13:0] ahead_lag,
+  input  logic        metric_valid,
+  input  logic [23:0] metric,
+  input  logic [13:0] metric_lag,
+  input  logic [1:0]  metric_root,
+  output logic [15:0] list_valid,
+  output logic [23:0] list_metric [0:15],
+  output logic [13:0] list_lag    [0:15],
+  output logic [1:0]  list_root   [0:15],
+  output logic [4:0]  list_count
+);
+
+  localparam int ENTRIES    = 16;
+  localparam int HALF_FRAME = 9600;
+  localparam int WINDOW     = 2;
+
+  // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  logic window_clk;
+  logic list_clk;
+
+  nwl_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (ahead_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  nwl_clock_gate u_gate_list (
+    .clk         (clk),
+    .enable      (metric_valid | clear | rst),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Window bounds, one cycle ahead of the metric
+  // --------------------------------------------------------------------------
+
+  logic [13:0] window_lo_q;
+  logic [13:0] window_hi_q;
+  logic        window_wrap_q;
+  logic        wrap_low;
+  logic        wrap_high;
+  logic [13:0] lag_minus;
+  logic [13:0] lag_plus;
+
+  assign wrap_low  = ahead_lag < 14'(WINDOW);
+  assign wrap_high = ahead_lag >= 14'(HALF_FRAME - WINDOW);
+  assign lag_minus = wrap_low  ? ahead_lag + 14'(HALF_FRAME - WINDOW) : ahead_lag - 14'(WINDOW);
+  assign lag_plus  = wrap_high ? ahead_lag - 14'(HALF_FRAME - WINDOW) : ahead_lag + 14'(WINDOW);
+
+  always_ff @(posedge window_clk) begin
+    if (ahead_valid) begin
+      window_lo_q   <= lag_minus;
+      window_hi_q   <= lag_plus;
+      window_wrap_q <= wrap_low | wrap_high;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry state
+  // --------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] valid_q;
+  logic [23:0]        metric_q [ENTRIES];
+  logic [13:0]        lag_q    [ENTRIES];
+  logic [1:0]         root_q   [ENTRIES];
+
+  // --------------------------------------------------------------------------
+  // Compares
+  // --------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] below;
+
+  // The last entry is the one removed whether it matches or not, so its
+  // match result is not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ENTRIES-1:0] match;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
+    assign below[i] = ~valid_q[i] | (metric > metric_q[i]);
+
+    nwl_peak_match u_match (
+      .entry_valid (valid_q[i]),
+      .entry_lag   (lag_q[i]),
+      .window_lo   (window_lo_q),
+      .window_hi   (window_hi_q),
+      .window_wrap (window_wrap_q),
+      .in_window   (match[i])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Update selects
+  // --------------------------------------------------------------------------
+
+  // below is a thermometer code (ones from the insertion point on), and so is
+  // no_prior_match (ones up to and including the first match, all ones when
+  // nothing matches). Entries from the insertion point to the removed entry
+  // change, which is empty when the candidate for removal is not below.
+  logic [ENTRIES-1:0] no_prior_match;
+  logic [ENTRIES-1:0] change;
+  logic [ENTRIES-1:0] take_new;
+  logic [ENTRIES-1:1] take_previous;
+
+  assign no_prior_match[0] = 1'b1;
+  for (genvar i = 1; i < ENTRIES; i++) begin : g_prior
+    assign no_prior_match[i] = ~|match[i-1:0];
+  end
+
+  assign change        = {ENTRIES{metric_valid}} & below & no_prior_match;
+  assign take_new      = change & ~{below[ENTRIES-2:0], 1'b0};
+  assign take_previous = change[ENTRIES-1:1] & below[ENTRIES-2:0];
+
+  // --------------------------------------------------------------------------
+  // Next state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge list_clk) begin
+    if (rst || clear) begin
+      valid_q[0] <= 1'b0;
+    end else if (take_new[0]) begin
+      valid_q[0] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge list_clk) begin
+    if (take_new[0]) begin
+      metric_q[0] <= metric;
+      lag_q[0]    <= metric_lag;
+      root_q[0]   <= metric_root;
+    end
+  end
+
+  for (genvar i = 1; i < ENTRIES; i++) begin : g_entry
+    always_ff @(posedge list_clk) begin
+      if (rst || clear) begin
+        valid_q[i] <= 1'b0;
+      end else if (take_new[i]) begin
+        valid_q[i] <= 1'b1;
+      end else if (take_previous[i]) begin
+        valid_q[i] <= valid_q[i-1];
+      end
+    end
+
+    always_ff @(posedge list_clk) begin
+      if (take_new[i]) begin
+        metric_q[i] <= metric;
+        lag_q[i]    <= metric_lag;
+        root_q[i]   <= metric_root;
+      end else if (take_previous[i]) begin
+        metric_q[i] <= metric_q[i-1];
+        lag_q[i]    <= lag_q[i-1];
+        root_q[i]   <= root_q[i-1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+
+  assign list_valid  = valid_q;
+  assign list_metric = metric_q;
+  assign list_lag    = lag_q;
+  assign list_root   = root_q;
+
+  always_comb begin
+    list_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      list_count = list_count + 5'(valid_q[i]);
+    end
+  end
+
+endmodule
