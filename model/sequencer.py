@@ -1,0 +1,193 @@
+# ----------------------------------------------------------------------------
+# sequencer.py: search, candidate replay and host-out records
+# ----------------------------------------------------------------------------
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import capture
+import cfo
+import correlator
+import crs
+import derotator
+import fft
+import halfband
+import sss
+from peak_list import HALF_FRAME_LAGS, PeakList
+
+PASS_WORDS = HALF_FRAME_LAGS + correlator.WINDOW + 1
+REPLAY_LATENCY = 6
+METRIC_LATENCY = REPLAY_LATENCY + 1 + 8
+K_SEARCH = METRIC_LATENCY + 1
+SEARCH_CYCLES = 3 * PASS_WORDS - 1 + K_SEARCH
+MAX_CANDIDATES = 16
+
+TYPE_SEARCH = 0x01
+TYPE_CANDIDATE = (0x10, 0x11, 0x12, 0x13)
+
+# Window first and last words relative to L', and first sample offset
+CFO_WINDOW = (-2, 128)
+FFT_WINDOWS = {
+    "pss": (-4, 123, 0),
+    "sss": (-141, -14, -274),
+    "crs0": (134, 261, 276),
+    "crs4": (682, 809, 1372),
+}
+
+
+# ----------------------------------------------------------------------------
+# Configuration word
+# ----------------------------------------------------------------------------
+
+def config_word(command, candidate_count=16, search_after=True, write_config=True,
+                dump_start=0, dump_length=0):
+    return (command | (int(write_config) << 4) | ((candidate_count & 0x1F) << 5)
+            | (int(search_after) << 10) | ((dump_start & 0x7FFF) << 11)
+            | ((dump_length & 0xFFFF) << 26))
+
+
+def candidate_limit(word):
+    return min((word >> 5) & 0x1F, MAX_CANDIDATES)
+
+
+# ----------------------------------------------------------------------------
+# Search
+# ----------------------------------------------------------------------------
+
+@dataclass
+class SearchResult:
+    peak_list: PeakList
+    cycles: int
+    metrics: list = field(default_factory=list)
+    trace: list = field(default_factory=list)
+
+
+def pass_metrics(normalized, root):
+    real, imag = capture.window(normalized, 0, PASS_WORDS - 1)
+    y_re, y_im = halfband.decimate(real, imag)
+    metric, _, _ = correlator.correlate(y_re, y_im, root)
+    # The pass's last word gives relative lag 9,600, which is never applied
+    return metric[:HALF_FRAME_LAGS]
+
+
+def metric_stream(normalized):
+    # One (metric, lag, root) or None per cycle, cycle 0 the first read
+    stream = [None] * SEARCH_CYCLES
+    for root in range(3):
+        metrics = pass_metrics(normalized, root)
+        start = root * PASS_WORDS + correlator.WINDOW + METRIC_LATENCY
+        for lag in range(HALF_FRAME_LAGS):
+            stream[start + lag] = (int(metrics[lag]), lag, root)
+    return stream
+
+
+def search(normalized, eco=False, keep_trace=False):
+    peaks = PeakList(eco)
+    stream = metric_stream(normalized)
+    result = SearchResult(peaks, SEARCH_CYCLES)
+    for item in stream:
+        if item is not None:
+            peaks.update(*item)
+        if keep_trace:
+            result.metrics.append(item)
+            result.trace.append(peaks.trace_word())
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Candidate replay
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Candidate:
+    position: int
+    lag: int
+    root: int
+    metric: int
+    phi: int = 0
+    decision: sss.SssDecision = None
+    profile: crs.DelayProfile = None
+
+
+def fft_window(normalized, reference, name, phi):
+    first, last, offset = FFT_WINDOWS[name]
+    real, imag = capture.window(normalized, reference + first, reference + last)
+    x_re = real.reshape(-1)
+    x_im = imag.reshape(-1)
+    out_re, out_im = derotator.derotate(x_re, x_im, phi, offset)
+    return fft.forward(out_re << 6, out_im << 6)
+
+
+def replay(normalized, position, entry):
+    candidate = Candidate(position, entry.lag, entry.root, entry.metric)
+    reference = entry.lag + HALF_FRAME_LAGS
+
+    first, last = CFO_WINDOW
+    real, imag = capture.window(normalized, reference + first, reference + last)
+    y_re, y_im = halfband.decimate(real, imag)
+    c_re, c_im = correlator.correlator_input(y_re, y_im)
+    seg_re, seg_im = correlator.segment_sums(c_re, c_im, entry.root)
+    candidate.phi = cfo.estimate(seg_re[-first], seg_im[-first])
+
+    pss_spectrum = fft_window(normalized, reference, "pss", candidate.phi)
+    sss_spectrum = fft_window(normalized, reference, "sss", candidate.phi)
+    candidate.decision = sss.decide(*pss_spectrum, *sss_spectrum, entry.root)
+    if not candidate.decision.valid:
+        return candidate
+
+    spectra = {0: fft_window(normalized, reference, "crs0", candidate.phi),
+               4: fft_window(normalized, reference, "crs4", candidate.phi)}
+    tones = crs.tone_buffers(spectra, candidate.decision.cell_id, candidate.decision.half_frame)
+    candidate.profile = crs.delay_profile(tones)
+    return candidate
+
+
+# ----------------------------------------------------------------------------
+# Host-out records
+# ----------------------------------------------------------------------------
+
+def search_record(count, cycles, timestamp):
+    return (TYPE_SEARCH << 56) | (count << 51) | ((cycles & 0xFFFF) << 32) | (timestamp & 0xFFFFFFFF)
+
+
+def candidate_records(candidate):
+    decision = candidate.decision
+    words = [
+        (TYPE_CANDIDATE[0] << 56) | (candidate.position << 52) | (candidate.root << 50)
+        | (candidate.lag << 32) | candidate.metric,
+        (TYPE_CANDIDATE[1] << 56) | (int(decision.valid) << 55) | (decision.half_frame << 54)
+        | (decision.metric << 48) | (decision.cell_id << 32) | (decision.n_id_1 << 16),
+        (TYPE_CANDIDATE[2] << 56) | (candidate.phi & 0xFFFF),
+    ]
+    profile = candidate.profile
+    if profile is None:
+        words.append(TYPE_CANDIDATE[3] << 56)
+    else:
+        words.append((TYPE_CANDIDATE[3] << 56) | (profile.first_bin << 48)
+                     | (profile.peak_bin << 40) | profile.peak_value)
+    return words
+
+
+@dataclass
+class RunResult:
+    search: SearchResult
+    candidates: list
+    words: list
+
+    def host_words(self):
+        # (tlast, tdata) pairs
+        return [(int(index == len(self.words) - 1), word) for index, word in enumerate(self.words)]
+
+
+def run(capture_words, configuration, timestamp=0, eco=False, keep_trace=False):
+    normalized = capture.normalize(capture_words)
+    result = search(normalized, eco, keep_trace)
+    entries = [entry for entry in result.peak_list.entries if entry.valid]
+    count = min(candidate_limit(configuration), len(entries))
+    candidates = [replay(normalized, position, entries[position]) for position in range(count)]
+
+    words = [search_record(count, result.cycles, timestamp)]
+    for candidate in candidates:
+        words.extend(candidate_records(candidate))
+    return RunResult(result, candidates, words)

@@ -1,0 +1,314 @@
+# ----------------------------------------------------------------------------
+# test_model.py: checks of the reference model and its cases
+# ----------------------------------------------------------------------------
+
+import filecmp
+import pathlib
+import sys
+import tempfile
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import capture
+import cases
+import fft
+import sequencer
+import tables
+from peak_list import HALF_FRAME_LAGS, Entry, PeakList
+
+CFO_TOLERANCE = 1200
+SAMPLES_PER_TURN = 65536 / 64
+
+
+# ----------------------------------------------------------------------------
+# Tables and arithmetic
+# ----------------------------------------------------------------------------
+
+def test_tables_package_up_to_date():
+    assert tables.PACKAGE_PATH.read_text() == tables.generate_package()
+
+
+def test_sss_table_is_complete():
+    table = tables.sss_nid1_table()
+    found = sorted(value for row in table for value in row if value != 0xFF)
+    assert found == list(range(168))
+
+
+def test_gold_rows_match_sequence():
+    rows = tables.gold_x2_rows()
+    x1 = tables.gold_x1_bits()
+    for c_init in (1, 0x2A5, (1 << 31) - 1, 1234567):
+        direct = tables.gold_sequence(c_init, 24, 208)
+        folded = [x1[i] ^ (bin(rows[i] & c_init).count("1") & 1) for i in range(24)]
+        assert direct == folded
+
+
+def test_fft_against_dft():
+    rng = np.random.default_rng(3)
+    x = rng.integers(-(1 << 21), 1 << 21, 256) + 1j * rng.integers(-(1 << 21), 1 << 21, 256)
+    re, im = fft.forward(x.real.astype(np.int64), x.imag.astype(np.int64))
+    assert np.max(np.abs(re + 1j * im - np.fft.fft(x) / 256)) < 16
+    re, im = fft.inverse(x.real.astype(np.int64), x.imag.astype(np.int64))
+    assert np.max(np.abs(re + 1j * im - np.fft.ifft(x))) < 16
+
+
+def test_search_cycle_count():
+    assert sequencer.SEARCH_CYCLES == 29202
+
+
+# ----------------------------------------------------------------------------
+# Peak list, directed
+# ----------------------------------------------------------------------------
+
+def entries(*items):
+    return [Entry(True, root, lag, metric) for metric, lag, root in items]
+
+
+def spaced_entries(count, first_lag, step, metric_of, root_of):
+    return [(metric_of(i), first_lag + step * i, root_of(i)) for i in range(count)]
+
+
+EXPECTED_BASE = {
+    "tie_in_window": entries((900, 100, 0), (702, 4999, 1), (701, 5002, 1), (701, 5999, 0)),
+    "tie_outside_window": entries((900, 100, 0), (900, 7000, 0), (900, 97, 2), (700, 5000, 1),
+                                  (700, 6000, 2), (700, 5003, 1)),
+    "full_list": entries((1001, 98, 1), (1000, 5301, 2), (950, 110, 0), (900, 120, 0),
+                         (900, 5201, 1),
+                         *spaced_entries(11, 130, 10, lambda i: 850 - 50 * i, lambda i: 0)),
+    "wrap_zero": entries((900, 9599, 0), (800, 3, 2), (500, 0, 0)),
+    "wrap_last": entries((900, 0, 2), (800, 9597, 1)),
+    "invalid_zero": entries((1, 5000, 0),
+                            *spaced_entries(15, 200, 10, lambda i: 0, lambda i: i % 3)),
+    "equal_metrics": entries((301, 1003, 2),
+                             *spaced_entries(15, 1000, 7, lambda i: 300, lambda i: i % 3)),
+    "first_match": entries((600, 1002, 1), (300, 1004, 1)),
+}
+
+EXPECTED_ECO = {
+    "tie_in_window": entries((900, 100, 0), (702, 4999, 1), (701, 5999, 0), (700, 5001, 2),
+                             (700, 4998, 0), (700, 6000, 2)),
+    "eco_window": entries((700, 2005, 0), (600, 2003, 1), (500, 2000, 0), (450, 1996, 1),
+                          (360, 2, 2)),
+}
+
+
+def check_directed(expected, eco):
+    for name, want in expected.items():
+        peaks, trace = cases.run_stream(cases.directed_cycles(cases.DIRECTED_STREAMS[name]), eco)
+        got = [entry for entry in peaks.entries if entry.valid]
+        assert got == want, f"{name}: {got}"
+        assert trace[-1] == peaks.trace_word()
+
+
+def test_directed_base():
+    check_directed(EXPECTED_BASE, eco=False)
+
+
+def test_directed_eco():
+    check_directed(EXPECTED_ECO, eco=True)
+
+
+def test_list_changes_only_on_metrics():
+    stream = cases.directed_cycles(cases.DIRECTED_STREAMS["full_list"])
+    _, trace = cases.run_stream(stream, eco=False)
+    for index in range(1, len(stream)):
+        if stream[index] is None:
+            assert trace[index] == trace[index - 1]
+
+
+# ----------------------------------------------------------------------------
+# Capture cases
+# ----------------------------------------------------------------------------
+
+def lag_distance(a, b):
+    distance = (a - b) % HALF_FRAME_LAGS
+    return min(distance, HALF_FRAME_LAGS - distance)
+
+
+def expected_half_frame(cell):
+    # The replayed PSS is the next one, in the other subframe
+    return 0 if cell.subframe == 5 else 1
+
+
+def expected_phi(cell):
+    return cell.cfo_hz * 64 / 3.84e6 * 65536
+
+
+def find_cell(result, cell):
+    for candidate in result.candidates:
+        decision = candidate.decision
+        if (decision.valid and decision.cell_id == cell.cell_id
+                and lag_distance(candidate.lag, cell.lag) <= 1):
+            return candidate
+    return None
+
+
+def check_cell(result, cell):
+    candidate = find_cell(result, cell)
+    assert candidate is not None, f"cell {cell.cell_id} at lag {cell.lag} not found"
+    assert candidate.root == cell.n_id_2
+    assert candidate.decision.half_frame == expected_half_frame(cell)
+    assert abs(candidate.phi - expected_phi(cell)) < CFO_TOLERANCE, candidate.phi
+
+    timing = cell.position - 2 * candidate.lag
+    if candidate.lag == HALF_FRAME_LAGS - 1 and cell.lag == 0:
+        timing += 2 * HALF_FRAME_LAGS
+    first_delay = min(path.delay for path in cell.paths)
+    profile = candidate.profile
+    assert abs(profile.peak_bin - (8 + timing)) <= 1, profile.peak_bin
+    assert 8 + timing + first_delay - 3 <= profile.first_bin <= 8 + timing + first_delay
+    return candidate
+
+
+RESULTS = {}
+
+
+def case_result(name, eco=None):
+    case = next(case for case in cases.CAPTURE_CASES if case.name == name)
+    key = (name, case.eco if eco is None else eco)
+    if key not in RESULTS:
+        words = case.capture()
+        RESULTS[key] = sequencer.run(words, case.configuration(), case.timestamp, key[1],
+                                     keep_trace=(name == "workload"))
+        label = " under the ECO rule" if key[1] and not case.eco else ""
+        print(cases.describe(case, RESULTS[key]).replace(":", label + ":", 1))
+    return case, RESULTS[key]
+
+
+def test_workload_finds_three_cells():
+    case, result = case_result("workload")
+    assert len(result.candidates) == 16
+    for cell in case.cells:
+        check_cell(result, cell)
+
+
+def test_workload_trace():
+    _, result = case_result("workload")
+    search = result.search
+    assert len(search.trace) == sequencer.SEARCH_CYCLES
+    assert search.trace[-1] == search.peak_list.trace_word()
+    applied = sum(item is not None for item in search.metrics)
+    assert applied == 3 * HALF_FRAME_LAGS
+
+
+def test_workload_stream_has_ties():
+    # Equal metrics must reach the list in the sustained stream, not only in directed cases
+    _, result = case_result("workload")
+    peaks = PeakList()
+    equal_inserts = 0
+    for item in result.search.metrics:
+        if item is None:
+            continue
+        equal_present = any(entry.valid and entry.metric == item[0] for entry in peaks.entries)
+        if peaks.update(*item) and equal_present:
+            equal_inserts += 1
+    assert equal_inserts > 0
+    assert [entry.word() for entry in peaks.entries] == \
+        [entry.word() for entry in result.search.peak_list.entries]
+
+
+def test_workload_eco_differs():
+    case, eco = case_result("workload_eco")
+    _, base = case_result("workload", eco=False)
+    for cell in case.cells:
+        check_cell(eco, cell)
+
+    # The path 8 samples late sits 4 lags from the strongest: its own entry only in the base rule
+    base_lags = {(entry.lag, entry.root) for entry in base.search.peak_list.entries}
+    eco_lags = {(entry.lag, entry.root) for entry in eco.search.peak_list.entries}
+    assert (1238, 0) in base_lags and (1238, 0) not in eco_lags
+    assert base_lags != eco_lags
+
+
+def test_gain_step_profile():
+    case, result = case_result("gain_step")
+    cell = case.cells[0]
+    gains = case.gains()
+    reference = cell.lag + HALF_FRAME_LAGS
+    first, last, _ = sequencer.FFT_WINDOWS["crs0"]
+    assert len(set(gains[reference + first:reference + last + 1])) == 1
+    first4, last4, _ = sequencer.FFT_WINDOWS["crs4"]
+    assert gains[reference + first] != gains[reference + first4]
+    assert len(set(gains[reference - 2:reference + 129])) == 1
+    check_cell(result, cell)
+
+
+def test_edge_lag_136():
+    case, result = case_result("edge_lags")
+    for cell in case.cells:
+        check_cell(result, cell)
+    assert find_cell(result, case.cells[0]).lag == 136
+
+
+def test_early_path_and_last_lag():
+    case, result = case_result("early_path")
+    main = check_cell(result, case.cells[0])
+    assert main.profile.first_bin == 0 and main.profile.peak_bin == 8
+    last = check_cell(result, case.cells[1])
+    assert last.lag == HALF_FRAME_LAGS - 1
+
+
+def test_wrap_merges_across_roots():
+    case, base = case_result("wrap")
+    strong, weak = case.cells
+    assert check_cell(base, strong).lag == 0
+    assert all(lag_distance(entry.lag, weak.lag) > 2 or entry.root != weak.n_id_2
+               for entry in base.search.peak_list.entries)
+
+    _, eco = case_result("wrap", eco=True)
+    check_cell(eco, strong)
+    assert any(entry.root == weak.n_id_2 and lag_distance(entry.lag, weak.lag) <= 1
+               for entry in eco.search.peak_list.entries)
+
+
+# ----------------------------------------------------------------------------
+# Committed cases
+# ----------------------------------------------------------------------------
+
+def test_committed_cases_up_to_date():
+    with tempfile.TemporaryDirectory() as folder:
+        fresh = pathlib.Path(folder)
+        cases.generate(fresh, verbose=False)
+        generated = sorted(path.relative_to(fresh) for path in fresh.rglob("*.hex"))
+        committed = sorted(path.relative_to(cases.CASES_DIR) for path in cases.CASES_DIR.rglob("*.hex"))
+        assert generated == committed, "case files differ in name"
+        for relative in generated:
+            assert filecmp.cmp(fresh / relative, cases.CASES_DIR / relative, shallow=False), \
+                f"{relative} differs from the generator"
+
+
+def test_expected_words_parse():
+    for case in cases.CAPTURE_CASES:
+        folder = cases.CASES_DIR / case.name
+        config = [int(line, 16) for line in (folder / "config.hex").read_text().split()]
+        expected = (folder / "expected.hex").read_text().split()
+        assert len(config) == 4 and config[1] == len(expected) and config[2] == 29202
+        assert all(len(line) == 17 and line[0] in "01" for line in expected)
+        assert [line[0] for line in expected].count("1") == 1 and expected[-1][0] == "1"
+        words = [int(line, 16) for line in (folder / "capture.hex").read_text().split()]
+        assert len(words) == capture.CAPTURE_WORDS and max(words) < (1 << 39)
+
+
+# ----------------------------------------------------------------------------
+# Plain runner
+# ----------------------------------------------------------------------------
+
+def main():
+    failures = 0
+    tests = [(name, item) for name, item in globals().items()
+             if name.startswith("test_") and callable(item)]
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception as error:
+            failures += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+    print(f"{len(tests) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
