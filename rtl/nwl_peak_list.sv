@@ -86,23 +86,160 @@ module nwl_peak_list (
   logic [ENTRIES-1:0] below;
 
   // The last entry is the one removed whether it matches or not, so its
-  // match result is not used.
+  // match result is not used and synthesis removes u_match_15.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ENTRIES-1:0] match;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_below
     assign below[i] = ~valid_q[i] | (metric > metric_q[i]);
-
-    nwl_peak_match u_match (
-      .entry_valid (valid_q[i]),
-      .entry_lag   (lag_q[i]),
-      .window_lo   (window_lo_q),
-      .window_hi   (window_hi_q),
-      .window_wrap (window_wrap_q),
-      .in_window   (match[i])
-    );
   end
+
+  // One instance per entry under a fixed name, because the functional ECO
+  // edits these cells in place
+  nwl_peak_match u_match_0 (
+    .entry_valid (valid_q[0]),
+    .entry_lag   (lag_q[0]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[0])
+  );
+
+  nwl_peak_match u_match_1 (
+    .entry_valid (valid_q[1]),
+    .entry_lag   (lag_q[1]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[1])
+  );
+
+  nwl_peak_match u_match_2 (
+    .entry_valid (valid_q[2]),
+    .entry_lag   (lag_q[2]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[2])
+  );
+
+  nwl_peak_match u_match_3 (
+    .entry_valid (valid_q[3]),
+    .entry_lag   (lag_q[3]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[3])
+  );
+
+  nwl_peak_match u_match_4 (
+    .entry_valid (valid_q[4]),
+    .entry_lag   (lag_q[4]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[4])
+  );
+
+  nwl_peak_match u_match_5 (
+    .entry_valid (valid_q[5]),
+    .entry_lag   (lag_q[5]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[5])
+  );
+
+  nwl_peak_match u_match_6 (
+    .entry_valid (valid_q[6]),
+    .entry_lag   (lag_q[6]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[6])
+  );
+
+  nwl_peak_match u_match_7 (
+    .entry_valid (valid_q[7]),
+    .entry_lag   (lag_q[7]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[7])
+  );
+
+  nwl_peak_match u_match_8 (
+    .entry_valid (valid_q[8]),
+    .entry_lag   (lag_q[8]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[8])
+  );
+
+  nwl_peak_match u_match_9 (
+    .entry_valid (valid_q[9]),
+    .entry_lag   (lag_q[9]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[9])
+  );
+
+  nwl_peak_match u_match_10 (
+    .entry_valid (valid_q[10]),
+    .entry_lag   (lag_q[10]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[10])
+  );
+
+  nwl_peak_match u_match_11 (
+    .entry_valid (valid_q[11]),
+    .entry_lag   (lag_q[11]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[11])
+  );
+
+  nwl_peak_match u_match_12 (
+    .entry_valid (valid_q[12]),
+    .entry_lag   (lag_q[12]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[12])
+  );
+
+  nwl_peak_match u_match_13 (
+    .entry_valid (valid_q[13]),
+    .entry_lag   (lag_q[13]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[13])
+  );
+
+  nwl_peak_match u_match_14 (
+    .entry_valid (valid_q[14]),
+    .entry_lag   (lag_q[14]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[14])
+  );
+
+  nwl_peak_match u_match_15 (
+    .entry_valid (valid_q[15]),
+    .entry_lag   (lag_q[15]),
+    .window_lo   (window_lo_q),
+    .window_hi   (window_hi_q),
+    .window_wrap (window_wrap_q),
+    .in_window   (match[15])
+  );
 
   // --------------------------------------------------------------------------
   // Update selects
