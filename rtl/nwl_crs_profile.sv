@@ -1,0 +1,584 @@
+// ============================================================================
+// nwl_crs_profile.sv    CRS tones, delay profile, peak and first path
+// ============================================================================
+
+module nwl_crs_profile
+  import nwl_tables_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [8:0]  cell_id,
+  input  logic        half_frame,
+  input  logic        prepare,
+  input  logic        fft_valid,
+  input  logic [2:0]  fft_tag,
+  input  logic [7:0]  fft_bin,
+  input  logic        fft_last,
+  input  logic [23:0] fft_re,
+  input  logic [23:0] fft_im,
+  input  logic        ifft_start,
+  output logic        tone_valid,
+  output logic        tone_first,
+  output logic [2:0]  tone_tag,
+  output logic [23:0] tone_re,
+  output logic [23:0] tone_im,
+  output logic        done,
+  output logic [7:0]  peak_bin,
+  output logic [7:0]  first_bin,
+  output logic [31:0] peak_value
+);
+
+  localparam logic [2:0] TAG_SYMBOL_0 = 3'd3;
+  localparam logic [2:0] TAG_SYMBOL_4 = 3'd4;
+  localparam logic [2:0] TAG_PORT_0   = 3'd5;
+  localparam logic [2:0] TAG_PORT_1   = 3'd6;
+  localparam int         SEARCH_BINS  = 85;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PEAK,
+    PEAK_DRAIN,
+    FIRST,
+    FIRST_DRAIN,
+    REPORT
+  } state_t;
+
+  state_t state_q;
+
+  // --------------------------------------------------------------------------
+  // Unit clock gate
+  // --------------------------------------------------------------------------
+
+  logic       pilot_take;
+  logic       power_take;
+  logic [1:0] pilot_valid_q;
+  logic [5:0] power_valid_q;
+  logic       read_active_q;
+  logic       read_valid_q;
+  logic       unit_clk;
+
+  assign pilot_take = fft_valid & ((fft_tag == TAG_SYMBOL_0) | (fft_tag == TAG_SYMBOL_4))
+                    & ((fft_bin >= 8'd220) | ((fft_bin >= 8'd1) & (fft_bin <= 8'd36)));
+  assign power_take = fft_valid & ((fft_tag == TAG_PORT_0) | (fft_tag == TAG_PORT_1));
+
+  nwl_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (pilot_take | power_take | ifft_start | (|pilot_valid_q) | (|power_valid_q)
+                  | read_active_q | read_valid_q | (state_q != IDLE) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Scrambling bits
+  // --------------------------------------------------------------------------
+
+  // c_init = 2^10 (7 (ns + 1) + l + 1)(2 cell_id + 1) + 2 cell_id + 1 with
+  // ns = 1 or 11, for symbols l = 0 and 4. The Gold generator state 1808 steps
+  // on is a GF(2) product with the rows of the table package.
+  logic [2:0]  prepare_q;
+  logic        prepare_clk;
+  logic [9:0]  odd_id_q;
+  logic [6:0]  factor_0_q;
+  logic [6:0]  factor_4_q;
+  logic [2:0]  shift_q;
+  logic [30:0] init_0_q;
+  logic [30:0] init_4_q;
+  logic [23:0] scramble_0_q;
+  logic [23:0] scramble_4_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prepare_q <= '0;
+    end else begin
+      prepare_q <= {prepare_q[1:0], prepare};
+    end
+  end
+
+  nwl_clock_gate u_gate_prepare (
+    .clk         (clk),
+    .enable      (prepare | (|prepare_q) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clk)
+  );
+
+  function automatic logic [23:0] gold_bits(input logic [30:0] init);
+    for (int i = 0; i < 24; i++) begin
+      gold_bits[i] = GOLD_X1[i] ^ (^(GOLD_X2_ROWS[i] & init));
+    end
+  endfunction
+
+  always_ff @(posedge prepare_clk) begin
+    if (prepare) begin
+      odd_id_q   <= {cell_id, 1'b1};
+      factor_0_q <= half_frame ? 7'd85 : 7'd15;
+      factor_4_q <= half_frame ? 7'd89 : 7'd19;
+      shift_q    <= 3'(cell_id % 9'd6);
+    end
+    if (prepare_q[0]) begin
+      init_0_q <= {4'd0, 17'(factor_0_q * odd_id_q), odd_id_q};
+      init_4_q <= {4'd0, 17'(factor_4_q * odd_id_q), odd_id_q};
+    end
+    if (prepare_q[1]) begin
+      scramble_0_q <= gold_bits(init_0_q);
+      scramble_4_q <= gold_bits(init_4_q);
+    end
+  end
+
+  // Pilot offsets within six subcarriers: v = 0 and v = 3
+  logic [2:0] offset_v0;
+  logic [2:0] offset_v3;
+  logic [1:0] offset_tone;
+
+  assign offset_v0   = shift_q;
+  assign offset_v3   = (shift_q >= 3'd3) ? shift_q - 3'd3 : shift_q + 3'd3;
+  assign offset_tone = (shift_q >= 3'd3) ? 2'(shift_q - 3'd3) : 2'(shift_q);
+
+  // --------------------------------------------------------------------------
+  // Pilot descrambling into the tone buffers
+  // --------------------------------------------------------------------------
+
+  // Subcarrier k = 0 .. 71 lies in bin k - 36 for k < 36 and k - 35 otherwise,
+  // and its tone address is (k - 36) mod 256.
+  logic               pilot_symbol_4_q;
+  logic [6:0]         pilot_k_q;
+  logic signed [23:0] pilot_re_q;
+  logic signed [23:0] pilot_im_q;
+
+  always_ff @(posedge unit_clk) begin
+    pilot_symbol_4_q <= fft_tag == TAG_SYMBOL_4;
+    pilot_k_q        <= (fft_bin >= 8'd220) ? 7'(fft_bin - 8'd220) : 7'(fft_bin + 8'd35);
+    pilot_re_q       <= fft_re;
+    pilot_im_q       <= fft_im;
+  end
+
+  logic [2:0]         k_offset;
+  logic [3:0]         k_pilot;
+  logic               port_0_pilot;
+  logic               port_1_pilot;
+  logic [23:0]        scramble;
+  logic               write_port_1_q;
+  logic               negate_a_q;
+  logic               negate_b_q;
+  logic [7:0]         write_address_q;
+  logic signed [23:0] descramble_re_q;
+  logic signed [23:0] descramble_im_q;
+
+  assign k_offset     = 3'(pilot_k_q % 7'd6);
+  assign k_pilot      = 4'(pilot_k_q / 7'd6);
+  assign port_0_pilot = k_offset == (pilot_symbol_4_q ? offset_v3 : offset_v0);
+  assign port_1_pilot = k_offset == (pilot_symbol_4_q ? offset_v0 : offset_v3);
+  assign scramble     = pilot_symbol_4_q ? scramble_4_q : scramble_0_q;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      pilot_valid_q <= '0;
+    end else begin
+      pilot_valid_q <= {pilot_valid_q[0] & (port_0_pilot | port_1_pilot), pilot_take};
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    write_port_1_q  <= port_1_pilot;
+    negate_a_q      <= scramble[{k_pilot, 1'b0}];
+    negate_b_q      <= scramble[{k_pilot, 1'b1}];
+    write_address_q <= 8'(pilot_k_q) + 8'd220;
+    descramble_re_q <= pilot_re_q;
+    descramble_im_q <= pilot_im_q;
+  end
+
+  // Y conj(a + jb) = (a Y_re + b Y_im) + j (a Y_im - b Y_re), then sat24(value << 2)
+  function automatic logic signed [23:0] sat24_from28(input logic signed [27:0] value);
+    if (value > 28'sd8388607) begin
+      sat24_from28 = 24'sh7fffff;
+    end else if (value < -28'sd8388608) begin
+      sat24_from28 = 24'sh800000;
+    end else begin
+      sat24_from28 = value[23:0];
+    end
+  endfunction
+
+  logic signed [25:0] a_re;
+  logic signed [25:0] a_im;
+  logic signed [25:0] b_re;
+  logic signed [25:0] b_im;
+  logic signed [25:0] value_re;
+  logic signed [25:0] value_im;
+
+  assign a_re     = negate_a_q ? -26'(descramble_re_q) : 26'(descramble_re_q);
+  assign a_im     = negate_a_q ? -26'(descramble_im_q) : 26'(descramble_im_q);
+  assign b_re     = negate_b_q ? -26'(descramble_re_q) : 26'(descramble_re_q);
+  assign b_im     = negate_b_q ? -26'(descramble_im_q) : 26'(descramble_im_q);
+  assign value_re = a_re + b_im;
+  assign value_im = a_im - b_re;
+
+  logic        tone_write_0_q;
+  logic        tone_write_1_q;
+  logic [7:0]  tone_waddr_q;
+  logic [63:0] tone_wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tone_write_0_q <= 1'b0;
+      tone_write_1_q <= 1'b0;
+    end else begin
+      tone_write_0_q <= pilot_valid_q[1] & ~write_port_1_q;
+      tone_write_1_q <= pilot_valid_q[1] & write_port_1_q;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    tone_waddr_q <= write_address_q;
+    tone_wdata_q <= {16'd0, sat24_from28({value_im, 2'b00}), sat24_from28({value_re, 2'b00})};
+  end
+
+  // --------------------------------------------------------------------------
+  // Tone readout to the FFT
+  // --------------------------------------------------------------------------
+
+  // Port 0 then port 1, 256 addresses each, zero where no pilot lies
+  logic [8:0]  read_count_q;
+  logic        read_port_1_q;
+  logic [7:0]  read_address_q;
+  logic        read_pilot_q;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0] tone_0_rdata;
+  logic [63:0] tone_1_rdata;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [7:0]  read_k;
+  logic        read_in_band;
+  logic        read_pilot;
+
+  assign read_k       = read_count_q[7:0] + 8'd36;
+  assign read_in_band = read_k <= 8'd71;
+  assign read_pilot   = read_in_band & (2'(read_k % 8'd3) == offset_tone);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active_q <= 1'b0;
+      read_valid_q  <= 1'b0;
+      read_count_q  <= 9'd0;
+    end else begin
+      read_valid_q <= read_active_q;
+      if (ifft_start) begin
+        read_active_q <= 1'b1;
+        read_count_q  <= 9'd0;
+      end else if (read_active_q) begin
+        read_active_q <= read_count_q != 9'd511;
+        read_count_q  <= read_count_q + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    read_port_1_q  <= read_count_q[8];
+    read_address_q <= read_count_q[7:0];
+    read_pilot_q   <= read_pilot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tone_valid <= 1'b0;
+    end else begin
+      tone_valid <= read_valid_q;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      tone_first <= 1'b0;
+      tone_tag   <= 3'd0;
+      tone_re    <= 24'd0;
+      tone_im    <= 24'd0;
+    end else begin
+      tone_first <= read_address_q == 8'd0;
+      tone_tag   <= read_port_1_q ? TAG_PORT_1 : TAG_PORT_0;
+      if (!read_pilot_q) begin
+        tone_re <= 24'd0;
+        tone_im <= 24'd0;
+      end else if (read_port_1_q) begin
+        tone_re <= tone_1_rdata[23:0];
+        tone_im <= tone_1_rdata[47:24];
+      end else begin
+        tone_re <= tone_0_rdata[23:0];
+        tone_im <= tone_0_rdata[47:24];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tone buffers
+  // --------------------------------------------------------------------------
+
+  // Writes and the readout never overlap: the readout follows the flush of
+  // the CRS symbols.
+  logic       tone_0_ce;
+  logic       tone_1_ce;
+  logic [7:0] tone_addr;
+
+  assign tone_0_ce = tone_write_0_q | (read_active_q & ~read_count_q[8]);
+  assign tone_1_ce = tone_write_1_q | (read_active_q & read_count_q[8]);
+  assign tone_addr = read_active_q ? read_count_q[7:0] : tone_waddr_q;
+
+  nwl_sram_256x64 u_tone_0 (
+    .clk   (clk),
+    .ce    (tone_0_ce),
+    .we    (tone_write_0_q),
+    .addr  (tone_addr),
+    .wdata (tone_wdata_q),
+    .rdata (tone_0_rdata)
+  );
+
+  nwl_sram_256x64 u_tone_1 (
+    .clk   (clk),
+    .ce    (tone_1_ce),
+    .we    (tone_write_1_q),
+    .addr  (tone_addr),
+    .wdata (tone_wdata_q),
+    .rdata (tone_1_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bin power
+  // --------------------------------------------------------------------------
+
+  // Steps: 0 input, 1 products of 12-bit halves, 2 pair sums, 3 total,
+  // 4 power, 5 accumulated word to the profile.
+  logic               power_port_1_q [6];
+  logic [7:0]         power_bin_q    [6];
+  logic [5:0]         power_last_q;
+  logic signed [23:0] power_re_q;
+  logic signed [23:0] power_im_q;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      power_valid_q <= '0;
+      power_last_q  <= '0;
+    end else begin
+      power_valid_q <= {power_valid_q[4:0], power_take};
+      power_last_q  <= {power_last_q[4:0], power_take & fft_last & (fft_tag == TAG_PORT_1)};
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    power_port_1_q[0] <= fft_tag == TAG_PORT_1;
+    power_bin_q[0]    <= fft_bin;
+    power_re_q        <= fft_re;
+    power_im_q        <= fft_im;
+    for (int k = 1; k < 6; k++) begin
+      power_port_1_q[k] <= power_port_1_q[k-1];
+      power_bin_q[k]    <= power_bin_q[k-1];
+    end
+  end
+
+  // x^2 = high^2 2^24 + high low 2^13 + low^2, with high signed and low unsigned
+  logic signed [11:0] re_high;
+  logic signed [12:0] re_low;
+  logic signed [11:0] im_high;
+  logic signed [12:0] im_low;
+  logic signed [23:0] re_high_square_q;
+  logic signed [24:0] re_cross_q;
+  logic [23:0]        re_low_square_q;
+  logic signed [23:0] im_high_square_q;
+  logic signed [24:0] im_cross_q;
+  logic [23:0]        im_low_square_q;
+
+  assign re_high = power_re_q[23:12];
+  assign re_low  = $signed({1'b0, power_re_q[11:0]});
+  assign im_high = power_im_q[23:12];
+  assign im_low  = $signed({1'b0, power_im_q[11:0]});
+
+  always_ff @(posedge unit_clk) begin
+    re_high_square_q <= re_high * re_high;
+    re_cross_q       <= re_high * re_low;
+    re_low_square_q  <= power_re_q[11:0] * power_re_q[11:0];
+    im_high_square_q <= im_high * im_high;
+    im_cross_q       <= im_high * im_low;
+    im_low_square_q  <= power_im_q[11:0] * power_im_q[11:0];
+  end
+
+  logic signed [24:0] high_square_q;
+  logic signed [25:0] cross_q;
+  logic [24:0]        low_square_q;
+
+  always_ff @(posedge unit_clk) begin
+    high_square_q <= 25'(re_high_square_q) + 25'(im_high_square_q);
+    cross_q       <= 26'(re_cross_q) + 26'(im_cross_q);
+    low_square_q  <= 25'(re_low_square_q) + 25'(im_low_square_q);
+  end
+
+  // The total is kept from bit 14 up, which is all that the power uses
+  // verilator lint_off UNUSEDSIGNAL
+  logic [48:0] total;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [34:0] total_q;
+
+  assign total = 49'((50'(high_square_q) <<< 24) + (50'(cross_q) <<< 13) + 50'(low_square_q));
+
+  always_ff @(posedge unit_clk) begin
+    total_q <= total[48:14];
+  end
+
+  logic [31:0] power_q;
+
+  always_ff @(posedge unit_clk) begin
+    power_q <= (total_q[34:32] != 3'd0) ? 32'hffff_ffff : total_q[31:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Delay profile
+  // --------------------------------------------------------------------------
+
+  // Word t holds bins t and t + 128. Port 1 reads the word once, with the bin
+  // below 128, while that bin is in step 3; the partner bin follows it and
+  // finds the same word still at the read port. The word is written back half
+  // by half at step 5, after its only read, so no cycle reads and writes one
+  // address.
+  logic        profile_ren;
+  logic [6:0]  profile_raddr;
+  logic [63:0] profile_rdata;
+  logic        profile_wen_q;
+  logic [6:0]  profile_waddr_q;
+  logic [63:0] profile_wdata_q;
+  logic [63:0] profile_wmask_q;
+  logic [31:0] old_value;
+  logic [32:0] accumulated;
+  logic [6:0]  scan_bin_q;
+
+  assign old_value   = power_bin_q[4][7] ? profile_rdata[63:32] : profile_rdata[31:0];
+  assign accumulated = 33'(old_value) + 33'(power_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      profile_wen_q <= 1'b0;
+    end else begin
+      profile_wen_q <= power_valid_q[4];
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    profile_waddr_q <= power_bin_q[4][6:0];
+    profile_wmask_q <= power_bin_q[4][7] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    if (!power_port_1_q[4]) begin
+      profile_wdata_q <= {power_q, power_q};
+    end else if (accumulated[32]) begin
+      profile_wdata_q <= {64{1'b1}};
+    end else begin
+      profile_wdata_q <= {accumulated[31:0], accumulated[31:0]};
+    end
+  end
+
+  always_comb begin
+    if ((state_q == PEAK) | (state_q == FIRST)) begin
+      profile_ren   = 1'b1;
+      profile_raddr = scan_bin_q;
+    end else begin
+      profile_ren   = power_valid_q[3] & power_port_1_q[3] & ~power_bin_q[3][7];
+      profile_raddr = power_bin_q[3][6:0];
+    end
+  end
+
+  nwl_rf_128x64 u_profile (
+    .clk   (clk),
+    .wen   (profile_wen_q),
+    .waddr (profile_waddr_q),
+    .wdata (profile_wdata_q),
+    .wmask (profile_wmask_q),
+    .ren   (profile_ren),
+    .raddr (profile_raddr),
+    .rdata (profile_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Peak and first path search
+  // --------------------------------------------------------------------------
+
+  // Two passes over bins 0 to 84: the largest value (first on a tie), then the
+  // first bin whose value times 8 reaches it.
+  logic       search_start;
+  logic       scan_valid_q;
+  logic [6:0] scan_data_bin_q;
+  logic       first_found_q;
+  logic       scan_end;
+
+  assign search_start = profile_wen_q & power_last_q[5];
+  assign scan_end     = scan_bin_q == 7'(SEARCH_BINS - 1);
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      state_q      <= IDLE;
+      scan_valid_q <= 1'b0;
+    end else begin
+      scan_valid_q <= (state_q == PEAK) | (state_q == FIRST);
+      case (state_q)
+        IDLE: begin
+          if (search_start) begin
+            state_q <= PEAK;
+          end
+        end
+        PEAK: begin
+          if (scan_end) begin
+            state_q <= PEAK_DRAIN;
+          end
+        end
+        PEAK_DRAIN: begin
+          state_q <= FIRST;
+        end
+        FIRST: begin
+          if (scan_end) begin
+            state_q <= FIRST_DRAIN;
+          end
+        end
+        FIRST_DRAIN: begin
+          state_q <= REPORT;
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    scan_data_bin_q <= scan_bin_q;
+    if ((state_q == PEAK) | (state_q == FIRST)) begin
+      scan_bin_q <= scan_end ? 7'd0 : scan_bin_q + 7'd1;
+    end else begin
+      scan_bin_q <= 7'd0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      peak_bin      <= 8'd0;
+      first_bin     <= 8'd0;
+      peak_value    <= 32'd0;
+      first_found_q <= 1'b0;
+    end else if (search_start) begin
+      peak_bin      <= 8'd0;
+      first_bin     <= 8'd0;
+      peak_value    <= 32'd0;
+      first_found_q <= 1'b0;
+    end else if (scan_valid_q & ((state_q == PEAK) | (state_q == PEAK_DRAIN))) begin
+      if ((profile_rdata[31:0] > peak_value) | (scan_data_bin_q == 7'd0)) begin
+        peak_value <= profile_rdata[31:0];
+        peak_bin   <= {1'b0, scan_data_bin_q};
+      end
+    end else if (scan_valid_q & ~first_found_q) begin
+      if ({profile_rdata[31:0], 3'b000} >= {3'b000, peak_value}) begin
+        first_bin     <= {1'b0, scan_data_bin_q};
+        first_found_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= state_q == REPORT;
+    end
+  end
+
+endmodule

@@ -1,0 +1,435 @@
+// ============================================================================
+// nwl_sss_detector.sv    SSS descrambling and cell identity decision
+// ============================================================================
+
+module nwl_sss_detector
+  import nwl_tables_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [1:0]  root,
+  input  logic        fft_valid,
+  input  logic [2:0]  fft_tag,
+  input  logic [7:0]  fft_bin,
+  input  logic        fft_last,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [23:0] fft_re,
+  input  logic [23:0] fft_im,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic        done,
+  output logic        sss_valid,
+  output logic        half_frame,
+  output logic [5:0]  sss_metric,
+  output logic [7:0]  n_id_1,
+  output logic [8:0]  cell_id
+);
+
+  localparam logic [2:0] TAG_PSS          = 3'd1;
+  localparam logic [2:0] TAG_SSS          = 3'd2;
+  localparam int         ELEMENTS         = 62;
+  localparam int         SHIFTS           = 31;
+  localparam int         METRIC_THRESHOLD = 40;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    EVEN,
+    ODD,
+    DECIDE,
+    LOOKUP,
+    REPORT
+  } state_t;
+
+  state_t state_q;
+
+  // --------------------------------------------------------------------------
+  // Unit clock gate
+  // --------------------------------------------------------------------------
+
+  logic       take;
+  logic       finish;
+  logic [3:0] bin_valid_q;
+  logic [4:0] finish_q;
+  logic       unit_clk;
+
+  assign take   = fft_valid & ((fft_tag == TAG_PSS) | (fft_tag == TAG_SSS))
+                & (((fft_bin >= 8'd1) & (fft_bin <= 8'd31)) | (fft_bin >= 8'd225));
+  assign finish = fft_valid & (fft_tag == TAG_SSS) & fft_last;
+
+  nwl_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (take | finish | (|bin_valid_q) | (|finish_q) | (state_q != IDLE) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bin pipeline control
+  // --------------------------------------------------------------------------
+
+  // Step 0 takes the bin, step 1 scales it and selects the coefficient, steps 2
+  // and 3 multiply, and the result enters the estimate line or the bit register
+  // at the end of step 3.
+  logic       sss_q     [4];
+  logic [5:0] element_q [4];
+  logic [5:0] in_element;
+
+  assign in_element = (fft_bin >= 8'd225) ? 6'(fft_bin - 8'd225) : 6'(fft_bin + 8'd30);
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      bin_valid_q <= '0;
+      finish_q    <= '0;
+    end else begin
+      bin_valid_q <= {bin_valid_q[2:0], take};
+      finish_q    <= {finish_q[3:0], finish};
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    sss_q[0]     <= fft_tag == TAG_SSS;
+    element_q[0] <= in_element;
+    for (int k = 1; k < 4; k++) begin
+      sss_q[k]     <= sss_q[k-1];
+      element_q[k] <= element_q[k-1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Step 0: input
+  // --------------------------------------------------------------------------
+
+  logic signed [19:0] input_re_q;
+  logic signed [19:0] input_im_q;
+
+  always_ff @(posedge unit_clk) begin
+    input_re_q <= fft_re[23:4];
+    input_im_q <= fft_im[23:4];
+  end
+
+  // --------------------------------------------------------------------------
+  // Step 1: scaling and coefficient
+  // --------------------------------------------------------------------------
+
+  function automatic logic signed [15:0] sat16_from20(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      sat16_from20 = 16'sh7fff;
+    end else if (value < -20'sd32768) begin
+      sat16_from20 = 16'sh8000;
+    end else begin
+      sat16_from20 = value[15:0];
+    end
+  endfunction
+
+  // The estimate line holds P for every PSS bin in arrival order. The SSS bins
+  // arrive in the same order, so the head of the line always belongs to the
+  // SSS bin at step 0.
+  logic [31:0]        estimate_q [ELEMENTS];
+  logic signed [15:0] head_re;
+  logic signed [15:0] head_im;
+  logic signed [15:0] scaled_re_q;
+  logic signed [15:0] scaled_im_q;
+  logic signed [15:0] coef_a_q;
+  logic signed [15:0] coef_b_q;
+
+  assign head_re = estimate_q[0][15:0];
+  assign head_im = estimate_q[0][31:16];
+
+  always_ff @(posedge unit_clk) begin
+    scaled_re_q <= sat16_from20(input_re_q);
+    scaled_im_q <= sat16_from20(input_im_q);
+    if (sss_q[0]) begin
+      coef_a_q <= head_re;
+      coef_b_q <= head_im;
+    end else begin
+      coef_a_q <= 16'(ZC_RE[root][element_q[0]]);
+      coef_b_q <= 16'(ZC_IM[root][element_q[0]]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Step 2: partial products by coefficient byte
+  // --------------------------------------------------------------------------
+
+  // PSS: (A + B, C - D) is Y' conj(d). SSS: A + B is Re(Y' conj(P)).
+  logic signed [8:0]  coef_a_low;
+  logic signed [8:0]  coef_b_low;
+  logic signed [7:0]  coef_a_high;
+  logic signed [7:0]  coef_b_high;
+  logic signed [24:0] a_low_q;
+  logic signed [24:0] a_high_q;
+  logic signed [24:0] b_low_q;
+  logic signed [24:0] b_high_q;
+  logic signed [24:0] c_low_q;
+  logic signed [24:0] c_high_q;
+  logic signed [24:0] d_low_q;
+  logic signed [24:0] d_high_q;
+
+  assign coef_a_low  = $signed({1'b0, coef_a_q[7:0]});
+  assign coef_b_low  = $signed({1'b0, coef_b_q[7:0]});
+  assign coef_a_high = coef_a_q[15:8];
+  assign coef_b_high = coef_b_q[15:8];
+
+  always_ff @(posedge unit_clk) begin
+    a_low_q  <= scaled_re_q * coef_a_low;
+    a_high_q <= scaled_re_q * coef_a_high;
+    b_low_q  <= scaled_im_q * coef_b_low;
+    b_high_q <= scaled_im_q * coef_b_high;
+    c_low_q  <= scaled_im_q * coef_a_low;
+    c_high_q <= scaled_im_q * coef_a_high;
+    d_low_q  <= scaled_re_q * coef_b_low;
+    d_high_q <= scaled_re_q * coef_b_high;
+  end
+
+  // --------------------------------------------------------------------------
+  // Step 3: sums
+  // --------------------------------------------------------------------------
+
+  // Only bits 33:11 are kept: the estimate is the sum shifted by 11, and the
+  // SSS decision needs the sign alone.
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [33:0] real_sum;
+  logic signed [33:0] imag_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic signed [22:0] real_q;
+  logic signed [22:0] imag_q;
+
+  assign real_sum = ((34'(a_high_q) + 34'(b_high_q)) <<< 8) + 34'(a_low_q) + 34'(b_low_q);
+  assign imag_sum = ((34'(c_high_q) - 34'(d_high_q)) <<< 8) + 34'(c_low_q) - 34'(d_low_q);
+
+  always_ff @(posedge unit_clk) begin
+    real_q <= real_sum[33:11];
+    imag_q <= imag_sum[33:11];
+  end
+
+  // --------------------------------------------------------------------------
+  // Channel estimate line and SSS bits
+  // --------------------------------------------------------------------------
+
+  function automatic logic signed [15:0] sat16_from23(input logic signed [22:0] value);
+    if (value > 23'sd32767) begin
+      sat16_from23 = 16'sh7fff;
+    end else if (value < -23'sd32768) begin
+      sat16_from23 = 16'sh8000;
+    end else begin
+      sat16_from23 = value[15:0];
+    end
+  endfunction
+
+  logic               estimate_load;
+  logic               estimate_shift;
+  logic signed [15:0] estimate_re;
+  logic signed [15:0] estimate_im;
+  logic               estimate_clk;
+
+  assign estimate_load  = bin_valid_q[3] & ~sss_q[3];
+  assign estimate_shift = estimate_load | (bin_valid_q[0] & sss_q[0]);
+  assign estimate_re    = sat16_from23(real_q);
+  assign estimate_im    = sat16_from23(imag_q);
+
+  nwl_clock_gate u_gate_estimate (
+    .clk         (clk),
+    .enable      (estimate_shift | rst),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    for (int i = 0; i < ELEMENTS - 1; i++) begin
+      estimate_q[i] <= estimate_q[i+1];
+    end
+    estimate_q[ELEMENTS-1] <= {estimate_im, estimate_re};
+  end
+
+  // Hard decision b = 1 where Re(Y' conj(P)) < 0, stored by element index
+  logic [ELEMENTS-1:0] bits_q;
+
+  always_ff @(posedge unit_clk) begin
+    if (bin_valid_q[3] & sss_q[3]) begin
+      bits_q[element_q[3]] <= real_q[22];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Descrambling
+  // --------------------------------------------------------------------------
+
+  function automatic logic [30:0] rotate31(input logic [30:0] value, input logic [4:0] amount);
+    logic [61:0] doubled;
+    doubled  = {value, value};
+    rotate31 = doubled[6'(amount) +: 31];
+  endfunction
+
+  logic [30:0] even_bits;
+  logic [30:0] odd_bits;
+  logic [30:0] c0_bits;
+  logic [30:0] c1_bits;
+  logic [30:0] z1_bits;
+  logic [4:0]  best_shift_q;
+
+  assign c0_bits = rotate31(SSS_C, 5'(root));
+  assign c1_bits = rotate31(SSS_C, 5'(root) + 5'd3);
+  assign z1_bits = rotate31(SSS_Z, {2'b00, best_shift_q[2:0]});
+
+  always_comb begin
+    for (int n = 0; n < SHIFTS; n++) begin
+      even_bits[n] = bits_q[2*n];
+      odd_bits[n]  = bits_q[2*n+1];
+    end
+    even_bits = even_bits ^ c0_bits;
+    odd_bits  = odd_bits ^ c1_bits ^ z1_bits;
+  end
+
+  // --------------------------------------------------------------------------
+  // Shift correlation
+  // --------------------------------------------------------------------------
+
+  // One cyclic shift of s per cycle. The mismatch count of shift e is
+  // registered, then compared, so a phase takes 33 cycles.
+  logic [30:0] target_q;
+  logic [30:0] pattern_q;
+  logic [5:0]  shift_q;
+  logic [30:0] mismatch_bits;
+  logic [4:0]  mismatch_count;
+  logic [4:0]  count_q;
+  logic [4:0]  count_shift_q;
+  logic        count_valid_q;
+  logic [5:0]  best_q;
+  logic        phase_end;
+
+  assign mismatch_bits = target_q ^ pattern_q;
+  assign phase_end     = shift_q == 6'(SHIFTS + 1);
+
+  always_comb begin
+    mismatch_count = 5'd0;
+    for (int n = 0; n < SHIFTS; n++) begin
+      mismatch_count = mismatch_count + 5'(mismatch_bits[n]);
+    end
+  end
+
+  logic       start;
+  logic [4:0] even_shift_q;
+  logic [4:0] even_count_q;
+  logic [4:0] odd_shift_q;
+  logic [4:0] odd_count_q;
+
+  // The last SSS bit is written as the finish flag leaves step 3, so the
+  // correlation starts one cycle later.
+  assign start = finish_q[4];
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      state_q       <= IDLE;
+      count_valid_q <= 1'b0;
+    end else begin
+      count_valid_q <= ((state_q == EVEN) | (state_q == ODD)) & (shift_q < 6'(SHIFTS));
+      case (state_q)
+        IDLE: begin
+          if (start) begin
+            state_q <= EVEN;
+          end
+        end
+        EVEN: begin
+          if (phase_end) begin
+            state_q <= ODD;
+          end
+        end
+        ODD: begin
+          if (phase_end) begin
+            state_q <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          state_q <= LOOKUP;
+        end
+        LOOKUP: begin
+          state_q <= REPORT;
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if ((state_q == IDLE) | phase_end) begin
+      shift_q   <= 6'd0;
+      pattern_q <= SSS_S;
+      best_q    <= 6'd63;
+      target_q  <= (state_q == IDLE) ? even_bits : odd_bits;
+    end else begin
+      shift_q   <= shift_q + 6'd1;
+      pattern_q <= rotate31(pattern_q, 5'd1);
+      if (count_valid_q & (6'(count_q) < best_q)) begin
+        best_q       <= 6'(count_q);
+        best_shift_q <= count_shift_q;
+      end
+    end
+    count_q       <= mismatch_count;
+    count_shift_q <= shift_q[4:0];
+    if ((state_q == EVEN) & phase_end) begin
+      even_shift_q <= best_shift_q;
+      even_count_q <= 5'(SHIFTS) - best_q[4:0];
+    end
+    if ((state_q == ODD) & phase_end) begin
+      odd_shift_q <= best_shift_q;
+      odd_count_q <= 5'(SHIFTS) - best_q[4:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decision
+  // --------------------------------------------------------------------------
+
+  logic       half_frame_q;
+  logic [4:0] m0_q;
+  logic [4:0] m1_q;
+  logic [5:0] metric_q;
+  logic [7:0] table_q;
+  logic       in_table;
+  logic [8:0] cell_sum;
+
+  assign in_table = table_q != 8'hff;
+  assign cell_sum = 9'(table_q) + 9'(table_q) + 9'(table_q) + 9'(root);
+
+  always_ff @(posedge unit_clk) begin
+    if (state_q == DECIDE) begin
+      half_frame_q <= ~(even_shift_q < odd_shift_q);
+      m0_q         <= (even_shift_q < odd_shift_q) ? even_shift_q : odd_shift_q;
+      m1_q         <= (even_shift_q < odd_shift_q) ? odd_shift_q : even_shift_q;
+      metric_q     <= 6'(even_count_q) + 6'(odd_count_q);
+    end
+    if (state_q == LOOKUP) begin
+      table_q <= SSS_NID1[m0_q][m1_q];
+    end
+  end
+
+  // done is on the free clock, because the unit gate closes behind REPORT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= state_q == REPORT;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      sss_valid  <= 1'b0;
+      half_frame <= 1'b0;
+      sss_metric <= 6'd0;
+      n_id_1     <= 8'd0;
+      cell_id    <= 9'd0;
+    end else begin
+      if (state_q == REPORT) begin
+        sss_valid  <= in_table & (metric_q >= 6'(METRIC_THRESHOLD));
+        half_frame <= half_frame_q;
+        sss_metric <= metric_q;
+        n_id_1     <= table_q;
+        cell_id    <= in_table ? cell_sum : 9'h1ff;
+      end
+    end
+  end
+
+endmodule
