@@ -1,0 +1,64 @@
+// =============================================================================
+// nwl_clock_reset.sv: reset synchronizers and scan bypass
+// =============================================================================
+
+module nwl_clock_reset (
+  input  logic clk,
+  input  logic ring_clk,
+  input  logic rst_n,
+  input  logic ring_rst_n,
+  input  logic scan_mode,
+  output logic rst,
+  output logic ring_reset_core,
+  output logic core_reset_ring
+);
+
+  // ---------------------------------------------------------------------------
+  // Core reset
+  // ---------------------------------------------------------------------------
+
+  // Assertion and release both pass the synchronizer, so the core and the
+  // forcing of its stream handshakes change only on clk.
+  logic core_run;
+
+  nwl_sync u_sync_core (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_run)
+  );
+
+  assign rst = scan_mode ? ~rst_n : ~core_run;
+
+  // ---------------------------------------------------------------------------
+  // Core reset seen by the ring
+  // ---------------------------------------------------------------------------
+
+  logic core_run_ring;
+
+  nwl_sync u_sync_core_to_ring (
+    .clk (ring_clk),
+    .d   (core_run),
+    .q   (core_run_ring)
+  );
+
+  assign core_reset_ring = ~core_run_ring;
+
+  // ---------------------------------------------------------------------------
+  // Ring reset seen by the core
+  // ---------------------------------------------------------------------------
+
+  // ring_rst_n is a port timed to ring_clk, so it is registered once in its own
+  // domain before it crosses.
+  logic ring_reset_q;
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_q <= ~ring_rst_n;
+  end
+
+  nwl_sync u_sync_ring_to_core (
+    .clk (clk),
+    .d   (ring_reset_q),
+    .q   (ring_reset_core)
+  );
+
+endmodule
