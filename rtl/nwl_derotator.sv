@@ -24,7 +24,7 @@ module nwl_derotator
   output logic [15:0] out_im
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 7;
 
   // --------------------------------------------------------------------------
   // Valid and sample pipeline control
@@ -61,13 +61,13 @@ module nwl_derotator
   );
 
   // --------------------------------------------------------------------------
-  // Stage 1: serializer and start phase products
+  // Stage 1: serializer and window parameters
   // --------------------------------------------------------------------------
 
   // Later stages follow stage 1 in the same block
 
-  logic signed [15:0] sample_re_q [3:1];
-  logic signed [15:0] sample_im_q [3:1];
+  logic signed [15:0] sample_re_q [4:1];
+  logic signed [15:0] sample_im_q [4:1];
   logic signed [15:0] held_re_q;
   logic signed [15:0] held_im_q;
   logic signed [21:0] start_low_q;
@@ -88,7 +88,7 @@ module nwl_derotator
       first_q[1]     <= 1'b0;
     end
 
-    for (int s = 2; s <= 3; s++) begin
+    for (int s = 2; s <= 4; s++) begin
       sample_re_q[s] <= sample_re_q[s-1];
       sample_im_q[s] <= sample_im_q[s-1];
     end
@@ -98,25 +98,42 @@ module nwl_derotator
     end
   end
 
-  // theta0 = -phi * offset, from two partial products with the low and high
-  // halves of the offset
+  // phi and offset are registered with the first word, because they come
+  // from other units across the block
+  logic signed [15:0] phi_q;
+  logic        [11:0] offset_q;
+
   always_ff @(posedge data_clk) begin
     if (in_valid && in_first) begin
-      start_low_q  <= 22'($signed(phi)) * $signed({16'd0, offset[5:0]});
-      start_high_q <= 22'($signed(phi)) * 22'($signed(offset[11:6]));
-      step_q       <= 22'(-$signed({phi[15], phi}));
+      phi_q    <= $signed(phi);
+      offset_q <= offset;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: NCO phase of the sample
+  // Stage 2: start phase products
+  // --------------------------------------------------------------------------
+
+  // theta0 = -phi * offset, from two partial products with the low and high
+  // halves of the offset. The step changes here too, after the last sample of
+  // the previous window has taken its phase.
+  always_ff @(posedge data_clk) begin
+    if (valid_q[1] && first_q[1]) begin
+      start_low_q  <= 22'(phi_q) * $signed({16'd0, offset_q[5:0]});
+      start_high_q <= 22'(phi_q) * 22'($signed(offset_q[11:6]));
+      step_q       <= 22'(-$signed({phi_q[15], phi_q}));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: NCO phase of the sample
   // --------------------------------------------------------------------------
 
   logic [21:0] phase_q;
 
   always_ff @(posedge data_clk) begin
-    if (valid_q[1]) begin
-      if (first_q[1]) begin
+    if (valid_q[2]) begin
+      if (first_q[2]) begin
         phase_q <= 22'(0) - 22'(start_high_q <<< 6) - 22'(start_low_q);
       end else begin
         phase_q <= phase_q + step_q;
@@ -125,7 +142,7 @@ module nwl_derotator
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: quarter-wave table
+  // Stage 4: quarter-wave table
   // --------------------------------------------------------------------------
 
   // COS and SIN over the first quadrant give the others:
@@ -141,7 +158,7 @@ module nwl_derotator
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: products
+  // Stage 5: products
   // --------------------------------------------------------------------------
 
   logic [10:0]        factor_a;
@@ -154,16 +171,16 @@ module nwl_derotator
   assign factor_b = quadrant_q[0] ? table_cos_q : table_sin_q;
 
   always_ff @(posedge data_clk) begin
-    product_q[0] <= sample_re_q[3] * $signed({17'd0, factor_a});
-    product_q[1] <= sample_im_q[3] * $signed({17'd0, factor_b});
-    product_q[2] <= sample_re_q[3] * $signed({17'd0, factor_b});
-    product_q[3] <= sample_im_q[3] * $signed({17'd0, factor_a});
+    product_q[0] <= sample_re_q[4] * $signed({17'd0, factor_a});
+    product_q[1] <= sample_im_q[4] * $signed({17'd0, factor_b});
+    product_q[2] <= sample_re_q[4] * $signed({17'd0, factor_b});
+    product_q[3] <= sample_im_q[4] * $signed({17'd0, factor_a});
     negate_cos_q <= quadrant_q[1] ^ quadrant_q[0];
     negate_sin_q <= quadrant_q[1];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: sums
+  // Stage 6: sums
   // --------------------------------------------------------------------------
 
   // re = x_re C - x_im S and im = x_re S + x_im C, with C and S taken as
@@ -187,7 +204,7 @@ module nwl_derotator
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: scaling and saturation
+  // Stage 7: scaling and saturation
   // --------------------------------------------------------------------------
 
   function automatic logic [15:0] saturate_output(logic signed [28:0] sum);
