@@ -1,0 +1,128 @@
+#------------------------------------------------------------------------------
+# settings.tcl : flow settings of the nwl block, by stage
+#------------------------------------------------------------------------------
+
+#------------------------------------------------------------------------------
+# Platform
+#------------------------------------------------------------------------------
+set platform_dir   $::env(FLOW_HOME)/platforms/asap7
+set lib_dir        $platform_dir/lib/NLDM
+set lef_dir        $platform_dir/lef
+set tech_lef       $lef_dir/asap7_tech_1x_201209.lef
+set site_name      asap7sc7p5t
+set threads        4
+
+# Cell flavours: LVT is the main one and gives every register and clock cell
+set flavour_suffix {LVT L SLVT SL RVT R}
+set cell_lefs [list \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+
+set macro_masters {fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+# Liberty of one corner (SS, TT or FF): LVT first, since the first file sets the time unit
+proc corner_libs {corner} {
+    set files {}
+    foreach flavour {LVT SLVT RVT} {
+        lappend files $::lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+        lappend files $::lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        lappend files $::lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+        lappend files $::lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+    }
+    lappend files $::lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    concat $files $::macro_libs
+}
+
+#------------------------------------------------------------------------------
+# Synthesis
+#------------------------------------------------------------------------------
+set top_module     nwl
+set kept_modules   {nwl_peak_match}
+
+# Small cells crowd the pins; DFFHQx4 has no scan twin; scan flops come in at the swap
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+set slvt_share_max 0.28
+set slvt_leak_price 0.30
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+set utilization    0.54
+set aspect_width   3.0
+set aspect_height  2.0
+set core_margin    2.16
+set row_height     0.270
+set site_width     0.054
+
+# Macro origins snap to this grid: sites and M5 tracks in x, rows and M4 tracks in y
+set macro_grid_x   0.432
+set macro_grid_y   2.160
+
+#------------------------------------------------------------------------------
+# Macros
+#------------------------------------------------------------------------------
+set bank_master    fakeram7_2048x39
+set bank_channel   16.0
+set macro_halo     1.0
+set band_master_west {fakeram_256x64 fakeregfile_128x64}
+set band_master_east {fakeregfile_128x64 fakeregfile_64x64}
+set band_spacing   20.0
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+set north_pin_layer M5
+set west_pin_layer  M4
+set pin_pitch_north 1.440
+set pin_pitch_west  1.440
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+set rail_width     0.018
+set m5_width       0.120
+set m5_spacing     0.072
+set m5_pitch       5.400
+set m6_width       0.288
+set m6_spacing     0.096
+set m6_pitch       5.400
+set m7_width       0.544
+set m7_pitch       21.600
+set m8_width       1.600
+set m8_pitch       21.600
+set m9_width       1.600
+set m9_pitch       21.600
+
+# Via arrays at the pitch that the spacing rules of V6 and V8 allow
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+#------------------------------------------------------------------------------
+# Taps
+#------------------------------------------------------------------------------
+set tap_master     TAPCELL_ASAP7_75t_L
+set tap_distance   25
+set row_min_width  14.0
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+set scan_master    SDFHx1_ASAP7_75t_L
+set core_chains    16
+set ring_chain     16
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+set place_density  0.60
+set peak_region_density 0.35
+set peak_region_margin 4.0
+set peak_list_padding 1
+set spare_count    200
+set spare_masters  {NAND2x1 NOR2x1 INVx1 AND2x2 OR2x2 XNOR2x1 AO22x1 OAI21x1}
+set spare_tie      TIELOx1
+set min_layer      M2
+set max_layer      M7
