@@ -577,8 +577,6 @@ module nwl #(
     .replay_dest       (replay_dest),
     .replay_first      (replay_first),
     .replay_last       (replay_last),
-    .halfband_valid    (halfband_valid),
-    .halfband_first    (halfband_first),
     .root              (root),
     .ahead_valid       (ahead_valid),
     .ahead_lag         (ahead_lag),

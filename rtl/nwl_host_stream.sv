@@ -187,9 +187,18 @@ module nwl_host_stream (
     .gated_clk   (head_clk)
   );
 
+  logic [64:0] array_word;
+
+  always_comb begin
+    array_word = '0;
+    for (int e = 0; e < ARRAY; e++) begin
+      array_word = array_word | (array_q[e] & {65{read_pointer_q == 4'(e)}});
+    end
+  end
+
   always_ff @(posedge head_clk) begin
     if (head_from_array) begin
-      head_q <= array_q[read_pointer_q];
+      head_q <= array_word;
     end else if (head_from_push) begin
       head_q <= push_word;
     end

@@ -32,9 +32,7 @@ module nwl_sequencer (
   input  logic        replay_first,
   input  logic        replay_last,
 
-  // halfband and correlator
-  input  logic        halfband_valid,
-  input  logic        halfband_first,
+  // correlator
   output logic [1:0]  root,
   input  logic        ahead_valid,
   input  logic [13:0] ahead_lag,
@@ -330,20 +328,18 @@ module nwl_sequencer (
   // Window parameters at the replay output
   // ---------------------------------------------------------------------------
 
-  // Root, tag and offset are set with the read of a window's first word and
-  // passed on when that word reaches the unit, so the previous window's last
-  // samples still see the old values.
+  // The correlator takes the root with a window's first word, so it changes
+  // with the read of that word. The derotator takes the tag with every word,
+  // so tag and offset change when the first word of a window reaches it.
   logic [1:0]  window_root_q;
   logic [2:0]  window_tag_q;
   logic [11:0] window_offset_q;
-  logic [1:0]  root_q;
   logic [2:0]  rotate_tag_q;
   logic [11:0] rotate_offset_q;
-  logic        root_load;
   logic        rotate_load;
 
   always_ff @(posedge clk) begin
-    if (search_begin) begin
+    if (rst || search_begin) begin
       window_root_q <= 2'd0;
     end else if (state_q == S_SEARCH && issue_last) begin
       window_root_q <= pass_q + 2'd1;
@@ -364,20 +360,16 @@ module nwl_sequencer (
     end
   end
 
-  assign root_load   = halfband_valid & halfband_first;
-  assign rotate_load = replay_valid & replay_first & (replay_dest == DEST_FFT);
-
-  assign root          = root_load ? window_root_q : root_q;
+  assign rotate_load   = replay_valid & replay_first & (replay_dest == DEST_FFT);
+  assign root          = window_root_q;
   assign rotate_tag    = rotate_load ? window_tag_q : rotate_tag_q;
   assign rotate_offset = rotate_load ? window_offset_q : rotate_offset_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      root_q          <= '0;
       rotate_tag_q    <= '0;
       rotate_offset_q <= '0;
     end else begin
-      root_q          <= root;
       rotate_tag_q    <= rotate_tag;
       rotate_offset_q <= rotate_offset;
     end
