@@ -50,25 +50,57 @@ module nwl_crs_profile
   // Unit clock gate
   // --------------------------------------------------------------------------
 
-  logic       pilot_take;
-  logic       power_take;
+  logic       port_take;
+  logic       in_valid_q;
   logic [1:0] pilot_valid_q;
-  logic [5:0] power_valid_q;
+  logic [5:1] power_valid_q;
   logic       read_active_q;
   logic       read_valid_q;
   logic       unit_clk;
 
-  assign pilot_take = fft_valid & ((fft_tag == TAG_SYMBOL_0) | (fft_tag == TAG_SYMBOL_4))
-                    & ((fft_bin >= 8'd220) | ((fft_bin >= 8'd1) & (fft_bin <= 8'd36)));
-  assign power_take = fft_valid & ((fft_tag == TAG_PORT_0) | (fft_tag == TAG_PORT_1));
+  assign port_take = fft_valid & ((fft_tag == TAG_SYMBOL_0) | (fft_tag == TAG_SYMBOL_4)
+                                | (fft_tag == TAG_PORT_0) | (fft_tag == TAG_PORT_1));
 
   nwl_clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (pilot_take | power_take | ifft_start | (|pilot_valid_q) | (|power_valid_q)
+    .enable      (port_take | in_valid_q | ifft_start | (|pilot_valid_q) | (|power_valid_q)
                   | read_active_q | read_valid_q | (state_q != IDLE) | rst),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  // The FFT outputs arrive over a long wire, so they are registered as they come.
+  logic [2:0]         in_tag_q;
+  logic [7:0]         in_bin_q;
+  logic               in_last_q;
+  logic signed [23:0] in_re_q;
+  logic signed [23:0] in_im_q;
+  logic               pilot_take;
+  logic               power_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= port_take;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    in_tag_q  <= fft_tag;
+    in_bin_q  <= fft_bin;
+    in_last_q <= fft_last;
+    in_re_q   <= fft_re;
+    in_im_q   <= fft_im;
+  end
+
+  assign pilot_take = in_valid_q & ((in_tag_q == TAG_SYMBOL_0) | (in_tag_q == TAG_SYMBOL_4))
+                    & ((in_bin_q >= 8'd220) | ((in_bin_q >= 8'd1) & (in_bin_q <= 8'd36)));
+  assign power_take = in_valid_q & ((in_tag_q == TAG_PORT_0) | (in_tag_q == TAG_PORT_1));
 
   // --------------------------------------------------------------------------
   // Scrambling bits
@@ -147,10 +179,10 @@ module nwl_crs_profile
   logic signed [23:0] pilot_im_q;
 
   always_ff @(posedge unit_clk) begin
-    pilot_symbol_4_q <= fft_tag == TAG_SYMBOL_4;
-    pilot_k_q        <= (fft_bin >= 8'd220) ? 7'(fft_bin - 8'd220) : 7'(fft_bin + 8'd35);
-    pilot_re_q       <= fft_re;
-    pilot_im_q       <= fft_im;
+    pilot_symbol_4_q <= in_tag_q == TAG_SYMBOL_4;
+    pilot_k_q        <= (in_bin_q >= 8'd220) ? 7'(in_bin_q - 8'd220) : 7'(in_bin_q + 8'd35);
+    pilot_re_q       <= in_re_q;
+    pilot_im_q       <= in_im_q;
   end
 
   logic [2:0]         k_offset;
@@ -216,7 +248,7 @@ module nwl_crs_profile
   logic        tone_write_0_q;
   logic        tone_write_1_q;
   logic [7:0]  tone_waddr_q;
-  logic [63:0] tone_wdata_q;
+  logic [47:0] tone_wdata_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,7 +262,7 @@ module nwl_crs_profile
 
   always_ff @(posedge unit_clk) begin
     tone_waddr_q <= write_address_q;
-    tone_wdata_q <= {16'd0, sat24_from28({value_im, 2'b00}), sat24_from28({value_re, 2'b00})};
+    tone_wdata_q <= {sat24_from28({value_im, 2'b00}), sat24_from28({value_re, 2'b00})};
   end
 
   // --------------------------------------------------------------------------
@@ -326,7 +358,7 @@ module nwl_crs_profile
     .ce    (tone_0_ce),
     .we    (tone_write_0_q),
     .addr  (tone_addr),
-    .wdata (tone_wdata_q),
+    .wdata ({16'd0, tone_wdata_q}),
     .rdata (tone_0_rdata)
   );
 
@@ -335,7 +367,7 @@ module nwl_crs_profile
     .ce    (tone_1_ce),
     .we    (tone_write_1_q),
     .addr  (tone_addr),
-    .wdata (tone_wdata_q),
+    .wdata ({16'd0, tone_wdata_q}),
     .rdata (tone_1_rdata)
   );
 
@@ -343,30 +375,26 @@ module nwl_crs_profile
   // Bin power
   // --------------------------------------------------------------------------
 
-  // Steps: 0 input, 1 products of 12-bit halves, 2 pair sums, 3 total,
-  // 4 power, 5 accumulated word to the profile.
-  logic               power_port_1_q [6];
-  logic [7:0]         power_bin_q    [6];
-  logic [5:0]         power_last_q;
-  logic signed [23:0] power_re_q;
-  logic signed [23:0] power_im_q;
+  // Steps: 0 input register, 1 products of 12-bit halves, 2 pair sums,
+  // 3 total, 4 power, 5 accumulated word to the profile.
+  logic               power_port_1_q [1:5];
+  logic [7:0]         power_bin_q    [1:5];
+  logic [5:1]         power_last_q;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       power_valid_q <= '0;
       power_last_q  <= '0;
     end else begin
-      power_valid_q <= {power_valid_q[4:0], power_take};
-      power_last_q  <= {power_last_q[4:0], power_take & fft_last & (fft_tag == TAG_PORT_1)};
+      power_valid_q <= {power_valid_q[4:1], power_take};
+      power_last_q  <= {power_last_q[4:1], power_take & in_last_q & (in_tag_q == TAG_PORT_1)};
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    power_port_1_q[0] <= fft_tag == TAG_PORT_1;
-    power_bin_q[0]    <= fft_bin;
-    power_re_q        <= fft_re;
-    power_im_q        <= fft_im;
-    for (int k = 1; k < 6; k++) begin
+    power_port_1_q[1] <= in_tag_q == TAG_PORT_1;
+    power_bin_q[1]    <= in_bin_q;
+    for (int k = 2; k < 6; k++) begin
       power_port_1_q[k] <= power_port_1_q[k-1];
       power_bin_q[k]    <= power_bin_q[k-1];
     end
@@ -384,18 +412,18 @@ module nwl_crs_profile
   logic signed [24:0] im_cross_q;
   logic [23:0]        im_low_square_q;
 
-  assign re_high = power_re_q[23:12];
-  assign re_low  = $signed({1'b0, power_re_q[11:0]});
-  assign im_high = power_im_q[23:12];
-  assign im_low  = $signed({1'b0, power_im_q[11:0]});
+  assign re_high = in_re_q[23:12];
+  assign re_low  = $signed({1'b0, in_re_q[11:0]});
+  assign im_high = in_im_q[23:12];
+  assign im_low  = $signed({1'b0, in_im_q[11:0]});
 
   always_ff @(posedge unit_clk) begin
     re_high_square_q <= re_high * re_high;
     re_cross_q       <= re_high * re_low;
-    re_low_square_q  <= power_re_q[11:0] * power_re_q[11:0];
+    re_low_square_q  <= in_re_q[11:0] * in_re_q[11:0];
     im_high_square_q <= im_high * im_high;
     im_cross_q       <= im_high * im_low;
-    im_low_square_q  <= power_im_q[11:0] * power_im_q[11:0];
+    im_low_square_q  <= in_im_q[11:0] * in_im_q[11:0];
   end
 
   logic signed [24:0] high_square_q;
@@ -440,8 +468,8 @@ module nwl_crs_profile
   logic [63:0] profile_rdata;
   logic        profile_wen_q;
   logic [6:0]  profile_waddr_q;
-  logic [63:0] profile_wdata_q;
-  logic [63:0] profile_wmask_q;
+  logic [31:0] profile_wdata_q;
+  logic        profile_high_q;
   logic [31:0] old_value;
   logic [32:0] accumulated;
   logic [6:0]  scan_bin_q;
@@ -459,13 +487,13 @@ module nwl_crs_profile
 
   always_ff @(posedge unit_clk) begin
     profile_waddr_q <= power_bin_q[4][6:0];
-    profile_wmask_q <= power_bin_q[4][7] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    profile_high_q  <= power_bin_q[4][7];
     if (!power_port_1_q[4]) begin
-      profile_wdata_q <= {power_q, power_q};
+      profile_wdata_q <= power_q;
     end else if (accumulated[32]) begin
-      profile_wdata_q <= {64{1'b1}};
+      profile_wdata_q <= 32'hffff_ffff;
     end else begin
-      profile_wdata_q <= {accumulated[31:0], accumulated[31:0]};
+      profile_wdata_q <= accumulated[31:0];
     end
   end
 
@@ -483,8 +511,8 @@ module nwl_crs_profile
     .clk   (clk),
     .wen   (profile_wen_q),
     .waddr (profile_waddr_q),
-    .wdata (profile_wdata_q),
-    .wmask (profile_wmask_q),
+    .wdata ({profile_wdata_q, profile_wdata_q}),
+    .wmask ({{32{profile_high_q}}, {32{~profile_high_q}}}),
     .ren   (profile_ren),
     .raddr (profile_raddr),
     .rdata (profile_rdata)
@@ -555,7 +583,7 @@ module nwl_crs_profile
       first_bin     <= 8'd0;
       peak_value    <= 32'd0;
       first_found_q <= 1'b0;
-    end else if (search_start) begin
+    end else if (search_start & (state_q == IDLE)) begin
       peak_bin      <= 8'd0;
       first_bin     <= 8'd0;
       peak_value    <= 32'd0;

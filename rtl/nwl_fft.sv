@@ -62,7 +62,8 @@ module nwl_fft
   // Input selection
   // --------------------------------------------------------------------------
 
-  // The stage 0 path carries 25 bits, because the conjugate of a tone with an
+  // A tone enters as it comes and is conjugated in the first butterfly. The
+  // stage 0 path carries 25 bits, because the conjugate of a tone with an
   // imaginary part of -2^23 is +2^23.
   logic               in_first;
   logic [2:0]         in_tag;
@@ -86,8 +87,28 @@ module nwl_fft
       in_tag     = tone_tag;
       in_inverse = 1'b1;
       in_re      = {tone_re[23], tone_re};
-      in_im      = -{tone_im[23], tone_im};
+      in_im      = {tone_im[23], tone_im};
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  // The inputs are registered right after the source selection, because they
+  // arrive over long wires from the derotator and the CRS unit.
+  logic               input_first_q;
+  logic [2:0]         input_tag_q;
+  logic               input_conjugate_q;
+  logic signed [24:0] input_re_q;
+  logic signed [24:0] input_im_q;
+
+  always_ff @(posedge unit_clk) begin
+    input_first_q     <= in_first;
+    input_tag_q       <= in_tag;
+    input_conjugate_q <= in_inverse;
+    input_re_q        <= in_re;
+    input_im_q        <= in_im;
   end
 
   // --------------------------------------------------------------------------
@@ -101,8 +122,8 @@ module nwl_fft
   logic [2:0] previous_tag_q;
   logic       symbol_inverse_q;
   logic       previous_inverse_q;
-  logic [7:0] in_position;
-  logic       in_start;
+  logic [7:0] input_position;
+  logic       input_start;
   logic [2:0] current_tag;
   logic [2:0] before_tag;
   logic       current_inverse;
@@ -110,14 +131,14 @@ module nwl_fft
   logic [2:0] slot_tag;
   logic       slot_inverse;
 
-  assign in_position     = in_first ? 8'd0 : count_q;
-  assign in_start        = in_position == 8'd0;
-  assign current_tag     = in_start ? in_tag : symbol_tag_q;
-  assign before_tag      = in_start ? symbol_tag_q : previous_tag_q;
-  assign current_inverse = in_start ? in_inverse : symbol_inverse_q;
-  assign before_inverse  = in_start ? symbol_inverse_q : previous_inverse_q;
-  assign slot_tag        = (in_position == 8'd255) ? current_tag : before_tag;
-  assign slot_inverse    = (in_position == 8'd255) ? current_inverse : before_inverse;
+  assign input_position  = input_first_q ? 8'd0 : count_q;
+  assign input_start     = input_position == 8'd0;
+  assign current_tag     = input_start ? input_tag_q : symbol_tag_q;
+  assign before_tag      = input_start ? symbol_tag_q : previous_tag_q;
+  assign current_inverse = input_start ? input_conjugate_q : symbol_inverse_q;
+  assign before_inverse  = input_start ? symbol_inverse_q : previous_inverse_q;
+  assign slot_tag        = (input_position == 8'd255) ? current_tag : before_tag;
+  assign slot_inverse    = (input_position == 8'd255) ? current_inverse : before_inverse;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,8 +147,8 @@ module nwl_fft
       previous_tag_q     <= 3'd0;
       symbol_inverse_q   <= 1'b0;
       previous_inverse_q <= 1'b0;
-    end else if (in_valid) begin
-      count_q            <= in_position + 8'd1;
+    end else if (valid_q[STEP_INPUT]) begin
+      count_q            <= input_position + 8'd1;
       symbol_tag_q       <= current_tag;
       previous_tag_q     <= before_tag;
       symbol_inverse_q   <= current_inverse;
@@ -139,9 +160,9 @@ module nwl_fft
   // Step pipeline
   // --------------------------------------------------------------------------
 
-  logic [7:0] position_q [STEPS-1];
-  logic [2:0] tag_q      [STEPS-1];
-  logic       inverse_q  [STEPS-1];
+  logic [7:0] position_q [STEP_0A:STEPS-2];
+  logic [2:0] tag_q      [STEP_0A:STEPS-2];
+  logic       inverse_q  [STEP_0A:STEPS-2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,10 +173,10 @@ module nwl_fft
   end
 
   always_ff @(posedge unit_clk) begin
-    position_q[STEP_INPUT] <= in_position;
-    tag_q[STEP_INPUT]      <= slot_tag;
-    inverse_q[STEP_INPUT]  <= slot_inverse;
-    for (int k = 1; k < STEPS - 1; k++) begin
+    position_q[STEP_0A] <= input_position;
+    tag_q[STEP_0A]      <= slot_tag;
+    inverse_q[STEP_0A]  <= slot_inverse;
+    for (int k = STEP_0A + 1; k < STEPS - 1; k++) begin
       position_q[k] <= position_q[k-1];
       tag_q[k]      <= tag_q[k-1];
       inverse_q[k]  <= inverse_q[k-1];
@@ -174,7 +195,7 @@ module nwl_fft
   logic [7:0] element_3b;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign element_0a = position_q[STEP_0A-1];
+  assign element_0a = input_position;
   assign element_0b = position_q[STEP_0B-1] - 8'd128;
   assign element_1a = position_q[STEP_1A-1] - 8'd192;
   assign element_1b = position_q[STEP_1B-1] - 8'd224;
@@ -182,18 +203,6 @@ module nwl_fft
   assign element_2b = position_q[STEP_2B-1] - 8'd248;
   assign element_3a = position_q[STEP_3A-1] - 8'd252;
   assign element_3b = position_q[STEP_3B-1] - 8'd254;
-
-  // --------------------------------------------------------------------------
-  // Input register
-  // --------------------------------------------------------------------------
-
-  logic signed [24:0] input_re_q;
-  logic signed [24:0] input_im_q;
-
-  always_ff @(posedge unit_clk) begin
-    input_re_q <= in_re;
-    input_im_q <= in_im;
-  end
 
   // --------------------------------------------------------------------------
   // Stage 0, butterfly I, delay 128 in a register file
@@ -208,7 +217,7 @@ module nwl_fft
   logic [6:0]         delay_128_raddr;
   logic               delay_128_wen_q;
   logic [6:0]         delay_128_waddr_q;
-  logic [63:0]        delay_128_wdata_q;
+  logic [49:0]        delay_128_wdata_q;
   logic signed [24:0] stage_0a_re;
   logic signed [24:0] stage_0a_im;
   logic signed [24:0] feed_128_re;
@@ -221,16 +230,17 @@ module nwl_fft
   nwl_fft_butterfly #(
     .WIDTH (25)
   ) u_butterfly_0a (
-    .second  (element_0a[7]),
-    .rotate  (1'b0),
-    .u_re    (delay_128_rdata[24:0]),
-    .u_im    (delay_128_rdata[49:25]),
-    .v_re    (input_re_q),
-    .v_im    (input_im_q),
-    .out_re  (stage_0a_re),
-    .out_im  (stage_0a_im),
-    .feed_re (feed_128_re),
-    .feed_im (feed_128_im)
+    .second    (element_0a[7]),
+    .rotate    (1'b0),
+    .conjugate (input_conjugate_q),
+    .u_re      (delay_128_rdata[24:0]),
+    .u_im      (delay_128_rdata[49:25]),
+    .v_re      (input_re_q),
+    .v_im      (input_im_q),
+    .out_re    (stage_0a_re),
+    .out_im    (stage_0a_im),
+    .feed_re   (feed_128_re),
+    .feed_im   (feed_128_im)
   );
 
   always_ff @(posedge clk) begin
@@ -243,7 +253,7 @@ module nwl_fft
 
   always_ff @(posedge unit_clk) begin
     delay_128_waddr_q <= element_0a[6:0];
-    delay_128_wdata_q <= {14'd0, feed_128_im, feed_128_re};
+    delay_128_wdata_q <= {feed_128_im, feed_128_re};
     stage_0a_re_q     <= stage_0a_re;
     stage_0a_im_q     <= stage_0a_im;
   end
@@ -252,7 +262,7 @@ module nwl_fft
     .clk   (clk),
     .wen   (delay_128_wen_q),
     .waddr (delay_128_waddr_q),
-    .wdata (delay_128_wdata_q),
+    .wdata ({14'd0, delay_128_wdata_q}),
     .wmask ({64{1'b1}}),
     .ren   (valid_q[STEP_0A-1]),
     .raddr (delay_128_raddr),
@@ -269,7 +279,7 @@ module nwl_fft
   logic [5:0]         delay_64_raddr;
   logic               delay_64_wen_q;
   logic [5:0]         delay_64_waddr_q;
-  logic [63:0]        delay_64_wdata_q;
+  logic [49:0]        delay_64_wdata_q;
   logic signed [24:0] stage_0b_re;
   logic signed [24:0] stage_0b_im;
   logic signed [24:0] feed_64_re;
@@ -282,16 +292,17 @@ module nwl_fft
   nwl_fft_butterfly #(
     .WIDTH (25)
   ) u_butterfly_0b (
-    .second  (element_0b[6]),
-    .rotate  (element_0b[7]),
-    .u_re    (delay_64_rdata[24:0]),
-    .u_im    (delay_64_rdata[49:25]),
-    .v_re    (stage_0a_re_q),
-    .v_im    (stage_0a_im_q),
-    .out_re  (stage_0b_re),
-    .out_im  (stage_0b_im),
-    .feed_re (feed_64_re),
-    .feed_im (feed_64_im)
+    .second    (element_0b[6]),
+    .rotate    (element_0b[7]),
+    .conjugate (1'b0),
+    .u_re      (delay_64_rdata[24:0]),
+    .u_im      (delay_64_rdata[49:25]),
+    .v_re      (stage_0a_re_q),
+    .v_im      (stage_0a_im_q),
+    .out_re    (stage_0b_re),
+    .out_im    (stage_0b_im),
+    .feed_re   (feed_64_re),
+    .feed_im   (feed_64_im)
   );
 
   always_ff @(posedge clk) begin
@@ -304,7 +315,7 @@ module nwl_fft
 
   always_ff @(posedge unit_clk) begin
     delay_64_waddr_q <= element_0b[5:0];
-    delay_64_wdata_q <= {14'd0, feed_64_im, feed_64_re};
+    delay_64_wdata_q <= {feed_64_im, feed_64_re};
     stage_0b_re_q    <= stage_0b_re;
     stage_0b_im_q    <= stage_0b_im;
   end
@@ -313,7 +324,7 @@ module nwl_fft
     .clk   (clk),
     .wen   (delay_64_wen_q),
     .waddr (delay_64_waddr_q),
-    .wdata (delay_64_wdata_q),
+    .wdata ({14'd0, delay_64_wdata_q}),
     .wmask ({64{1'b1}}),
     .ren   (valid_q[STEP_0B-1]),
     .raddr (delay_64_raddr),
@@ -325,8 +336,9 @@ module nwl_fft
   // --------------------------------------------------------------------------
 
   // The exponent is R(q) k 4^s for quarter q and index k of the element within
-  // its block, with R = (0, 2, 1, 3). It is registered one step before the
-  // table lookup, which is registered with the butterfly II result.
+  // its block, with R = (0, 2, 1, 3). It is registered with the butterfly II
+  // result, and the table lookup with the twiddle pre-add a step later. The
+  // table gives c, d - c and c + d of W = c + jd for the three-multiplier product.
   function automatic logic [7:0] twiddle_exponent(input logic [1:0] quarter, input logic [5:0] index);
     logic [7:0] single;
     single = {2'b00, index};
@@ -343,30 +355,36 @@ module nwl_fft
   logic [7:0] twiddle_1_element;
   logic [7:0] twiddle_2_element;
   // verilator lint_on UNUSEDSIGNAL
-  logic [7:0] exponent_0_q;
-  logic [7:0] exponent_1_q;
-  logic [7:0] exponent_2_q;
+  logic [7:0]         exponent_0_q;
+  logic [7:0]         exponent_1_q;
+  logic [7:0]         exponent_2_q;
   logic signed [15:0] coef_0_re_q;
-  logic signed [15:0] coef_0_im_q;
+  logic signed [15:0] coef_0_difference_q;
+  logic signed [15:0] coef_0_sum_q;
   logic signed [15:0] coef_1_re_q;
-  logic signed [15:0] coef_1_im_q;
+  logic signed [15:0] coef_1_difference_q;
+  logic signed [15:0] coef_1_sum_q;
   logic signed [15:0] coef_2_re_q;
-  logic signed [15:0] coef_2_im_q;
+  logic signed [15:0] coef_2_difference_q;
+  logic signed [15:0] coef_2_sum_q;
 
-  assign twiddle_0_element = position_q[STEP_0B-2] - 8'd192;
-  assign twiddle_1_element = position_q[STEP_1B-2] - 8'd240;
-  assign twiddle_2_element = position_q[STEP_2B-2] - 8'd252;
+  assign twiddle_0_element = position_q[STEP_0B-1] - 8'd192;
+  assign twiddle_1_element = position_q[STEP_1B-1] - 8'd240;
+  assign twiddle_2_element = position_q[STEP_2B-1] - 8'd252;
 
   always_ff @(posedge unit_clk) begin
-    exponent_0_q <= twiddle_exponent(twiddle_0_element[7:6], twiddle_0_element[5:0]);
-    exponent_1_q <= twiddle_exponent(twiddle_1_element[5:4], {2'b00, twiddle_1_element[3:0]}) << 2;
-    exponent_2_q <= twiddle_exponent(twiddle_2_element[3:2], {4'b0000, twiddle_2_element[1:0]}) << 4;
-    coef_0_re_q  <= TWIDDLE_RE[exponent_0_q];
-    coef_0_im_q  <= TWIDDLE_IM[exponent_0_q];
-    coef_1_re_q  <= TWIDDLE_RE[exponent_1_q];
-    coef_1_im_q  <= TWIDDLE_IM[exponent_1_q];
-    coef_2_re_q  <= TWIDDLE_RE[exponent_2_q];
-    coef_2_im_q  <= TWIDDLE_IM[exponent_2_q];
+    exponent_0_q        <= twiddle_exponent(twiddle_0_element[7:6], twiddle_0_element[5:0]);
+    exponent_1_q        <= twiddle_exponent(twiddle_1_element[5:4], {2'b00, twiddle_1_element[3:0]}) << 2;
+    exponent_2_q        <= twiddle_exponent(twiddle_2_element[3:2], {4'b0000, twiddle_2_element[1:0]}) << 4;
+    coef_0_re_q         <= TWIDDLE_RE[exponent_0_q];
+    coef_0_difference_q <= TWIDDLE_IM[exponent_0_q] - TWIDDLE_RE[exponent_0_q];
+    coef_0_sum_q        <= TWIDDLE_RE[exponent_0_q] + TWIDDLE_IM[exponent_0_q];
+    coef_1_re_q         <= TWIDDLE_RE[exponent_1_q];
+    coef_1_difference_q <= TWIDDLE_IM[exponent_1_q] - TWIDDLE_RE[exponent_1_q];
+    coef_1_sum_q        <= TWIDDLE_RE[exponent_1_q] + TWIDDLE_IM[exponent_1_q];
+    coef_2_re_q         <= TWIDDLE_RE[exponent_2_q];
+    coef_2_difference_q <= TWIDDLE_IM[exponent_2_q] - TWIDDLE_RE[exponent_2_q];
+    coef_2_sum_q        <= TWIDDLE_RE[exponent_2_q] + TWIDDLE_IM[exponent_2_q];
   end
 
   // --------------------------------------------------------------------------
@@ -379,13 +397,14 @@ module nwl_fft
   nwl_fft_twiddle #(
     .WIDTH (25)
   ) u_twiddle_0 (
-    .clk     (unit_clk),
-    .in_re   (stage_0b_re_q),
-    .in_im   (stage_0b_im_q),
-    .coef_re (coef_0_re_q),
-    .coef_im (coef_0_im_q),
-    .out_re  (twiddle_0_re),
-    .out_im  (twiddle_0_im)
+    .clk             (unit_clk),
+    .in_re           (stage_0b_re_q),
+    .in_im           (stage_0b_im_q),
+    .coef_re         (coef_0_re_q),
+    .coef_difference (coef_0_difference_q),
+    .coef_sum        (coef_0_sum_q),
+    .out_re          (twiddle_0_re),
+    .out_im          (twiddle_0_im)
   );
 
   // --------------------------------------------------------------------------
@@ -410,16 +429,17 @@ module nwl_fft
   logic signed [23:0] stage_1b_im_q;
 
   nwl_fft_butterfly u_butterfly_1a (
-    .second  (element_1a[5]),
-    .rotate  (1'b0),
-    .u_re    (line_32_re),
-    .u_im    (line_32_im),
-    .v_re    (twiddle_0_re),
-    .v_im    (twiddle_0_im),
-    .out_re  (stage_1a_re),
-    .out_im  (stage_1a_im),
-    .feed_re (feed_32_re),
-    .feed_im (feed_32_im)
+    .second    (element_1a[5]),
+    .rotate    (1'b0),
+    .conjugate (1'b0),
+    .u_re      (line_32_re),
+    .u_im      (line_32_im),
+    .v_re      (twiddle_0_re),
+    .v_im      (twiddle_0_im),
+    .out_re    (stage_1a_re),
+    .out_im    (stage_1a_im),
+    .feed_re   (feed_32_re),
+    .feed_im   (feed_32_im)
   );
 
   nwl_fft_delay_line #(
@@ -436,16 +456,17 @@ module nwl_fft
   );
 
   nwl_fft_butterfly u_butterfly_1b (
-    .second  (element_1b[4]),
-    .rotate  (element_1b[5]),
-    .u_re    (line_16_re),
-    .u_im    (line_16_im),
-    .v_re    (stage_1a_re_q),
-    .v_im    (stage_1a_im_q),
-    .out_re  (stage_1b_re),
-    .out_im  (stage_1b_im),
-    .feed_re (feed_16_re),
-    .feed_im (feed_16_im)
+    .second    (element_1b[4]),
+    .rotate    (element_1b[5]),
+    .conjugate (1'b0),
+    .u_re      (line_16_re),
+    .u_im      (line_16_im),
+    .v_re      (stage_1a_re_q),
+    .v_im      (stage_1a_im_q),
+    .out_re    (stage_1b_re),
+    .out_im    (stage_1b_im),
+    .feed_re   (feed_16_re),
+    .feed_im   (feed_16_im)
   );
 
   nwl_fft_delay_line #(
@@ -472,13 +493,14 @@ module nwl_fft
   logic signed [23:0] twiddle_1_im;
 
   nwl_fft_twiddle u_twiddle_1 (
-    .clk     (unit_clk),
-    .in_re   (stage_1b_re_q),
-    .in_im   (stage_1b_im_q),
-    .coef_re (coef_1_re_q),
-    .coef_im (coef_1_im_q),
-    .out_re  (twiddle_1_re),
-    .out_im  (twiddle_1_im)
+    .clk             (unit_clk),
+    .in_re           (stage_1b_re_q),
+    .in_im           (stage_1b_im_q),
+    .coef_re         (coef_1_re_q),
+    .coef_difference (coef_1_difference_q),
+    .coef_sum        (coef_1_sum_q),
+    .out_re          (twiddle_1_re),
+    .out_im          (twiddle_1_im)
   );
 
   // --------------------------------------------------------------------------
@@ -503,16 +525,17 @@ module nwl_fft
   logic signed [23:0] stage_2b_im_q;
 
   nwl_fft_butterfly u_butterfly_2a (
-    .second  (element_2a[3]),
-    .rotate  (1'b0),
-    .u_re    (line_8_re),
-    .u_im    (line_8_im),
-    .v_re    (twiddle_1_re),
-    .v_im    (twiddle_1_im),
-    .out_re  (stage_2a_re),
-    .out_im  (stage_2a_im),
-    .feed_re (feed_8_re),
-    .feed_im (feed_8_im)
+    .second    (element_2a[3]),
+    .rotate    (1'b0),
+    .conjugate (1'b0),
+    .u_re      (line_8_re),
+    .u_im      (line_8_im),
+    .v_re      (twiddle_1_re),
+    .v_im      (twiddle_1_im),
+    .out_re    (stage_2a_re),
+    .out_im    (stage_2a_im),
+    .feed_re   (feed_8_re),
+    .feed_im   (feed_8_im)
   );
 
   nwl_fft_delay_line #(
@@ -529,16 +552,17 @@ module nwl_fft
   );
 
   nwl_fft_butterfly u_butterfly_2b (
-    .second  (element_2b[2]),
-    .rotate  (element_2b[3]),
-    .u_re    (line_4_re),
-    .u_im    (line_4_im),
-    .v_re    (stage_2a_re_q),
-    .v_im    (stage_2a_im_q),
-    .out_re  (stage_2b_re),
-    .out_im  (stage_2b_im),
-    .feed_re (feed_4_re),
-    .feed_im (feed_4_im)
+    .second    (element_2b[2]),
+    .rotate    (element_2b[3]),
+    .conjugate (1'b0),
+    .u_re      (line_4_re),
+    .u_im      (line_4_im),
+    .v_re      (stage_2a_re_q),
+    .v_im      (stage_2a_im_q),
+    .out_re    (stage_2b_re),
+    .out_im    (stage_2b_im),
+    .feed_re   (feed_4_re),
+    .feed_im   (feed_4_im)
   );
 
   nwl_fft_delay_line #(
@@ -565,13 +589,14 @@ module nwl_fft
   logic signed [23:0] twiddle_2_im;
 
   nwl_fft_twiddle u_twiddle_2 (
-    .clk     (unit_clk),
-    .in_re   (stage_2b_re_q),
-    .in_im   (stage_2b_im_q),
-    .coef_re (coef_2_re_q),
-    .coef_im (coef_2_im_q),
-    .out_re  (twiddle_2_re),
-    .out_im  (twiddle_2_im)
+    .clk             (unit_clk),
+    .in_re           (stage_2b_re_q),
+    .in_im           (stage_2b_im_q),
+    .coef_re         (coef_2_re_q),
+    .coef_difference (coef_2_difference_q),
+    .coef_sum        (coef_2_sum_q),
+    .out_re          (twiddle_2_re),
+    .out_im          (twiddle_2_im)
   );
 
   // --------------------------------------------------------------------------
@@ -596,16 +621,17 @@ module nwl_fft
   logic signed [23:0] stage_3b_im_q;
 
   nwl_fft_butterfly u_butterfly_3a (
-    .second  (element_3a[1]),
-    .rotate  (1'b0),
-    .u_re    (line_2_re),
-    .u_im    (line_2_im),
-    .v_re    (twiddle_2_re),
-    .v_im    (twiddle_2_im),
-    .out_re  (stage_3a_re),
-    .out_im  (stage_3a_im),
-    .feed_re (feed_2_re),
-    .feed_im (feed_2_im)
+    .second    (element_3a[1]),
+    .rotate    (1'b0),
+    .conjugate (1'b0),
+    .u_re      (line_2_re),
+    .u_im      (line_2_im),
+    .v_re      (twiddle_2_re),
+    .v_im      (twiddle_2_im),
+    .out_re    (stage_3a_re),
+    .out_im    (stage_3a_im),
+    .feed_re   (feed_2_re),
+    .feed_im   (feed_2_im)
   );
 
   nwl_fft_delay_line #(
@@ -622,16 +648,17 @@ module nwl_fft
   );
 
   nwl_fft_butterfly u_butterfly_3b (
-    .second  (element_3b[0]),
-    .rotate  (element_3b[1]),
-    .u_re    (line_1_re),
-    .u_im    (line_1_im),
-    .v_re    (stage_3a_re_q),
-    .v_im    (stage_3a_im_q),
-    .out_re  (stage_3b_re),
-    .out_im  (stage_3b_im),
-    .feed_re (feed_1_re),
-    .feed_im (feed_1_im)
+    .second    (element_3b[0]),
+    .rotate    (element_3b[1]),
+    .conjugate (1'b0),
+    .u_re      (line_1_re),
+    .u_im      (line_1_im),
+    .v_re      (stage_3a_re_q),
+    .v_im      (stage_3a_im_q),
+    .out_re    (stage_3b_re),
+    .out_im    (stage_3b_im),
+    .feed_re   (feed_1_re),
+    .feed_im   (feed_1_im)
   );
 
   nwl_fft_delay_line #(

@@ -46,65 +46,82 @@ module nwl_sss_detector
   // Unit clock gate
   // --------------------------------------------------------------------------
 
-  logic       take;
-  logic       finish;
-  logic [3:0] bin_valid_q;
-  logic [4:0] finish_q;
+  logic       port_take;
+  logic       in_valid_q;
+  logic [3:1] bin_valid_q;
+  logic [4:1] finish_q;
   logic       unit_clk;
 
-  assign take   = fft_valid & ((fft_tag == TAG_PSS) | (fft_tag == TAG_SSS))
-                & (((fft_bin >= 8'd1) & (fft_bin <= 8'd31)) | (fft_bin >= 8'd225));
-  assign finish = fft_valid & (fft_tag == TAG_SSS) & fft_last;
+  assign port_take = fft_valid & ((fft_tag == TAG_PSS) | (fft_tag == TAG_SSS));
 
   nwl_clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (take | finish | (|bin_valid_q) | (|finish_q) | (state_q != IDLE) | rst),
+    .enable      (port_take | in_valid_q | (|bin_valid_q) | (|finish_q) | (state_q != IDLE) | rst),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
   // --------------------------------------------------------------------------
+  // Step 0: input register
+  // --------------------------------------------------------------------------
+
+  // The FFT outputs arrive over a long wire, so they are registered as they come.
+  logic               in_sss_q;
+  logic [7:0]         in_bin_q;
+  logic               in_last_q;
+  logic signed [19:0] input_re_q;
+  logic signed [19:0] input_im_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= port_take;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    in_sss_q   <= fft_tag == TAG_SSS;
+    in_bin_q   <= fft_bin;
+    in_last_q  <= fft_last;
+    input_re_q <= fft_re[23:4];
+    input_im_q <= fft_im[23:4];
+  end
+
+  // --------------------------------------------------------------------------
   // Bin pipeline control
   // --------------------------------------------------------------------------
 
-  // Step 0 takes the bin, step 1 scales it and selects the coefficient, steps 2
+  // Step 0 holds the bin, step 1 scales it and selects the coefficient, steps 2
   // and 3 multiply, and the result enters the estimate line or the bit register
   // at the end of step 3.
-  logic       sss_q     [4];
-  logic [5:0] element_q [4];
+  logic       take;
+  logic       finish;
   logic [5:0] in_element;
+  logic       sss_q     [1:3];
+  logic [5:0] element_q [1:3];
 
-  assign in_element = (fft_bin >= 8'd225) ? 6'(fft_bin - 8'd225) : 6'(fft_bin + 8'd30);
+  assign take       = in_valid_q & (((in_bin_q >= 8'd1) & (in_bin_q <= 8'd31)) | (in_bin_q >= 8'd225));
+  assign finish     = in_valid_q & in_sss_q & in_last_q;
+  assign in_element = (in_bin_q >= 8'd225) ? 6'(in_bin_q - 8'd225) : 6'(in_bin_q + 8'd30);
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       bin_valid_q <= '0;
       finish_q    <= '0;
     end else begin
-      bin_valid_q <= {bin_valid_q[2:0], take};
-      finish_q    <= {finish_q[3:0], finish};
+      bin_valid_q <= {bin_valid_q[2:1], take};
+      finish_q    <= {finish_q[3:1], finish};
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    sss_q[0]     <= fft_tag == TAG_SSS;
-    element_q[0] <= in_element;
-    for (int k = 1; k < 4; k++) begin
+    sss_q[1]     <= in_sss_q;
+    element_q[1] <= in_element;
+    for (int k = 2; k < 4; k++) begin
       sss_q[k]     <= sss_q[k-1];
       element_q[k] <= element_q[k-1];
     end
-  end
-
-  // --------------------------------------------------------------------------
-  // Step 0: input
-  // --------------------------------------------------------------------------
-
-  logic signed [19:0] input_re_q;
-  logic signed [19:0] input_im_q;
-
-  always_ff @(posedge unit_clk) begin
-    input_re_q <= fft_re[23:4];
-    input_im_q <= fft_im[23:4];
   end
 
   // --------------------------------------------------------------------------
@@ -138,12 +155,12 @@ module nwl_sss_detector
   always_ff @(posedge unit_clk) begin
     scaled_re_q <= sat16_from20(input_re_q);
     scaled_im_q <= sat16_from20(input_im_q);
-    if (sss_q[0]) begin
+    if (in_sss_q) begin
       coef_a_q <= head_re;
       coef_b_q <= head_im;
     end else begin
-      coef_a_q <= 16'(ZC_RE[root][element_q[0]]);
-      coef_b_q <= 16'(ZC_IM[root][element_q[0]]);
+      coef_a_q <= 16'(ZC_RE[root][in_element]);
+      coef_b_q <= 16'(ZC_IM[root][in_element]);
     end
   end
 
@@ -223,7 +240,7 @@ module nwl_sss_detector
   logic               estimate_clk;
 
   assign estimate_load  = bin_valid_q[3] & ~sss_q[3];
-  assign estimate_shift = estimate_load | (bin_valid_q[0] & sss_q[0]);
+  assign estimate_shift = estimate_load | (take & in_sss_q);
   assign estimate_re    = sat16_from23(real_q);
   assign estimate_im    = sat16_from23(imag_q);
 
