@@ -54,6 +54,7 @@ module nwl_crs_profile
   logic       in_valid_q;
   logic [1:0] pilot_valid_q;
   logic [5:1] power_valid_q;
+  logic       read_pending_q;
   logic       read_active_q;
   logic       read_valid_q;
   logic       unit_clk;
@@ -64,7 +65,7 @@ module nwl_crs_profile
   nwl_clock_gate u_gate_unit (
     .clk         (clk),
     .enable      (port_take | in_valid_q | ifft_start | (|pilot_valid_q) | (|power_valid_q)
-                  | read_active_q | read_valid_q | (state_q != IDLE) | rst),
+                  | read_pending_q | read_active_q | read_valid_q | (state_q != IDLE) | rst),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -269,7 +270,12 @@ module nwl_crs_profile
   // Tone readout to the FFT
   // --------------------------------------------------------------------------
 
-  // Port 0 then port 1, 256 addresses each, zero where no pilot lies
+  // Port 0 then port 1, 256 addresses each, zero where no pilot lies. The
+  // start can come while the last pilots of symbol 4 are still on their way
+  // into the single-port buffers, so the readout waits until no write is left.
+  logic        write_idle;
+  logic        start_request;
+  logic        read_begin;
   logic [8:0]  read_count_q;
   logic        read_port_1_q;
   logic [7:0]  read_address_q;
@@ -282,18 +288,24 @@ module nwl_crs_profile
   logic        read_in_band;
   logic        read_pilot;
 
+  assign write_idle    = ~pilot_take & ~(|pilot_valid_q) & ~tone_write_0_q & ~tone_write_1_q;
+  assign start_request = ifft_start | read_pending_q;
+  assign read_begin    = start_request & write_idle;
+
   assign read_k       = read_count_q[7:0] + 8'd36;
   assign read_in_band = read_k <= 8'd71;
   assign read_pilot   = read_in_band & (2'(read_k % 8'd3) == offset_tone);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_active_q <= 1'b0;
-      read_valid_q  <= 1'b0;
-      read_count_q  <= 9'd0;
+      read_pending_q <= 1'b0;
+      read_active_q  <= 1'b0;
+      read_valid_q   <= 1'b0;
+      read_count_q   <= 9'd0;
     end else begin
-      read_valid_q <= read_active_q;
-      if (ifft_start) begin
+      read_pending_q <= start_request & ~write_idle;
+      read_valid_q   <= read_active_q;
+      if (read_begin) begin
         read_active_q <= 1'b1;
         read_count_q  <= 9'd0;
       end else if (read_active_q) begin
