@@ -28,7 +28,7 @@ module nwl_fft
 );
 
   // Pipeline steps: input, then per stage butterfly I and II and three twiddle
-  // steps, then output. Step k holds the sample that entered k cycles earlier.
+  // steps, then output. Step k holds the slot that was in step 0 k cycles earlier.
   localparam int STEPS       = 19;
   localparam int STEP_INPUT  = 0;
   localparam int STEP_0A     = 1;
@@ -115,8 +115,8 @@ module nwl_fft
   // Sample position and symbol tags
   // --------------------------------------------------------------------------
 
-  // Output slot p + 1 of the pipeline belongs to the symbol before the one that
-  // sample p belongs to, except slot 0, which belongs to the same symbol.
+  // The slot of sample p carries output p + 1 of the previous symbol, or, for
+  // p = 255, output 0 of its own symbol.
   logic [7:0] count_q;
   logic [2:0] symbol_tag_q;
   logic [2:0] previous_tag_q;
