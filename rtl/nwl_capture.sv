@@ -102,7 +102,7 @@ module nwl_capture (
   always_ff @(posedge count_clk) begin
     if (rst) begin
       sample_count_q <= '0;
-    end else if (fe_valid_q) begin
+    end else begin
       sample_count_q <= sample_count_q + 32'd1;
     end
   end
@@ -110,7 +110,7 @@ module nwl_capture (
   always_ff @(posedge stamp_clk) begin
     if (rst) begin
       timestamp_q <= '0;
-    end else if (capture_first) begin
+    end else begin
       timestamp_q <= sample_count_q;
     end
   end
@@ -134,9 +134,7 @@ module nwl_capture (
   );
 
   always_ff @(posedge pair_clk) begin
-    if (capture_sample && !odd_q) begin
-      pair_q <= fe_data_q;
-    end
+    pair_q <= fe_data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -212,15 +210,11 @@ module nwl_capture (
     end
 
     always_ff @(posedge address_clk) begin
-      if (select) begin
-        address_q <= request_word[10:0];
-      end
+      address_q <= request_word[10:0];
     end
 
     always_ff @(posedge data_clk) begin
-      if (write_select) begin
-        data_q <= write_data;
-      end
+      data_q <= write_data;
     end
 
     assign bank_ce[b]    = ce_q;

@@ -124,13 +124,16 @@ module nwl_host_stream (
   // A dump read takes its place when it is issued, and a dump word arriving
   // uses that place, so only records, reservations and pops change the space.
   logic       pop;
+  logic [4:0] space_kept;
   logic [4:0] space_q;
+
+  assign space_kept = space_q - 5'(record_valid) - 5'(dump_reserve);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       space_q <= 5'(DEPTH);
     end else begin
-      space_q <= space_q - 5'(record_valid) - 5'(dump_reserve) + 5'(pop);
+      space_q <= pop ? space_kept + 5'd1 : space_kept;
     end
   end
 
@@ -140,23 +143,30 @@ module nwl_host_stream (
   // Head register and array
   // ---------------------------------------------------------------------------
 
+  // Only the head's refill depends on m_axis_host_tready, which arrives late.
+  // A word pushed while the head leaves and the array is empty goes through
+  // the array, at the cost of one idle cycle on the port.
   logic        head_valid_q;
   logic [64:0] head_q;
   logic [64:0] array_q [ARRAY];
   logic [3:0]  read_pointer_q;
   logic [3:0]  write_pointer_q;
   logic [3:0]  array_count_q;
+  logic [3:0]  array_count_kept;
   logic        array_empty;
+  logic        head_refill;
   logic        head_from_array;
   logic        head_from_push;
   logic        array_push;
   logic        head_clk;
 
-  assign pop             = head_valid_q & m_axis_host_tready & ~rst;
-  assign array_empty     = (array_count_q == '0);
-  assign head_from_array = pop & ~array_empty;
-  assign head_from_push  = push & (~head_valid_q | (pop & array_empty));
-  assign array_push      = push & ~head_from_push;
+  assign pop              = head_valid_q & m_axis_host_tready;
+  assign head_refill      = ~head_valid_q | m_axis_host_tready;
+  assign array_empty      = (array_count_q == '0);
+  assign head_from_push   = push & ~head_valid_q & array_empty;
+  assign head_from_array  = head_refill & ~array_empty;
+  assign array_push       = push & ~head_from_push;
+  assign array_count_kept = array_count_q + 4'(array_push);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -165,18 +175,14 @@ module nwl_host_stream (
       write_pointer_q <= '0;
       array_count_q   <= '0;
     end else begin
-      if (head_from_array || head_from_push) begin
-        head_valid_q <= 1'b1;
-      end else if (pop) begin
-        head_valid_q <= 1'b0;
-      end
+      head_valid_q  <= head_from_array | head_from_push | (head_valid_q & ~m_axis_host_tready);
+      array_count_q <= head_from_array ? array_count_kept - 4'd1 : array_count_kept;
       if (head_from_array) begin
         read_pointer_q <= (read_pointer_q == 4'(ARRAY - 1)) ? '0 : read_pointer_q + 4'd1;
       end
       if (array_push) begin
         write_pointer_q <= (write_pointer_q == 4'(ARRAY - 1)) ? '0 : write_pointer_q + 4'd1;
       end
-      array_count_q <= array_count_q + 4'(array_push) - 4'(head_from_array);
     end
   end
 
@@ -197,31 +203,22 @@ module nwl_host_stream (
   end
 
   always_ff @(posedge head_clk) begin
-    if (head_from_array) begin
-      head_q <= array_word;
-    end else if (head_from_push) begin
-      head_q <= push_word;
-    end
+    head_q <= head_from_push ? push_word : array_word;
   end
 
   for (genvar e = 0; e < ARRAY; e++) begin : g_entry
-    logic        entry_write;
     logic        entry_clk;
     logic [64:0] entry_q;
 
-    assign entry_write = array_push & (write_pointer_q == 4'(e));
-
     nwl_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      (entry_write | rst),
+      .enable      ((array_push & (write_pointer_q == 4'(e))) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        entry_q <= push_word;
-      end
+      entry_q <= push_word;
     end
 
     assign array_q[e] = entry_q;

@@ -91,9 +91,7 @@ module nwl_replay_mux (
     );
 
     always_ff @(posedge read_clk) begin
-      if (select_q[0][b]) begin
-        data_q <= bank_rdata[b];
-      end
+      data_q <= bank_rdata[b];
     end
 
     assign read_q[b] = data_q;
@@ -105,16 +103,32 @@ module nwl_replay_mux (
 
   // A bank read register keeps its last word, so each one is masked by its
   // delayed select before the OR.
-  logic        stage_clk;
+  logic        group_clk;
+  logic        word_clk;
+  logic        output_clk;
   logic [38:0] group_d [2];
   logic [38:0] group_q [2];
   logic [38:0] word_q;
 
-  nwl_clock_gate u_gate_stage (
+  nwl_clock_gate u_gate_group (
     .clk         (clk),
-    .enable      (valid_q[1] | valid_q[2] | valid_q[3] | rst),
+    .enable      (valid_q[1] | rst),
     .test_enable (scan_en),
-    .gated_clk   (stage_clk)
+    .gated_clk   (group_clk)
+  );
+
+  nwl_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (valid_q[2] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  nwl_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (valid_q[3] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
   );
 
   always_comb begin
@@ -126,13 +140,12 @@ module nwl_replay_mux (
     end
   end
 
-  always_ff @(posedge stage_clk) begin
-    if (valid_q[1]) begin
-      group_q <= group_d;
-    end
-    if (valid_q[2]) begin
-      word_q <= group_q[0] | group_q[1];
-    end
+  always_ff @(posedge group_clk) begin
+    group_q <= group_d;
+  end
+
+  always_ff @(posedge word_clk) begin
+    word_q <= group_q[0] | group_q[1];
   end
 
   // ---------------------------------------------------------------------------
@@ -151,14 +164,12 @@ module nwl_replay_mux (
   assign sample1_re = 16'($signed(word_q[26:18])) << gain;
   assign sample1_im = 16'($signed(word_q[35:27])) << gain;
 
-  always_ff @(posedge stage_clk) begin
-    if (valid_q[3]) begin
-      replay_sample0_re <= sample0_re;
-      replay_sample0_im <= sample0_im;
-      replay_sample1_re <= sample1_re;
-      replay_sample1_im <= sample1_im;
-      replay_raw        <= word_q;
-    end
+  always_ff @(posedge output_clk) begin
+    replay_sample0_re <= sample0_re;
+    replay_sample0_im <= sample0_im;
+    replay_sample1_re <= sample1_re;
+    replay_sample1_im <= sample1_im;
+    replay_raw        <= word_q;
   end
 
   always_ff @(posedge clk) begin

@@ -120,7 +120,7 @@ module nwl_ring (
   always_ff @(posedge held_clk) begin
     if (!ring_rst_n) begin
       held_q <= '0;
-    end else if (taken) begin
+    end else begin
       held_q <= shift_q[41:0];
     end
   end
@@ -128,7 +128,7 @@ module nwl_ring (
   always_ff @(posedge status_clk) begin
     if (!ring_rst_n) begin
       status_q <= '0;
-    end else if (complete) begin
+    end else begin
       status_q <= snapshot_q;
     end
   end
@@ -184,10 +184,8 @@ module nwl_ring (
   );
 
   always_ff @(posedge take_clk) begin
-    if (take) begin
-      command_word <= held_q;
-      snapshot_q   <= status;
-    end
+    command_word <= held_q;
+    snapshot_q   <= status;
   end
 
 endmodule

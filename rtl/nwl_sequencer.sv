@@ -220,8 +220,14 @@ module nwl_sequencer (
   // Read engine
   // ---------------------------------------------------------------------------
 
+  logic [14:0] start_word_q;
+  logic [14:0] window_start_q;
+  logic        window_mode_q;
   logic [14:0] next_word_q;
+  logic [14:0] issue_word;
   logic [15:0] left_q;
+  logic        left_one_q;
+  logic        left_zero_q;
   logic        first_q;
   logic        toggle_q;
   logic [1:0]  pass_q;
@@ -237,7 +243,7 @@ module nwl_sequencer (
       S_SEARCH:   issue = 1'b1;
       S_CFO_READ: issue = 1'b1;
       S_FFT_READ: issue = ~toggle_q;
-      S_DUMP:     issue = ~dump_start & (left_q != '0) & (fifo_space != '0);
+      S_DUMP:     issue = ~dump_start & ~left_zero_q & (fifo_space != '0);
       default:    issue = 1'b0;
     endcase
   end
@@ -251,11 +257,15 @@ module nwl_sequencer (
     endcase
   end
 
-  assign issue_last   = issue & (left_q == 16'd1);
+  assign issue_word   = !first_q      ? next_word_q :
+                        window_mode_q ? window_start_q : start_word_q;
+  assign issue_last   = issue & left_one_q;
   assign dump_reserve = issue & (state_q == S_DUMP);
 
   // Window starts are relative to the candidate's lag in the first
-  // half-frame, so each one adds the half-frame to the table's offset.
+  // half-frame, so each one adds the half-frame to the table's offset. The
+  // start is registered from the window number every cycle and first used in
+  // the cycle after the setup, which keeps the adder off the issue path.
   logic [13:0] candidate_lag_q;
 
   always_comb begin
@@ -270,6 +280,10 @@ module nwl_sequencer (
   end
 
   always_ff @(posedge clk) begin
+    window_start_q <= window_start;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       rd_valid <= 1'b0;
     end else begin
@@ -279,7 +293,7 @@ module nwl_sequencer (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      rd_word  <= next_word_q;
+      rd_word  <= issue_word;
       rd_dest  <= issue_dest;
       rd_first <= first_q;
       rd_last  <= issue_last;
@@ -288,39 +302,58 @@ module nwl_sequencer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_word_q <= '0;
-      left_q      <= '0;
-      first_q     <= 1'b0;
-      toggle_q    <= 1'b0;
-      pass_q      <= '0;
+      start_word_q  <= '0;
+      window_mode_q <= 1'b0;
+      left_q        <= '0;
+      left_one_q    <= 1'b0;
+      left_zero_q   <= 1'b1;
+      first_q       <= 1'b0;
+      toggle_q      <= 1'b0;
+      pass_q        <= '0;
     end else if (search_begin) begin
-      next_word_q <= '0;
-      left_q      <= 16'(PASS_READS);
-      first_q     <= 1'b1;
-      pass_q      <= '0;
+      start_word_q  <= '0;
+      window_mode_q <= 1'b0;
+      left_q        <= 16'(PASS_READS);
+      left_one_q    <= 1'b0;
+      left_zero_q   <= 1'b0;
+      first_q       <= 1'b1;
+      pass_q        <= '0;
     end else if (dump_start) begin
-      next_word_q <= active_q.dump_start;
-      left_q      <= active_q.dump_length;
-      first_q     <= 1'b1;
+      start_word_q  <= active_q.dump_start;
+      window_mode_q <= 1'b0;
+      left_q        <= active_q.dump_length;
+      left_one_q    <= (active_q.dump_length == 16'd1);
+      left_zero_q   <= (active_q.dump_length == 16'd0);
+      first_q       <= 1'b1;
     end else if (state_q == S_SETUP) begin
-      next_word_q <= window_start;
-      left_q      <= window_length;
-      first_q     <= 1'b1;
-      toggle_q    <= 1'b0;
+      window_mode_q <= 1'b1;
+      left_q        <= window_length;
+      left_one_q    <= 1'b0;
+      left_zero_q   <= 1'b0;
+      first_q       <= 1'b1;
+      toggle_q      <= 1'b0;
     end else if (state_q == S_SEARCH && issue_last) begin
-      next_word_q <= '0;
-      left_q      <= 16'(PASS_READS);
-      first_q     <= 1'b1;
-      pass_q      <= pass_q + 2'd1;
+      left_q        <= 16'(PASS_READS);
+      left_one_q    <= 1'b0;
+      left_zero_q   <= 1'b0;
+      first_q       <= 1'b1;
+      pass_q        <= pass_q + 2'd1;
     end else begin
       if (issue) begin
-        next_word_q <= (next_word_q == 15'(WORDS - 1)) ? '0 : next_word_q + 15'd1;
         left_q      <= left_q - 16'd1;
+        left_one_q  <= (left_q == 16'd2);
+        left_zero_q <= left_one_q;
         first_q     <= 1'b0;
       end
       if (state_q == S_FFT_READ) begin
         toggle_q <= ~toggle_q;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      next_word_q <= (issue_word == 15'(WORDS - 1)) ? '0 : issue_word + 15'd1;
     end
   end
 
@@ -440,11 +473,9 @@ module nwl_sequencer (
   );
 
   always_ff @(posedge candidate_clk) begin
-    if (state_q == S_CANDIDATE) begin
-      candidate_lag_q    <= list_lag[candidate_q];
-      candidate_root     <= list_root[candidate_q];
-      candidate_metric_q <= list_metric[candidate_q];
-    end
+    candidate_lag_q    <= list_lag[candidate_q];
+    candidate_root     <= list_root[candidate_q];
+    candidate_metric_q <= list_metric[candidate_q];
   end
 
   assign candidate_final = ({1'b0, candidate_q} == candidates_q - 5'd1);
@@ -534,7 +565,7 @@ module nwl_sequencer (
         end
 
         S_DUMP: begin
-          if (!dump_start && left_q == '0) begin
+          if (!dump_start && left_zero_q) begin
             state_q <= S_IDLE;
           end else if (issue_last) begin
             state_q <= S_DUMP_DRAIN;
@@ -783,10 +814,8 @@ module nwl_sequencer (
   );
 
   always_ff @(posedge record_clk) begin
-    if (record_load) begin
-      record_data <= record_word;
-      record_last <= record_word_last;
-    end
+    record_data <= record_word;
+    record_last <= record_word_last;
   end
 
   // ---------------------------------------------------------------------------
