@@ -71,10 +71,12 @@ set_output_delay {*}$clk_outside -min 0   $host_outputs
 #------------------------------------------------------------------------------
 set clk_test_inputs  [get_ports {rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  {*}$clk_outside -max 0 $clk_test_inputs
-set_input_delay  {*}$clk_outside -min 0 $clk_test_inputs
-set_output_delay {*}$clk_outside -max 0 $clk_test_outputs
-set_output_delay {*}$clk_outside -min 0 $clk_test_outputs
+# Reset and scan have no budget in the specification; a nominal 10 ps stands
+# for the outside wire, so that every port carries a delay above zero
+set_input_delay  {*}$clk_outside -max 10 $clk_test_inputs
+set_input_delay  {*}$clk_outside -min 0  $clk_test_inputs
+set_output_delay {*}$clk_outside -max 10 $clk_test_outputs
+set_output_delay {*}$clk_outside -min 0  $clk_test_outputs
 
 # rst_n is asynchronous and enters the two-flop reset synchronizer, so its
 # path is bounded to one core period and has no hold check
@@ -93,10 +95,10 @@ set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 8000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
-set_input_delay  {*}$ring_outside -max 0 [get_ports {scan_in[16]}]
-set_input_delay  {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[16]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
+set_input_delay  {*}$ring_outside -max 10 [get_ports {scan_in[16]}]
+set_input_delay  {*}$ring_outside -min 0  [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_outside -max 10 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_outside -min 0  [get_ports {scan_out[16]}]
 
 #------------------------------------------------------------------------------
 # clk and ring_clk crossings

@@ -44,14 +44,16 @@ source /opt/signoff/sdc.tcl
 #------------------------------------------------------------------------------
 # clk: streams, reset and core chains
 #------------------------------------------------------------------------------
+# No port has a budget while the chains shift; a nominal 10 ps stands for the
+# outside wire, so that every port carries a delay above zero
 set clk_outside [at_mean_arrival clk]
 
 set clk_inputs  [get_ports {s_axis_fe_tdata[*] s_axis_fe_tvalid s_axis_host_tdata[*] s_axis_host_tlast s_axis_host_tvalid m_axis_host_tready rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_outputs [get_ports {s_axis_fe_tready m_axis_host_tdata[*] m_axis_host_tlast m_axis_host_tvalid s_axis_host_tready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  {*}$clk_outside -max 0 $clk_inputs
-set_input_delay  {*}$clk_outside -min 0 $clk_inputs
-set_output_delay {*}$clk_outside -max 0 $clk_outputs
-set_output_delay {*}$clk_outside -min 0 $clk_outputs
+set_input_delay  {*}$clk_outside -max 10 $clk_inputs
+set_input_delay  {*}$clk_outside -min 0  $clk_inputs
+set_output_delay {*}$clk_outside -max 10 $clk_outputs
+set_output_delay {*}$clk_outside -min 0  $clk_outputs
 
 #------------------------------------------------------------------------------
 # ring_clk: ring and its chain
@@ -60,10 +62,10 @@ set ring_outside [at_mean_arrival ring_clk]
 
 set ring_inputs  [get_ports {ring_rst_n ring_data_in ring_shift ring_update scan_in[16]}]
 set ring_outputs [get_ports {ring_data_out scan_out[16]}]
-set_input_delay  {*}$ring_outside -max 0 $ring_inputs
-set_input_delay  {*}$ring_outside -min 0 $ring_inputs
-set_output_delay {*}$ring_outside -max 0 $ring_outputs
-set_output_delay {*}$ring_outside -min 0 $ring_outputs
+set_input_delay  {*}$ring_outside -max 10 $ring_inputs
+set_input_delay  {*}$ring_outside -min 0  $ring_inputs
+set_output_delay {*}$ring_outside -max 10 $ring_outputs
+set_output_delay {*}$ring_outside -min 0  $ring_outputs
 
 #------------------------------------------------------------------------------
 # clk and ring_clk crossings

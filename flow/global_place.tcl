@@ -47,6 +47,46 @@ foreach inst $peak_insts {
 }
 puts [format "peak list region: %d cells, %.1f um2, box %s" [llength $peak_insts] $peak_area $region_box]
 
+#------------------------------------------------------------------------------
+# Bank channels
+#------------------------------------------------------------------------------
+# Each bank's first register stage (read data, write data, address and their
+# clock gates) is held in the channel or column strip that the bank's pins face
+proc bank_index {name} {
+    if {[regexp {^u_bank_(\d+)\.} $name -> index]} { return $index }
+    return -1
+}
+
+set channel_members [dict create]
+foreach bank [expr {$bank_channel_regions ? [instances_of $bank_master] : {}}] {
+    set box [$bank getBBox]
+    set index [bank_index [$bank getName]]
+    if {[$bank getOrient] eq "MY"} {
+        set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + [dbu $bank_channel]}] [$box yMax]]
+    } else {
+        set strip [list [expr {[$box xMin] - [dbu $bank_channel]}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    dict lappend channel_members $strip $index
+}
+
+set channel_count 0
+dict for {strip indices} $channel_members {
+    set region [odb::dbRegion_create [block] channel_$channel_count]
+    odb::dbBox_create $region {*}$strip
+    set group [odb::dbGroup_create $region channel_$channel_count]
+    set members 0
+    foreach inst [[block] getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {![regexp {^u_(replay|capture)\.g_bank\[(\d+)\]\.} $name -> unit index]} continue
+        if {$index in $indices} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "bank channel $channel_count: banks $indices, $members cells"
+    incr channel_count
+}
+
 set_placement_padding -instances [get_cells -hierarchical u_peak_list.*] -left $peak_list_padding -right $peak_list_padding
 
 #------------------------------------------------------------------------------

@@ -65,7 +65,7 @@ set macro_grid_y   2.160
 # Macros
 #------------------------------------------------------------------------------
 set bank_master    fakeram7_2048x39
-set bank_channel   16.0
+set bank_channel   16.2
 set macro_halo     1.0
 set band_master_west {fakeram_256x64 fakeregfile_128x64}
 set band_master_east {fakeregfile_128x64 fakeregfile_64x64}
@@ -121,6 +121,7 @@ set place_density  0.60
 set peak_region_density 0.35
 set peak_region_margin 4.0
 set peak_list_padding 1
+set bank_channel_regions 1
 set spare_count    200
 set spare_masters  {NAND2x1 NOR2x1 INVx1 AND2x2 OR2x2 XNOR2x1 AO22x1 OAI21x1}
 set spare_tie      TIELOx1
