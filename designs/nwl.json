@@ -18,6 +18,9 @@
     "rtl/nwl_peak_list.sv",
     "rtl/nwl_cfo_estimator.sv",
     "rtl/nwl_derotator.sv",
+    "rtl/nwl_fft_butterfly.sv",
+    "rtl/nwl_fft_delay_line.sv",
+    "rtl/nwl_fft_twiddle.sv",
     "rtl/nwl_fft.sv",
     "rtl/nwl_sss_detector.sv",
     "rtl/nwl_crs_profile.sv",
@@ -27,17 +30,51 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/nwl_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/nwl_func.sdc"]},
-  "goal": {"figure": "bench_search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/nwl_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
