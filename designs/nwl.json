@@ -53,7 +53,28 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "nwl_tb",
+    "files": [
+      "tb/nwl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=fe_capture +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset +case=workload +seed=3",
+      "+test=dump_backpressure +case=wrap +seed=4",
+      "+test=wrap",
+      "+test=gain_step",
+      "+test=edge_lags",
+      "+test=early_path"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/nwl_model.py",
   "macros": [

@@ -215,7 +215,7 @@ module nwl_tb;
       if (m_axis_host_tvalid !== 1'b0) fail("m_axis_host_tvalid high during core reset");
     end
 
-    if (reset_done && reset_level && reset_edges < RESET_EDGES) begin
+    if (reset_done && reset_level && reset_edges < RESET_EDGES && !scan_mode) begin
       if (s_axis_fe_tready !== 1'b0) fail("s_axis_fe_tready high before the core left reset");
       if (s_axis_host_tready !== 1'b0) fail("s_axis_host_tready high before the core left reset");
       if (m_axis_host_tvalid !== 1'b0) fail("m_axis_host_tvalid high before the core left reset");
@@ -557,11 +557,13 @@ module nwl_tb;
   task automatic dump_and_check(input int start, input int length, input string label);
     logic [63:0] status;
     int first;
+    int count;
     ring_write(config_word(CMD_DUMP, 1'b1, 16, 1'b0, start, length), status);
     first = start >= WORDS ? 0 : start;
-    collect(length, 20 * length + 20000, label);
-    check_dump(first, length, label);
-    note($sformatf("%s: %0d words from %0d match", label, length, first));
+    count = length > WORDS ? WORDS : length;
+    collect(count, 20 * count + 20000, label);
+    check_dump(first, count, label);
+    note($sformatf("%s: %0d words from %0d match", label, count, first));
   endtask
 
   // ===========================================================================
@@ -790,6 +792,8 @@ module nwl_tb;
       ready_pct = 90;
       word[3:0] = CMD_LOAD;
       word[10] = 1'b1;
+      // A count above 16 stands for 16
+      if (word[9:5] == 5'd16) word[9:5] = 5'd31;
       load_banks(word, 1'b0);
       search_start = cycle;
     end else begin
@@ -833,14 +837,15 @@ module nwl_tb;
     core_reset_pulse(6);
     note("core reset in front-end traffic done");
 
-    ring_write(config_word(CMD_CAPTURE, 1'b1, 16, 1'b0, 0, 0), status);
+    // A search with no candidates follows the capture by itself
+    ring_write(config_word(CMD_CAPTURE, 1'b1, 0, 1'b1, 0, 0), status);
     read_status(status);
     check_status(status, STATE_CAPTURE, 0, 0, "during the capture");
 
     // Requests that meet a running capture
     dropped_seen = 1'b0;
     ring_write(command_word(CMD_LOAD), status);
-    ring_write(config_word(CMD_NONE, 1'b1, 16, 1'b0, 20400, 200), status);
+    ring_write(config_word(CMD_NONE, 1'b1, 0, 1'b1, 20400, 200), status);
     host_words[0] = 39'h12_3456_789A;
     host_sent = 0;
     fork
@@ -860,12 +865,17 @@ module nwl_tb;
         break;
       end
     end while (int'(status[4:2]) == STATE_CAPTURE);
-    check_status(status, STATE_IDLE, 0, 0, "after the capture");
+    collect(1, 40000, "search record after the capture");
+    wait_idle(20000, "search after the capture");
     if (!dropped_seen) fail("command_dropped not seen after a load during the capture");
     read_status(status);
+    check_status(status, STATE_IDLE, 16, 1, "after the capture and its search");
     if (status[5]) fail("command_dropped still set after a later snapshot");
     timestamp = status[63:32];
     note($sformatf("capture timestamp %0d", timestamp));
+    if (received[0] !== {1'b1, 8'h01, 5'd0, 3'd0, 16'(SEARCH_CYCLES), timestamp}) begin
+      fail($sformatf("search record after the capture is %017h", received[0]));
+    end
 
     for (int i = 0; i < WORDS; i++) begin
       bank_image[i] = fe_word(timestamp + 2 * i);
@@ -879,11 +889,11 @@ module nwl_tb;
     note("dump across the wrap matches the front-end beats");
 
     dump_and_check(2040, 16, "bank boundary dump");
-    dump_and_check(30000, 2, "dump from an address past the end");
+    dump_and_check(30000, 40000, "dump with start and length past the end");
     ring_write(config_word(CMD_DUMP, 1'b1, 16, 1'b0, 100, 0), status);
     expect_silence(3000, "empty dump");
     read_status(status);
-    check_status(status, STATE_IDLE, 0, 0, "after the dumps");
+    check_status(status, STATE_IDLE, 16, 1, "after the dumps");
     if (status[63:32] != timestamp) fail("timestamp changed without a capture");
   endtask
 
@@ -988,6 +998,20 @@ module nwl_tb;
     check_status(status, STATE_SEARCH, -1, 0, "after a load with the default configuration");
     core_reset_pulse(4);
     dump_and_check(0, 400, "dump after a core reset in a load");
+
+    // With scan_mode high, rst_n reaches the core without the synchronizer
+    scan_mode = 1'b1;
+    core_reset_assert();
+    repeat (2) @(posedge clk);
+    if (s_axis_fe_tready !== 1'b0) fail("reset in scan mode not seen within two edges");
+    core_reset_release();
+    repeat (2) @(posedge clk);
+    if (s_axis_fe_tready !== 1'b1) fail("release in scan mode not seen within two edges");
+    wait_cycles(2);
+    scan_mode = 1'b0;
+    wait_cycles(4);
+    read_status(status);
+    check_status(status, STATE_IDLE, 0, 0, "after a reset in scan mode");
   endtask
 
   // Ring reset alone during searches, after even and odd update counts
@@ -1087,11 +1111,12 @@ module nwl_tb;
     note("dump under back-pressure matches");
 
     // Results with random ready and a long stall in replay
+    // The stall from the search command on fills the FIFO, so a record waits
     ready_pct = 50;
-    ring_write(config_word(CMD_SEARCH, 1'b1, count, 1'b0, 0, 0), status);
-    while (out_words.size() == 0) @(posedge clk);
     ready_hold = 1'b1;
-    wait_cycles(12000);
+    ring_write(config_word(CMD_SEARCH, 1'b1, count, 1'b0, 0, 0), status);
+    wait_cycles(SEARCH_CYCLES + 10000);
+    if (out_words.size() != 0) fail("host out word taken while tready was low");
     ready_hold = 1'b0;
     collect(1 + 4 * count, 40000 + 8000 * count, "results under back-pressure");
     check_record_fields("results under back-pressure", 1 + 4 * count);
