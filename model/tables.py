@@ -20,7 +20,15 @@ GOLD_LENGTH = 24
 
 
 def round_half_away(value):
-    return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
+    # Exact halves (2047 cos(pi/3)) come out of floating point a little off
+    # either way, so they are snapped and rounded away from zero.
+    magnitude = abs(value)
+    whole = math.floor(magnitude)
+    if abs(magnitude - whole - 0.5) < 1e-6:
+        rounded = whole + 1
+    else:
+        rounded = math.floor(magnitude + 0.5)
+    return int(rounded) * (1 if value >= 0 else -1)
 
 
 # ----------------------------------------------------------------------------
@@ -31,7 +39,7 @@ def zadoff_chu(root):
     u = ZC_ROOTS[root]
     n = np.arange(62)
     exponent = np.where(n < 31, n * (n + 1), (n + 1) * (n + 2))
-    return -np.pi * u * exponent / 63.0
+    return -np.pi * ((u * exponent) % 126) / 63.0
 
 
 def zc_table(root):
