@@ -116,7 +116,9 @@ module nwl_pss_correlator
   // --------------------------------------------------------------------------
 
   // Each tap holds c_re + c_im and c_re - c_im, so that every product with a
-  // QPSK reference is one of them, selected and negated.
+  // QPSK reference is one of them, selected and negated. Odd taps hold the
+  // complement, so that the shift needs no inverters between the library's
+  // QN-only flops, and the negation of the term undoes it.
   logic signed [11:0] c_re;
   logic signed [11:0] c_im;
   logic signed [12:0] line_sum_q  [TAPS];
@@ -130,8 +132,8 @@ module nwl_pss_correlator
       line_sum_q[0]  <= 13'(c_re) + 13'(c_im);
       line_diff_q[0] <= 13'(c_re) - 13'(c_im);
       for (int j = 1; j < TAPS; j++) begin
-        line_sum_q[j]  <= line_sum_q[j-1];
-        line_diff_q[j] <= line_diff_q[j-1];
+        line_sum_q[j]  <= ~line_sum_q[j-1];
+        line_diff_q[j] <= ~line_diff_q[j-1];
       end
     end
   end
@@ -198,10 +200,12 @@ module nwl_pss_correlator
   logic signed [15:0] group_im_q [SEGMENTS][GROUPS];
 
   for (genvar n = 0; n < TAPS; n++) begin : g_term
+    localparam logic COMPLEMENT = 1'((TAPS - 1 - n) % 2);
+
     assign term_re[n] = (swap[n] ? line_diff_q[TAPS-1-n] : line_sum_q[TAPS-1-n])
-                        ^ {13{negate_re[n]}};
+                        ^ {13{negate_re[n] ^ COMPLEMENT}};
     assign term_im[n] = (swap[n] ? line_sum_q[TAPS-1-n] : line_diff_q[TAPS-1-n])
-                        ^ {13{negate_im[n]}};
+                        ^ {13{negate_im[n] ^ COMPLEMENT}};
   end
 
   always_ff @(posedge pipe_clk) begin
