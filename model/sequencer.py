@@ -16,7 +16,7 @@ import halfband
 import sss
 from peak_list import HALF_FRAME_LAGS, PeakList
 
-PASS_WORDS = HALF_FRAME_LAGS + correlator.WINDOW + 1
+PASS_WORDS = HALF_FRAME_LAGS + correlator.WINDOW
 REPLAY_LATENCY = 6
 METRIC_LATENCY = REPLAY_LATENCY + 1 + 8
 K_SEARCH = METRIC_LATENCY + 1
@@ -67,7 +67,6 @@ def pass_metrics(normalized, root):
     real, imag = capture.window(normalized, 0, PASS_WORDS - 1)
     y_re, y_im = halfband.decimate(real, imag)
     metric, _, _ = correlator.correlate(y_re, y_im, root)
-    # The pass's last word gives relative lag 9,600, which is never applied
     return metric[:HALF_FRAME_LAGS]
 
 

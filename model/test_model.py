@@ -55,7 +55,7 @@ def test_fft_against_dft():
 
 
 def test_search_cycle_count():
-    assert sequencer.SEARCH_CYCLES == 29202
+    assert sequencer.SEARCH_CYCLES == 29199
 
 
 # ----------------------------------------------------------------------------
@@ -284,7 +284,7 @@ def test_expected_words_parse():
         folder = cases.CASES_DIR / case.name
         config = [int(line, 16) for line in (folder / "config.hex").read_text().split()]
         expected = (folder / "expected.hex").read_text().split()
-        assert len(config) == 4 and config[1] == len(expected) and config[2] == 29202
+        assert len(config) == 4 and config[1] == len(expected) and config[2] == 29199
         assert all(len(line) == 17 and line[0] in "01" for line in expected)
         assert [line[0] for line in expected].count("1") == 1 and expected[-1][0] == "1"
         words = [int(line, 16) for line in (folder / "capture.hex").read_text().split()]

@@ -96,7 +96,7 @@ module nwl_sequencer (
 
   localparam int WORDS        = 20480;
   localparam int HALF_FRAME   = 9600;
-  localparam int PASS_READS   = 9729;
+  localparam int PASS_READS   = 9728;
   localparam int LAST_LAG     = 9599;
   localparam int CFO_LAG      = 2;
   localparam int WINDOW_WORDS = 128;
@@ -412,27 +412,25 @@ module nwl_sequencer (
   // Metric qualification
   // ---------------------------------------------------------------------------
 
-  // Pass reads end one word past lag 9,599, so the correlator's extra lag is
-  // kept out of the list here.
-  logic       in_range_q;
+  logic       search_metric_q;
   logic       last_metric_q;
   logic [1:0] ahead_pass_q;
   logic       ahead_last;
 
-  assign list_ahead_valid = ahead_valid & ahead_search & (ahead_lag < 14'(HALF_FRAME));
-  assign list_metric_valid = metric_valid & in_range_q;
-  assign ahead_last = list_ahead_valid & (ahead_lag == 14'(LAST_LAG));
+  assign list_ahead_valid  = ahead_valid & ahead_search;
+  assign list_metric_valid = metric_valid & search_metric_q;
+  assign ahead_last        = list_ahead_valid & (ahead_lag == 14'(LAST_LAG));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_range_q    <= 1'b0;
-      last_metric_q <= 1'b0;
-      ahead_pass_q  <= '0;
-      cfo_start     <= 1'b0;
+      search_metric_q <= 1'b0;
+      last_metric_q   <= 1'b0;
+      ahead_pass_q    <= '0;
+      cfo_start       <= 1'b0;
     end else begin
-      in_range_q    <= list_ahead_valid;
-      last_metric_q <= ahead_last & (ahead_pass_q == 2'd2);
-      cfo_start     <= ahead_valid & ~ahead_search & (ahead_lag == 14'(CFO_LAG));
+      search_metric_q <= list_ahead_valid;
+      last_metric_q   <= ahead_last & (ahead_pass_q == 2'd2);
+      cfo_start       <= ahead_valid & ~ahead_search & (ahead_lag == 14'(CFO_LAG));
       if (search_begin) begin
         ahead_pass_q <= '0;
       end else if (ahead_last) begin
@@ -447,9 +445,11 @@ module nwl_sequencer (
 
   logic [15:0] cycles_q;
 
+  // The count starts one below zero because the first read leaves the issue
+  // register one cycle after the search state is entered.
   always_ff @(posedge clk) begin
     if (search_begin) begin
-      cycles_q <= '0;
+      cycles_q <= '1;
     end else if (state_q == S_SEARCH || state_q == S_SEARCH_DRAIN) begin
       cycles_q <= cycles_q + 16'd1;
     end

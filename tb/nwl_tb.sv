@@ -12,7 +12,7 @@ module nwl_tb;
 
   localparam int WORDS          = 20480;
   localparam int LAGS           = 9600;
-  localparam int SEARCH_CYCLES  = 29202;
+  localparam int SEARCH_CYCLES  = 29199;
   localparam int SEARCH_LIMIT   = 30000;
   localparam int MAX_RESULTS    = 1 + 16 * 4;
   localparam int EXPECTED_LINES = 128;
