@@ -93,10 +93,14 @@ increments a 32-bit sample counter, which wraps and is cleared only by the core 
 Beats are accepted at any rate up to one per cycle. Between captures, accepted samples
 are counted and discarded.
 
+The gain index may change only on an even sample, because a word keeps the gain index
+of its first sample alone.
+
 A ``capture`` command starts a capture with the first beat accepted after the command is
 taken by the core (interface section 4). That beat becomes sample 0 of word 0, and the
 sample counter's value before it is counted is the capture's *timestamp*. The small cell
-converts a lag ``L`` into its own sample time as ``timestamp + 2L``. The capture ends with
+converts a lag ``L`` into its own sample time as ``timestamp + 2L``. A load leaves the
+timestamp as the last capture set it (0 after a core reset). The capture ends with
 sample 40,959. Each pair is written to its bank in the cycle after its second sample is
 accepted.
 
@@ -199,14 +203,14 @@ where ``(a + jb) * conj(qr + j qi) = (a qr + b qi) + j (b qr - a qi)``. Each com
 -----------------
 
 With one root lane, a search has three passes, for roots 0, 1 and 2 in that order. Each
-pass reads words 0 to 9,728 (9,729 reads, one per cycle), which gives ``y[0 .. 9727]``
+pass reads words 0 to 9,727 (9,728 reads, one per cycle), which gives ``y[0 .. 9726]``
 and the metrics of lags 0 to 9,599. The next pass's reads follow without a gap. The
 pipeline latency from the read of word ``L + 128`` to the list update of lag ``L`` is
 fixed (*exact*, section 8.3).
 
 The search cycle count is the number of cycles from the cycle of the first read of pass 0
 to the first cycle in which the list holds the result of the last lag of pass 2. It is
-``3 x 9,729 - 1 + K_search = 29,202`` cycles, where ``K_search`` is the latency of section
+``3 x 9,728 - 1 + K_search = 29,199`` cycles, where ``K_search`` is the latency of section
 8.3, and the specification's limit is 30,000 cycles.
 
 8 Peak list
@@ -388,7 +392,9 @@ tag and its natural bin index.
 
 The delay of 128 of stage 0 and the delay of 64 of stage 0's second butterfly sit in the
 two-port register files fakeregfile_128x64 and fakeregfile_64x64, each word holding one
-complex sample in bits 47:0. Each reads the address one ahead of the address it writes,
+complex sample, real part in bits 24:0 and imaginary part in bits 49:25. Stage 0 carries 25
+bits, because the conjugate of an inverse input of -2^23 is +2^23. The conjugate of an
+inverse output wraps at 24 bits, which leaves the power of the bin unchanged. Each reads the address one ahead of the address it writes,
 with the registered read, so a read and a write never meet on one address. The shorter
 delays are registers.
 
@@ -414,7 +420,13 @@ scrambled by the even elements' shift: if ``e < o`` the PSS lies in subframe 0 w
 ``(m0, m1) = (e, o)``, and otherwise in subframe 5 with ``(m0, m1) = (o, e)``. ``N_ID_1``
 is the index of ``(m0, m1)`` in the SSS table. The SSS metric is the sum of the two
 winning agreement counts (0 to 62). The decision is valid when the pair is in the table
-and the metric is at least 40. The cell identity is ``3 N_ID_1 + r``.
+and the metric is at least 50. The cell identity is ``3 N_ID_1 + r``. When the pair is not
+in the table, ``N_ID_1`` reads 255 and the cell identity 511. When ``e`` equals ``o`` the
+half-frame reads 1.
+
+The threshold follows from the score of random bits: their sum of two best-of-31 counts
+averages 42.7 and reaches 40 in 98% of trials, but reaches 50 in under 0.1%, while the
+cells of the test cases score 56 to 62.
 
 14 CRS delay profile
 ====================
@@ -448,7 +460,7 @@ phase step of ``2 pi d / 256`` between the upper and lower halves for a path at 
 
 Each port's tones are read out in address order through the FFT in inverse mode, with
 zero at every address that is not a pilot of that port. Each output bin ``t`` adds
-``usat32((re^2 + im^2) >> 14)`` to profile bin ``t``, with port 0 writing and port 1
+``usat32((re^2 + im^2) >> 8)`` to profile bin ``t``, with port 0 writing and port 1
 accumulating, saturating at 32 bits. The profile register file holds bins ``t`` and
 ``t + 128`` in one word (low half, high half).
 
@@ -461,6 +473,11 @@ path at ``t - 8`` samples from the PSS timing, so paths from 8 samples early to 
 samples late are seen without aliasing. The peak is the largest bin (the first on a
 tie). The first path is the first bin whose value, times 8, is at least the peak's
 value (within 9 dB of the peak).
+
+The pilots span 72 subcarriers, so a single path spreads over about three bins, and the
+bins one and two before it lie within 9 dB of it. The first path therefore reads up to two
+bins before the path that made it. Bin values are power over 2^8, so a weak cell whose
+peak falls below 8 counts any bin of 1 as its first path.
 
 15 Host out
 ===========
@@ -499,10 +516,12 @@ directly, so that the tester controls it.
 
 ``ring_rst_n`` is the ring domain's synchronous reset, timed with the ring's input budget
 and not resynchronized, so that the ring master can shift on the first ``ring_clk`` edge
-after release. A ring reset alone clears the ring's shift register, its held word and its
-request, and leaves the core's configuration, status and any running operation untouched.
-The core sees the ring reset through a synchronizer and ignores the request while it is
-asserted.
+after release. A ring reset alone clears the ring's shift register and its request, and leaves
+the core's configuration, status and any running operation untouched. The held word is
+kept, so it never changes while the core may still be taking it. The core sees the ring
+reset through a synchronizer and ignores the request while it is asserted. A request that
+the core saw before the ring reset reached it may still be taken, once, with the held
+word unchanged.
 
 16.3 Configuration handshake
 ----------------------------

@@ -72,7 +72,7 @@ def delay_profile(tones):
     profile = np.zeros(256, dtype=np.int64)
     for tone_re, tone_im in tones:
         out_re, out_im = fft.inverse(tone_re, tone_im)
-        profile = usat(profile + usat((out_re * out_re + out_im * out_im) >> 14, 32), 32)
+        profile = usat(profile + usat((out_re * out_re + out_im * out_im) >> 8, 32), 32)
 
     searched = profile[:SEARCH_BINS]
     peak_bin = int(np.argmax(searched))

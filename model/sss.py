@@ -12,7 +12,7 @@ from numeric import sat
 ZC = [tuple(np.array(part, dtype=np.int64) for part in tables.zc_table(root)) for root in range(3)]
 SSS_BINS = np.array([tables.pss_bin(n) % 256 for n in range(62)])
 NID1_TABLE = tables.sss_nid1_table()
-METRIC_THRESHOLD = 40
+METRIC_THRESHOLD = 50
 
 
 @dataclass

@@ -448,22 +448,22 @@ module nwl_crs_profile
     low_square_q  <= 25'(re_low_square_q) + 25'(im_low_square_q);
   end
 
-  // The total is kept from bit 14 up, which is all that the power uses
+  // The total is kept from bit 8 up, which is all that the power uses
   // verilator lint_off UNUSEDSIGNAL
   logic [48:0] total;
   // verilator lint_on UNUSEDSIGNAL
-  logic [34:0] total_q;
+  logic [40:0] total_q;
 
   assign total = 49'((50'(high_square_q) <<< 24) + (50'(cross_q) <<< 13) + 50'(low_square_q));
 
   always_ff @(posedge unit_clk) begin
-    total_q <= total[48:14];
+    total_q <= total[48:8];
   end
 
   logic [31:0] power_q;
 
   always_ff @(posedge unit_clk) begin
-    power_q <= (total_q[34:32] != 3'd0) ? 32'hffff_ffff : total_q[31:0];
+    power_q <= (total_q[40:32] != 9'd0) ? 32'hffff_ffff : total_q[31:0];
   end
 
   // --------------------------------------------------------------------------

@@ -89,7 +89,7 @@ module nwl_ring (
 
   nwl_clock_gate u_gate_held (
     .clk         (ring_clk),
-    .enable      (taken | ~ring_rst_n),
+    .enable      (taken),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
@@ -117,12 +117,10 @@ module nwl_ring (
     end
   end
 
+  // The held word has no reset: a ring reset withdraws the request while the
+  // core may still be taking the word, so the word must not change under it.
   always_ff @(posedge held_clk) begin
-    if (!ring_rst_n) begin
-      held_q <= '0;
-    end else begin
-      held_q <= shift_q[41:0];
-    end
+    held_q <= shift_q[41:0];
   end
 
   always_ff @(posedge status_clk) begin

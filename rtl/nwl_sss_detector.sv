@@ -29,7 +29,7 @@ module nwl_sss_detector
   localparam logic [2:0] TAG_SSS          = 3'd2;
   localparam int         ELEMENTS         = 62;
   localparam int         SHIFTS           = 31;
-  localparam int         METRIC_THRESHOLD = 40;
+  localparam int         METRIC_THRESHOLD = 50;
 
   typedef enum logic [2:0] {
     IDLE,
