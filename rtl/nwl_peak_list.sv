@@ -85,11 +85,9 @@ module nwl_peak_list (
 
   logic [ENTRIES-1:0] below;
 
-  // The last entry is the one removed whether it matches or not, so its
-  // match result is not used and synthesis removes u_match_15.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [ENTRIES-1:0] match;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The last entry is the one removed whether it matches or not, so it needs
+  // no match instance.
+  logic [ENTRIES-2:0] match;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_below
     assign below[i] = ~valid_q[i] | (metric > metric_q[i]);
@@ -230,15 +228,6 @@ module nwl_peak_list (
     .window_hi   (window_hi_q),
     .window_wrap (window_wrap_q),
     .in_window   (match[14])
-  );
-
-  nwl_peak_match u_match_15 (
-    .entry_valid (valid_q[15]),
-    .entry_lag   (lag_q[15]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[15])
   );
 
   // --------------------------------------------------------------------------
