@@ -30,9 +30,14 @@ set_timing_derate -late  1.10 -cell_delay $memory_cells
 # Scan mode is static and low in functional mode
 set_case_analysis 0 [get_ports scan_mode]
 
-# Sign-off holds scan_en low here; the layout flow leaves it free so that
-# shift paths get hold repair
-if {![info exists nwl_scan_en_free] || !$nwl_scan_en_free} {
+if {[info exists nwl_scan_en_free] && $nwl_scan_en_free} {
+    # The layout flow leaves scan_en free, so that shift paths get hold repair.
+    # It switches only between shift cycles of ten core periods, so its setup
+    # to the scan flops is checked over ten periods and its hold at launch.
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
+} else {
+    # Scan enable is low in functional mode
     set_case_analysis 0 [get_ports scan_en]
 }
 
