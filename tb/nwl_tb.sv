@@ -603,7 +603,9 @@ module nwl_tb;
       if (identity[63:56] != 8'h11 || identity[47:41] != 0 || identity[31:24] != 0 || identity[15:0] != 0) begin
         fail($sformatf("%s: candidate %0d word 1 is %016h", label, c, identity));
       end
-      if (identity[55] && (identity[40:32] != 9'(3 * identity[23:16] + position[51:50]) || identity[53:48] < 40)) begin
+      if (identity[23:16] == 8'hFF ? identity[40:32] != 9'd511 || identity[55]
+                                   : identity[40:32] != 9'(3 * identity[23:16] + position[51:50]) ||
+                                     identity[23:16] > 167 || (identity[55] && identity[53:48] < 50)) begin
         fail($sformatf("%s: candidate %0d cell identity fields disagree (%016h)", label, c, identity));
       end
       if (phase[63:56] != 8'h12 || phase[55:16] != 0) begin
