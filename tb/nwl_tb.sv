@@ -1112,8 +1112,8 @@ module nwl_tb;
     check_dump(18000, 4000, "dump under back-pressure");
     note("dump under back-pressure matches");
 
-    // Results with random ready and a long stall in replay
-    // The stall from the search command on fills the FIFO, so a record waits
+    // Results with random ready, after a stall from the search command on that
+    // fills the FIFO, so a candidate record waits for space
     ready_pct = 50;
     ready_hold = 1'b1;
     ring_write(config_word(CMD_SEARCH, 1'b1, count, 1'b0, 0, 0), status);
