@@ -31,14 +31,15 @@ flow that has not run yet.
      - high
      - Own models with the LEF's pins, plain masked writes and a stated read-during-write
        result (specification 3.4).
-     - sign-off check ``macros``; bench run ``workload`` through every macro type
+     - sign-off check ``macros`` (*later*); bench run ``workload`` through every macro type
    * - R3
      - An "at least" comparison put an equal metric above an existing entry and let an equal
        metric inside the window rewrite it.
      - medium
      - One strict comparator per entry; replace and displace need a larger metric; the new
        entry goes below every equal or larger one (specification 8.1).
-     - peak list unit bench, directed ties in and out of the window, against entry 15, wrap
+     - peak list unit bench: directed ties in and out of the window, against entry 15, wrap
+       at 0 and 9,599, every cycle of a sustained search; bench run ``wrap``
    * - R4
      - Gain normalization in the halfband only: a 6 dB gain step between two CRS symbols put
        a replica about 43 bins from each path.
@@ -50,14 +51,15 @@ flow that has not run yet.
        identity.
      - low
      - CRS windows start only after the SSS decision (specification 9).
-     - bench runs against the model's delay profile
+     - bench run ``workload``: every candidate's delay profile against the model
    * - R6
      - A toggle crossing loaded reset values into the core after a lone ring reset, depending
        on the parity of earlier updates.
      - high
      - Four-phase request and acknowledge with held data, each side ignoring the other while
        it is in reset (specification 16.3).
-     - bench run ``resets``: each reset alone after odd and even update counts
+     - bench runs ``core_reset`` and ``ring_reset``: each reset alone in mid-search, after
+       even and odd update counts
    * - R7
      - Clock gates closed by the sequencer kept their registers out of reset, so a netlist
        started from all ones held unknown results.
@@ -71,13 +73,14 @@ flow that has not run yet.
      - high
      - Stream handshakes low while the synchronized reset is asserted; ``ring_rst_n`` used
        synchronously without resynchronization (specification 16).
-     - bench run ``resets``: a beat in a reset's first cycle, an access in the first cycle
-       after each reset
+     - bench runs ``core_reset``, ``ring_reset`` and ``fe_capture``: handshakes low from the
+       third edge after ``rst_n`` falls, a beat in a reset's first cycle, an access in the
+       first cycle after each reset
    * - R9
      - The SSS of a candidate at lag 50 started at word -87.
      - medium
      - Every candidate is replayed at ``L + 9,600`` (specification 9).
-     - bench run ``edge_lags``: lags 0, 136 and 9,599
+     - bench runs ``edge_lags`` (lag 136), ``early_path`` (lag 9,599) and ``wrap`` (lag 0)
    * - R10
      - About 12 words in flight on the fixed-latency read path were lost on one cycle of host
        back-pressure.
@@ -143,11 +146,13 @@ A second reading of the plan against the requirements found the cases below.
      - high
      - Reset assertion synchronized as well as release, minimum pulse of four cycles
        (specification 16.1).
-     - bench run ``resets``: handshakes change only on ``clk``; sign-off check ``crossings``
+     - bench run ``core_reset``: handshakes low from the third edge after ``rst_n`` falls;
+       sign-off check ``crossings`` (*later*)
    * - S4
      - A core reset shorter than the ring's view of the acknowledge made the core take the
        same configuration again, and a long one left open whether a pending update was kept.
      - medium
      - The ring holds a request through any core reset and the core takes it after release;
        status bit ``update_taken`` (specification 16.3, interface 4.3).
-     - bench run ``resets``: update during a core reset
+     - bench run ``core_reset``: a command pending in the ring through a core reset is taken
+       after release with the default configuration

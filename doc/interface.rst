@@ -208,5 +208,7 @@ host out back-pressure during replay           a record waits for four free FIFO
 core reset during an operation                 the operation ends, the FIFO empties, the banks
                                                keep their words
 ring reset during an operation                 the operation continues; a pending request is
-                                               withdrawn
+                                               withdrawn, unless the core saw it before the
+                                               ring reset reached the core, in which case it is
+                                               taken once with the held word unchanged
 =============================================  ===================================================

@@ -93,16 +93,17 @@ increments a 32-bit sample counter, which wraps and is cleared only by the core 
 Beats are accepted at any rate up to one per cycle. Between captures, accepted samples
 are counted and discarded.
 
-The gain index may change only on an even sample, because a word keeps the gain index
-of its first sample alone.
+A word keeps the gain index of its first sample alone, so a gain step that falls on the
+second sample of a word is applied from the next word, one sample late.
 
 A ``capture`` command starts a capture with the first beat accepted after the command is
 taken by the core (interface section 4). That beat becomes sample 0 of word 0, and the
 sample counter's value before it is counted is the capture's *timestamp*. The small cell
 converts a lag ``L`` into its own sample time as ``timestamp + 2L``. A load leaves the
 timestamp as the last capture set it (0 after a core reset). The capture ends with
-sample 40,959. Each pair is written to its bank in the cycle after its second sample is
-accepted.
+sample 40,959. The front-end beat is registered at the port, because of its 450 ps input
+budget, so a pair reaches its bank channel register one cycle after its second sample is
+accepted, and the macro writes it in the cycle after that.
 
 3.3 Host load and dump
 ----------------------
@@ -137,8 +138,14 @@ status bit ``command_dropped``. A configuration that arrives during an operation
 as the pending configuration. The pending configuration becomes the active one when the
 next operation starts, so a search always runs with one configuration from start to end.
 
-With ``search_after`` set in the active configuration, a search starts in the cycle after
-a capture or a load ends, with the configuration active at that moment.
+With ``search_after`` set in the configuration active during a capture or a load, a
+search starts in the cycle after it ends. Like every operation start, that search makes
+the pending configuration active.
+
+A command takes effect two cycles after the core raises its acknowledge: the held word is
+taken on that edge, the sequencer decodes it in the next cycle, and the operation starts in
+the cycle after. A dump ends when its last word is in the output FIFO. ``search_count``
+counts a search when its last record is in the output FIFO.
 
 A search (sections 5 to 8) is followed by candidate replay (sections 9 to 14) for
 ``min(candidate_count, valid entries)`` candidates, in list order, and then by the search
@@ -504,7 +511,8 @@ the synchronized reset is taken by the live logic and then lost with the reset.
 
 A core reset alone aborts any operation, empties the output FIFO, clears the peak list,
 the sample counter and the status, and restores the default configuration. The banks
-keep their contents. The ring domain is not touched: a configuration request that is
+keep every word written before the reset. Words of a load or a capture accepted in the
+last few cycles before the synchronized reset may or may not be written. The ring domain is not touched: a configuration request that is
 pending in the ring stays pending through the core reset and is taken by the core after
 release (section 16.3).
 
