@@ -41,6 +41,11 @@ read_rtl -top $top_module -include $root_dir/rtl {*}$rtl_files
 set nwl_scan_en_free 1
 read_sdc -read_dir /opt/signoff $root_dir/constraints/nwl_func.sdc
 
+# The peak list loop is built with room for the ECO's extra gate level, which
+# must still fit after placement and routing
+set peak_registers [get_cells -filter "ref_name == register" u_peak_list.*]
+set_max_delay [expr {1000 - $loop_margin}] -from $peak_registers -to $peak_registers
+
 # Instantiated clock gates stay, also those whose enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} {
