@@ -46,6 +46,7 @@ set kept_modules   {nwl_peak_match}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
 set slvt_share_max 0.28
 set slvt_leak_price 0.30
+set loop_margin    150
 
 #------------------------------------------------------------------------------
 # Floorplan
