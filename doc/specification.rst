@@ -502,12 +502,15 @@ dump. Formats are in the interface specification.
 
 ``rst_n`` is asserted and released through a two-stage synchronizer with no asynchronous
 clear, so the core's logic, its clock gate enables and the forcing of its stream outputs
-change only on ``clk``. A pulse must be at least four ``clk`` cycles long. The core is in
-reset from the cycle in which the synchronizer's output asserts. In that cycle and for as
-long as it stays asserted, ``s_axis_fe_tready``, ``s_axis_host_tready`` and
-``m_axis_host_tvalid`` are low, so no port accepts or offers a transfer while the logic
-behind it is in reset. A beat accepted in the two cycles between ``rst_n`` falling and
-the synchronized reset is taken by the live logic and then lost with the reset.
+change only on ``clk``. A pulse must be at least four ``clk`` cycles long. From the cycle in
+which the synchronizer's output asserts (the third ``clk`` edge after ``rst_n`` falls),
+``s_axis_fe_tready``, ``s_axis_host_tready`` and ``m_axis_host_tvalid`` are low. A third
+register stage drives the reset of the logic one cycle later, so that the synchronizer's
+output reaches the port handshakes through a few gates and not through the reset tree. On
+release the logic and the handshakes leave reset together, from the fourth ``clk`` edge
+after ``rst_n`` rises. No port therefore accepts or offers a transfer while the logic
+behind it is in reset. A beat accepted in the two cycles between ``rst_n`` falling and the
+synchronizer's output is taken by the live logic and then lost with the reset.
 
 A core reset alone aborts any operation, empties the output FIFO, clears the peak list,
 the sample counter and the status, and restores the default configuration. The banks

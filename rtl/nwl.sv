@@ -59,6 +59,7 @@ module nwl #(
   // ===========================================================================
 
   logic rst;
+  logic port_block;
   logic ring_reset_core;
   logic core_reset_ring;
 
@@ -69,6 +70,7 @@ module nwl #(
     .ring_rst_n      (ring_rst_n),
     .scan_mode       (scan_mode),
     .rst             (rst),
+    .port_block      (port_block),
     .ring_reset_core (ring_reset_core),
     .core_reset_ring (core_reset_ring)
   );
@@ -129,6 +131,7 @@ module nwl #(
   nwl_capture u_capture (
     .clk              (clk),
     .rst              (rst),
+    .port_block       (port_block),
     .scan_en          (scan_en),
     .s_axis_fe_tdata  (s_axis_fe_tdata),
     .s_axis_fe_tvalid (s_axis_fe_tvalid),
@@ -525,6 +528,7 @@ module nwl #(
   nwl_host_stream u_host (
     .clk                (clk),
     .rst                (rst),
+    .port_block         (port_block),
     .scan_en            (scan_en),
     .s_axis_host_tdata  (s_axis_host_tdata),
     .s_axis_host_tlast  (s_axis_host_tlast),

@@ -5,6 +5,7 @@
 module nwl_capture (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_block,
   input  logic        scan_en,
 
   // front-end stream, bits 23:21 ignored
@@ -55,13 +56,13 @@ module nwl_capture (
   logic        fe_valid_q;
   logic [20:0] fe_data_q;
 
-  assign s_axis_fe_tready = ~rst;
+  assign s_axis_fe_tready = ~port_block;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fe_valid_q <= 1'b0;
     end else begin
-      fe_valid_q <= s_axis_fe_tvalid;
+      fe_valid_q <= s_axis_fe_tvalid & s_axis_fe_tready;
     end
   end
 
@@ -157,16 +158,44 @@ module nwl_capture (
   // Bank request
   // ---------------------------------------------------------------------------
 
-  // One operation runs at a time, so a write and a read never meet here.
+  // A write is registered here, in the central column, before it travels to
+  // the bank channels. One operation runs at a time, and the first read of
+  // the next one leaves the sequencer two cycles after the last write, so a
+  // write and a read never meet at the channel registers.
   logic        write_valid;
   logic [14:0] write_word;
   logic [38:0] write_data;
+  logic        write_clk;
+  logic        write_valid_q;
+  logic [14:0] write_word_q;
+  logic [38:0] write_data_q;
   logic [14:0] request_word;
 
-  assign write_valid  = capture_write | load_valid;
-  assign write_word   = capture_write ? word_q : load_word;
-  assign write_data   = capture_write ? capture_data : load_data;
-  assign request_word = write_valid ? write_word : rd_word;
+  assign write_valid = capture_write | load_valid;
+  assign write_word  = capture_write ? word_q : load_word;
+  assign write_data  = capture_write ? capture_data : load_data;
+
+  nwl_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= write_valid;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_word_q <= write_word;
+    write_data_q <= write_data;
+  end
+
+  assign request_word = write_valid_q ? write_word_q : rd_word;
 
   // ---------------------------------------------------------------------------
   // Bank channel registers
@@ -182,8 +211,8 @@ module nwl_capture (
     logic [10:0] address_q;
     logic [38:0] data_q;
 
-    assign select       = (write_valid | rd_valid) & (request_word[14:11] == 4'(b));
-    assign write_select = write_valid & (write_word[14:11] == 4'(b));
+    assign select       = (write_valid_q | rd_valid) & (request_word[14:11] == 4'(b));
+    assign write_select = write_valid_q & (write_word_q[14:11] == 4'(b));
 
     nwl_clock_gate u_gate_address (
       .clk         (clk),
@@ -214,7 +243,7 @@ module nwl_capture (
     end
 
     always_ff @(posedge data_clk) begin
-      data_q <= write_data;
+      data_q <= write_data_q;
     end
 
     assign bank_ce[b]    = ce_q;
@@ -231,7 +260,7 @@ module nwl_capture (
     if (rst) begin
       tag_valid <= 1'b0;
     end else begin
-      tag_valid <= rd_valid & ~write_valid;
+      tag_valid <= rd_valid & ~write_valid_q;
     end
   end
 

@@ -9,6 +9,7 @@ module nwl_clock_reset (
   input  logic ring_rst_n,
   input  logic scan_mode,
   output logic rst,
+  output logic port_block,
   output logic ring_reset_core,
   output logic core_reset_ring
 );
@@ -18,8 +19,12 @@ module nwl_clock_reset (
   // ---------------------------------------------------------------------------
 
   // Assertion and release both pass the synchronizer, so the core and the
-  // forcing of its stream handshakes change only on clk.
+  // forcing of its stream handshakes change only on clk. A third register
+  // drives the reset tree, so the synchronizer's output reaches the port
+  // handshakes through a few gates only. The handshakes close one cycle ahead
+  // of the logic's reset and reopen with its release.
   logic core_run;
+  logic core_run_q;
 
   nwl_sync u_sync_core (
     .clk (clk),
@@ -27,7 +32,12 @@ module nwl_clock_reset (
     .q   (core_run)
   );
 
-  assign rst = scan_mode ? ~rst_n : ~core_run;
+  always_ff @(posedge clk) begin
+    core_run_q <= core_run;
+  end
+
+  assign rst        = scan_mode ? ~rst_n : ~core_run_q;
+  assign port_block = scan_mode ? ~rst_n : ~(core_run & core_run_q);
 
   // ---------------------------------------------------------------------------
   // Core reset seen by the ring

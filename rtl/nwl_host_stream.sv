@@ -5,6 +5,7 @@
 module nwl_host_stream (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_block,
   input  logic        scan_en,
 
   // host in, bits 63:39 ignored
@@ -57,7 +58,7 @@ module nwl_host_stream (
   logic        load_accept;
   logic [14:0] load_count_q;
 
-  assign s_axis_host_tready = load_active_q & ~rst;
+  assign s_axis_host_tready = load_active_q & ~port_block;
   assign load_accept        = s_axis_host_tvalid & s_axis_host_tready;
 
   always_ff @(posedge clk) begin
@@ -160,8 +161,13 @@ module nwl_host_stream (
   logic        array_push;
   logic        head_clk;
 
-  assign pop              = head_valid_q & m_axis_host_tready;
-  assign head_refill      = ~head_valid_q | m_axis_host_tready;
+  // The handshake closes one cycle before the logic's reset, so a ready in
+  // that cycle pops nothing.
+  logic out_ready;
+
+  assign out_ready        = m_axis_host_tready & ~port_block;
+  assign pop              = head_valid_q & out_ready;
+  assign head_refill      = ~head_valid_q | out_ready;
   assign array_empty      = (array_count_q == '0);
   assign head_from_push   = push & ~head_valid_q & array_empty;
   assign head_from_array  = head_refill & ~array_empty;
@@ -175,7 +181,7 @@ module nwl_host_stream (
       write_pointer_q <= '0;
       array_count_q   <= '0;
     end else begin
-      head_valid_q  <= head_from_array | head_from_push | (head_valid_q & ~m_axis_host_tready);
+      head_valid_q  <= head_from_array | head_from_push | (head_valid_q & ~out_ready);
       array_count_q <= head_from_array ? array_count_kept - 4'd1 : array_count_kept;
       if (head_from_array) begin
         read_pointer_q <= (read_pointer_q == 4'(ARRAY - 1)) ? '0 : read_pointer_q + 4'd1;
@@ -226,6 +232,6 @@ module nwl_host_stream (
 
   assign m_axis_host_tdata  = head_q[63:0];
   assign m_axis_host_tlast  = head_q[64];
-  assign m_axis_host_tvalid = head_valid_q & ~rst;
+  assign m_axis_host_tvalid = head_valid_q & ~port_block;
 
 endmodule

@@ -30,9 +30,11 @@ module nwl_tb;
   localparam int STATE_REPLAY  = 4;
   localparam int STATE_DUMP    = 5;
 
-  // The two-flop reset synchronizer puts the core into reset, and out of it,
-  // from the third clk edge after rst_n changes.
-  localparam int RESET_EDGES = 3;
+  // The two-flop reset synchronizer closes the stream handshakes from the
+  // third clk edge after rst_n falls; the logic leaves reset, and the
+  // handshakes reopen, from the fourth edge after rst_n rises.
+  localparam int RESET_EDGES   = 3;
+  localparam int RELEASE_EDGES = 4;
 
   // ===========================================================================
   // Device under test
@@ -215,19 +217,19 @@ module nwl_tb;
       if (m_axis_host_tvalid !== 1'b0) fail("m_axis_host_tvalid high during core reset");
     end
 
-    if (reset_done && reset_level && reset_edges < RESET_EDGES && !scan_mode) begin
+    if (reset_done && reset_level && reset_edges < RELEASE_EDGES && !scan_mode) begin
       if (s_axis_fe_tready !== 1'b0) fail("s_axis_fe_tready high before the core left reset");
       if (s_axis_host_tready !== 1'b0) fail("s_axis_host_tready high before the core left reset");
       if (m_axis_host_tvalid !== 1'b0) fail("m_axis_host_tvalid high before the core left reset");
     end
 
-    if (reset_done && reset_level && reset_edges >= RESET_EDGES) begin
+    if (reset_done && reset_level && reset_edges >= RELEASE_EDGES) begin
       if (s_axis_fe_tready !== 1'b1) fail("s_axis_fe_tready low out of reset");
       if ($isunknown(s_axis_host_tready)) fail("s_axis_host_tready unknown out of reset");
       if ($isunknown(m_axis_host_tvalid)) fail("m_axis_host_tvalid unknown out of reset");
     end
 
-    reset_quiet = reset_level && reset_edges > RESET_EDGES + 2;
+    reset_quiet = reset_level && reset_edges > RELEASE_EDGES + 2;
   end
 
   // rst_n moves in mid-cycle, clear of every clk edge
@@ -247,7 +249,7 @@ module nwl_tb;
     core_reset_assert();
     repeat (low_cycles) @(posedge clk);
     core_reset_release();
-    repeat (RESET_EDGES + 1) @(posedge clk);
+    repeat (RELEASE_EDGES + 1) @(posedge clk);
   endtask
 
   task automatic wait_cycles(input int count);
@@ -771,7 +773,7 @@ module nwl_tb;
     repeat (3) @(negedge ring_clk);
     ring_rst_n <= 1'b1;
     core_reset_release();
-    repeat (RESET_EDGES + 1) @(posedge clk);
+    repeat (RELEASE_EDGES + 1) @(posedge clk);
   endtask
 
   // Search of a case, against its expected results
@@ -954,7 +956,7 @@ module nwl_tb;
     core_reset_release();
     ready_hold = 1'b0;
     ready_pct = 100;
-    wait_cycles(RESET_EDGES + 1);
+    wait_cycles(RELEASE_EDGES + 1);
     expect_silence(6000, "after a core reset in replay");
     read_status(status);
     check_status(status, STATE_IDLE, 0, 0, "after a core reset in replay");
