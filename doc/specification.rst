@@ -259,11 +259,16 @@ entries ``p + 1 .. j`` take the old entries ``p .. j - 1``, entries after ``j`` 
 -------------
 
 The window bounds ``(L - 2) mod 9600`` and ``(L + 2) mod 9600`` and the wrap flag are
-computed one cycle ahead from the lag of the next metric, because the lag is a counter.
-In the cycle of the update each entry only compares its lag with the two bounds. The
-in-window result of each entry passes through a module ``nwl_peak_match`` whose boundary
-is kept through synthesis, so that the functional change of section 18 touches a small
-cone. Each entry has one strict comparator against the new metric.
+computed one cycle ahead from the lag of the next metric, which the correlator gives one
+cycle early. In that cycle each entry's window test for the next metric is also made, on
+the entry as it stands and, once, on the lag of the metric being applied. The update
+selects which result belongs to each place of the list (the entry kept, the entry moved
+down from above, or the new entry) and registers it. In the cycle of the update each entry
+therefore reads only its registered match bit, and the loop holds only the strict metric
+comparators, the first-match priority and the insertion selects. Each window test passes
+through a module ``nwl_peak_match`` whose boundary is kept through synthesis, so that the
+functional change of section 18 touches a small cone. The last entry needs no window
+test, because it is removed whether it matches or not.
 
 8.3 Timing
 ----------

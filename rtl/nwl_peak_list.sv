@@ -33,7 +33,7 @@ module nwl_peak_list (
 
   nwl_clock_gate u_gate_window (
     .clk         (clk),
-    .enable      (ahead_valid | rst),
+    .enable      (ahead_valid | clear | rst),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -46,29 +46,20 @@ module nwl_peak_list (
   );
 
   // --------------------------------------------------------------------------
-  // Window bounds, one cycle ahead of the metric
+  // Window of the next metric
   // --------------------------------------------------------------------------
 
-  logic [13:0] window_lo_q;
-  logic [13:0] window_hi_q;
-  logic        window_wrap_q;
+  logic [13:0] next_lo;
+  logic [13:0] next_hi;
+  logic        next_wrap;
   logic        wrap_low;
   logic        wrap_high;
-  logic [13:0] lag_minus;
-  logic [13:0] lag_plus;
 
   assign wrap_low  = ahead_lag < 14'(WINDOW);
   assign wrap_high = ahead_lag >= 14'(HALF_FRAME - WINDOW);
-  assign lag_minus = wrap_low  ? ahead_lag + 14'(HALF_FRAME - WINDOW) : ahead_lag - 14'(WINDOW);
-  assign lag_plus  = wrap_high ? ahead_lag - 14'(HALF_FRAME - WINDOW) : ahead_lag + 14'(WINDOW);
-
-  always_ff @(posedge window_clk) begin
-    if (ahead_valid) begin
-      window_lo_q   <= lag_minus;
-      window_hi_q   <= lag_plus;
-      window_wrap_q <= wrap_low | wrap_high;
-    end
-  end
+  assign next_lo   = wrap_low  ? ahead_lag + 14'(HALF_FRAME - WINDOW) : ahead_lag - 14'(WINDOW);
+  assign next_hi   = wrap_high ? ahead_lag - 14'(HALF_FRAME - WINDOW) : ahead_lag + 14'(WINDOW);
+  assign next_wrap = wrap_low | wrap_high;
 
   // --------------------------------------------------------------------------
   // Entry state
@@ -85,149 +76,161 @@ module nwl_peak_list (
 
   logic [ENTRIES-1:0] below;
 
-  // The last entry is the one removed whether it matches or not, so it needs
-  // no match instance.
-  logic [ENTRIES-2:0] match;
-
   for (genvar i = 0; i < ENTRIES; i++) begin : g_below
     assign below[i] = ~valid_q[i] | (metric > metric_q[i]);
   end
 
-  // One instance per entry under a fixed name, because the functional ECO
-  // edits these cells in place
+  // Each entry's window test for the next metric is made one cycle ahead, on
+  // the entry as it stands and on the new metric's lag, and the one that the
+  // update keeps in that place is registered. The update itself then reads
+  // only registered match bits, which keeps the lag compares out of the loop.
+  // The last entry is removed whether it matches or not, so it needs no test.
+  logic [ENTRIES-2:0] stay_in_window;
+  logic               new_in_window;
+  logic [ENTRIES-2:0] match;
+
+  nwl_peak_match u_match_new (
+    .entry_valid (1'b1),
+    .entry_lag   (metric_lag),
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (new_in_window)
+  );
+
   nwl_peak_match u_match_0 (
     .entry_valid (valid_q[0]),
     .entry_lag   (lag_q[0]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[0])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[0])
   );
 
   nwl_peak_match u_match_1 (
     .entry_valid (valid_q[1]),
     .entry_lag   (lag_q[1]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[1])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[1])
   );
 
   nwl_peak_match u_match_2 (
     .entry_valid (valid_q[2]),
     .entry_lag   (lag_q[2]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[2])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[2])
   );
 
   nwl_peak_match u_match_3 (
     .entry_valid (valid_q[3]),
     .entry_lag   (lag_q[3]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[3])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[3])
   );
 
   nwl_peak_match u_match_4 (
     .entry_valid (valid_q[4]),
     .entry_lag   (lag_q[4]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[4])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[4])
   );
 
   nwl_peak_match u_match_5 (
     .entry_valid (valid_q[5]),
     .entry_lag   (lag_q[5]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[5])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[5])
   );
 
   nwl_peak_match u_match_6 (
     .entry_valid (valid_q[6]),
     .entry_lag   (lag_q[6]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[6])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[6])
   );
 
   nwl_peak_match u_match_7 (
     .entry_valid (valid_q[7]),
     .entry_lag   (lag_q[7]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[7])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[7])
   );
 
   nwl_peak_match u_match_8 (
     .entry_valid (valid_q[8]),
     .entry_lag   (lag_q[8]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[8])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[8])
   );
 
   nwl_peak_match u_match_9 (
     .entry_valid (valid_q[9]),
     .entry_lag   (lag_q[9]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[9])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[9])
   );
 
   nwl_peak_match u_match_10 (
     .entry_valid (valid_q[10]),
     .entry_lag   (lag_q[10]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[10])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[10])
   );
 
   nwl_peak_match u_match_11 (
     .entry_valid (valid_q[11]),
     .entry_lag   (lag_q[11]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[11])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[11])
   );
 
   nwl_peak_match u_match_12 (
     .entry_valid (valid_q[12]),
     .entry_lag   (lag_q[12]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[12])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[12])
   );
 
   nwl_peak_match u_match_13 (
     .entry_valid (valid_q[13]),
     .entry_lag   (lag_q[13]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[13])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[13])
   );
 
   nwl_peak_match u_match_14 (
     .entry_valid (valid_q[14]),
     .entry_lag   (lag_q[14]),
-    .window_lo   (window_lo_q),
-    .window_hi   (window_hi_q),
-    .window_wrap (window_wrap_q),
-    .in_window   (match[14])
+    .window_lo   (next_lo),
+    .window_hi   (next_hi),
+    .window_wrap (next_wrap),
+    .in_window   (stay_in_window[14])
   );
 
   // --------------------------------------------------------------------------
@@ -251,6 +254,31 @@ module nwl_peak_list (
   assign change        = {ENTRIES{metric_valid}} & below & no_prior_match;
   assign take_new      = change & ~{below[ENTRIES-2:0], 1'b0};
   assign take_previous = change[ENTRIES-1:1] & below[ENTRIES-2:0];
+
+  // --------------------------------------------------------------------------
+  // Match bits for the next metric
+  // --------------------------------------------------------------------------
+
+  logic [ENTRIES-2:0] match_q;
+
+  always_ff @(posedge window_clk) begin
+    if (rst || clear) begin
+      match_q <= '0;
+    end else begin
+      match_q[0] <= take_new[0] ? new_in_window : stay_in_window[0];
+      for (int i = 1; i < ENTRIES - 1; i++) begin
+        if (take_new[i]) begin
+          match_q[i] <= new_in_window;
+        end else if (take_previous[i]) begin
+          match_q[i] <= stay_in_window[i-1];
+        end else begin
+          match_q[i] <= stay_in_window[i];
+        end
+      end
+    end
+  end
+
+  assign match = match_q;
 
   // --------------------------------------------------------------------------
   // Next state
