@@ -1,0 +1,4 @@
+run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cells,loop_slack_ps,record
+001_first_synthesis,aafd77a,synthesis,,,,,,,80504,,001_first_synthesis.rst
+002_first_placement,68e2be8,detailed placement,-137.0,-14881,,0.099,,,,104.0,002_first_placement.rst
+003_placement_loop,99d03ba,detailed placement,-89.3,-5264.7,,,,13980.4,85938,16.5,003_placement_loop.rst
