@@ -27,19 +27,19 @@ module nwl_fft
   output logic [23:0] out_im
 );
 
-  // Pipeline steps: input, then per stage butterfly I and II and three twiddle
+  // Pipeline steps: input, then per stage butterfly I and II and four twiddle
   // steps, then output. Step k holds the slot that was in step 0 k cycles earlier.
-  localparam int STEPS       = 19;
+  localparam int STEPS       = 22;
   localparam int STEP_INPUT  = 0;
   localparam int STEP_0A     = 1;
   localparam int STEP_0B     = 2;
-  localparam int STEP_1A     = 6;
-  localparam int STEP_1B     = 7;
-  localparam int STEP_2A     = 11;
-  localparam int STEP_2B     = 12;
-  localparam int STEP_3A     = 16;
-  localparam int STEP_3B     = 17;
-  localparam int STEP_OUTPUT = 18;
+  localparam int STEP_1A     = 7;
+  localparam int STEP_1B     = 8;
+  localparam int STEP_2A     = 13;
+  localparam int STEP_2B     = 14;
+  localparam int STEP_3A     = 19;
+  localparam int STEP_3B     = 20;
+  localparam int STEP_OUTPUT = 21;
 
   // --------------------------------------------------------------------------
   // Unit clock gate

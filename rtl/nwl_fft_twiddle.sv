@@ -1,5 +1,5 @@
 // ============================================================================
-// nwl_fft_twiddle.sv    Three-multiplier complex twiddle product, three stages
+// nwl_fft_twiddle.sv    Three-multiplier complex twiddle product, four stages
 // ============================================================================
 
 module nwl_fft_twiddle #(
@@ -36,41 +36,71 @@ module nwl_fft_twiddle #(
   end
 
   // --------------------------------------------------------------------------
-  // Partial products by coefficient byte
+  // Partial products by coefficient digit
   // --------------------------------------------------------------------------
 
-  // The low byte is taken unsigned, the high byte signed.
-  logic signed [8:0]     c_low;
-  logic signed [7:0]     c_high;
-  logic signed [8:0]     difference_low;
-  logic signed [7:0]     difference_high;
-  logic signed [8:0]     sum_low;
-  logic signed [7:0]     sum_high;
-  logic signed [PART-1:0] k1_low_q;
-  logic signed [PART-1:0] k1_high_q;
-  logic signed [PART-1:0] k2_low_q;
-  logic signed [PART-1:0] k2_high_q;
-  logic signed [PART-1:0] k3_low_q;
-  logic signed [PART-1:0] k3_high_q;
+  // The coefficients are cut into four-bit digits, the low three unsigned and
+  // the top one signed.
+  localparam int DIGITS  = 4;
+  localparam int PRODUCT = WIDTH + 6;
 
-  assign c_low           = $signed({1'b0, coef_re[7:0]});
-  assign c_high          = coef_re[15:8];
-  assign difference_low  = $signed({1'b0, coef_difference[7:0]});
-  assign difference_high = coef_difference[15:8];
-  assign sum_low         = $signed({1'b0, coef_sum[7:0]});
-  assign sum_high        = coef_sum[15:8];
+  logic signed [4:0]         c_digit          [DIGITS];
+  logic signed [4:0]         difference_digit [DIGITS];
+  logic signed [4:0]         sum_digit        [DIGITS];
+  logic signed [PRODUCT-1:0] k1_q             [DIGITS];
+  logic signed [PRODUCT-1:0] k2_q             [DIGITS];
+  logic signed [PRODUCT-1:0] k3_q             [DIGITS];
+
+  always_comb begin
+    for (int k = 0; k < DIGITS - 1; k++) begin
+      c_digit[k]          = $signed({1'b0, coef_re[4*k +: 4]});
+      difference_digit[k] = $signed({1'b0, coef_difference[4*k +: 4]});
+      sum_digit[k]        = $signed({1'b0, coef_sum[4*k +: 4]});
+    end
+    c_digit[DIGITS-1]          = 5'($signed(coef_re[15:12]));
+    difference_digit[DIGITS-1] = 5'($signed(coef_difference[15:12]));
+    sum_digit[DIGITS-1]        = 5'($signed(coef_sum[15:12]));
+  end
 
   always_ff @(posedge clk) begin
-    k1_low_q  <= s_q * c_low;
-    k1_high_q <= s_q * c_high;
-    k2_low_q  <= a_q * difference_low;
-    k2_high_q <= a_q * difference_high;
-    k3_low_q  <= b_q * sum_low;
-    k3_high_q <= b_q * sum_high;
+    for (int k = 0; k < DIGITS; k++) begin
+      k1_q[k] <= s_q * c_digit[k];
+      k2_q[k] <= a_q * difference_digit[k];
+      k3_q[k] <= b_q * sum_digit[k];
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Sums, rounding, shift by 14 and wrap to 24 bits
+  // Byte sums, rounding constant in the low sum
+  // --------------------------------------------------------------------------
+
+  logic signed [PART:0] k1_low;
+  logic signed [PART:0] k1_high;
+  logic signed [PART:0] k2_low;
+  logic signed [PART:0] k2_high;
+  logic signed [PART:0] k3_low;
+  logic signed [PART:0] k3_high;
+  logic signed [PART:0] real_high_q;
+  logic signed [PART:0] real_low_q;
+  logic signed [PART:0] imag_high_q;
+  logic signed [PART:0] imag_low_q;
+
+  assign k1_low  = (PART+1)'(k1_q[0]) + ((PART+1)'(k1_q[1]) <<< 4);
+  assign k1_high = (PART+1)'(k1_q[2]) + ((PART+1)'(k1_q[3]) <<< 4);
+  assign k2_low  = (PART+1)'(k2_q[0]) + ((PART+1)'(k2_q[1]) <<< 4);
+  assign k2_high = (PART+1)'(k2_q[2]) + ((PART+1)'(k2_q[3]) <<< 4);
+  assign k3_low  = (PART+1)'(k3_q[0]) + ((PART+1)'(k3_q[1]) <<< 4);
+  assign k3_high = (PART+1)'(k3_q[2]) + ((PART+1)'(k3_q[3]) <<< 4);
+
+  always_ff @(posedge clk) begin
+    real_high_q <= k1_high - k3_high;
+    real_low_q  <= k1_low - k3_low + (PART+1)'(8192);
+    imag_high_q <= k1_high + k2_high;
+    imag_low_q  <= k1_low + k2_low + (PART+1)'(8192);
+  end
+
+  // --------------------------------------------------------------------------
+  // Total, shift by 14 and wrap to 24 bits
   // --------------------------------------------------------------------------
 
   // verilator lint_off UNUSEDSIGNAL
@@ -78,10 +108,8 @@ module nwl_fft_twiddle #(
   logic signed [FULL-1:0] imag_full;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign real_full = ((FULL'(k1_high_q) - FULL'(k3_high_q)) <<< 8)
-                   + FULL'(k1_low_q) - FULL'(k3_low_q) + FULL'(8192);
-  assign imag_full = ((FULL'(k1_high_q) + FULL'(k2_high_q)) <<< 8)
-                   + FULL'(k1_low_q) + FULL'(k2_low_q) + FULL'(8192);
+  assign real_full = (FULL'(real_high_q) <<< 8) + FULL'(real_low_q);
+  assign imag_full = (FULL'(imag_high_q) <<< 8) + FULL'(imag_low_q);
 
   always_ff @(posedge clk) begin
     out_re <= real_full[37:14];
