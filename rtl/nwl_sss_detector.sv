@@ -48,8 +48,8 @@ module nwl_sss_detector
 
   logic       port_take;
   logic       in_valid_q;
-  logic [3:1] bin_valid_q;
-  logic [4:1] finish_q;
+  logic [4:1] bin_valid_q;
+  logic [5:1] finish_q;
   logic       unit_clk;
 
   assign port_take = fft_valid & ((fft_tag == TAG_PSS) | (fft_tag == TAG_SSS));
@@ -93,13 +93,13 @@ module nwl_sss_detector
   // --------------------------------------------------------------------------
 
   // Step 0 holds the bin, step 1 scales it and selects the coefficient, steps 2
-  // and 3 multiply, and the result enters the estimate line or the bit register
-  // at the end of step 3.
+  // to 4 multiply, and the result enters the estimate line or the bit register
+  // at the end of step 4.
   logic       take;
   logic       finish;
   logic [5:0] in_element;
-  logic       sss_q     [1:3];
-  logic [5:0] element_q [1:3];
+  logic       sss_q     [1:4];
+  logic [5:0] element_q [1:4];
 
   assign take       = in_valid_q & (((in_bin_q >= 8'd1) & (in_bin_q <= 8'd31)) | (in_bin_q >= 8'd225));
   assign finish     = in_valid_q & in_sss_q & in_last_q;
@@ -110,15 +110,15 @@ module nwl_sss_detector
       bin_valid_q <= '0;
       finish_q    <= '0;
     end else begin
-      bin_valid_q <= {bin_valid_q[2:1], take};
-      finish_q    <= {finish_q[3:1], finish};
+      bin_valid_q <= {bin_valid_q[3:1], take};
+      finish_q    <= {finish_q[4:1], finish};
     end
   end
 
   always_ff @(posedge unit_clk) begin
     sss_q[1]     <= in_sss_q;
     element_q[1] <= in_element;
-    for (int k = 2; k < 4; k++) begin
+    for (int k = 2; k < 5; k++) begin
       sss_q[k]     <= sss_q[k-1];
       element_q[k] <= element_q[k-1];
     end
@@ -165,41 +165,57 @@ module nwl_sss_detector
   end
 
   // --------------------------------------------------------------------------
-  // Step 2: partial products by coefficient byte
+  // Step 2: partial products by coefficient digit
   // --------------------------------------------------------------------------
 
-  // PSS: (A + B, C - D) is Y' conj(d). SSS: A + B is Re(Y' conj(P)).
-  logic signed [8:0]  coef_a_low;
-  logic signed [8:0]  coef_b_low;
-  logic signed [7:0]  coef_a_high;
-  logic signed [7:0]  coef_b_high;
-  logic signed [24:0] a_low_q;
-  logic signed [24:0] a_high_q;
-  logic signed [24:0] b_low_q;
-  logic signed [24:0] b_high_q;
-  logic signed [24:0] c_low_q;
-  logic signed [24:0] c_high_q;
-  logic signed [24:0] d_low_q;
-  logic signed [24:0] d_high_q;
+  // PSS: (A + B, C - D) is Y' conj(d). SSS: A + B is Re(Y' conj(P)). The
+  // coefficients are cut into four-bit digits, the low three unsigned and the
+  // top one signed.
+  localparam int DIGITS = 4;
 
-  assign coef_a_low  = $signed({1'b0, coef_a_q[7:0]});
-  assign coef_b_low  = $signed({1'b0, coef_b_q[7:0]});
-  assign coef_a_high = coef_a_q[15:8];
-  assign coef_b_high = coef_b_q[15:8];
+  logic signed [4:0]  coef_a_digit [DIGITS];
+  logic signed [4:0]  coef_b_digit [DIGITS];
+  logic signed [20:0] a_q          [DIGITS];
+  logic signed [20:0] b_q          [DIGITS];
+  logic signed [20:0] c_q          [DIGITS];
+  logic signed [20:0] d_q          [DIGITS];
+
+  always_comb begin
+    for (int k = 0; k < DIGITS - 1; k++) begin
+      coef_a_digit[k] = $signed({1'b0, coef_a_q[4*k +: 4]});
+      coef_b_digit[k] = $signed({1'b0, coef_b_q[4*k +: 4]});
+    end
+    coef_a_digit[DIGITS-1] = 5'($signed(coef_a_q[15:12]));
+    coef_b_digit[DIGITS-1] = 5'($signed(coef_b_q[15:12]));
+  end
 
   always_ff @(posedge unit_clk) begin
-    a_low_q  <= scaled_re_q * coef_a_low;
-    a_high_q <= scaled_re_q * coef_a_high;
-    b_low_q  <= scaled_im_q * coef_b_low;
-    b_high_q <= scaled_im_q * coef_b_high;
-    c_low_q  <= scaled_im_q * coef_a_low;
-    c_high_q <= scaled_im_q * coef_a_high;
-    d_low_q  <= scaled_re_q * coef_b_low;
-    d_high_q <= scaled_re_q * coef_b_high;
+    for (int k = 0; k < DIGITS; k++) begin
+      a_q[k] <= scaled_re_q * coef_a_digit[k];
+      b_q[k] <= scaled_im_q * coef_b_digit[k];
+      c_q[k] <= scaled_im_q * coef_a_digit[k];
+      d_q[k] <= scaled_re_q * coef_b_digit[k];
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Step 3: sums
+  // Step 3: byte sums
+  // --------------------------------------------------------------------------
+
+  logic signed [25:0] real_low_q;
+  logic signed [25:0] real_high_q;
+  logic signed [25:0] imag_low_q;
+  logic signed [25:0] imag_high_q;
+
+  always_ff @(posedge unit_clk) begin
+    real_low_q  <= 26'(a_q[0]) + (26'(a_q[1]) <<< 4) + 26'(b_q[0]) + (26'(b_q[1]) <<< 4);
+    real_high_q <= 26'(a_q[2]) + (26'(a_q[3]) <<< 4) + 26'(b_q[2]) + (26'(b_q[3]) <<< 4);
+    imag_low_q  <= 26'(c_q[0]) + (26'(c_q[1]) <<< 4) - 26'(d_q[0]) - (26'(d_q[1]) <<< 4);
+    imag_high_q <= 26'(c_q[2]) + (26'(c_q[3]) <<< 4) - 26'(d_q[2]) - (26'(d_q[3]) <<< 4);
+  end
+
+  // --------------------------------------------------------------------------
+  // Step 4: total
   // --------------------------------------------------------------------------
 
   // Only bits 33:11 are kept: the estimate is the sum shifted by 11, and the
@@ -211,8 +227,8 @@ module nwl_sss_detector
   logic signed [22:0] real_q;
   logic signed [22:0] imag_q;
 
-  assign real_sum = ((34'(a_high_q) + 34'(b_high_q)) <<< 8) + 34'(a_low_q) + 34'(b_low_q);
-  assign imag_sum = ((34'(c_high_q) - 34'(d_high_q)) <<< 8) + 34'(c_low_q) - 34'(d_low_q);
+  assign real_sum = (34'(real_high_q) <<< 8) + 34'(real_low_q);
+  assign imag_sum = (34'(imag_high_q) <<< 8) + 34'(imag_low_q);
 
   always_ff @(posedge unit_clk) begin
     real_q <= real_sum[33:11];
@@ -239,7 +255,7 @@ module nwl_sss_detector
   logic signed [15:0] estimate_im;
   logic               estimate_clk;
 
-  assign estimate_load  = bin_valid_q[3] & ~sss_q[3];
+  assign estimate_load  = bin_valid_q[4] & ~sss_q[4];
   assign estimate_shift = estimate_load | (take & in_sss_q);
   assign estimate_re    = sat16_from23(real_q);
   assign estimate_im    = sat16_from23(imag_q);
@@ -262,8 +278,8 @@ module nwl_sss_detector
   logic [ELEMENTS-1:0] bits_q;
 
   always_ff @(posedge unit_clk) begin
-    if (bin_valid_q[3] & sss_q[3]) begin
-      bits_q[element_q[3]] <= real_q[22];
+    if (bin_valid_q[4] & sss_q[4]) begin
+      bits_q[element_q[4]] <= real_q[22];
     end
   end
 
@@ -330,9 +346,9 @@ module nwl_sss_detector
   logic [4:0] odd_shift_q;
   logic [4:0] odd_count_q;
 
-  // The last SSS bit is written as the finish flag leaves step 3, so the
+  // The last SSS bit is written as the finish flag leaves step 4, so the
   // correlation starts one cycle later.
-  assign start = finish_q[4];
+  assign start = finish_q[5];
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
