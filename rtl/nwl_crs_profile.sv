@@ -53,7 +53,7 @@ module nwl_crs_profile
   logic       port_take;
   logic       in_valid_q;
   logic [1:0] pilot_valid_q;
-  logic [5:1] power_valid_q;
+  logic [6:1] power_valid_q;
   logic       read_pending_q;
   logic       read_active_q;
   logic       read_valid_q;
@@ -147,9 +147,9 @@ module nwl_crs_profile
       odd_id_q   <= {cell_id, 1'b1};
       factor_0_q <= half_frame ? 7'd85 : 7'd15;
       factor_4_q <= half_frame ? 7'd89 : 7'd19;
-      shift_q    <= 3'(cell_id % 9'd6);
     end
     if (prepare_q[0]) begin
+      shift_q  <= 3'(odd_id_q[9:1] % 9'd6);
       init_0_q <= {4'd0, 17'(factor_0_q * odd_id_q), odd_id_q};
       init_4_q <= {4'd0, 17'(factor_4_q * odd_id_q), odd_id_q};
     end
@@ -387,65 +387,97 @@ module nwl_crs_profile
   // Bin power
   // --------------------------------------------------------------------------
 
-  // Steps: 0 input register, 1 products of 12-bit halves, 2 pair sums,
-  // 3 total, 4 power, 5 accumulated word to the profile.
-  logic               power_port_1_q [1:5];
-  logic [7:0]         power_bin_q    [1:5];
-  logic [5:1]         power_last_q;
+  // Steps: 0 input register, 1 products of 8-bit digits, 2 sums by weight,
+  // 3 upper and lower totals, 4 total, 5 power, 6 accumulated word to the profile.
+  logic               power_port_1_q [1:6];
+  logic [7:0]         power_bin_q    [1:6];
+  logic [6:1]         power_last_q;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       power_valid_q <= '0;
       power_last_q  <= '0;
     end else begin
-      power_valid_q <= {power_valid_q[4:1], power_take};
-      power_last_q  <= {power_last_q[4:1], power_take & in_last_q & (in_tag_q == TAG_PORT_1)};
+      power_valid_q <= {power_valid_q[5:1], power_take};
+      power_last_q  <= {power_last_q[5:1], power_take & in_last_q & (in_tag_q == TAG_PORT_1)};
     end
   end
 
   always_ff @(posedge unit_clk) begin
     power_port_1_q[1] <= in_tag_q == TAG_PORT_1;
     power_bin_q[1]    <= in_bin_q;
-    for (int k = 2; k < 6; k++) begin
+    for (int k = 2; k < 7; k++) begin
       power_port_1_q[k] <= power_port_1_q[k-1];
       power_bin_q[k]    <= power_bin_q[k-1];
     end
   end
 
-  // x^2 = high^2 2^24 + high low 2^13 + low^2, with high signed and low unsigned
-  logic signed [11:0] re_high;
-  logic signed [12:0] re_low;
-  logic signed [11:0] im_high;
-  logic signed [12:0] im_low;
-  logic signed [23:0] re_high_square_q;
-  logic signed [24:0] re_cross_q;
-  logic [23:0]        re_low_square_q;
-  logic signed [23:0] im_high_square_q;
-  logic signed [24:0] im_cross_q;
-  logic [23:0]        im_low_square_q;
+  // x = h 2^16 + m 2^8 + l with h signed and m, l unsigned, so
+  // x^2 = h^2 2^32 + 2 h m 2^24 + (m^2 + 2 h l) 2^16 + 2 m l 2^8 + l^2
+  logic signed [7:0]  re_high;
+  logic signed [8:0]  re_middle;
+  logic signed [7:0]  im_high;
+  logic signed [8:0]  im_middle;
+  logic signed [8:0]  re_low;
+  logic signed [8:0]  im_low;
+  logic signed [15:0] re_high_square_q;
+  logic signed [16:0] re_high_middle_q;
+  logic signed [16:0] re_high_low_q;
+  logic [15:0]        re_middle_square_q;
+  logic [15:0]        re_middle_low_q;
+  logic [15:0]        re_low_square_q;
+  logic signed [15:0] im_high_square_q;
+  logic signed [16:0] im_high_middle_q;
+  logic signed [16:0] im_high_low_q;
+  logic [15:0]        im_middle_square_q;
+  logic [15:0]        im_middle_low_q;
+  logic [15:0]        im_low_square_q;
 
-  assign re_high = in_re_q[23:12];
-  assign re_low  = $signed({1'b0, in_re_q[11:0]});
-  assign im_high = in_im_q[23:12];
-  assign im_low  = $signed({1'b0, in_im_q[11:0]});
+  assign re_high   = in_re_q[23:16];
+  assign re_middle = $signed({1'b0, in_re_q[15:8]});
+  assign re_low    = $signed({1'b0, in_re_q[7:0]});
+  assign im_high   = in_im_q[23:16];
+  assign im_middle = $signed({1'b0, in_im_q[15:8]});
+  assign im_low    = $signed({1'b0, in_im_q[7:0]});
 
   always_ff @(posedge unit_clk) begin
-    re_high_square_q <= re_high * re_high;
-    re_cross_q       <= re_high * re_low;
-    re_low_square_q  <= in_re_q[11:0] * in_re_q[11:0];
-    im_high_square_q <= im_high * im_high;
-    im_cross_q       <= im_high * im_low;
-    im_low_square_q  <= in_im_q[11:0] * in_im_q[11:0];
+    re_high_square_q   <= re_high * re_high;
+    re_high_middle_q   <= re_high * re_middle;
+    re_high_low_q      <= re_high * re_low;
+    re_middle_square_q <= in_re_q[15:8] * in_re_q[15:8];
+    re_middle_low_q    <= in_re_q[15:8] * in_re_q[7:0];
+    re_low_square_q    <= in_re_q[7:0] * in_re_q[7:0];
+    im_high_square_q   <= im_high * im_high;
+    im_high_middle_q   <= im_high * im_middle;
+    im_high_low_q      <= im_high * im_low;
+    im_middle_square_q <= in_im_q[15:8] * in_im_q[15:8];
+    im_middle_low_q    <= in_im_q[15:8] * in_im_q[7:0];
+    im_low_square_q    <= in_im_q[7:0] * in_im_q[7:0];
   end
 
-  logic signed [24:0] high_square_q;
-  logic signed [25:0] cross_q;
-  logic [24:0]        low_square_q;
+  // Sums by weight of both components
+  logic signed [16:0] weight_32_q;
+  logic signed [17:0] weight_24_q;
+  logic signed [19:0] weight_16_q;
+  logic [16:0]        weight_8_q;
+  logic [16:0]        weight_0_q;
 
   always_ff @(posedge unit_clk) begin
-    high_square_q <= 25'(re_high_square_q) + 25'(im_high_square_q);
-    cross_q       <= 26'(re_cross_q) + 26'(im_cross_q);
-    low_square_q  <= 25'(re_low_square_q) + 25'(im_low_square_q);
+    weight_32_q <= 17'(re_high_square_q) + 17'(im_high_square_q);
+    weight_24_q <= 18'(re_high_middle_q) + 18'(im_high_middle_q);
+    weight_16_q <= 20'($signed({1'b0, re_middle_square_q})) + 20'($signed({1'b0, im_middle_square_q}))
+                 + (20'(re_high_low_q) <<< 1) + (20'(im_high_low_q) <<< 1);
+    weight_8_q  <= 17'(re_middle_low_q) + 17'(im_middle_low_q);
+    weight_0_q  <= 17'(re_low_square_q) + 17'(im_low_square_q);
+  end
+
+  // Upper part in units of 2^16, lower part in units of 1
+  logic signed [32:0] upper_q;
+  logic [26:0]        lower_q;
+
+  always_ff @(posedge unit_clk) begin
+    upper_q <= (33'(weight_32_q) <<< 16) + (33'(weight_24_q) <<< 9) + 33'(weight_16_q);
+    lower_q <= (27'(weight_8_q) << 9) + 27'(weight_0_q);
   end
 
   // The total is kept from bit 8 up, which is all that the power uses
@@ -454,7 +486,7 @@ module nwl_crs_profile
   // verilator lint_on UNUSEDSIGNAL
   logic [40:0] total_q;
 
-  assign total = 49'((50'(high_square_q) <<< 24) + (50'(cross_q) <<< 13) + 50'(low_square_q));
+  assign total = 49'((50'(upper_q) <<< 16) + 50'(lower_q));
 
   always_ff @(posedge unit_clk) begin
     total_q <= total[48:8];
@@ -472,9 +504,10 @@ module nwl_crs_profile
 
   // Word t holds bins t and t + 128. Port 1 reads the word once, with the bin
   // below 128, while that bin is in step 3; the partner bin follows it and
-  // finds the same word still at the read port. The word is written back half
-  // by half at step 5, after its only read, so no cycle reads and writes one
-  // address.
+  // finds the same word still at the read port. The half of each bin is
+  // registered at step 4, away from the macro output, and the word is written
+  // back half by half at step 6, after its only read, so no cycle reads and
+  // writes one address.
   logic        profile_ren;
   logic [6:0]  profile_raddr;
   logic [63:0] profile_rdata;
@@ -482,25 +515,32 @@ module nwl_crs_profile
   logic [6:0]  profile_waddr_q;
   logic [31:0] profile_wdata_q;
   logic        profile_high_q;
-  logic [31:0] old_value;
+  logic [31:0] old_value_q;
   logic [32:0] accumulated;
   logic [6:0]  scan_bin_q;
 
-  assign old_value   = power_bin_q[4][7] ? profile_rdata[63:32] : profile_rdata[31:0];
-  assign accumulated = 33'(old_value) + 33'(power_q);
+  assign accumulated = 33'(old_value_q) + 33'(power_q);
+
+  always_ff @(posedge unit_clk) begin
+    if (power_bin_q[4][7]) begin
+      old_value_q <= profile_rdata[63:32];
+    end else begin
+      old_value_q <= profile_rdata[31:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       profile_wen_q <= 1'b0;
     end else begin
-      profile_wen_q <= power_valid_q[4];
+      profile_wen_q <= power_valid_q[5];
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    profile_waddr_q <= power_bin_q[4][6:0];
-    profile_high_q  <= power_bin_q[4][7];
-    if (!power_port_1_q[4]) begin
+    profile_waddr_q <= power_bin_q[5][6:0];
+    profile_high_q  <= power_bin_q[5][7];
+    if (!power_port_1_q[5]) begin
       profile_wdata_q <= power_q;
     end else if (accumulated[32]) begin
       profile_wdata_q <= 32'hffff_ffff;
@@ -542,7 +582,7 @@ module nwl_crs_profile
   logic       first_found_q;
   logic       scan_end;
 
-  assign search_start = profile_wen_q & power_last_q[5];
+  assign search_start = profile_wen_q & power_last_q[6];
   assign scan_end     = scan_bin_q == 7'(SEARCH_BINS - 1);
 
   always_ff @(posedge unit_clk) begin
