@@ -11,7 +11,8 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(LAYOUT_TOOL) -ve
 #------------------------------------------------------------------------------
 # Environment of every stage
 #------------------------------------------------------------------------------
-FLOW_ENV = NWL_ROOT=$(CURDIR) NWL_SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) NWL_PLACE_DIR=$(CURDIR)/$(PLACE_DIR)
+FLOW_ENV = NWL_ROOT=$(CURDIR) NWL_SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) NWL_PLACE_DIR=$(CURDIR)/$(PLACE_DIR) \
+           NWL_ROUTE_DIR=$(CURDIR)/$(ROUTE_DIR)
 MEASURE  = /usr/bin/time -f "%e s wall, %M kB peak" -o $(1).time
 
 #------------------------------------------------------------------------------
@@ -28,19 +29,18 @@ endef
 
 #------------------------------------------------------------------------------
 # Layout stages: a stage stops at a name that matches nothing, an
-# unconstrained endpoint or anything else the tool would guess at
+# unconstrained endpoint or anything else the tool would guess at. The second
+# argument is the stage's folder, the placement folder by default.
 #------------------------------------------------------------------------------
-LAYOUT_ALLOW :=
-
 define run_layout
-	@mkdir -p $(PLACE_DIR)
+	@mkdir -p $(or $(2),$(PLACE_DIR))
 	@echo "layout: $(1)"
-	@rm -f $(PLACE_DIR)/$(1).run.json
-	@$(FLOW_ENV) NWL_STAGE=$(1) $(call MEASURE,$(PLACE_DIR)/$(1)) \
-	    $(LAYOUT_TOOL) --no-guess $(if $(LAYOUT_ALLOW),--allow $(LAYOUT_ALLOW)) --run-record $(PLACE_DIR)/$(1).run.json -exit tools/run_stage.tcl \
-	    > $(PLACE_DIR)/$(1).log 2>&1 \
-	    || { grep -E "ERROR|Error" $(PLACE_DIR)/$(1).log | head -20; exit 1; }
-	@cat $(PLACE_DIR)/$(1).time
+	@rm -f $(or $(2),$(PLACE_DIR))/$(1).run.json
+	@$(FLOW_ENV) NWL_STAGE=$(1) $(call MEASURE,$(or $(2),$(PLACE_DIR))/$(1)) \
+	    $(LAYOUT_TOOL) --no-guess $(if $(3),--allow $(3)) --run-record $(or $(2),$(PLACE_DIR))/$(1).run.json -exit tools/run_stage.tcl \
+	    > $(or $(2),$(PLACE_DIR))/$(1).log 2>&1 \
+	    || { grep -E "ERROR|Error" $(or $(2),$(PLACE_DIR))/$(1).log | head -20; exit 1; }
+	@cat $(or $(2),$(PLACE_DIR))/$(1).time
 endef
 
 #------------------------------------------------------------------------------
