@@ -1,21 +1,23 @@
 #------------------------------------------------------------------------------
-# Makefile : nwl block from RTL through placement
+# Makefile : nwl block from RTL to GDS
 #------------------------------------------------------------------------------
 
 SHELL       := /bin/bash
 BUILD       := build
 SYNTH_DIR   := $(BUILD)/synth
 PLACE_DIR   := $(BUILD)/place
+ROUTE_DIR   := $(BUILD)/route
 STAMP_DIR   := $(BUILD)/flow/stamps
 SIGNOFF     := signoff
 
 include tools/tools.mk
+include tools/route.mk
 
 RTL_FILES ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 .PHONY: all synth floorplan macros pins taps pdn scan_swap global_place scan_stitch spares place picture \
-        check-floorplan check-floorplan-bad ci-flow early bench signoff clean FORCE
-all: place picture check-floorplan
+        cts global_route route gds layout check-floorplan check-floorplan-bad ci-flow early bench signoff clean FORCE
+all: layout check-floorplan
 
 #------------------------------------------------------------------------------
 # Content sums
@@ -25,8 +27,11 @@ all: place picture check-floorplan
 # that is already built from the same files.
 sum = $(firstword $(shell (echo "$(1)"; cat $(2) /dev/null) | sha256sum))
 
-COMMON      := flow/settings.tcl flow/common.tcl constraints/nwl_func.sdc
-SUM_synth        := $(call sum,$(TOOL_VERSIONS) $(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk tools/run_stage.tcl $(COMMON))
+# Settings of the stages from the clock tree on rebuild only those stages
+PLACE_SETTINGS := $(firstword $(shell sed '/^\# Clock tree$$/,$$d' flow/settings.tcl | sha256sum))
+
+COMMON      := flow/common.tcl constraints/nwl_func.sdc
+SUM_synth        := $(call sum,$(TOOL_VERSIONS) $(PLACE_SETTINGS) $(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk tools/run_stage.tcl $(COMMON))
 SUM_floorplan    := $(call sum,$(SUM_synth),flow/floorplan.tcl)
 SUM_macros       := $(call sum,$(SUM_floorplan),flow/macros.tcl)
 SUM_pins         := $(call sum,$(SUM_macros),flow/pins.tcl)
@@ -34,9 +39,13 @@ SUM_taps         := $(call sum,$(SUM_pins),flow/taps.tcl)
 SUM_pdn          := $(call sum,$(SUM_taps),flow/pdn.tcl)
 SUM_scan_swap    := $(call sum,$(SUM_pdn),flow/scan_swap.tcl)
 SUM_global_place := $(call sum,$(SUM_scan_swap),flow/global_place.tcl)
-SUM_scan_stitch  := $(call sum,$(SUM_global_place),flow/scan_stitch.tcl)
+SUM_scan_stitch  := $(call sum,$(SUM_global_place),flow/scan_stitch.tcl flow/scan_rules.tcl)
 SUM_spares       := $(call sum,$(SUM_scan_stitch),flow/spares.tcl)
 SUM_detail_place := $(call sum,$(SUM_spares),flow/detail_place.tcl tools/hooks/detail_place.tcl)
+SUM_cts          := $(call sum,$(SUM_detail_place),flow/settings.tcl flow/cts.tcl flow/clock_nets.tcl flow/scan_rules.tcl tools/route.mk tools/hooks/cts.tcl)
+SUM_global_route := $(call sum,$(SUM_cts),flow/global_route.tcl tools/hooks/global_route.tcl)
+SUM_detail_route := $(call sum,$(SUM_global_route),flow/detail_route.tcl tools/hooks/detail_route.tcl)
+SUM_gds          := $(call sum,$(SUM_detail_route),flow/gds.py flow/routed_picture.tcl)
 
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -86,6 +95,49 @@ $(PLACE_DIR)/10_place.odb: $(STAMP_DIR)/detail_place.sum | $(PLACE_DIR)/9_spares
 	$(call run_layout,detail_place)
 	@cat $(PLACE_DIR)/timing.rpt
 
+#------------------------------------------------------------------------------
+# Clock tree and routing
+#------------------------------------------------------------------------------
+cts:          $(ROUTE_DIR)/11_cts.odb
+global_route: $(ROUTE_DIR)/12_global_route.odb
+route:        $(ROUTE_DIR)/13_route.odb
+
+$(ROUTE_DIR)/11_cts.odb: $(STAMP_DIR)/cts.sum | $(PLACE_DIR)/10_place.odb
+	$(call run_route,cts)
+	@tail -1 $(ROUTE_DIR)/stages.log
+$(ROUTE_DIR)/12_global_route.odb: $(STAMP_DIR)/global_route.sum | $(ROUTE_DIR)/11_cts.odb
+	$(call run_route,global_route)
+	@tail -1 $(ROUTE_DIR)/stages.log
+$(ROUTE_DIR)/13_route.odb: $(STAMP_DIR)/detail_route.sum | $(ROUTE_DIR)/12_global_route.odb
+	$(call run_route,detail_route)
+	@tail -1 $(ROUTE_DIR)/stages.log
+
+#------------------------------------------------------------------------------
+# GDS and the routed picture
+#------------------------------------------------------------------------------
+gds: $(ROUTE_DIR)/nwl.gds $(ROUTE_DIR)/routed.png
+$(ROUTE_DIR)/nwl.gds: $(STAMP_DIR)/gds.sum | $(ROUTE_DIR)/13_route.odb
+	$(run_gds)
+$(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/nwl.gds
+	$(run_routed_picture)
+
+layout: gds picture
+
+# The memories have LEF and Liberty views only, so their cells stay empty
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+CELL_GDS      := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LEF_FILES     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                 $(foreach master,fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef)
+GDS_EMPTY     := fake.*
+
+define run_gds
+	klayout -zz -rd top_name=nwl -rd def_file=$(ROUTE_DIR)/13_route.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(LEF_FILES)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_EMPTY)' -rd out=$(ROUTE_DIR)/nwl.gds \
+	    -r flow/gds.py > $(ROUTE_DIR)/gds.log 2>&1 || { tail -20 $(ROUTE_DIR)/gds.log; exit 1; }
+	@tail -1 $(ROUTE_DIR)/gds.log
+endef
+
 picture: $(PLACE_DIR)/placed.png
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/10_place.odb flow/picture.tcl
 	$(run_picture)
@@ -117,8 +169,8 @@ early: $(PLACE_DIR)/10_place.odb
 bench:
 	$(SIGNOFF) run signoff/nwl.toml --only lock,design,bench
 
-signoff: place
+signoff: layout
 	$(SIGNOFF) run signoff/nwl.toml
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(STAMP_DIR)
+	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(ROUTE_DIR) $(STAMP_DIR)

@@ -88,6 +88,11 @@ set_output_delay {*}$clk_outside -min 0  $clk_test_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# With scan_mode low the stream handshakes are forced by the synchronized
+# reset alone. The scan bypass from rst_n to them is a path of shift mode,
+# which the timer can't see as blocked through the gates of the mux.
+set_false_path -from [get_ports rst_n] -to [all_outputs]
+
 #------------------------------------------------------------------------------
 # ring_clk: configuration ring and its scan chain
 #------------------------------------------------------------------------------

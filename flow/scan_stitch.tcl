@@ -3,6 +3,7 @@
 #------------------------------------------------------------------------------
 
 source $::env(NWL_ROOT)/flow/common.tcl
+source $root_dir/flow/scan_rules.tcl
 open_stage 7_global
 
 #------------------------------------------------------------------------------
@@ -67,22 +68,6 @@ proc band_chain {insts} {
     set lower [lsort -real -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
     set upper [lsort -real -decreasing -index 1 [lrange $by_y $half end]]
     lmap entry [concat $lower $upper] { lindex $entry 0 }
-}
-
-# No chain may end on the first stage of a synchronizer, so such a flop trades
-# places with the one before it
-proc settle_end {chain} {
-    set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [string match *stage1_q* [[lindex $chain $last] getName]]} {
-        set previous [lindex $chain $last-1]
-        lset chain $last-1 [lindex $chain $last]
-        lset chain $last $previous
-        incr last -1
-    }
-    if {[string match *stage1_q* [[lindex $chain end] getName]]} {
-        error "a chain ends on a synchronizer's first stage"
-    }
-    return $chain
 }
 
 set core_flops [lmap entry [lsort -real -decreasing -index 1 \

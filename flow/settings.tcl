@@ -10,7 +10,7 @@ set lib_dir        $platform_dir/lib/NLDM
 set lef_dir        $platform_dir/lef
 set tech_lef       $lef_dir/asap7_tech_1x_201209.lef
 set site_name      asap7sc7p5t
-set threads        4
+set threads        8
 
 # Cell flavours: LVT is the main one and gives every register and clock cell
 set flavour_suffix {LVT L SLVT SL RVT R}
@@ -18,6 +18,9 @@ set cell_lefs [list \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+
+# Timing corners of the stages from the clock tree on
+set timing_corners {ss SS ff FF}
 
 set macro_masters {fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
@@ -128,3 +131,37 @@ set spare_masters  {NAND2x1 NOR2x1 INVx1 AND2x2 OR2x2 XNOR2x1 AO22x1 OAI21x1}
 set spare_tie      TIELOx1
 set min_layer      M2
 set max_layer      M7
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_layers   {M5 M6}
+set clock_max_skew 40
+set clock_cluster_diameter 30
+set macro_skew_max 20
+set macro_stage_delay 50.0
+set macro_sources_tried 4
+set macro_wire_delay 0.1
+set macro_wire_weight 0.2
+set macro_clock_pins {clk wclk rclk}
+
+#------------------------------------------------------------------------------
+# Repair after the tree
+#------------------------------------------------------------------------------
+set setup_margin   10
+set hold_margin    5
+set hold_buffer    BUFx2_ASAP7_75t_L
+
+#------------------------------------------------------------------------------
+# Global route
+#------------------------------------------------------------------------------
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+#------------------------------------------------------------------------------
+# Detailed route and fill
+#------------------------------------------------------------------------------
+set route_end_iteration 64
+set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,53 @@
+#------------------------------------------------------------------------------
+# global_route.tcl : global routes, repair on routed wires, antennas
+#------------------------------------------------------------------------------
+
+source $::env(NWL_ROOT)/flow/common.tcl
+set ::clock_tree_built 1
+open_route_stage $route_dir 11_cts
+set_propagated_clock [all_clocks]
+source $root_dir/flow/clock_nets.tcl
+
+#------------------------------------------------------------------------------
+# Layers and capacity
+#------------------------------------------------------------------------------
+set_wire_rc -clock -layers $clock_layers
+set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
+clock_net_layers
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+#------------------------------------------------------------------------------
+# Global route
+#------------------------------------------------------------------------------
+global_route -congestion_report_file $route_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report 12_global_route_before_repair
+
+#------------------------------------------------------------------------------
+# Repair on global routes
+#------------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set before [llength [[block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [[block] getInsts]] - $before}]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+#------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
+# The ASAP7 technology LEF has no antenna rules, so the check has nothing to
+# hold the nets to; it runs to show that
+set antenna_nets [check_antennas]
+
+report_checks -path_delay max -scenes ss -group_path_count 10 > $route_dir/global_route_paths_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 > $route_dir/global_route_hold_ff.rpt
+stage_report 12_global_route [dict create overflow 0 hold_buffers $hold_buffers antenna_nets $antenna_nets]
+save_route_stage 12_global_route
+write_guides $route_dir/12_global_route.guide
