@@ -169,24 +169,40 @@ module nwl_pss_correlator
   // Reference selection
   // --------------------------------------------------------------------------
 
-  // Reference index n sits at tap 127 - n
-  logic [TAPS-1:0] reference_re;
-  logic [TAPS-1:0] reference_im;
+  // Reference index n sits at tap 127 - n. The bits that differ between roots
+  // are registered beside root_q[1], so that the term selects of stage 2 start
+  // from local flops instead of a root decode that fans out to every tap.
+  logic [TAPS-1:0] reference_re_q;
+  logic [TAPS-1:0] reference_im_q;
   logic [TAPS-1:0] swap;
   logic [TAPS-1:0] negate_re;
   logic [TAPS-1:0] negate_im;
 
-  always_comb begin
-    case (root_q[1])
-      2'd1:    begin reference_re = PSS_QRE[1]; reference_im = PSS_QIM[1]; end
-      2'd2:    begin reference_re = PSS_QRE[2]; reference_im = PSS_QIM[2]; end
-      default: begin reference_re = PSS_QRE[0]; reference_im = PSS_QIM[0]; end
-    endcase
+  for (genvar n = 0; n < TAPS; n++) begin : g_reference
+    // Root 3 is never used and takes root 0
+    localparam logic [3:0] RE_BY_ROOT = {PSS_QRE[0][n], PSS_QRE[2][n], PSS_QRE[1][n], PSS_QRE[0][n]};
+    localparam logic [3:0] IM_BY_ROOT = {PSS_QIM[0][n], PSS_QIM[2][n], PSS_QIM[1][n], PSS_QIM[0][n]};
+
+    if (RE_BY_ROOT == 4'b0000 || RE_BY_ROOT == 4'b1111) begin : g_re_fixed
+      assign reference_re_q[n] = RE_BY_ROOT[0];
+    end else begin : g_re_root
+      always_ff @(posedge pipe_clk) begin
+        reference_re_q[n] <= RE_BY_ROOT[window_root_q];
+      end
+    end
+
+    if (IM_BY_ROOT == 4'b0000 || IM_BY_ROOT == 4'b1111) begin : g_im_fixed
+      assign reference_im_q[n] = IM_BY_ROOT[0];
+    end else begin : g_im_root
+      always_ff @(posedge pipe_clk) begin
+        reference_im_q[n] <= IM_BY_ROOT[window_root_q];
+      end
+    end
   end
 
-  assign swap      = reference_re ^ reference_im;
-  assign negate_re = reference_re;
-  assign negate_im = ~reference_im;
+  assign swap      = reference_re_q ^ reference_im_q;
+  assign negate_re = reference_re_q;
+  assign negate_im = ~reference_im_q;
 
   // --------------------------------------------------------------------------
   // Stage 2: groups of eight taps
