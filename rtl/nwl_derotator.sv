@@ -146,37 +146,43 @@ module nwl_derotator
   // --------------------------------------------------------------------------
 
   // COS and SIN over the first quadrant give the others:
-  // quadrant 1 (-S, C), 2 (-C, -S), 3 (S, -C)
-  logic [10:0] table_cos_q;
-  logic [10:0] table_sin_q;
-  logic [1:0]  quadrant_q;
+  // quadrant 1 (-S, C), 2 (-C, -S), 3 (S, -C). The factors are swapped and
+  // the signs decoded here, so that the multipliers start from their own
+  // registers.
+  logic [10:0] table_cos;
+  logic [10:0] table_sin;
+  logic [1:0]  quadrant;
+  logic [10:0] factor_a_q;
+  logic [10:0] factor_b_q;
+  logic        table_negate_cos_q;
+  logic        table_negate_sin_q;
+
+  assign table_cos = COS_TABLE[{2'b00, phase_q[19:12]}][10:0];
+  assign table_sin = SIN_TABLE[{2'b00, phase_q[19:12]}][10:0];
+  assign quadrant  = phase_q[21:20];
 
   always_ff @(posedge data_clk) begin
-    table_cos_q <= COS_TABLE[{2'b00, phase_q[19:12]}][10:0];
-    table_sin_q <= SIN_TABLE[{2'b00, phase_q[19:12]}][10:0];
-    quadrant_q  <= phase_q[21:20];
+    factor_a_q         <= quadrant[0] ? table_sin : table_cos;
+    factor_b_q         <= quadrant[0] ? table_cos : table_sin;
+    table_negate_cos_q <= quadrant[1] ^ quadrant[0];
+    table_negate_sin_q <= quadrant[1];
   end
 
   // --------------------------------------------------------------------------
   // Stage 5: products
   // --------------------------------------------------------------------------
 
-  logic [10:0]        factor_a;
-  logic [10:0]        factor_b;
   logic signed [27:0] product_q [4];
   logic               negate_cos_q;
   logic               negate_sin_q;
 
-  assign factor_a = quadrant_q[0] ? table_sin_q : table_cos_q;
-  assign factor_b = quadrant_q[0] ? table_cos_q : table_sin_q;
-
   always_ff @(posedge data_clk) begin
-    product_q[0] <= sample_re_q[4] * $signed({17'd0, factor_a});
-    product_q[1] <= sample_im_q[4] * $signed({17'd0, factor_b});
-    product_q[2] <= sample_re_q[4] * $signed({17'd0, factor_b});
-    product_q[3] <= sample_im_q[4] * $signed({17'd0, factor_a});
-    negate_cos_q <= quadrant_q[1] ^ quadrant_q[0];
-    negate_sin_q <= quadrant_q[1];
+    product_q[0] <= sample_re_q[4] * $signed({17'd0, factor_a_q});
+    product_q[1] <= sample_im_q[4] * $signed({17'd0, factor_b_q});
+    product_q[2] <= sample_re_q[4] * $signed({17'd0, factor_b_q});
+    product_q[3] <= sample_im_q[4] * $signed({17'd0, factor_a_q});
+    negate_cos_q <= table_negate_cos_q;
+    negate_sin_q <= table_negate_sin_q;
   end
 
   // --------------------------------------------------------------------------
