@@ -36,26 +36,29 @@ module nwl_cfo_estimator
   state_t     state_q;
   logic [2:0] product_q;
   logic [3:0] step_q;
+  logic       add_phase_q;
   logic       load;
   logic       last_digit;
   logic       last_iteration;
 
   assign last_digit     = state_q == MULTIPLY && step_q == 4'(DIGITS - 1);
-  assign last_iteration = state_q == VECTOR && step_q == 4'(ITERATIONS - 1);
+  assign last_iteration = state_q == VECTOR && step_q == 4'(ITERATIONS - 1) && add_phase_q;
   assign load           = start | (last_digit && product_q != 3'(PRODUCTS - 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state_q   <= IDLE;
-      product_q <= '0;
-      step_q    <= '0;
-      done      <= 1'b0;
+      state_q     <= IDLE;
+      product_q   <= '0;
+      step_q      <= '0;
+      add_phase_q <= 1'b0;
+      done        <= 1'b0;
     end else begin
       done <= last_iteration;
       if (start) begin
-        state_q   <= MULTIPLY;
-        product_q <= '0;
-        step_q    <= '0;
+        state_q     <= MULTIPLY;
+        product_q   <= '0;
+        step_q      <= '0;
+        add_phase_q <= 1'b0;
       end else begin
         case (state_q)
           MULTIPLY: begin
@@ -73,7 +76,10 @@ module nwl_cfo_estimator
             state_q <= VECTOR;
           end
           VECTOR: begin
-            step_q <= step_q + 4'd1;
+            add_phase_q <= ~add_phase_q;
+            if (add_phase_q) begin
+              step_q <= step_q + 4'd1;
+            end
             if (last_iteration) begin
               state_q <= IDLE;
             end
@@ -158,32 +164,44 @@ module nwl_cfo_estimator
   // Radix-4 Booth multiply and accumulate, one digit per cycle
   // --------------------------------------------------------------------------
 
+  // The digit is decoded from the bits that reach the bottom of the
+  // multiplier with the next shift, so that the partial product selects
+  // start from flops.
+  function automatic logic booth_one(logic [1:0] bits);
+    return bits[1] ^ bits[0];
+  endfunction
+
+  function automatic logic booth_two(logic [2:0] bits);
+    return (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+  endfunction
+
   logic signed [17:0]      multiplier_q;
-  logic                    booth_low_q;
   logic                    subtract_q;
   logic signed [WIDTH-1:0] multiplicand_re_q;
   logic signed [WIDTH-1:0] multiplicand_im_q;
-  logic                    digit_one;
-  logic                    digit_two;
-  logic                    digit_negative;
-
-  assign digit_one      = multiplier_q[0] ^ booth_low_q;
-  assign digit_two      = (multiplier_q[1] & ~multiplier_q[0] & ~booth_low_q)
-                        | (~multiplier_q[1] & multiplier_q[0] & booth_low_q);
-  assign digit_negative = multiplier_q[1];
+  logic                    digit_one_q;
+  logic                    digit_two_q;
+  logic                    negate_re_q;
+  logic                    negate_im_q;
 
   always_ff @(posedge data_clk) begin
     if (load) begin
       multiplier_q      <= multiplier;
-      booth_low_q       <= 1'b0;
       subtract_q        <= next_product[0];
       multiplicand_re_q <= WIDTH'(multiplicand_re);
       multiplicand_im_q <= WIDTH'(multiplicand_im);
+      digit_one_q       <= booth_one({multiplier[0], 1'b0});
+      digit_two_q       <= booth_two({multiplier[1:0], 1'b0});
+      negate_re_q       <= multiplier[1];
+      negate_im_q       <= multiplier[1] ^ next_product[0];
     end else if (state_q == MULTIPLY) begin
       multiplier_q      <= multiplier_q >>> 2;
-      booth_low_q       <= multiplier_q[1];
       multiplicand_re_q <= multiplicand_re_q <<< 2;
       multiplicand_im_q <= multiplicand_im_q <<< 2;
+      digit_one_q       <= booth_one(multiplier_q[2:1]);
+      digit_two_q       <= booth_two(multiplier_q[3:1]);
+      negate_re_q       <= multiplier_q[3];
+      negate_im_q       <= multiplier_q[3] ^ subtract_q;
     end
   end
 
@@ -204,25 +222,40 @@ module nwl_cfo_estimator
   // Vectoring CORDIC on the accumulators
   // --------------------------------------------------------------------------
 
+  // Each iteration takes two cycles: the first shifts the accumulators and
+  // applies the direction, the second adds, so that the barrel shifter and
+  // the 42-bit adders are not in one path.
   logic signed [WIDTH-1:0] x_q;
   logic signed [WIDTH-1:0] y_q;
   logic signed [15:0]      angle_q;
   logic signed [15:0]      angle_next;
   logic signed [WIDTH-1:0] x_shifted;
   logic signed [WIDTH-1:0] y_shifted;
+  logic                    positive;
+  logic                    positive_q;
+  logic signed [WIDTH-1:0] x_term_q;
+  logic signed [WIDTH-1:0] y_term_q;
   logic signed [WIDTH-1:0] product_re;
   logic signed [WIDTH-1:0] product_im;
-  logic                    negate_re;
-  logic                    negate_im;
+  logic                    x_carry;
+  logic                    y_carry;
 
   assign x_shifted  = x_q >>> step_q;
   assign y_shifted  = y_q >>> step_q;
-  assign angle_next = y_q >= 0 ? angle_q + CORDIC_ATAN[step_q] : angle_q - CORDIC_ATAN[step_q];
+  assign positive   = y_q >= 0;
+  assign angle_next = positive_q ? angle_q + CORDIC_ATAN[step_q] : angle_q - CORDIC_ATAN[step_q];
 
-  assign product_re = partial_product(multiplicand_re_q, digit_one, digit_two);
-  assign product_im = partial_product(multiplicand_im_q, digit_one, digit_two);
-  assign negate_re  = digit_negative;
-  assign negate_im  = digit_negative ^ subtract_q;
+  // Shift cycle
+  always_ff @(posedge data_clk) begin
+    positive_q <= positive;
+    x_term_q   <= y_shifted ^ {WIDTH{~positive}};
+    y_term_q   <= x_shifted ^ {WIDTH{positive}};
+  end
+
+  assign product_re = partial_product(multiplicand_re_q, digit_one_q, digit_two_q);
+  assign product_im = partial_product(multiplicand_im_q, digit_one_q, digit_two_q);
+  assign x_carry    = ~positive_q;
+  assign y_carry    = positive_q;
 
   always_ff @(posedge data_clk) begin
     if (start) begin
@@ -231,8 +264,8 @@ module nwl_cfo_estimator
     end else begin
       case (state_q)
         MULTIPLY: begin
-          x_q <= x_q + (product_re ^ {WIDTH{negate_re}}) + WIDTH'(negate_re);
-          y_q <= y_q + (product_im ^ {WIDTH{negate_im}}) + WIDTH'(negate_im);
+          x_q <= x_q + (product_re ^ {WIDTH{negate_re_q}}) + WIDTH'(negate_re_q);
+          y_q <= y_q + (product_im ^ {WIDTH{negate_im_q}}) + WIDTH'(negate_im_q);
         end
         ROTATE: begin
           if (x_q < 0) begin
@@ -244,13 +277,10 @@ module nwl_cfo_estimator
           end
         end
         VECTOR: begin
-          angle_q <= angle_next;
-          if (y_q >= 0) begin
-            x_q <= x_q + y_shifted;
-            y_q <= y_q - x_shifted;
-          end else begin
-            x_q <= x_q - y_shifted;
-            y_q <= y_q + x_shifted;
+          if (add_phase_q) begin
+            angle_q <= angle_next;
+            x_q     <= x_q + x_term_q + WIDTH'(x_carry);
+            y_q     <= y_q + y_term_q + WIDTH'(y_carry);
           end
         end
         default: begin
