@@ -9,8 +9,10 @@
 # timer passes by (STA-1122); the conditional arcs of both corners remain. The
 # run record's own checks name no scene, and take the first (STA-1556); the
 # stages name their scenes in every report. The ASAP7 technology LEF has no
-# antenna rules, which the antenna check reports as an error (ANT-9700).
-ROUTE_ALLOW := STA-1122,STA-1556,ANT-9700
+# antenna rules, which the antenna check reports as an error (ANT-9700). Its
+# density rules on M5 and Pad are held by no step of the router (DRT-9890):
+# the block gets no metal fill, and the decks judge density only on request.
+ROUTE_ALLOW := STA-1122,STA-1556,ANT-9700,DRT-9890
 
 define run_route
 	$(call run_layout,$(1),$(ROUTE_DIR),$(ROUTE_ALLOW))
