@@ -8,7 +8,6 @@ open_route_stage $route_dir 12_global_route
 set_propagated_clock [all_clocks]
 source $root_dir/flow/clock_nets.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
-read_guides $route_dir/12_global_route.guide
 
 #------------------------------------------------------------------------------
 # Detailed route
@@ -17,7 +16,15 @@ detailed_route \
     -output_drc $route_dir/route_drc.rpt \
     -droute_end_iter $route_end_iteration \
     -verbose 1
-set violations [detailed_route -check_only]
+
+# Markers that the router leaves stand in its report, one entry each
+proc route_markers {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+set violations [route_markers $route_dir/route_drc.rpt]
 
 #------------------------------------------------------------------------------
 # Fill and supplies

@@ -19,6 +19,29 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 #------------------------------------------------------------------------------
+# Register file pin columns
+#------------------------------------------------------------------------------
+# The 128x64 register file has its M4 supply stripes 24 nm east of the signal
+# pins in line with them. A via dropped from M5 onto such a pin has an M4
+# enclosure that reaches the stripe, and the router left some 600 spacing and
+# short markers there. With M5 and V4 blocked over the pin column the pins are
+# reached on M4 from the west, which the rules allow.
+set tech [[ord::get_db] getTech]
+foreach master $pin_column_masters {
+    foreach inst [instances_of $master] {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            set column [list [expr {[$box xMax] - [dbu $pin_column_inside]}] [expr {[$box xMax] + [dbu $pin_column_outside]}]]
+        } else {
+            set column [list [expr {[$box xMin] - [dbu $pin_column_outside]}] [expr {[$box xMin] + [dbu $pin_column_inside]}]]
+        }
+        foreach layer {M5 V4} {
+            odb::dbObstruction_create [block] [$tech findLayer $layer] [lindex $column 0] [$box yMin] [lindex $column 1] [$box yMax]
+        }
+    }
+}
+
+#------------------------------------------------------------------------------
 # Global route
 #------------------------------------------------------------------------------
 global_route -congestion_report_file $route_dir/congestion.rpt -verbose
@@ -50,4 +73,3 @@ report_checks -path_delay max -scenes ss -group_path_count 10 > $route_dir/globa
 report_checks -path_delay min -scenes ff -group_path_count 10 > $route_dir/global_route_hold_ff.rpt
 stage_report 12_global_route [dict create overflow 0 hold_buffers $hold_buffers antenna_nets $antenna_nets]
 save_route_stage 12_global_route
-write_guides $route_dir/12_global_route.guide

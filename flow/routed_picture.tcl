@@ -19,4 +19,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 0.5 $route_dir/routed.png
+save_image -resolution 0.8 $route_dir/routed.png

@@ -158,10 +158,13 @@ set hold_buffer    BUFx2_ASAP7_75t_L
 # Global route
 #------------------------------------------------------------------------------
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set pin_column_masters {fakeregfile_128x64}
+set pin_column_outside 0.3
+set pin_column_inside  0.1
 
 #------------------------------------------------------------------------------
 # Detailed route and fill
 #------------------------------------------------------------------------------
 set route_end_iteration 64
-set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set filler_masters [concat {*}[lmap suffix {L SL R} { list FILLERxp5_ASAP7_75t_$suffix FILLER_ASAP7_75t_$suffix }]]
 set extraction_rules $platform_dir/rcx_patterns.rules

@@ -6,7 +6,8 @@ design  = "designs/nwl.json"
 # Layout hand-over
 [files]
 synth = "build/synth/nwl.v"
-def   = "build/place/10_place.def"
+def   = "build/route/13_route.def"
+gds   = "build/route/nwl.gds"
 
 # Modes: functional first, then scan shift
 [[mode]]
@@ -37,3 +38,77 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 # Supply mesh up to M9, where the block's supply pins are
 [routing]
 top_supply_layer = "M9"
+
+# Feed points: the chip's bumps stand on a 50 um grid for each rail, the VSS
+# grid offset by 25 um in both axes from the VDD grid, whose first bump lies
+# 25 um from the block's lower left corner. Each bump's 16 um pad lands on the
+# nearest M9 strap of its rail, fed at the pad's bottom, centre and top.
+[power]
+sources.VDD = [
+    ["M9", 16.960, 17.0], ["M9", 16.960, 25.0], ["M9", 16.960, 33.0],
+    ["M9", 16.960, 67.0], ["M9", 16.960, 75.0], ["M9", 16.960, 83.0],
+    ["M9", 16.960, 117.0], ["M9", 16.960, 125.0], ["M9", 16.960, 133.0],
+    ["M9", 16.960, 167.0], ["M9", 16.960, 175.0], ["M9", 16.960, 183.0],
+    ["M9", 16.960, 217.0], ["M9", 16.960, 225.0], ["M9", 16.960, 233.0],
+    ["M9", 81.760, 17.0], ["M9", 81.760, 25.0], ["M9", 81.760, 33.0],
+    ["M9", 81.760, 67.0], ["M9", 81.760, 75.0], ["M9", 81.760, 83.0],
+    ["M9", 81.760, 117.0], ["M9", 81.760, 125.0], ["M9", 81.760, 133.0],
+    ["M9", 81.760, 167.0], ["M9", 81.760, 175.0], ["M9", 81.760, 183.0],
+    ["M9", 81.760, 217.0], ["M9", 81.760, 225.0], ["M9", 81.760, 233.0],
+    ["M9", 124.960, 17.0], ["M9", 124.960, 25.0], ["M9", 124.960, 33.0],
+    ["M9", 124.960, 67.0], ["M9", 124.960, 75.0], ["M9", 124.960, 83.0],
+    ["M9", 124.960, 117.0], ["M9", 124.960, 125.0], ["M9", 124.960, 133.0],
+    ["M9", 124.960, 167.0], ["M9", 124.960, 175.0], ["M9", 124.960, 183.0],
+    ["M9", 124.960, 217.0], ["M9", 124.960, 225.0], ["M9", 124.960, 233.0],
+    ["M9", 168.160, 17.0], ["M9", 168.160, 25.0], ["M9", 168.160, 33.0],
+    ["M9", 168.160, 67.0], ["M9", 168.160, 75.0], ["M9", 168.160, 83.0],
+    ["M9", 168.160, 117.0], ["M9", 168.160, 125.0], ["M9", 168.160, 133.0],
+    ["M9", 168.160, 167.0], ["M9", 168.160, 175.0], ["M9", 168.160, 183.0],
+    ["M9", 168.160, 217.0], ["M9", 168.160, 225.0], ["M9", 168.160, 233.0],
+    ["M9", 232.960, 17.0], ["M9", 232.960, 25.0], ["M9", 232.960, 33.0],
+    ["M9", 232.960, 67.0], ["M9", 232.960, 75.0], ["M9", 232.960, 83.0],
+    ["M9", 232.960, 117.0], ["M9", 232.960, 125.0], ["M9", 232.960, 133.0],
+    ["M9", 232.960, 167.0], ["M9", 232.960, 175.0], ["M9", 232.960, 183.0],
+    ["M9", 232.960, 217.0], ["M9", 232.960, 225.0], ["M9", 232.960, 233.0],
+    ["M9", 276.160, 17.0], ["M9", 276.160, 25.0], ["M9", 276.160, 33.0],
+    ["M9", 276.160, 67.0], ["M9", 276.160, 75.0], ["M9", 276.160, 83.0],
+    ["M9", 276.160, 117.0], ["M9", 276.160, 125.0], ["M9", 276.160, 133.0],
+    ["M9", 276.160, 167.0], ["M9", 276.160, 175.0], ["M9", 276.160, 183.0],
+    ["M9", 276.160, 217.0], ["M9", 276.160, 225.0], ["M9", 276.160, 233.0],
+    ["M9", 319.360, 17.0], ["M9", 319.360, 25.0], ["M9", 319.360, 33.0],
+    ["M9", 319.360, 67.0], ["M9", 319.360, 75.0], ["M9", 319.360, 83.0],
+    ["M9", 319.360, 117.0], ["M9", 319.360, 125.0], ["M9", 319.360, 133.0],
+    ["M9", 319.360, 167.0], ["M9", 319.360, 175.0], ["M9", 319.360, 183.0],
+    ["M9", 319.360, 217.0], ["M9", 319.360, 225.0], ["M9", 319.360, 233.0]]
+sources.VSS = [
+    ["M9", 49.360, 42.0], ["M9", 49.360, 50.0], ["M9", 49.360, 58.0],
+    ["M9", 49.360, 92.0], ["M9", 49.360, 100.0], ["M9", 49.360, 108.0],
+    ["M9", 49.360, 142.0], ["M9", 49.360, 150.0], ["M9", 49.360, 158.0],
+    ["M9", 49.360, 192.0], ["M9", 49.360, 200.0], ["M9", 49.360, 208.0],
+    ["M9", 49.360, 242.0], ["M9", 92.560, 42.0], ["M9", 92.560, 50.0],
+    ["M9", 92.560, 58.0], ["M9", 92.560, 92.0], ["M9", 92.560, 100.0],
+    ["M9", 92.560, 108.0], ["M9", 92.560, 142.0], ["M9", 92.560, 150.0],
+    ["M9", 92.560, 158.0], ["M9", 92.560, 192.0], ["M9", 92.560, 200.0],
+    ["M9", 92.560, 208.0], ["M9", 92.560, 242.0], ["M9", 157.360, 42.0],
+    ["M9", 157.360, 50.0], ["M9", 157.360, 58.0], ["M9", 157.360, 92.0],
+    ["M9", 157.360, 100.0], ["M9", 157.360, 108.0], ["M9", 157.360, 142.0],
+    ["M9", 157.360, 150.0], ["M9", 157.360, 158.0], ["M9", 157.360, 192.0],
+    ["M9", 157.360, 200.0], ["M9", 157.360, 208.0], ["M9", 157.360, 242.0],
+    ["M9", 200.560, 42.0], ["M9", 200.560, 50.0], ["M9", 200.560, 58.0],
+    ["M9", 200.560, 92.0], ["M9", 200.560, 100.0], ["M9", 200.560, 108.0],
+    ["M9", 200.560, 142.0], ["M9", 200.560, 150.0], ["M9", 200.560, 158.0],
+    ["M9", 200.560, 192.0], ["M9", 200.560, 200.0], ["M9", 200.560, 208.0],
+    ["M9", 200.560, 242.0], ["M9", 243.760, 42.0], ["M9", 243.760, 50.0],
+    ["M9", 243.760, 58.0], ["M9", 243.760, 92.0], ["M9", 243.760, 100.0],
+    ["M9", 243.760, 108.0], ["M9", 243.760, 142.0], ["M9", 243.760, 150.0],
+    ["M9", 243.760, 158.0], ["M9", 243.760, 192.0], ["M9", 243.760, 200.0],
+    ["M9", 243.760, 208.0], ["M9", 243.760, 242.0], ["M9", 308.560, 42.0],
+    ["M9", 308.560, 50.0], ["M9", 308.560, 58.0], ["M9", 308.560, 92.0],
+    ["M9", 308.560, 100.0], ["M9", 308.560, 108.0], ["M9", 308.560, 142.0],
+    ["M9", 308.560, 150.0], ["M9", 308.560, 158.0], ["M9", 308.560, 192.0],
+    ["M9", 308.560, 200.0], ["M9", 308.560, 208.0], ["M9", 308.560, 242.0],
+    ["M9", 351.760, 42.0], ["M9", 351.760, 50.0], ["M9", 351.760, 58.0],
+    ["M9", 351.760, 92.0], ["M9", 351.760, 100.0], ["M9", 351.760, 108.0],
+    ["M9", 351.760, 142.0], ["M9", 351.760, 150.0], ["M9", 351.760, 158.0],
+    ["M9", 351.760, 192.0], ["M9", 351.760, 200.0], ["M9", 351.760, 208.0],
+    ["M9", 351.760, 242.0]]
