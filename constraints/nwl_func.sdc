@@ -49,10 +49,22 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets count from the mean clock arrival at the registers. Synthesis
+# times ports from the clock port, less the depth of the tree it foresees,
+# so it gets virtual clocks of the same periods, whose edges are those at
+# the registers. Layout and sign-off use the clocks themselves.
+proc port_clock {name period} {
+    if {[info exists ::nwl_synthesis] && $::nwl_synthesis} {
+        create_clock -name ${name}_ports -period $period
+        return [list -clock ${name}_ports]
+    }
+    return [at_mean_arrival $name]
+}
+
 #------------------------------------------------------------------------------
 # clk: front-end stream
 #------------------------------------------------------------------------------
-set clk_outside [at_mean_arrival clk]
+set clk_outside [port_clock clk 1000]
 
 set fe_inputs  [get_ports {s_axis_fe_tdata[*] s_axis_fe_tvalid}]
 set fe_outputs [get_ports s_axis_fe_tready]
@@ -96,7 +108,7 @@ set_false_path -from [get_ports rst_n] -to [all_outputs]
 #------------------------------------------------------------------------------
 # ring_clk: configuration ring and its scan chain
 #------------------------------------------------------------------------------
-set ring_outside [at_mean_arrival ring_clk]
+set ring_outside [port_clock ring_clk 20000]
 
 set ring_inputs  [get_ports {ring_rst_n ring_data_in ring_shift ring_update}]
 set ring_outputs [get_ports ring_data_out]

@@ -158,18 +158,20 @@ module nwl_capture (
   // Bank request
   // ---------------------------------------------------------------------------
 
-  // A write is registered here, in the central column, before it travels to
-  // the bank channels. One operation runs at a time, and the first read of
-  // the next one leaves the sequencer two cycles after the last write, so a
-  // write and a read never meet at the channel registers.
-  logic        write_valid;
-  logic [14:0] write_word;
-  logic [38:0] write_data;
-  logic        write_clk;
-  logic        write_valid_q;
-  logic [14:0] write_word_q;
-  logic [38:0] write_data_q;
-  logic [14:0] request_word;
+  // A write is registered before it travels to the bank channels, in one
+  // copy for each group of five banks, so that each copy is placed between
+  // the central column and its group. One operation runs at a time, and the
+  // first read of the next one leaves the sequencer two cycles after the
+  // last write, so a write and a read never meet at the channel registers.
+  localparam int GROUPS = 2;
+
+  logic              write_valid;
+  logic [14:0]       write_word;
+  logic [38:0]       write_data;
+  logic              write_clk;
+  logic [GROUPS-1:0] write_valid_q;
+  logic [14:0]       write_word_q [GROUPS];
+  logic [38:0]       write_data_q [GROUPS];
 
   assign write_valid = capture_write | load_valid;
   assign write_word  = capture_write ? word_q : load_word;
@@ -182,26 +184,25 @@ module nwl_capture (
     .gated_clk   (write_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid_q <= 1'b0;
-    end else begin
-      write_valid_q <= write_valid;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_valid_q[g] <= 1'b0;
+      end else begin
+        write_valid_q[g] <= write_valid;
+      end
+    end
+
+    always_ff @(posedge write_clk) begin
+      write_word_q[g] <= write_word;
+      write_data_q[g] <= write_data;
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    write_word_q <= write_word;
-    write_data_q <= write_data;
-  end
-
-  assign request_word = write_valid_q ? write_word_q : rd_word;
-
-  // ---------------------------------------------------------------------------
-  // Bank channel registers
-  // ---------------------------------------------------------------------------
-
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int GROUP = b / 5;
+
+    logic [14:0] request_word;
     logic        select;
     logic        write_select;
     logic        address_clk;
@@ -211,8 +212,9 @@ module nwl_capture (
     logic [10:0] address_q;
     logic [38:0] data_q;
 
-    assign select       = (write_valid_q | rd_valid) & (request_word[14:11] == 4'(b));
-    assign write_select = write_valid_q & (write_word_q[14:11] == 4'(b));
+    assign request_word = write_valid_q[GROUP] ? write_word_q[GROUP] : rd_word;
+    assign select       = (write_valid_q[GROUP] | rd_valid) & (request_word[14:11] == 4'(b));
+    assign write_select = write_valid_q[GROUP] & (write_word_q[GROUP][14:11] == 4'(b));
 
     nwl_clock_gate u_gate_address (
       .clk         (clk),
@@ -243,7 +245,7 @@ module nwl_capture (
     end
 
     always_ff @(posedge data_clk) begin
-      data_q <= write_data_q;
+      data_q <= write_data_q[GROUP];
     end
 
     assign bank_ce[b]    = ce_q;
@@ -260,7 +262,7 @@ module nwl_capture (
     if (rst) begin
       tag_valid <= 1'b0;
     end else begin
-      tag_valid <= rd_valid & ~write_valid_q;
+      tag_valid <= rd_valid & ~write_valid_q[0];
     end
   end
 
