@@ -39,7 +39,16 @@ read_rtl -top $top_module -include $root_dir/rtl {*}$rtl_files
 # Constraints
 #------------------------------------------------------------------------------
 set nwl_scan_en_free 1
+set nwl_synthesis 1
 read_sdc -read_dir /opt/signoff $root_dir/constraints/nwl_func.sdc
+
+# gatesyn timed ring_rst_n into the ring's status registers against a
+# required time near its own input delay (report_estimate: starts 7986 ps,
+# needed 7925 ps), where layout timing gives 11 ns of slack, and then aimed
+# the whole core clock at that miss (FLOW-042). The ring's port paths, at
+# 20 ns with 8 ns budgets, are left to layout and sign-off.
+set_false_path -from [get_clocks ring_clk_ports]
+set_false_path -to [get_clocks ring_clk_ports]
 
 # The peak list loop is built with room for the ECO's extra gate level, which
 # must still fit after placement and routing
