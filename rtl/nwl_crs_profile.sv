@@ -575,22 +575,31 @@ module nwl_crs_profile
   // --------------------------------------------------------------------------
 
   // Two passes over bins 0 to 84: the largest value (first on a tie), then the
-  // first bin whose value times 8 reaches it.
-  logic       search_start;
-  logic       scan_valid_q;
-  logic [6:0] scan_data_bin_q;
-  logic       first_found_q;
-  logic       scan_end;
+  // first bin whose value times 8 reaches it. The read data is registered
+  // before the compares, and each value carries its pass, so every value of
+  // the first pass is compared before any of the second.
+  logic        search_start;
+  logic        scan_valid_q;
+  logic        scan_pass_q;
+  logic [6:0]  scan_data_bin_q;
+  logic        value_valid_q;
+  logic        value_pass_q;
+  logic [6:0]  value_bin_q;
+  logic [31:0] value_q;
+  logic        first_found_q;
+  logic        scan_end;
 
   assign search_start = profile_wen_q & power_last_q[6];
   assign scan_end     = scan_bin_q == 7'(SEARCH_BINS - 1);
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      state_q      <= IDLE;
-      scan_valid_q <= 1'b0;
+      state_q       <= IDLE;
+      scan_valid_q  <= 1'b0;
+      value_valid_q <= 1'b0;
     end else begin
-      scan_valid_q <= (state_q == PEAK) | (state_q == FIRST);
+      scan_valid_q  <= (state_q == PEAK) | (state_q == FIRST);
+      value_valid_q <= scan_valid_q;
       case (state_q)
         IDLE: begin
           if (search_start) begin
@@ -622,6 +631,10 @@ module nwl_crs_profile
 
   always_ff @(posedge unit_clk) begin
     scan_data_bin_q <= scan_bin_q;
+    scan_pass_q     <= state_q == FIRST;
+    value_bin_q     <= scan_data_bin_q;
+    value_pass_q    <= scan_pass_q;
+    value_q         <= profile_rdata[31:0];
     if ((state_q == PEAK) | (state_q == FIRST)) begin
       scan_bin_q <= scan_end ? 7'd0 : scan_bin_q + 7'd1;
     end else begin
@@ -640,14 +653,14 @@ module nwl_crs_profile
       first_bin     <= 8'd0;
       peak_value    <= 32'd0;
       first_found_q <= 1'b0;
-    end else if (scan_valid_q & ((state_q == PEAK) | (state_q == PEAK_DRAIN))) begin
-      if ((profile_rdata[31:0] > peak_value) | (scan_data_bin_q == 7'd0)) begin
-        peak_value <= profile_rdata[31:0];
-        peak_bin   <= {1'b0, scan_data_bin_q};
+    end else if (value_valid_q & ~value_pass_q) begin
+      if ((value_q > peak_value) | (value_bin_q == 7'd0)) begin
+        peak_value <= value_q;
+        peak_bin   <= {1'b0, value_bin_q};
       end
-    end else if (scan_valid_q & ~first_found_q) begin
-      if ({profile_rdata[31:0], 3'b000} >= {3'b000, peak_value}) begin
-        first_bin     <= {1'b0, scan_data_bin_q};
+    end else if (value_valid_q & ~first_found_q) begin
+      if ({value_q, 3'b000} >= {3'b000, peak_value}) begin
+        first_bin     <= {1'b0, value_bin_q};
         first_found_q <= 1'b1;
       end
     end
