@@ -55,6 +55,11 @@ set_input_delay  {*}$clk_outside -min 0  $clk_inputs
 set_output_delay {*}$clk_outside -max 10 $clk_outputs
 set_output_delay {*}$clk_outside -min 0  $clk_outputs
 
+# The tester holds rst_n steady through shift and capture and changes it only
+# between patterns, so its hold to the core clock is not checked; its setup
+# stays bounded by the input delay
+set_false_path -hold -from [get_ports rst_n]
+
 #------------------------------------------------------------------------------
 # ring_clk: ring and its chain
 #------------------------------------------------------------------------------

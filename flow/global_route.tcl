@@ -25,18 +25,45 @@ dict for {layer adjustment} $layer_adjustments {
 # pins in line with them. A via dropped from M5 onto such a pin has an M4
 # enclosure that reaches the stripe, and the router left some 600 spacing and
 # short markers there. With M5 and V4 blocked over the pin column the pins are
-# reached on M4 from the west, which the rules allow.
+# reached on M4 from the west, which the rules allow. The blockage keeps its
+# spacing from any M5 supply strap that crosses the column, with its vias.
+proc strap_spans {x_low x_high y_low y_high} {
+    set spans {}
+    foreach net {VDD VSS} {
+        foreach swire [[[block] findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                if {[$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high} continue
+                lappend spans [list [expr {[$box xMin] - [dbu $::pin_column_spacing]}] [expr {[$box xMax] + [dbu $::pin_column_spacing]}]]
+            }
+        }
+    }
+    lsort -integer -index 0 $spans
+}
+
 set tech [[ord::get_db] getTech]
 foreach master $pin_column_masters {
     foreach inst [instances_of $master] {
         set box [$inst getBBox]
         if {[$inst getOrient] eq "MY"} {
-            set column [list [expr {[$box xMax] - [dbu $pin_column_inside]}] [expr {[$box xMax] + [dbu $pin_column_outside]}]]
+            set low [expr {[$box xMax] - [dbu $pin_column_inside]}]
+            set high [expr {[$box xMax] + [dbu $pin_column_outside]}]
         } else {
-            set column [list [expr {[$box xMin] - [dbu $pin_column_outside]}] [expr {[$box xMin] + [dbu $pin_column_inside]}]]
+            set low [expr {[$box xMin] - [dbu $pin_column_outside]}]
+            set high [expr {[$box xMin] + [dbu $pin_column_inside]}]
         }
-        foreach layer {M5 V4} {
-            odb::dbObstruction_create [block] [$tech findLayer $layer] [lindex $column 0] [$box yMin] [lindex $column 1] [$box yMax]
+        set pieces {}
+        foreach span [strap_spans $low $high [$box yMin] [$box yMax]] {
+            lassign $span strap_low strap_high
+            if {$strap_low > $low} { lappend pieces [list $low $strap_low] }
+            set low [expr {max($low, $strap_high)}]
+        }
+        if {$high > $low} { lappend pieces [list $low $high] }
+        foreach piece $pieces {
+            if {[lindex $piece 1] - [lindex $piece 0] < [dbu $pin_column_spacing]} continue
+            foreach layer {M5 V4} {
+                odb::dbObstruction_create [block] [$tech findLayer $layer] [lindex $piece 0] [$box yMin] [lindex $piece 1] [$box yMax]
+            }
         }
     }
 }

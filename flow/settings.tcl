@@ -151,7 +151,7 @@ set macro_clock_pins {clk wclk rclk}
 # Repair after the tree
 #------------------------------------------------------------------------------
 set setup_margin   10
-set hold_margin    5
+set hold_margin    10
 set hold_buffer    BUFx2_ASAP7_75t_L
 
 #------------------------------------------------------------------------------
@@ -161,6 +161,7 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set pin_column_masters {fakeregfile_128x64}
 set pin_column_outside 0.3
 set pin_column_inside  0.1
+set pin_column_spacing 0.072
 
 #------------------------------------------------------------------------------
 # Detailed route and fill
