@@ -341,7 +341,9 @@ exactly, as 40-bit components, and takes its angle with a 16-iteration vectoring
 3. ``phi`` is ``z`` as a 16-bit signed number (wrapping).
 
 ``phi`` is the phase advance over 32 samples at 1.92 Msps (64 samples at 3.84 Msps). It
-covers offsets up to +-30 kHz.
+covers offsets up to +-30 kHz. Each CORDIC iteration takes two cycles, a shift and an add,
+so the estimate is ready 87 cycles after the segment sums. No other unit depends on that
+count, because the sequencer waits for the estimator's done signal.
 
 11 Derotator
 ============
@@ -396,7 +398,7 @@ divided by 256. The inverse transform conjugates the input and the output.
 
 The pipeline advances only on valid input samples, so the last symbol of a group is
 pushed out by 256 flush samples of value zero. The delay of a sample through the FFT is
-fixed by the pipeline and given by the RTL (``K_fft``). Each output carries the symbol's
+fixed by the pipeline, ``K_fft = 22`` cycles in the RTL. Each output carries the symbol's
 tag and its natural bin index.
 
 12.3 Delay stages
