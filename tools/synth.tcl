@@ -64,7 +64,7 @@ if {[llength $clock_gates]} {
 #------------------------------------------------------------------------------
 # Synthesis
 #------------------------------------------------------------------------------
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/usage.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
