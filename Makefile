@@ -174,3 +174,35 @@ signoff: layout
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(ROUTE_DIR) $(STAMP_DIR)
+
+#------------------------------------------------------------------------------
+# Peak list unit bench, equivalence and CI
+#------------------------------------------------------------------------------
+PEAK_BENCH_DIR := $(BUILD)/peak_list_bench
+PEAK_BENCH_SRC := tb/nwl_peak_list_tb.sv rtl/nwl_peak_match.sv rtl/nwl_peak_list.sv \
+                  rtl/nwl_clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.v
+
+.PHONY: peak-list-bench equiv-place model ci
+
+# Every cycle of every base case against the model's trace; the ECO rule's
+# cases must fail on the base list
+peak-list-bench:
+	@mkdir -p $(PEAK_BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module nwl_peak_list_tb \
+	    -Mdir $(PEAK_BENCH_DIR)/obj -o nwl_peak_list_tb $(PEAK_BENCH_SRC) > $(PEAK_BENCH_DIR)/build.log 2>&1
+	$(PEAK_BENCH_DIR)/obj/nwl_peak_list_tb > $(PEAK_BENCH_DIR)/base.log 2>&1 || true
+	@grep -qx "BENCH PASS" $(PEAK_BENCH_DIR)/base.log && ! grep -q "BENCH FAIL" $(PEAK_BENCH_DIR)/base.log \
+	    || { grep -m5 "BENCH FAIL" $(PEAK_BENCH_DIR)/base.log; exit 1; }
+	$(PEAK_BENCH_DIR)/obj/nwl_peak_list_tb +folder=tests/cases/peak_list_eco > $(PEAK_BENCH_DIR)/eco.log 2>&1 || true
+	@grep -q "BENCH FAIL" $(PEAK_BENCH_DIR)/eco.log || { echo "the base list passed the ECO rule's cases"; exit 1; }
+	@echo "peak list bench: base cases pass, ECO cases fail as they must"
+
+equiv-place: $(PLACE_DIR)/10_place.odb
+	tools/equiv.sh $(PLACE_DIR)/10_place.v $(SYNTH_DIR)/stages $(BUILD)/equiv/place
+
+model:
+	python3 model/cases.py --quiet
+	python3 model/test_model.py
+
+ci:
+	bash scripts/ci.sh
