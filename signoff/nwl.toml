@@ -112,3 +112,53 @@ sources.VSS = [
     ["M9", 351.760, 142.0], ["M9", 351.760, 150.0], ["M9", 351.760, 158.0],
     ["M9", 351.760, 192.0], ["M9", 351.760, 200.0], ["M9", 351.760, 208.0],
     ["M9", 351.760, 242.0]]
+
+# Scan flops, chains and their ports are added by the layout flow
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Crossings between clk and ring_clk, and the asynchronous core reset
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset is asserted and released through the two-flop synchronizer u_clock_reset.u_sync_core"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "with scan_mode high the reset synchronizer is bypassed, so that the tester drives the reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.ring_reset_q"]
+reason = "the ring reset, registered on ring_clk, seen by the core through u_clock_reset.u_sync_ring_to_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.u_sync_core.stage2_q"]
+reason = "the synchronized core reset seen by the ring through u_clock_reset.u_sync_core_to_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request_q"]
+reason = "four-phase request from the ring to the core, through u_ring.u_sync_request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.acknowledge_q"]
+reason = "four-phase acknowledge from the core to the ring, through u_ring.u_sync_acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.held_q"]
+reason = "held configuration word, stable while the request is high; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.snapshot_q"]
+reason = "status snapshot, stable while the acknowledge is high; the ring takes it on the synchronized acknowledge"
