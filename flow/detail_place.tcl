@@ -8,7 +8,9 @@ open_stage 9_spares
 #------------------------------------------------------------------------------
 # Repair and legalization
 #------------------------------------------------------------------------------
-# Repair buffers scan_en into a tree and the long chain wires
+# Every switching port gets a buffer of its own, so that no port meets the
+# logic directly. Repair buffers scan_en into a tree and the long chain wires.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -70,3 +72,6 @@ report_tns
 puts "peak list loop slack: [sta::time_sta_ui $loop_slack]"
 
 save_stage 10_place
+
+# Placed netlist, for the equivalence check of CI
+write_verilog $place_dir/10_place.v

@@ -6,7 +6,9 @@ source $::env(NWL_ROOT)/flow/common.tcl
 open_stage 8_scan_stitch
 
 # Spares go where the peak list cells stand, in its region, with inputs on
-# one tie-low cell for every ten spares. All of them are dont_touch.
+# one tie-low cell for every ten spares. All of them are dont_touch. A tie's
+# net is named apart from the tie itself, because a parasitics file reads a
+# node of a net named as an instance as a pin of that instance.
 set region [[block] findRegion peak_list]
 set group [[block] findGroup peak_list]
 set peak_cells {}
@@ -29,7 +31,7 @@ for {set index 0} {$index < $spare_count} {incr index} {
     lassign [lindex $peak_cells [expr {($index * $stride) % [llength $peak_cells]}]] x y
     if {$index % 10 == 0} {
         set tie [odb::dbInst_create [block] [cell_master $spare_tie] spare_tie_[expr {$index / 10}]]
-        set tie_net [odb::dbNet_create [block] spare_tie_[expr {$index / 10}]]
+        set tie_net [odb::dbNet_create [block] spare_low_[expr {$index / 10}]]
         [$tie findITerm L] connect $tie_net
         $tie setLocation $x [expr {$y + [dbu $row_height]}]
         $tie setPlacementStatus PLACED
@@ -48,7 +50,7 @@ for {set index 0} {$index < $spare_count} {incr index} {
 }
 $tie_net setDoNotTouch 1
 foreach net [[block] getNets] {
-    if {[string match spare_tie_* [$net getName]]} { $net setDoNotTouch 1 }
+    if {[string match spare_low_* [$net getName]]} { $net setDoNotTouch 1 }
 }
 global_connect
 
