@@ -42,7 +42,9 @@ top_supply_layer = "M9"
 # Feed points: the chip's bumps stand on a 50 um grid for each rail, the VSS
 # grid offset by 25 um in both axes from the VDD grid, whose first bump lies
 # 25 um from the block's lower left corner. Each bump's 16 um pad lands on the
-# nearest M9 strap of its rail, fed at the pad's bottom, centre and top.
+# nearest M9 strap of its rail, fed at the pad's bottom, centre and top;
+# points past a strap's end are left out. They follow the outline of the
+# routed layout (374.976 x 252.72 um) and move with it.
 [power]
 sources.VDD = [
     ["M9", 16.960, 17.0], ["M9", 16.960, 25.0], ["M9", 16.960, 33.0],
@@ -85,33 +87,35 @@ sources.VSS = [
     ["M9", 49.360, 92.0], ["M9", 49.360, 100.0], ["M9", 49.360, 108.0],
     ["M9", 49.360, 142.0], ["M9", 49.360, 150.0], ["M9", 49.360, 158.0],
     ["M9", 49.360, 192.0], ["M9", 49.360, 200.0], ["M9", 49.360, 208.0],
-    ["M9", 49.360, 242.0], ["M9", 92.560, 42.0], ["M9", 92.560, 50.0],
-    ["M9", 92.560, 58.0], ["M9", 92.560, 92.0], ["M9", 92.560, 100.0],
-    ["M9", 92.560, 108.0], ["M9", 92.560, 142.0], ["M9", 92.560, 150.0],
-    ["M9", 92.560, 158.0], ["M9", 92.560, 192.0], ["M9", 92.560, 200.0],
-    ["M9", 92.560, 208.0], ["M9", 92.560, 242.0], ["M9", 157.360, 42.0],
-    ["M9", 157.360, 50.0], ["M9", 157.360, 58.0], ["M9", 157.360, 92.0],
-    ["M9", 157.360, 100.0], ["M9", 157.360, 108.0], ["M9", 157.360, 142.0],
-    ["M9", 157.360, 150.0], ["M9", 157.360, 158.0], ["M9", 157.360, 192.0],
-    ["M9", 157.360, 200.0], ["M9", 157.360, 208.0], ["M9", 157.360, 242.0],
+    ["M9", 49.360, 242.0], ["M9", 49.360, 250.0], ["M9", 92.560, 42.0],
+    ["M9", 92.560, 50.0], ["M9", 92.560, 58.0], ["M9", 92.560, 92.0],
+    ["M9", 92.560, 100.0], ["M9", 92.560, 108.0], ["M9", 92.560, 142.0],
+    ["M9", 92.560, 150.0], ["M9", 92.560, 158.0], ["M9", 92.560, 192.0],
+    ["M9", 92.560, 200.0], ["M9", 92.560, 208.0], ["M9", 92.560, 242.0],
+    ["M9", 92.560, 250.0], ["M9", 157.360, 42.0], ["M9", 157.360, 50.0],
+    ["M9", 157.360, 58.0], ["M9", 157.360, 92.0], ["M9", 157.360, 100.0],
+    ["M9", 157.360, 108.0], ["M9", 157.360, 142.0], ["M9", 157.360, 150.0],
+    ["M9", 157.360, 158.0], ["M9", 157.360, 192.0], ["M9", 157.360, 200.0],
+    ["M9", 157.360, 208.0], ["M9", 157.360, 242.0], ["M9", 157.360, 250.0],
     ["M9", 200.560, 42.0], ["M9", 200.560, 50.0], ["M9", 200.560, 58.0],
     ["M9", 200.560, 92.0], ["M9", 200.560, 100.0], ["M9", 200.560, 108.0],
     ["M9", 200.560, 142.0], ["M9", 200.560, 150.0], ["M9", 200.560, 158.0],
     ["M9", 200.560, 192.0], ["M9", 200.560, 200.0], ["M9", 200.560, 208.0],
-    ["M9", 200.560, 242.0], ["M9", 243.760, 42.0], ["M9", 243.760, 50.0],
-    ["M9", 243.760, 58.0], ["M9", 243.760, 92.0], ["M9", 243.760, 100.0],
-    ["M9", 243.760, 108.0], ["M9", 243.760, 142.0], ["M9", 243.760, 150.0],
-    ["M9", 243.760, 158.0], ["M9", 243.760, 192.0], ["M9", 243.760, 200.0],
-    ["M9", 243.760, 208.0], ["M9", 243.760, 242.0], ["M9", 308.560, 42.0],
-    ["M9", 308.560, 50.0], ["M9", 308.560, 58.0], ["M9", 308.560, 92.0],
-    ["M9", 308.560, 100.0], ["M9", 308.560, 108.0], ["M9", 308.560, 142.0],
-    ["M9", 308.560, 150.0], ["M9", 308.560, 158.0], ["M9", 308.560, 192.0],
-    ["M9", 308.560, 200.0], ["M9", 308.560, 208.0], ["M9", 308.560, 242.0],
+    ["M9", 200.560, 242.0], ["M9", 200.560, 250.0], ["M9", 243.760, 42.0],
+    ["M9", 243.760, 50.0], ["M9", 243.760, 58.0], ["M9", 243.760, 92.0],
+    ["M9", 243.760, 100.0], ["M9", 243.760, 108.0], ["M9", 243.760, 142.0],
+    ["M9", 243.760, 150.0], ["M9", 243.760, 158.0], ["M9", 243.760, 192.0],
+    ["M9", 243.760, 200.0], ["M9", 243.760, 208.0], ["M9", 243.760, 242.0],
+    ["M9", 243.760, 250.0], ["M9", 308.560, 42.0], ["M9", 308.560, 50.0],
+    ["M9", 308.560, 58.0], ["M9", 308.560, 92.0], ["M9", 308.560, 100.0],
+    ["M9", 308.560, 108.0], ["M9", 308.560, 142.0], ["M9", 308.560, 150.0],
+    ["M9", 308.560, 158.0], ["M9", 308.560, 192.0], ["M9", 308.560, 200.0],
+    ["M9", 308.560, 208.0], ["M9", 308.560, 242.0], ["M9", 308.560, 250.0],
     ["M9", 351.760, 42.0], ["M9", 351.760, 50.0], ["M9", 351.760, 58.0],
     ["M9", 351.760, 92.0], ["M9", 351.760, 100.0], ["M9", 351.760, 108.0],
     ["M9", 351.760, 142.0], ["M9", 351.760, 150.0], ["M9", 351.760, 158.0],
     ["M9", 351.760, 192.0], ["M9", 351.760, 200.0], ["M9", 351.760, 208.0],
-    ["M9", 351.760, 242.0]]
+    ["M9", 351.760, 242.0], ["M9", 351.760, 250.0]]
 
 # Scan flops, chains and their ports are added by the layout flow
 [[inserted]]
