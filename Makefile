@@ -206,3 +206,63 @@ model:
 
 ci:
 	bash scripts/ci.sh
+
+#------------------------------------------------------------------------------
+# Own checks of the routed block: scan shift, four-state reset, targets
+#------------------------------------------------------------------------------
+CHECK_DIR     := $(BUILD)/checks
+CHECK_THREADS := 4
+
+SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(ROUTE_DIR)/13_route.v --chains $(ROUTE_DIR)/scan_chains.rpt \
+    --threads $(CHECK_THREADS)
+
+scan-flush: $(ROUTE_DIR)/13_route.odb
+	@$(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush
+
+# The flush must fail on the routed netlist with one flop bypassed
+scan-flush-bad: $(ROUTE_DIR)/13_route.odb
+	@if $(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush_bad --edits tests/cases/scan_flush_bad/edits.txt \
+	    > $(CHECK_DIR)/scan_flush_bad.rpt; then echo "scan flush passed a bad netlist"; exit 1; fi
+	@grep -E "^FAIL|passed, .* failed" $(CHECK_DIR)/scan_flush_bad.rpt
+
+# Four-state runs of the RTL and of the routed netlist from an unknown start
+xcheck: $(ROUTE_DIR)/13_route.odb
+	@status=0; tools/xcheck.sh rtl $(CHECK_DIR)/xcheck_rtl || status=1; \
+	    $(SCAN_FLUSH) --work $(CHECK_DIR)/xcheck_netlist --prepare-only && \
+	    tools/xcheck.sh netlist $(CHECK_DIR)/xcheck_netlist $(CHECK_DIR)/xcheck_netlist/nwl_sim.v \
+	        $(CHECK_DIR)/xcheck_netlist/models.f || status=1; \
+	    exit $$status
+
+xcheck-bad: $(ROUTE_DIR)/13_route.odb
+	@$(SCAN_FLUSH) --work $(CHECK_DIR)/xcheck_bad --edits tests/cases/xcheck_bad/edits.txt --prepare-only
+	@if tools/xcheck.sh netlist $(CHECK_DIR)/xcheck_bad $(CHECK_DIR)/xcheck_bad/nwl_sim.v $(CHECK_DIR)/xcheck_bad/models.f \
+	    > $(CHECK_DIR)/xcheck_bad.rpt; then echo "four-state check passed a bad netlist"; exit 1; fi
+	@grep -E "^FAIL  m_axis_host_tvalid" $(CHECK_DIR)/xcheck_bad.rpt
+
+# Targets that sign-off does not measure; clock figures from a timing session on the routed DEF
+define check_targets
+	@mkdir -p $(1)
+	@$(FLOW_ENV) NWL_PLACE_DIR=$(CURDIR)/$(1) NWL_ROUTE_DIR=$(CURDIR)/$(1) NWL_THREADS=$(CHECK_THREADS) \
+	    NWL_CHECK_DEF=$(ROUTE_DIR)/13_route.def NWL_CHECK_EDITS=$(2) \
+	    $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_targets.tcl > $(1)/clock_tree.log 2>&1 \
+	    || { tail -20 $(1)/clock_tree.log; exit 1; }
+	python3 scripts/check_targets.py --floorplan $(PLACE_DIR)/1_floorplan.def --swapped $(PLACE_DIR)/6_scan_swap.def \
+	    --routed $(ROUTE_DIR)/13_route.def --netlist $(ROUTE_DIR)/13_route.v --clock-report $(1)/clock_tree.rpt \
+	    --settings flow/settings.tcl --work $(1) $(if $(2),--edits $(2))
+endef
+
+check-targets: $(ROUTE_DIR)/13_route.odb
+	$(call check_targets,$(CHECK_DIR)/targets)
+
+# Every target must miss on the routed block with the edits of the bad case
+check-targets-bad: $(ROUTE_DIR)/13_route.odb
+	@if $(MAKE) --no-print-directory check-targets-bad-run > $(CHECK_DIR)/check_targets_bad.rpt 2>&1; then \
+	    echo "target check passed a bad layout"; exit 1; fi
+	@status=0; while read -r target; do \
+	    grep -q "^MISS  $$target" $(CHECK_DIR)/check_targets_bad.rpt || { echo "no miss for: $$target"; status=1; }; \
+	done < tests/cases/targets_bad/misses.txt; grep -E "^MISS|misses" $(CHECK_DIR)/check_targets_bad.rpt; exit $$status
+
+check-targets-bad-run:
+	$(call check_targets,$(CHECK_DIR)/targets_bad,$(CURDIR)/tests/cases/targets_bad/edits.txt)
+
+.PHONY: scan-flush scan-flush-bad xcheck xcheck-bad check-targets check-targets-bad check-targets-bad-run
