@@ -36,6 +36,7 @@ status=0
 poppy sim -f "$files" --top nwl_xcheck_tb --seed 1 -nospecify --threads 4 > "$out/xcheck.log" 2>&1 || status=$?
 grep -E "^(pass|FAIL) |^      [^ ]|passed, .* failed" "$out/xcheck.log" || true
 echo "xcheck $mode: exit $status, $(( $(date +%s) - start )) s"
+echo "FIGURE xcheck_${mode}_unknown_outputs $(grep -cE '^FAIL ' "$out/xcheck.log" || true)"
 
 # A run that printed no closing line has not checked anything
 if ! grep -qE "^[0-9]+ passed, 0 failed$" "$out/xcheck.log"; then
