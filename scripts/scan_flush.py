@@ -122,7 +122,8 @@ def edit_netlist(netlist, path):
         if not words or words[0].startswith("#"):
             continue
         if words[0] == "bypass":
-            # the flop's scan input net takes over its output net's loads
+            # the flop drops out of its chain: its scan input net takes over
+            # the loads of its output, and it shifts its own output
             name = find_instance(netlist, words[1])
             master, pins = netlist.instances[name]
             source, output = pins["SI"], pins["QN"]
@@ -135,6 +136,7 @@ def edit_netlist(netlist, path):
                     netlist.assigns[port] = source
             netlist.body = [(kind, re.sub(rf"=\s*{re.escape(output)}\s*$", f"= {source}", item) if kind == "text" else item)
                             for kind, item in netlist.body]
+            pins["SI"] = output
         elif words[0] == "float":
             # the pin goes to a wire that nothing drives
             name = find_instance(netlist, words[1])
@@ -441,6 +443,7 @@ def main():
         return 1
     print(f"shift simulation: {cycles} cycles, build {built:.0f} s, run {ran:.0f} s")
 
+    shifting = 0
     for chain in traced:
         index = chain["index"]
         length = expected[index][0]
@@ -451,10 +454,12 @@ def main():
         wrong = sum(bits_out[t] != bits_in[t - length] ^ inverted for t in range(length, cycles))
         found = measured_delay(bits_in, bits_out, cycles - MARGIN)
         seen = f"seen {found[0]} cycles, inverted {found[1]}" if found else "no delay repeats the pattern"
+        shifting += wrong == 0
         verdict(wrong == 0, f"chain {index:2d} shift: {cycles - length} bits after {length} cycles, inverted {inverted}, "
                 f"{wrong} wrong ({seen})")
         print(f"FIGURE scan_chain_{index}_length {found[0] if found else 'none'}")
 
+    print(f"FIGURE scan_chains_shifting {shifting}/{CHAINS}")
     print(f"FIGURE scan_flush_seconds {time.time() - start:.0f}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

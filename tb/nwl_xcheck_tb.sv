@@ -87,6 +87,7 @@ module nwl_xcheck_tb;
   real   first_unknown [SIGNALS];
 
   logic [16:0] scan_unknown = '0;
+  int          last_unknown_valid = 0;
 
   int    core_edges = 0;
   bit    ring_reset_seen = 1'b0;
@@ -112,6 +113,7 @@ module nwl_xcheck_tb;
     end
     if (core_edges >= LOGIC_EDGES) begin
       sample(3, $isunknown(m_axis_host_tlast));
+      if (m_axis_host_tvalid === 1'b1 && $isunknown(m_axis_host_tlast)) last_unknown_valid++;
       sample(4, $isunknown(scan_out));
       for (int chain = 0; chain < 17; chain++) scan_unknown[chain] |= $isunknown(scan_out[chain]);
     end
@@ -202,6 +204,7 @@ module nwl_xcheck_tb;
                  first_unknown[i]);
       end
     end
+    if (unknown[3] > 0) $display("      m_axis_host_tlast unknown with tvalid high in %0d cycles", last_unknown_valid);
     if (scan_unknown != '0) $display("      scan_out bits ever unknown: %017b", scan_unknown);
     if (words_seen != DUMP_WORDS || lasts_seen != 1) begin
       failed++;
