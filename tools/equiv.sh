@@ -15,7 +15,12 @@ out=$(realpath "$3")
 rm -rf "$out/in"
 mkdir -p "$out/in"
 
-rtl_files=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/designs/nwl.json'))['files']))")
+# RTL of designs/nwl.json, or the list in NWL_EQUIV_RTL (the ECO revision's patched copy)
+if [ -n "${NWL_EQUIV_RTL:-}" ]; then
+  rtl_files=$NWL_EQUIV_RTL
+else
+  rtl_files=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/designs/nwl.json'))['files']))")
+fi
 libs=$(tclsh <<TCL
 set ::env(FLOW_HOME) $FLOW_HOME
 source $root/flow/settings.tcl
