@@ -8,6 +8,7 @@
     "rtl/nwl_sram_256x64.sv",
     "rtl/nwl_rf_128x64.sv",
     "rtl/nwl_rf_64x64.sv",
+    "rtl/nwl_reset_bypass.sv",
     "rtl/nwl_clock_reset.sv",
     "rtl/nwl_ring.sv",
     "rtl/nwl_capture.sv",

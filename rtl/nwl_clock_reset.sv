@@ -36,8 +36,24 @@ module nwl_clock_reset (
     core_run_q <= core_run;
   end
 
-  assign rst        = scan_mode ? ~rst_n : ~core_run_q;
-  assign port_block = scan_mode ? ~rst_n : ~(core_run & core_run_q);
+  logic port_run;
+
+  assign port_run = core_run & core_run_q;
+
+  // With scan_mode high the tester drives the reset directly
+  nwl_reset_bypass u_logic_bypass (
+    .scan_mode (scan_mode),
+    .rst_n     (rst_n),
+    .run       (core_run_q),
+    .reset     (rst)
+  );
+
+  nwl_reset_bypass u_port_bypass (
+    .scan_mode (scan_mode),
+    .rst_n     (rst_n),
+    .run       (port_run),
+    .reset     (port_block)
+  );
 
   // ---------------------------------------------------------------------------
   // Core reset seen by the ring

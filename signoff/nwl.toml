@@ -166,3 +166,9 @@ reason = "held configuration word, stable while the request is high; the core ta
 scheme = "qualified"
 from   = ["u_ring.snapshot_q"]
 reason = "status snapshot, stable while the acknowledge is high; the ring takes it on the synchronized acknowledge"
+
+# Stream bits that the interface specification names as ignored
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_fe_tdata[21]", "s_axis_fe_tdata[22]", "s_axis_fe_tdata[23]", "s_axis_host_tdata[39]", "s_axis_host_tdata[40]", "s_axis_host_tdata[41]", "s_axis_host_tdata[42]", "s_axis_host_tdata[43]", "s_axis_host_tdata[44]", "s_axis_host_tdata[45]", "s_axis_host_tdata[46]", "s_axis_host_tdata[47]", "s_axis_host_tdata[48]", "s_axis_host_tdata[49]", "s_axis_host_tdata[50]", "s_axis_host_tdata[51]", "s_axis_host_tdata[52]", "s_axis_host_tdata[53]", "s_axis_host_tdata[54]", "s_axis_host_tdata[55]", "s_axis_host_tdata[56]", "s_axis_host_tdata[57]", "s_axis_host_tdata[58]", "s_axis_host_tdata[59]", "s_axis_host_tdata[60]", "s_axis_host_tdata[61]", "s_axis_host_tdata[62]", "s_axis_host_tdata[63]"]
+reason = "the interface specification gives these stream bits no function: the front-end word's bits 23:21 and the host load word's bits 63:39 are ignored"

@@ -1,0 +1,13 @@
+// =============================================================================
+// NOR2x1_ASAP7_75t_L.v: behavioural kit cell for simulation
+// =============================================================================
+
+module NOR2x1_ASAP7_75t_L (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = ~(A | B);
+
+endmodule
