@@ -61,6 +61,15 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The reset bypass stays as its kit cells are written, so that a constant
+# scan_mode cuts rst_n at one gate
+set bypass_cells [get_cells -hierarchical -filter "ref_name =~ INVx1_ASAP7* || ref_name =~ NOR2x1_ASAP7* || ref_name =~ OR2x2_ASAP7*"]
+if {[llength $bypass_cells] != 8} {
+    puts "ERROR: [llength $bypass_cells] reset bypass cells found, 8 expected"
+    exit 1
+}
+set_dont_touch $bypass_cells
+
 #------------------------------------------------------------------------------
 # Synthesis
 #------------------------------------------------------------------------------
