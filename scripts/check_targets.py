@@ -149,11 +149,12 @@ def main():
 
     # Outline
     routed = layout_without_wires(options.routed, options.work)
+    outline = list(routed.die)
     for words in edits:
         if words[0] == "die":
-            routed.die = [0.0, 0.0, float(words[1]), float(words[2])]
-    width = routed.die[2] - routed.die[0]
-    height = routed.die[3] - routed.die[1]
+            outline = [0.0, 0.0, float(words[1]), float(words[2])]
+    width = outline[2] - outline[0]
+    height = outline[3] - outline[1]
     aspect = float(flow["aspect_width"]) / float(flow["aspect_height"])
     check.expect(width > height, f"long edge north: die {width:.3f} x {height:.3f} um")
     check.expect(abs(width / height - aspect) <= ASPECT_TOLERANCE, f"aspect {width / height:.3f} ({aspect:.3f})")
@@ -183,7 +184,7 @@ def main():
     west = sorted((name for name in sides if sides[name] == "west"), key=lambda name: -routed.pins[name][2])
     elsewhere = sorted(name for name in sides if sides[name] not in ("north", "west"))
     print(f"      supply pins left out: {' '.join(sorted(routed.supplies))}")
-    check.expect(not elsewhere, f"{len(elsewhere)} pins off the north and west edges {elsewhere[:4]}")
+    check.expect(not elsewhere, f"{len(elsewhere)} pins off the north and west edges {' '.join(elsewhere[:4])}".rstrip())
     check.expect(north == NORTH_ORDER, f"north edge: {len(north)} pins in the interconnect order")
     if north != NORTH_ORDER:
         first = next((index for index, (seen, wanted) in enumerate(zip(north, NORTH_ORDER)) if seen != wanted), None)
