@@ -12,6 +12,7 @@ SIGNOFF     := signoff
 
 include tools/tools.mk
 include tools/route.mk
+include tools/eco.mk
 
 RTL_FILES ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
@@ -157,6 +158,47 @@ check-floorplan-bad: $(PLACE_DIR)/10_place.odb
 	@if $(CHECK_FLOORPLAN) --edits tests/cases/floorplan_bad/edits.txt > $(PLACE_DIR)/check_floorplan_bad.rpt; then \
 	    echo "check_floorplan passed a bad layout"; exit 1; fi
 	@grep -E "^MISS|misses" $(PLACE_DIR)/check_floorplan_bad.rpt
+
+#------------------------------------------------------------------------------
+# ECO revision
+#------------------------------------------------------------------------------
+# The patch applies to copies of rtl/ and tb/, so the base revision's files
+# stay as they are and make still rebuilds its database. The ECO stage works
+# on copies of a routed database and of the synthesized netlist it came from,
+# by default those of this build (ECO_BASE=DIR takes DIR/synth and DIR/route).
+ECO_DIR  := $(BUILD)/eco
+ECO_BASE ?= $(BUILD)
+ECO_RTL  := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-rtl eco-bench eco-synth eco eco-equiv
+
+eco-rtl: $(ECO_DIR)/rtl/nwl_peak_list.sv
+$(ECO_DIR)/rtl/nwl_peak_list.sv: eco/nwl_eco.patch $(RTL_FILES) tb/nwl_tb.sv tb/nwl_peak_list_tb.sv
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	patch -p1 -s -d $(ECO_DIR) < eco/nwl_eco.patch
+
+eco-bench: $(ECO_DIR)/rtl/nwl_peak_list.sv
+	$(run_eco_bench)
+
+eco-synth: $(ECO_DIR)/synth/nwl.v
+$(ECO_DIR)/synth/nwl.v: $(ECO_DIR)/rtl/nwl_peak_list.sv tools/synth.tcl tools/eco_synth.tcl flow/settings.tcl constraints/nwl_func.sdc
+	$(run_eco_synthesis)
+
+# Edits of the routed netlist, from the two syntheses and the routed netlist
+$(ECO_DIR)/edits.tcl: $(ECO_DIR)/synth/nwl.v eco/eco_cone.py $(ECO_BASE)/route/13_route.odb
+	@mkdir -p $(ECO_DIR)/base
+	cp $(ECO_BASE)/synth/nwl.v $(ECO_BASE)/route/13_route.odb $(ECO_BASE)/route/13_route.v $(ECO_DIR)/base/
+	python3 eco/eco_cone.py --base $(ECO_DIR)/base/nwl.v --eco $(ECO_DIR)/synth/nwl.v \
+	    --routed $(ECO_DIR)/base/13_route.v --lef $(LEF_FILES) --out $@
+
+eco: $(ECO_DIR)/14_eco.odb
+$(ECO_DIR)/14_eco.odb: $(ECO_DIR)/edits.tcl eco/eco.tcl tools/hooks/eco.tcl
+	$(run_eco_stage)
+
+eco-equiv: $(ECO_DIR)/14_eco.odb
+	$(run_eco_equiv)
 
 #------------------------------------------------------------------------------
 # CI and sign-off
