@@ -39,7 +39,10 @@ scan_out                out   17                 chain outputs
 
 All ports except ``ring_*`` and ``scan_*`` lie on the north edge, in the order of the
 table, west to east. ``ring_*`` and ``scan_*`` lie on the west edge. In functional mode
-``scan_en`` and ``scan_mode`` must be low.
+``scan_en`` and ``scan_mode`` must be low. ``scan_out`` carries the last flop of each chain
+and is defined only in test; in functional mode it may be unknown until that flop is
+written. ``m_axis_host_tlast`` is known from the reset on, ``m_axis_host_tdata`` only while
+``m_axis_host_tvalid`` is high.
 
 2 Front-end stream
 ==================

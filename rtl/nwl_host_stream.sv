@@ -208,8 +208,14 @@ module nwl_host_stream (
     end
   end
 
+  // tlast is reset, so that it is known while tvalid is low; the data needs no reset
   always_ff @(posedge head_clk) begin
-    head_q <= head_from_push ? push_word : array_word;
+    if (rst) begin
+      head_q[64] <= 1'b0;
+    end else begin
+      head_q[64] <= head_from_push ? push_word[64] : array_word[64];
+    end
+    head_q[63:0] <= head_from_push ? push_word[63:0] : array_word[63:0];
   end
 
   for (genvar e = 0; e < ARRAY; e++) begin : g_entry

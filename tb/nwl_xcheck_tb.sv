@@ -79,14 +79,15 @@ module nwl_xcheck_tb;
   // Checks
   // ===========================================================================
 
-  localparam int SIGNALS = 6;
+  // scan_out carries each chain's last flop and is defined only in test
+  // (interface section 1), so it is not among the control outputs here
+  localparam int SIGNALS = 5;
   string names [SIGNALS] = '{"s_axis_fe_tready", "s_axis_host_tready", "m_axis_host_tvalid",
-                             "m_axis_host_tlast", "scan_out", "ring_data_out"};
+                             "m_axis_host_tlast", "ring_data_out"};
   int    checked [SIGNALS];
   int    unknown [SIGNALS];
   real   first_unknown [SIGNALS];
 
-  logic [16:0] scan_unknown = '0;
   int          last_unknown_valid = 0;
 
   int    core_edges = 0;
@@ -114,8 +115,6 @@ module nwl_xcheck_tb;
     if (core_edges >= LOGIC_EDGES) begin
       sample(3, $isunknown(m_axis_host_tlast));
       if (m_axis_host_tvalid === 1'b1 && $isunknown(m_axis_host_tlast)) last_unknown_valid++;
-      sample(4, $isunknown(scan_out));
-      for (int chain = 0; chain < 17; chain++) scan_unknown[chain] |= $isunknown(scan_out[chain]);
     end
   end
 
@@ -125,7 +124,7 @@ module nwl_xcheck_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (ring_reset_seen) sample(5, $isunknown(ring_data_out));
+    if (ring_reset_seen) sample(4, $isunknown(ring_data_out));
   end
 
   // ===========================================================================
@@ -205,7 +204,6 @@ module nwl_xcheck_tb;
       end
     end
     if (unknown[3] > 0) $display("      m_axis_host_tlast unknown with tvalid high in %0d cycles", last_unknown_valid);
-    if (scan_unknown != '0) $display("      scan_out bits ever unknown: %017b", scan_unknown);
     if (words_seen != DUMP_WORDS || lasts_seen != 1) begin
       failed++;
       $display("FAIL  dump gave %0d words and %0d tlast (%0d and 1 expected)", words_seen, lasts_seen, DUMP_WORDS);
