@@ -18,7 +18,7 @@ case $mode in
   rtl)
     python3 -c "import json; print('\n'.join('$root/' + f for f in json.load(open('$root/designs/nwl.json'))['files']))" > "$files"
     ls "$root"/rtl/macros/*.v >> "$files"
-    echo "$root/tb/cells/ICGx1_ASAP7_75t_L.v" >> "$files"
+    ls "$root"/tb/cells/*.v >> "$files"
     ;;
   netlist)
     realpath "$3" > "$files"
