@@ -12,12 +12,17 @@ read_constraints
 #------------------------------------------------------------------------------
 # Outline
 #------------------------------------------------------------------------------
-# The core holds the synthesized cells and the macros at the starting
-# utilization, with a 3:2 aspect and the long edge north
+# The core holds the synthesized cells with their scan flops, and the
+# macros, at the starting utilization, with a 3:2 aspect and the long edge
+# north. Each flop counts with the area of the scan twin that replaces it
+# after the floorplan (scan_swap.tcl).
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_L$} [$master getName] -> drive]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L]
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
