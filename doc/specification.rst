@@ -575,3 +575,91 @@ after the first global placement: 16 chains on ``clk`` of equal length and one c
 The ECO revision ``nwl_eco`` changes rule 2 of section 8.1: an entry matches only when its
 root equals the new metric's root, and the window widens to
 ``(L - 4) mod 9600 .. (L + 4) mod 9600``. Everything else is unchanged.
+
+19 Floorplan
+============
+
+19.1 Outline
+------------
+
+The core holds the synthesized cells, counted with the scan flops that replace their plain
+flops after the floorplan, and the 15 macros (36,070 um2) at the starting utilization of
+54%, with a 3:2 aspect and the long edge north. The width is rounded up to 0.432 um (the
+site and M5 track grid) and the height to 2.16 um (eight rows and the M4 grid), and the
+die adds 2.16 um on every side. Until RTL freeze the outline follows each synthesis; at
+freeze it is written into the flow settings (section 23).
+
+19.2 Macros
+-----------
+
+The ten banks are flush with the south edge in two groups of five, one against the west
+edge and one against the east edge. In each group the banks face in pairs across a
+16.2 um channel (mirrored, channel, unmirrored), and the innermost bank faces the central
+column; the back-to-back banks abut. A channel of 16.2 um leaves rows of 14.1 um after the
+1 um halos, wide enough for tap cells. Each group is 5 x 20.33 + 2 x 16.2 = 134.05 um
+wide, so a core of about 371 um leaves a central column of about 103 um, and a core of
+about 248 um leaves a band of about 81 um above the 166.6 um banks. The CRS memories sit
+in the west half of the north band and the FFT register files in the east half, flush
+with the north edge and 20 um apart, so that the SSS, CRS, host out and ring logic stand
+west of the central column and the derotator and FFT east of it (review finding R12).
+
+Each bank's first register stage (address, write data and read data) is held in its
+channel, and bank writes are registered once for each group of five before they travel
+to the channels, so that no wire from the central column to a channel register is driven
+from one register across the whole die.
+
+19.3 Pins
+---------
+
+The north pins are on M5 at a 1.44 um pitch, at least 10 um from the corners, in the order
+of the interface specification. The ring and scan pins are on M4 on the west edge, in the
+band above the banks.
+
+19.4 Placement
+--------------
+
+Placement aims at a density of 0.60. The peak list's cells, with about 200 spare gates of
+eight kinds on 20 tie cells, stand in a region at the top of the central column placed at
+a density of 0.35, so that the ECO's added gates find room beside the cells they join.
+Tap cells stand every 25 um.
+
+20 Clock tree
+=============
+
+Both clock trees are built from LVT buffers (x4, x8 and x12) with their wires on M5 and
+M6, a skew bound of 40 ps and leaf clusters at most 30 um across. The macros' clock pins
+are taken off the tree before it is built. Each macro then gets its own clock buffer, whose
+source net and size are chosen so that the macro is clocked within 20 ps of the mean
+arrival at its own registers. This keeps hold repair at the memories' inputs, which need
+50 ps of hold, small (review finding R14). After the tree the scan chains are reordered so
+that flops on the same clock leaf follow each other, which removes most of the hold
+buffers that scan links between leaves would need. Hold is repaired at FF with a margin of
+10 ps, setup at SS with a margin of 10 ps.
+
+21 Power grid
+=============
+
+M1 and M2 carry the rails along the rows. Straps run on M5 (0.12 um wide at a 5.4 um pitch,
+so that even the 8.36 um register files are crossed by straps of both nets to reach their
+M4 supply pins) and M6 (0.288 um at 5.4 um), then on M7 (0.544 um at 21.6 um), and a mesh of
+M8 and M9 straps (1.6 um at 21.6 um) carries the supply over the whole block. The block's
+supply pins are its M9 straps. The vias between M6 and M7 and between M8 and M9 use cut
+pitches of 0.078 and 0.114 um, which the spacing rules of V6 and V8 need.
+
+The chip's bumps stand on a 50 um grid for each rail, the first VDD bump 25 um from the
+block's lower left corner and the VSS grid offset by 25 um in both axes. Each bump's 16 um
+pad lands on the nearest M9 strap of its rail, which lies at most 8.6 um away, and is fed
+at the pad's bottom, centre and top. That gives 35 bumps for each rail, 105 feed points on
+VDD and 98 on VSS, which the static drop analysis takes as its sources. The limit is 3% of
+0.7 V on each rail for the block, with 1.5 mW for each bank and 0.6 mW for each other
+macro.
+
+22 Scan
+=======
+
+Every DFFHQNxN flop becomes the SDFHxN of the same drive after the floorplan. Both give only
+QN, so the data keeps its polarity and each chain inverts once for every flop. The chains
+are cut from the placed flops into 16 bands of equal length on ``clk`` (1,273 or 1,274
+flops) and one chain of 175 flops on ``ring_clk``; each band runs east and then back west,
+so that both ends lie near the west pins. No chain ends on a synchronizer's first stage.
+``scan_en`` is buffered into a tree.
