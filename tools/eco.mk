@@ -12,7 +12,8 @@ ECO_THREADS := 4
 # base one. A run that ends otherwise stops make.
 ECO_UNIT_FILES = $(ECO_DIR)/rtl/nwl_clock_gate.sv $(ECO_DIR)/rtl/nwl_peak_match.sv $(ECO_DIR)/rtl/nwl_peak_list.sv \
                  $(ECO_DIR)/tb/cells/ICGx1_ASAP7_75t_L.v $(ECO_DIR)/tb/nwl_peak_list_tb.sv
-ECO_TOP_FILES  = $(ECO_RTL) $(wildcard rtl/macros/*.v) $(ECO_DIR)/tb/cells/ICGx1_ASAP7_75t_L.v $(ECO_DIR)/tb/nwl_tb.sv
+ECO_TOP_FILES  = $(ECO_RTL) $(wildcard rtl/macros/*.v) $(patsubst tb/%,$(ECO_DIR)/tb/%,$(wildcard tb/cells/*.v)) \
+                 $(ECO_DIR)/tb/nwl_tb.sv
 
 # $(1) run name, $(2) pass or fail, $(3) top, $(4) files, $(5) plusargs
 define eco_bench_run
