@@ -38,6 +38,15 @@ set core_height [expr {$core_area / $core_width}]
 set core_width [snap_up $core_width $macro_grid_x]
 set core_height [snap_up $core_height $macro_grid_y]
 
+# From RTL freeze on, the outline is the frozen one, and the netlist's own
+# outline is only reported beside it
+if {[info exists frozen_core_width]} {
+    puts [format "floorplan: netlist outline %.3f x %.3f um, frozen outline %.3f x %.3f um" \
+        $core_width $core_height $frozen_core_width $frozen_core_height]
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
+}
+
 # Both bank groups and a central column must fit
 set bank_lef [lsearch -inline $macro_lefs *$bank_master.lef]
 set bank_width 20.330

@@ -55,6 +55,11 @@ set loop_margin    150
 # Floorplan
 #------------------------------------------------------------------------------
 set utilization    0.54
+
+# Outline frozen at RTL freeze (commit e085f01): 14,846.6 um2 of cells with
+# their scan flops and 36,070.1 um2 of macros at 54%, 3:2, on the grid
+set frozen_core_width  376.272
+set frozen_core_height 252.720
 set aspect_width   3.0
 set aspect_height  2.0
 set core_margin    2.16
