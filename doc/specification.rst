@@ -586,8 +586,8 @@ The core holds the synthesized cells, counted with the scan flops that replace t
 flops after the floorplan, and the 15 macros (36,070 um2) at the starting utilization of
 54%, with a 3:2 aspect and the long edge north. The width is rounded up to 0.432 um (the
 site and M5 track grid) and the height to 2.16 um (eight rows and the M4 grid), and the
-die adds 2.16 um on every side. Until RTL freeze the outline follows each synthesis; at
-freeze it is written into the flow settings (section 23).
+die adds 2.16 um on every side. The outline followed each synthesis until RTL freeze, and
+is fixed in the flow settings since (section 23).
 
 19.2 Macros
 -----------
@@ -597,8 +597,8 @@ edge and one against the east edge. In each group the banks face in pairs across
 16.2 um channel (mirrored, channel, unmirrored), and the innermost bank faces the central
 column; the back-to-back banks abut. A channel of 16.2 um leaves rows of 14.1 um after the
 1 um halos, wide enough for tap cells. Each group is 5 x 20.33 + 2 x 16.2 = 134.05 um
-wide, so a core of about 371 um leaves a central column of about 103 um, and a core of
-about 248 um leaves a band of about 81 um above the 166.6 um banks. The CRS memories sit
+wide, so the frozen core of 376.272 um leaves a central column of 108.2 um, and its height
+of 252.72 um leaves a band of 86.1 um above the 166.6 um banks. The CRS memories sit
 in the west half of the north band and the FFT register files in the east half, flush
 with the north edge and 20 um apart, so that the SSS, CRS, host out and ring logic stand
 west of the central column and the derotator and FFT east of it (review finding R12).
@@ -649,8 +649,9 @@ pitches of 0.078 and 0.114 um, which the spacing rules of V6 and V8 need.
 The chip's bumps stand on a 50 um grid for each rail, the first VDD bump 25 um from the
 block's lower left corner and the VSS grid offset by 25 um in both axes. Each bump's 16 um
 pad lands on the nearest M9 strap of its rail, which lies at most 8.6 um away, and is fed
-at the pad's bottom, centre and top. That gives 35 bumps for each rail, 105 feed points on
-VDD and 98 on VSS, which the static drop analysis takes as its sources. The limit is 3% of
+at the pad's bottom, centre and top, where the strap reaches. ``scripts/feed_points.py``
+derives the points from the routed DEF, and the static drop analysis takes them as its
+sources. The limit is 3% of
 0.7 V on each rail for the block, with 1.5 mW for each bank and 0.6 mW for each other
 macro.
 
@@ -663,3 +664,13 @@ are cut from the placed flops into 16 bands of equal length on ``clk`` (1,273 or
 flops) and one chain of 175 flops on ``ring_clk``; each band runs east and then back west,
 so that both ends lie near the west pins. No chain ends on a synchronizer's first stage.
 ``scan_en`` is buffered into a tree.
+
+23 RTL freeze
+=============
+
+The RTL is frozen at commit ``e085f01``. Later RTL changes need a reason from a report, a
+review or a failing test. The outline is frozen with it, from that netlist: 14,846.6 um2 of
+cells with their scan flops and 36,070.1 um2 of macros at 54% give a core of 376.272 x
+252.720 um (aspect 1.489, 53.5% after rounding up to the grid), and the die is 380.592 x
+257.040 um, 97,827 um2. The chip's bump grid then gives 40 bumps (120 feed points) on VDD
+and 35 bumps (98 feed points) on VSS (section 21).
