@@ -31,7 +31,8 @@ flow that has not run yet.
      - high
      - Own models with the LEF's pins, plain masked writes and a stated read-during-write
        result (specification 3.4).
-     - sign-off check ``macros`` (*later*); bench run ``workload`` through every macro type
+     - sign-off checks ``macros`` and ``gatesim``; bench run ``workload`` through every
+       macro type
    * - R3
      - An "at least" comparison put an equal metric above an existing entry and let an equal
        metric inside the window rewrite it.
@@ -66,7 +67,8 @@ flow that has not run yet.
      - high
      - Every gate's enable includes the synchronized reset; port handshake registers on the
        ungated clock (specification 17).
-     - gate-level runs from random and all-ones starts (*later*); four-state reset run
+     - sign-off check ``gatesim`` (random and all-ones starts, synthesized and final
+       netlists); four-state reset run ``make xcheck`` on the RTL and the routed netlist
    * - R8
      - A registered ``tready`` stayed high on the first edge of reset and retired a beat that
        the reset dropped; a resynchronized ring reset lost the first two ring bits.
@@ -92,23 +94,25 @@ flow that has not run yet.
        against the limit of 400.
      - high
      - Window bounds a cycle ahead, kept ``nwl_peak_match`` boundary, spare gates, rehearsal.
-     - ECO rehearsal on the first routed database (*later*)
+     - ECO rehearsal on the routed database of run 006 (run 005): 62 cells added and 9
+       moved of 400
    * - R12
      - The west half of the north band held about 62% of its area, the east half about 4%.
      - medium
      - Derotator and FFT east; SSS, CRS, host out and ring west.
-     - placed density map and the floorplan check
+     - the placed picture of run 004 and ``make check-floorplan`` (macro groups, channels,
+       orientations)
    * - R13
      - Two chained list updates need about 1,550 ps against about 930 ps at SS.
      - medium
      - One lane; two only with a restructured update shown to close.
-     - loop slack in every run record
+     - loop slack in every run record: +68.9 ps routed in run 006, +86.7 ps after the ECO
    * - R14
      - 906 macro inputs with 50 ps of hold against a 165 ps macro tree spread would need
        thousands of hold buffers.
      - medium
      - Macro clock pins on the leaf nets of their neighbouring registers.
-     - clock tree run record (*later*)
+     - run 006: 3,001 hold buffers, worst macro-to-register skew 14.0 ps
 
 2 Second review
 ===============
@@ -147,7 +151,7 @@ A second reading of the plan against the requirements found the cases below.
      - Reset assertion synchronized as well as release, minimum pulse of four cycles
        (specification 16.1).
      - bench run ``core_reset``: handshakes low from the third edge after ``rst_n`` falls;
-       sign-off check ``crossings`` (*later*)
+       sign-off check ``crossings``, after the bypass select was built from kept cells
    * - S4
      - A core reset shorter than the ring's view of the acknowledge made the core take the
        same configuration again, and a long one left open whether a pending update was kept.
