@@ -140,7 +140,13 @@ def main():
     core_right = max(row[2] for row in floorplan.rows)
     core_top = max(row[1] for row in floorplan.rows) + float(flow["row_height"])
     core_area = (core_right - core_left) * (core_top - core_bottom)
-    area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan.components.values())
+    # Each flop counts with its scan twin, which replaces it after the floorplan
+    area = 0.0
+    for master, _ in floorplan.components.values():
+        flop = re.match(r"DFFHQNx(\d)_ASAP7_75t_L$", master)
+        if flop:
+            master = f"SDFHx{flop.group(1)}_ASAP7_75t_L"
+        area += sizes[master][0] * sizes[master][1]
     target = float(flow["utilization"])
     utilization = area / core_area
     check.expect(abs(utilization - target) < 0.01, f"utilization at the floorplan {utilization:.3f} (target {target})")
