@@ -86,7 +86,7 @@ set_output_delay {*}$clk_outside -min 0   $host_outputs
 #------------------------------------------------------------------------------
 # clk: reset and scan
 #------------------------------------------------------------------------------
-set clk_test_inputs  [get_ports {rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set clk_test_inputs  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 # Reset and scan have no budget in the specification; a nominal 10 ps stands
 # for the outside wire, so that every port carries a delay above zero
@@ -95,15 +95,10 @@ set_input_delay  {*}$clk_outside -min 0  $clk_test_inputs
 set_output_delay {*}$clk_outside -max 10 $clk_test_outputs
 set_output_delay {*}$clk_outside -min 0  $clk_test_outputs
 
-# rst_n is asynchronous and enters the two-flop reset synchronizer, so its
-# path is bounded to one core period and has no hold check
+# rst_n is asynchronous and enters the two-flop reset synchronizer, so it has
+# no input delay; its path is bounded to one core period, with no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# With scan_mode low the stream handshakes are forced by the synchronized
-# reset alone. The scan bypass from rst_n to them is a path of shift mode,
-# which the timer can't see as blocked through the gates of the mux.
-set_false_path -from [get_ports rst_n] -to [all_outputs]
 
 #------------------------------------------------------------------------------
 # ring_clk: configuration ring and its scan chain

@@ -48,7 +48,7 @@ source /opt/signoff/sdc.tcl
 # outside wire, so that every port carries a delay above zero
 set clk_outside [at_mean_arrival clk]
 
-set clk_inputs  [get_ports {s_axis_fe_tdata[*] s_axis_fe_tvalid s_axis_host_tdata[*] s_axis_host_tlast s_axis_host_tvalid m_axis_host_tready rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set clk_inputs  [get_ports {s_axis_fe_tdata[*] s_axis_fe_tvalid s_axis_host_tdata[*] s_axis_host_tlast s_axis_host_tvalid m_axis_host_tready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_outputs [get_ports {s_axis_fe_tready m_axis_host_tdata[*] m_axis_host_tlast m_axis_host_tvalid s_axis_host_tready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay  {*}$clk_outside -max 10 $clk_inputs
 set_input_delay  {*}$clk_outside -min 0  $clk_inputs
@@ -56,8 +56,9 @@ set_output_delay {*}$clk_outside -max 10 $clk_outputs
 set_output_delay {*}$clk_outside -min 0  $clk_outputs
 
 # The tester holds rst_n steady through shift and capture and changes it only
-# between patterns, so its hold to the core clock is not checked; its setup
-# stays bounded by the input delay
+# between patterns, so it is asynchronous to the shift clocks: no input delay,
+# a bound of one shift period, and no hold check
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 #------------------------------------------------------------------------------
