@@ -100,6 +100,14 @@ set_output_delay {*}$clk_outside -min 0  $clk_test_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# The layout and synthesis steps count an endpoint that only a maximum delay
+# from a port bounds as unconstrained, so they get a nominal input delay on
+# rst_n as well; sign-off reads it as asynchronous, without one
+if {[info exists nwl_scan_en_free] && $nwl_scan_en_free} {
+    set_input_delay {*}$clk_outside -max 10 [get_ports rst_n]
+    set_input_delay {*}$clk_outside -min 0  [get_ports rst_n]
+}
+
 #------------------------------------------------------------------------------
 # ring_clk: configuration ring and its scan chain
 #------------------------------------------------------------------------------
