@@ -59,6 +59,13 @@ The verdict lines of the run, in the order they came:
    PASS  grid         7 of 7 items passed
    PASS  power        4 of 4 items passed
 
+When this record was written, 92 minutes into the run, the checks ``ir``, ``routing``,
+``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record`` had
+not reported, so the run has no verdict line here. The early run of CI passes ``sdc``,
+``constrained`` and ``exceptions`` on the placed database with the current constraints;
+the static drop has only the layout tool's estimate of run 006 (4.7% on VDD, 3.5% on VSS
+with the previous outline's feed points), which is above the 3% limit.
+
 Setup, hold, recovery, removal, gating and pulse width pass in both modes at every corner
 on sign-off's own extraction; paths through the memories rest on their typical-only views
 and are estimates. The rtl check rests 2,573 of 63,031 compare points (in the CFO
