@@ -59,12 +59,22 @@ The verdict lines of the run, in the order they came:
    PASS  grid         7 of 7 items passed
    PASS  power        4 of 4 items passed
 
-When this record was written, 92 minutes into the run, the checks ``ir``, ``routing``,
+When this record was written, 106 minutes into the run, the checks ``ir``, ``routing``,
 ``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record`` had
 not reported, so the run has no verdict line here. The early run of CI passes ``sdc``,
-``constrained`` and ``exceptions`` on the placed database with the current constraints;
-the static drop has only the layout tool's estimate of run 006 (4.7% on VDD, 3.5% on VSS
-with the previous outline's feed points), which is above the 3% limit.
+``constrained`` and ``exceptions`` on the placed database with the current constraints.
+The static drop analysis of VDD had finished; its log reads:
+
+.. code-block:: text
+
+   Supply voltage   : 7.00e-01 V
+   Worstcase voltage: 6.73e-01 V
+   Worstcase IR drop: 2.72e-02 V
+   Percentage drop  : 3.89 %
+
+That is above the 3% limit. The analysis of VSS had not finished. The layout tool's own
+estimate in run 006 put the worst spot at the FFT's 64 x 64 register file in the north-east
+corner, where the memory's Liberty gives 5.4 mW at 1 GHz against the specification's 0.6 mW.
 
 Setup, hold, recovery, removal, gating and pulse width pass in both modes at every corner
 on sign-off's own extraction; paths through the memories rest on their typical-only views

@@ -13,8 +13,9 @@ repository takes the block `nwl` from SystemVerilog RTL to GDS in ASAP7 at 1.0 G
 routed to GDS with no router marker. In the one `make signoff` run
 ([runs/007_make_signoff.rst](runs/007_make_signoff.rst)), slack in both modes at every
 corner, DRC, LVS, equivalence, crossings, gate-level simulation, coverage and mutants
-passed; two ports without a buffer failed the electrical check, and the last checks
-(static drop among them) had not finished when the run was recorded. Every known miss
+passed; two ports without a buffer failed the electrical check, the static drop of VDD
+read 3.89% against the 3% limit, and the last checks had not finished when the run was
+recorded. Every known miss
 stands in [signoff/pending](signoff/pending). The ECO revision `nwl_eco`
 is rehearsed on the routed database ([runs/005](runs/005_eco_rehearsal.rst)) but has no
 sign-off configuration or hand-off views yet.
@@ -36,7 +37,7 @@ a 10% derate and are estimates.
 | Outline | near 3:2, long edge north | core 376.272 x 252.720 um (1.489), die 97,827 um2 | runs/007 |
 | SLVT share | <= 28% of cells | 0.9% at synthesis, 3.3% routed | runs/007 |
 | Signal layers | M1 to M7 | M1 to M7 (flow setting; the sign-off routing check had not finished) | runs/007 |
-| Static IR drop per rail | <= 3% | not finished in the recorded sign-off run; the layout tool's own estimate was 4.7% on VDD (run 006) | runs/006, runs/007 |
+| Static IR drop per rail | <= 3% | VDD 3.89% (miss); VSS not finished when recorded | runs/007 |
 | ECO size | <= 400 cells added or moved | 62 added, 9 moved | runs/005 |
 
 ## What is needed
