@@ -78,3 +78,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_search_cycles"
 max    = 30000
+
+# Outline fixed at RTL freeze: 54% starting utilization, near 3:2, long edge north
+# (die 380.592 x 257.040 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 97828
