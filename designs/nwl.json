@@ -73,7 +73,8 @@
       "+test=wrap",
       "+test=gain_step",
       "+test=edge_lags",
-      "+test=early_path"
+      "+test=early_path",
+      "+test=reset_edges +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

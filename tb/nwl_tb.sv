@@ -232,6 +232,47 @@ module nwl_tb;
     reset_quiet = reset_level && reset_edges > RELEASE_EDGES + 2;
   end
 
+  // Handshakes on the two edges after rst_n falls: the core is still live
+  // there, so the front end is accepted, a stalled host out beat is held and a
+  // running load keeps tready high. This block keeps its own edge count, to
+  // avoid a race with the monitor above on the same edge.
+  int          entry_edges = 0;
+  int          entry_high_edges = 0;
+  bit          entry_level = 1'b0;
+  bit          entry_live = 1'b0;
+  bit          entry_stalled = 1'b0;
+  bit          entry_loading = 1'b0;
+  logic [64:0] entry_beat;
+
+  always @(posedge clk) begin
+    if (rst_n !== entry_level) begin
+      entry_live       = !rst_n && entry_high_edges > RELEASE_EDGES && !scan_mode;
+      entry_level      = rst_n;
+      entry_edges      = 1;
+      entry_high_edges = 0;
+    end else if (entry_edges < 1000) begin
+      entry_edges++;
+    end
+    if (entry_level && entry_high_edges < 1000) entry_high_edges++;
+
+    if (!entry_level && entry_live && entry_edges < RESET_EDGES) begin
+      if (s_axis_fe_tready !== 1'b1) begin
+        fail($sformatf("s_axis_fe_tready low on edge %0d after rst_n fell", entry_edges));
+      end
+      if (entry_stalled && (m_axis_host_tvalid !== 1'b1 ||
+                            {m_axis_host_tlast, m_axis_host_tdata} !== entry_beat)) begin
+        fail($sformatf("stalled host out beat dropped on edge %0d after rst_n fell", entry_edges));
+      end
+      if (entry_loading && s_axis_host_tready !== 1'b1) begin
+        fail($sformatf("s_axis_host_tready fell on edge %0d after rst_n fell, in a load", entry_edges));
+      end
+    end
+
+    entry_stalled = m_axis_host_tvalid === 1'b1 && m_axis_host_tready === 1'b0;
+    entry_beat    = {m_axis_host_tlast, m_axis_host_tdata};
+    entry_loading = s_axis_host_tready === 1'b1 && !(s_axis_host_tvalid && s_axis_host_tlast);
+  end
+
   // rst_n moves in mid-cycle, clear of every clk edge
   task automatic core_reset_assert();
     @(posedge clk);
@@ -1091,6 +1132,89 @@ module nwl_tb;
     expect_silence(2000, "after shifts with update");
   endtask
 
+  // Stream handshakes edge by edge through a core reset: with a dump beat
+  // stalled at host out, then in a load with a beat offered in every cycle.
+  // Each edge is judged at the falling clk edge before it, where the outputs
+  // that the rising edge samples are settled.
+  task automatic expect_handshakes(input bit fe, input bit host_in, input bit host_out,
+                                   input string label);
+    if (s_axis_fe_tready !== fe) fail($sformatf("%s: s_axis_fe_tready is %b", label, s_axis_fe_tready));
+    if (s_axis_host_tready !== host_in) fail($sformatf("%s: s_axis_host_tready is %b", label, s_axis_host_tready));
+    if (m_axis_host_tvalid !== host_out) fail($sformatf("%s: m_axis_host_tvalid is %b", label, m_axis_host_tvalid));
+  endtask
+
+  task automatic run_reset_edges();
+    logic [63:0] status;
+    logic [64:0] beat;
+    bit open;
+
+    // Words for the dump, and its start and length as the pending configuration
+    for (int i = 0; i < 64; i++) host_words[i] = pattern_word(i, 5);
+    ring_write(config_word(CMD_LOAD, 1'b1, 16, 1'b0, 0, 64), status);
+    host_send(64);
+    wait_idle(20000, "load");
+
+    // Reset entry with a dump beat stalled at host out
+    ready_hold = 1'b1;
+    ring_write(command_word(CMD_DUMP), status);
+    while (m_axis_host_tvalid !== 1'b1) @(posedge clk);
+    wait_cycles(20);
+    @(negedge clk);
+    beat = {m_axis_host_tlast, m_axis_host_tdata};
+    if (beat !== dump_beat(0, host_words[0], 1'b0)) fail($sformatf("stalled dump beat is %017h", beat));
+    core_reset_assert();
+    for (int k = 1; k <= RESET_EDGES + 1; k++) begin
+      @(negedge clk);
+      open = k < RESET_EDGES;
+      expect_handshakes(open, 1'b0, open, $sformatf("edge %0d after rst_n fell, in a dump", k));
+      if (open && {m_axis_host_tlast, m_axis_host_tdata} !== beat) begin
+        fail($sformatf("edge %0d after rst_n fell: stalled beat changed", k));
+      end
+    end
+    note("dump beat held for two edges after rst_n fell");
+
+    // Release: closed for three edges, open on the fourth
+    wait_cycles(3);
+    out_words.delete();
+    ready_hold = 1'b0;
+    core_reset_release();
+    for (int k = 1; k <= RELEASE_EDGES + 1; k++) begin
+      @(negedge clk);
+      open = k >= RELEASE_EDGES;
+      expect_handshakes(open, 1'b0, 1'b0, $sformatf("edge %0d after rst_n rose", k));
+      if (open && s_axis_fe_tvalid !== 1'b1) fail("bench: no front-end beat offered after the release");
+    end
+    note("handshakes open from the fourth edge after rst_n rose");
+
+    // Reset entry in a load
+    host_idle_pct = 0;
+    for (int i = 0; i < 400; i++) host_words[i] = pattern_word(i, 9);
+    ring_write(config_word(CMD_LOAD, 1'b1, 16, 1'b0, 0, 64), status);
+    host_sent = 0;
+    fork
+      host_send(400);
+    join_none
+    while (host_sent < 100) @(posedge clk);
+    core_reset_assert();
+    for (int k = 1; k <= RESET_EDGES + 1; k++) begin
+      @(negedge clk);
+      open = k < RESET_EDGES;
+      expect_handshakes(open, open, 1'b0, $sformatf("edge %0d after rst_n fell, in a load", k));
+    end
+    note($sformatf("load open for two edges after rst_n fell, %0d words sent", host_sent));
+    wait_cycles(3);
+    core_reset_release();
+    wait_cycles(RELEASE_EDGES + 20);
+    if (s_axis_host_tready !== 1'b0) fail("load resumed after the core reset");
+    host_abort = 1'b1;
+    wait_cycles(2);
+    host_abort = 1'b0;
+
+    expect_silence(200, "after the resets");
+    read_status(status);
+    check_status(status, STATE_IDLE, 0, 0, "after the resets");
+  endtask
+
   // Host out back-pressure on a dump and on results
   task automatic run_backpressure();
     logic [63:0] status;
@@ -1171,6 +1295,7 @@ module nwl_tb;
       "core_reset":        run_core_reset();
       "ring_reset":        run_ring_reset();
       "dump_backpressure": run_backpressure();
+      "reset_edges":       run_reset_edges();
       default: begin
         if (case_name == "") case_name = test_name;
         run_case(test_name == "workload");
