@@ -688,3 +688,87 @@ cells with their scan flops and 36,070.1 um2 of macros at 54% give a core of 376
 252.720 um (aspect 1.489, 53.5% after rounding up to the grid), and the die is 380.592 x
 257.040 um, 97,827 um2. The chip's bump grid then gives 40 bumps (120 feed points) on VDD
 and 35 bumps (98 feed points) on VSS (section 21).
+
+24 Size
+=======
+
+24.1 Cell count
+---------------
+
+The block was planned at about 50,000 synthesized cells with one root lane, and that
+estimate was low. With ``ROOT_LANES`` = 1, the lower end of its accepted range, synthesis of
+the frozen RTL gives 89,194 cells (sign-off's count of the flow's netlist, run 008), and the
+first synthesis of the full RTL gave 80,489 (run 001, 80,504 with the 15 macros). Both lie
+below the ceiling of 100,000 cells. Nothing was padded or cut to reach or hold these
+figures: every cell comes from the RTL as written for the function and its 1.0 GHz
+pipeline, no logic was added for size, and no unit was reduced to save cells.
+
+The flow's synthesis is flat, and its combinational cells carry no unit name, so the count
+by unit comes from a second synthesis of the same RTL with the same script and constraints,
+in which each module's boundary is kept for counting only. Logic is still optimized across
+the boundaries, and each cell is then assigned to the module that holds it. The counts
+below are summed over each unit's submodules and leave out the 15 macros. The first
+synthesis is that of commit ``aafd77a`` with that commit's script, and RTL freeze that of
+commit ``e085f01``, both at four threads. These grouped runs come out 3.0% and 2.1% larger
+than the flat counts, so each figure is a unit's share and not an exact part of the flat
+netlist. A flat rerun of ``aafd77a`` gave 79,820 cells, 0.8% below run 001.
+
+The next table gives the synthesized cells of each unit at the first synthesis and at RTL
+freeze, with the registers of each unit at freeze.
+
+=======================  ===============  ===========  ===========  ===========
+Unit                     Instance         First        Freeze       Registers
+=======================  ===============  ===========  ===========  ===========
+FFT                      u_fft                 24,018       28,633        5,848
+PSS correlator           u_correlator          27,205       28,483        5,757
+SSS detector             u_sss                  8,301        9,556        2,832
+CRS delay profile        u_crs                  4,525        5,025        1,093
+peak list                u_peak_list            3,751        3,766          671
+derotator                u_derotator            3,460        3,716          512
+CFO estimator            u_cfo                  2,885        2,714          462
+host out                 u_host                 2,219        2,155        1,145
+sequencer                u_sequencer            2,063        2,001          388
+capture                  u_capture              1,590        1,851          762
+replay mux               u_replay               1,287        1,286          655
+halfband decimator       u_halfband               851        1,073          154
+configuration ring       u_ring                   715          716          280
+clocks and resets        u_clock_reset             19           27            8
+top level                                          34           34            0
+grouped total                                  82,923       91,036       20,567
+flat netlist                                   80,489       89,194       20,548
+=======================  ===============  ===========  ===========  ===========
+
+24.2 What drives the size
+-------------------------
+
+Close to half of the cells are registers and their inverters. The kit's flip-flops give
+only QN, and synthesis keeps every register's polarity so that equivalence and the RTL
+checks of sign-off can pair them, so most registers drive an inverter. The flat netlist at
+freeze holds 20,548 registers and 22,505 inverters, 48% of its cells.
+
+The correlator holds its 128-tap window as two 13-bit sums per tap, ``c_re + c_im`` and
+``c_re - c_im`` (3,328 registers), so that every product with a QPSK reference is a select
+and a conditional complement. Its 256 term selects feed 32 adders of eight 16-bit terms,
+and the segment sums, squares and total take eight pipeline stages at 1.0 GHz. The odd taps
+hold the complement of the sums, which saves the inverters of the window. The plan gave
+the correlator 22,000 cells.
+
+The FFT keeps its shorter delays, 63 complex words of 48 bits, in registers (3,024
+registers, 6,060 cells with their inverters). Each of its three twiddle multipliers forms
+three real products, cut into four-bit coefficient digits with a byte-sum step so that each
+step fits the period. The three take 13,224 cells at freeze, 3,791 more than at the first
+synthesis, before the products were split, and the eight butterflies take 4,786. The plan
+gave the FFT 12,000 cells.
+
+The peak list is small for its weight in timing. It holds 16 entries of 41 bits and 15
+registered match bits (671 registers), 16 strict 24-bit metric compares, the first-match
+priority, a three-way select for every bit of every entry, and 16 window tests (701 cells
+in the kept ``nwl_peak_match`` instances). Moving the window tests a cycle ahead left its
+size almost unchanged (3,751 and 3,766 cells).
+
+The SSS detector holds the 62 channel estimates of the PSS symbol in registers, and with the
+CRS unit it takes 14,581 cells, where the plan gave both 6,000. The flat count grew by 8,705
+cells from the first synthesis to freeze, mostly in pipelining that placed timing asked
+for: the twiddle digits of the FFT, the SSS detector's products by coefficient digit, the
+correlator's registered reference bits and the CRS unit's registered profile reads.
+

@@ -31,7 +31,7 @@ a 10% derate and are estimates.
 | Hold at FF | 8 ps uncertainty | sign-off slack +3.5 ps | runs/008 |
 | Peak list loop slack at SS | >= 60 ps after routing | +99.7 ps routed (layout tool) | runs/008 |
 | Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | sign-off goal, runs/008 |
-| Synthesized cells | about 50,000 (ceiling 100,000) | 89,194 (sign-off's count) | runs/008 |
+| Synthesized cells | planned at about 50,000, corrected to 89,194 with one root lane, by unit in specification section 24 (ceiling 100,000) | 89,194 (sign-off's count), 80,489 at the first synthesis; nothing padded or cut | runs/001, runs/008 |
 | Starting utilization | 54% | 53.5% (frozen outline, scan flops counted) | runs/008, `make check-targets` |
 | Outline | near 3:2, long edge north | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | runs/008 |
 | SLVT share | <= 28% of cells | 3.8% routed | runs/008 |
