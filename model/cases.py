@@ -91,6 +91,10 @@ CAPTURE_CASES = [
     CaptureCase("early_path", EARLY_PATH_CELLS, seed=14, candidate_count=8),
     CaptureCase("wrap", WRAP_CELLS, seed=15, candidate_count=4),
     CaptureCase("workload_eco", WORKLOAD_CELLS, seed=11, eco=True),
+    CaptureCase("gain_step_eco", GAIN_STEP_CELLS, seed=12, candidate_count=4, gain_steps=GAIN_STEPS, eco=True),
+    CaptureCase("edge_lags_eco", EDGE_CELLS, seed=13, candidate_count=6, eco=True),
+    CaptureCase("early_path_eco", EARLY_PATH_CELLS, seed=14, candidate_count=8, eco=True),
+    CaptureCase("wrap_eco", WRAP_CELLS, seed=15, candidate_count=4, eco=True),
 ]
 
 
