@@ -11,12 +11,22 @@ gains no gate level."""
 
 import argparse
 import collections
+import gzip
+import hashlib
+import random
 import re
 import sys
 
 MATCH_MODULE = "nwl_peak_match"
 MATCH_PREFIX = "u_peak_list.u_match_"
 WINDOW_PORTS = ("window_lo", "window_hi", "window_wrap")
+MATCH_REGISTERS = "u_peak_list.match_q["
+
+# Lag registers of the next metric's window and of the compared entries
+HALF_FRAME = 9600
+LAG_BITS   = 14
+AHEAD_LAG  = "u_correlator.lag_q[7]"
+ENTRY_LAGS = ["u_correlator.lag_q[8]"] + [f"u_peak_list.lag_q[{entry}]" for entry in range(16)]
 
 # ------------------------------------------------------------------------------
 # Netlist reading
@@ -208,15 +218,136 @@ def cone_of(flat, nets):
 
 
 # ------------------------------------------------------------------------------
+# Signal values
+# ------------------------------------------------------------------------------
+# Layout splits a net with buffers, clones its drivers and swaps like pins, so
+# a signal of the routed netlist is found by its value on random register
+# states and port values, not by its net
+
+
+def compile_function(text):
+    code = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    code = re.sub(r"\b([A-Za-z_]\w*)\b", r'v["\1"]', code)
+    code = re.sub(r"\b1\b", "-1", code)
+    return eval("lambda v: " + code)
+
+
+def read_functions(lib_files):
+    functions = {}
+    for path in lib_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as lib:
+            for line in lib:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = compile_function(match.group(1))
+    return functions
+
+
+def lag_stimulus(width, seed=1):
+    """Lags for each of the parallel runs: the next metric's lag near both ends
+    of the half-frame, anywhere in it, or out of range, and every entry's lag
+    within seven of it in three runs out of four, across the wrap too."""
+    generator = random.Random(seed)
+    buses = collections.defaultdict(int)
+    for run in range(width):
+        kind = run % 4
+        if kind == 0:
+            ahead = generator.randrange(0, 16)
+        elif kind == 1:
+            ahead = generator.randrange(HALF_FRAME - 16, HALF_FRAME)
+        elif kind == 2:
+            ahead = generator.randrange(0, HALF_FRAME)
+        else:
+            ahead = generator.randrange(0, 1 << LAG_BITS)
+        lags = {AHEAD_LAG: ahead}
+        for bus in ENTRY_LAGS:
+            if generator.random() < 0.75:
+                lags[bus] = (ahead + generator.randrange(-7, 8)) % HALF_FRAME
+            else:
+                lags[bus] = generator.randrange(0, 1 << LAG_BITS)
+        for bus, lag in lags.items():
+            for bit in range(LAG_BITS):
+                if lag >> bit & 1:
+                    buses[f"{bus}[{bit}]"] |= 1 << run
+    return buses
+
+
+class Values:
+    """Values of a netlist's nets, 4096 runs at once. A register or port gets
+    the same value in every netlist, from its name, or from the stimulus."""
+
+    WIDTH = 4096
+
+    def __init__(self, flat, functions, stimulus=None):
+        self.flat = flat
+        self.functions = functions
+        self.stimulus = stimulus or {}
+        self.mask = (1 << self.WIDTH) - 1
+        self.memo = {}
+
+    def leaf(self, key):
+        register = re.match(r"register (.*\[\d+\])\$", key)
+        if register and register.group(1) in self.stimulus:
+            return self.stimulus[register.group(1)]
+        digest = b"".join(hashlib.sha256(f"{key}#{index}".encode()).digest() for index in range(self.WIDTH // 256))
+        return int.from_bytes(digest, "big") & self.mask
+
+    def value(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        if re.fullmatch(r"1'[bh]0", net):
+            return 0
+        if re.fullmatch(r"1'[bh]1", net):
+            return self.mask
+        driver = self.flat.driver.get(net)
+        if driver is None:
+            result = self.leaf("port " + net)
+        else:
+            cell, pin = driver
+            master, pins = self.flat.cells[cell]
+            function = self.functions.get(master, {}).get(pin)
+            if is_register(master) and pin in ("Q", "QN"):
+                state = self.leaf("register " + cell)
+                result = state ^ self.mask if pin == "QN" else state
+            elif is_register(master) or function is None:
+                result = self.leaf(f"pin {cell}/{pin}")
+            else:
+                inputs = {}
+                for input_pin, input_net in self.flat.inputs(cell).items():
+                    inputs[input_pin] = self.value(input_net)
+                try:
+                    result = function(inputs) & self.mask
+                except KeyError as error:
+                    sys.exit(f"eco_cone: {cell} ({master}) has no net on pin {error}")
+        self.memo[net] = result
+        return result
+
+
+
+# ------------------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------------------
 
 
 class Edits:
-    def __init__(self, base, eco, routed):
+    def __init__(self, base, eco, routed, functions):
         self.base = base
         self.eco = eco
         self.routed = routed
+        self.functions = functions
+        self.base_values = Values(base, functions)
+        self.eco_values = Values(eco, functions)
+        self.routed_values = Values(routed, functions)
         self.cells = []
         self.reconnects = []
         self.moves = []
@@ -298,41 +429,36 @@ class Edits:
                 sys.exit(f"eco_cone: {len(pending)} gates of the cone are not reached, such as {pending[0]}")
         return len(cone), twins
 
-    def old_window_roots(self, window):
-        """Routed source of each old window bit, by a vote of its match pins."""
-        roots = {}
+    def move_window_pins(self, window):
+        """Every match pin that carries an old window bit moves to the new bit.
+        Bits that were equal must stay equal, and no pin may read one inverted."""
+        targets = {}
         for key, bits in window.items():
-            votes = collections.Counter()
-            for cell, pin in self.base.sinks.get(bits["base"], []):
-                if not cell.startswith(MATCH_PREFIX):
-                    continue
-                net = self.routed_net(cell, pin)
-                if net is None:
-                    sys.exit(f"eco_cone: match gate {cell} is not in the routed netlist")
-                votes[self.routed.trace_buffers(net)] += 1
-            if not votes:
-                sys.exit(f"eco_cone: no match pin on {key}")
-            root, count = votes.most_common(1)[0]
-            roots[key] = root
-            # Layout may swap like pins, so the pins move by the net they are on
-            if count != sum(votes.values()):
-                print(f"eco_cone: {key}: {sum(votes.values()) - count} of its match pins swapped in layout")
-        return roots
-
-    def move_window_pins(self, window, roots):
-        target = {}
-        for key, root in roots.items():
-            new = (self.net_map.get(window[key]["eco"]) or self.map_input(window[key]["eco"]))[:2]
-            if root in target and target[root] != new:
-                sys.exit(f"eco_cone: old window bits on {root} split into {target[root]} and {new}")
-            target[root] = new
-        for cell, (master, pins) in self.routed.cells.items():
+            old = self.base_values.value(bits["base"])
+            new = self.eco_values.value(bits["eco"])
+            target = None if new == old else (self.net_map.get(bits["eco"]) or self.map_input(bits["eco"]))[:2]
+            if old in targets and targets[old][0] != new:
+                sys.exit(f"eco_cone: {key} equals {targets[old][2]} in the base, but not in the ECO")
+            targets.setdefault(old, (new, target, key))
+        mask = self.routed_values.mask
+        moved = collections.Counter()
+        for cell in self.routed.cells:
             if not cell.startswith(MATCH_PREFIX):
                 continue
             for pin, net in self.routed.inputs(cell).items():
-                root = self.routed.trace_buffers(net)
-                if root in target and target[root] != ("db", root):
-                    self.reconnects.append((cell, pin, net, *target[root]))
+                value = self.routed_values.value(net)
+                if value ^ mask in targets and value not in targets and targets[value ^ mask][1]:
+                    sys.exit(f"eco_cone: {cell}/{pin} reads {targets[value ^ mask][2]} inverted")
+                if value not in targets:
+                    continue
+                _, target, key = targets[value]
+                if target and target != ("db", net):
+                    self.reconnects.append((cell, pin, net, *target))
+                    moved[key] += 1
+        for key, bits in window.items():
+            old = self.base_values.value(bits["base"])
+            if targets[old][1] and not moved[targets[old][2]]:
+                sys.exit(f"eco_cone: no match pin carries {key} in the routed netlist")
 
     def root_terms(self):
         for instance in sorted(self.eco.match_ports, key=lambda name: (len(name), name)):
@@ -358,7 +484,7 @@ class Edits:
             self.cells.append((same, "AND2", [("A", "new", compares[0]), ("B", "new", compares[1]),
                                               ("Y", "new", f"{same}_Y")], f"{instance} same root"))
             valid = self.base.match_ports[instance]["entry_valid"][0]
-            if valid.startswith("1'"):
+            if valid.startswith("1'") or self.base_values.value(valid) == self.base_values.mask:
                 self.gate_output(instance, suffix, same)
             else:
                 self.gate_valid(instance, suffix, same, valid)
@@ -366,22 +492,28 @@ class Edits:
     def gate_valid(self, instance, suffix, same, valid):
         """The root term joins the entry's valid bit, which enters the
         compare at its last gates, so the window path gains no gate level."""
-        roots = collections.Counter()
-        for cell, pin in self.base.sinks.get(valid, []):
-            if cell.startswith(instance + "/"):
-                roots[self.routed.trace_buffers(self.routed_net(cell, pin))] += 1
-        if len(roots) != 1:
-            sys.exit(f"eco_cone: valid input of {instance} is on {dict(roots)} in the routed netlist")
-        root = next(iter(roots))
-        gate = f"eco_valid_{suffix}"
-        self.cells.append((gate, "AND2", [("A", "db", root), ("B", "new", f"{same}_Y"),
-                                          ("Y", "new", f"{gate}_Y")], f"{instance} valid and same root"))
+        state = self.base_values.value(valid)
+        mask = self.routed_values.mask
+        pins = []
+        roots = set()
         for cell in self.routed.cells:
             if not cell.startswith(instance + "/"):
                 continue
             for pin, net in self.routed.inputs(cell).items():
-                if self.routed.trace_buffers(net) == root:
-                    self.reconnects.append((cell, pin, net, "new", f"{gate}_Y"))
+                value = self.routed_values.value(net)
+                if value == state ^ mask:
+                    sys.exit(f"eco_cone: {cell}/{pin} reads the valid bit of {instance} inverted")
+                if value == state:
+                    pins.append((cell, pin, net))
+                    roots.add(self.routed.trace_buffers(net))
+        if len(roots) != 1:
+            sys.exit(f"eco_cone: valid input of {instance} is on {sorted(roots)} in the routed netlist")
+        root = roots.pop()
+        gate = f"eco_valid_{suffix}"
+        self.cells.append((gate, "AND2", [("A", "db", root), ("B", "new", f"{same}_Y"),
+                                          ("Y", "new", f"{gate}_Y")], f"{instance} valid and same root"))
+        for cell, pin, net in pins:
+            self.reconnects.append((cell, pin, net, "new", f"{gate}_Y"))
 
     def gate_output(self, instance, suffix, same):
         """A match test without a valid input gets the term at its output."""
@@ -393,6 +525,52 @@ class Edits:
         self.cells.append((gate, "AND2", [("A", "db", old), ("B", "new", f"{same}_Y"),
                                           ("Y", "new", f"{gate}_Y")], f"{instance} output"))
         self.moves.append((old, f"{gate}_Y", gate))
+
+
+    def match_registers(self):
+        """The registered match bits, the only registers whose next state the ECO changes."""
+        registers = [cell for cell, (master, _) in self.eco.cells.items()
+                     if cell.startswith(MATCH_REGISTERS) and is_register(master)]
+        missing = [cell for cell in registers if cell not in self.routed.cells]
+        if not registers or missing:
+            sys.exit(f"eco_cone: match registers missing from the routed netlist: {missing[:3]}")
+        return registers
+
+    def check(self, default_masters):
+        """Next state of the match registers in the edited routed netlist
+        against the ECO synthesis, on the same random states."""
+        cells = dict(self.routed.cells)
+        for cell, pin, old, kind, new in self.reconnects:
+            master, pins = cells[cell]
+            cells[cell] = (master, {**pins, pin: new})
+        for old, new, gate in self.moves:
+            for cell, pin in self.routed.sinks.get(old, []):
+                master, pins = cells[cell]
+                cells[cell] = (master, {**pins, pin: new})
+        edited = Flat.__new__(Flat)
+        edited.directions = self.routed.directions
+        edited.cells = {}
+        edited.driver = {}
+        edited.sinks = {}
+        for cell, (master, pins) in cells.items():
+            edited.add_cell(cell, master, pins)
+        for name, master, connections, _ in self.cells:
+            master = default_masters.get(master, master)
+            edited.add_cell(name, master, {pin: net for pin, kind, net in connections})
+        stimulus = lag_stimulus(Values.WIDTH)
+        missing = [bus for bus in stimulus if not any(cell.startswith(bus + "$") for cell in self.eco.cells)]
+        if missing:
+            sys.exit(f"eco_cone: no register {missing[0]} in the ECO synthesis")
+        values = Values(edited, self.functions, stimulus)
+        expected_values = Values(self.eco, self.functions, stimulus)
+        failed = []
+        for register in self.match_registers():
+            expected = expected_values.value(self.eco.cells[register][1]["D"])
+            if values.value(cells[register][1]["D"]) != expected:
+                failed.append(register)
+        if failed:
+            sys.exit(f"eco_cone: the edited next state differs from the ECO synthesis in {', '.join(failed)}")
+        return len(failed) if failed else len(self.match_registers())
 
 
 def add_buffer_trace(flat):
@@ -421,6 +599,7 @@ def main():
     parser.add_argument("--eco", required=True, help="synthesized netlist of the ECO revision")
     parser.add_argument("--routed", required=True, help="routed netlist of the base revision")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--out", required=True, help="Tcl file of the edits")
     args = parser.parse_args()
 
@@ -444,12 +623,12 @@ def main():
                     if previous != net:
                         sys.exit(f"eco_cone: {label} {instance}.{key} is on {net}, elsewhere on {previous}")
 
-    edits = Edits(base, eco, routed)
+    edits = Edits(base, eco, routed, read_functions(args.lib))
     cone, twins = edits.copy_cone(window)
-    roots = edits.old_window_roots(window)
-    edits.move_window_pins(window, roots)
+    edits.move_window_pins(window)
     window_cells = len(edits.cells)
     edits.root_terms()
+    checked = edits.check({"XNOR2": "XNOR2x1_ASAP7_75t_L", "AND2": "AND2x2_ASAP7_75t_L"})
 
     with open(args.out, "w") as out:
         out.write("# Edits of the routed netlist, written by eco/eco_cone.py\n\n")
@@ -460,7 +639,8 @@ def main():
         out.write("# Match outputs: old net, new net, the gate that reads the old net\n")
         out.write("set eco_moves {\n" + tcl_list(edits.moves) + "\n}\n")
     print(f"eco_cone: window cone of {cone} gates, {twins} found in the base, {window_cells} copied; "
-          f"{len(edits.reconnects)} match pins move; {len(edits.cells) - window_cells} root term gates")
+          f"{len(edits.reconnects)} match pins move; {len(edits.cells) - window_cells} root term gates; "
+          f"next state of {checked} match registers equals the ECO synthesis's on random states")
 
 
 if __name__ == "__main__":
