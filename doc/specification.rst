@@ -772,3 +772,81 @@ cells from the first synthesis to freeze, mostly in pipelining that placed timin
 for: the twiddle digits of the FFT, the SSS detector's products by coefficient digit, the
 correlator's registered reference bits and the CRS unit's registered profile reads.
 
+25 Timing exceptions
+====================
+
+Sign-off reads ``constraints/nwl_func.sdc`` and ``constraints/nwl_shift.sdc`` and counts 16
+exceptions, which cover 2,204 endpoints (346 in ``func`` and 1,858 in ``shift``). Each has a
+written reason and matches paths (run 008, sign-off's timing check). A case analysis sets a
+constant and covers no endpoint of its own, and every maximum delay is set with
+``-ignore_clock_latency``.
+
+Synthesis and the layout stages read ``nwl_func.sdc`` with ``nwl_scan_en_free`` set, which
+leaves ``scan_en`` free so that the shift paths get hold repair. In place of the case
+analysis on ``scan_en`` they apply two multicycle paths, marked ``layout`` below, and they
+give ``rst_n`` a nominal input delay, which is not an exception. Sign-off never sets the
+variable, so the multicycle paths are not among its 16.
+
+The next table lists every exception of both modes and the layout's two, with the
+endpoints that sign-off counts for each. The endpoints of the layout rows were listed by a
+timing session of run 008's routed netlist with the layout constraints, without parasitics.
+
+======  ==========================================  ==========================================  ==========================================
+Mode    Constraint                                  Endpoints                                   Written reason
+======  ==========================================  ==========================================  ==========================================
+func    ``set_case_analysis 0`` on ``scan_mode``    none                                        scan mode is static and low in functional
+                                                                                                mode
+func    ``set_case_analysis 0`` on ``scan_en``      none                                        scan enable is low in functional mode
+func    ``set_max_delay 1000`` from ``rst_n``       3: the first stage of the core reset        ``rst_n`` is asynchronous and enters the
+                                                    synchronizer and the test inputs of the     two-flop reset synchronizer, so it is
+                                                    two reset bypass gates                      bounded to one core period
+func    ``set_false_path -hold`` from ``rst_n``     the same 3                                  the same, with no hold check
+func    ``set_max_delay 1000``, ``ring_clk`` to     44: the 42 bits of the held configuration   four-phase handshake with held data
+        ``clk``                                     word taken by the core, and the first       through synchronizers, bounded to one
+                                                    stages of the request and ring reset        core period
+                                                    synchronizers
+func    ``set_false_path -hold``, ``ring_clk`` to   the same 44                                 the same, with no hold check
+        ``clk``
+func    ``set_max_delay 1000``, ``clk`` to          126: 62 snapshot bits into the ring's       acknowledge and status snapshot back to
+        ``ring_clk``                                status register and 62 into its shift       the ring, bounded the same way
+                                                    register, and the first stages of the
+                                                    acknowledge and core reset synchronizers
+func    ``set_false_path -hold``, ``clk`` to        the same 126                                the same, with no hold check
+        ``ring_clk``
+shift   ``set_case_analysis 1`` on ``scan_mode``    none                                        scan mode is static and high while the
+                                                                                                chains shift
+shift   ``set_case_analysis 1`` on ``scan_en``      none                                        scan enable is high while the chains
+                                                                                                shift
+shift   ``set_max_delay 10000`` from ``rst_n``      759: the data inputs of 681 registers       the tester holds ``rst_n`` through shift
+                                                    with synchronous reset, the enables of 75   and capture and changes it only between
+                                                    clock gates, and ``s_axis_fe_tready``,      patterns, so it is bounded to one shift
+                                                    ``s_axis_host_tready`` and                  period
+                                                    ``m_axis_host_tvalid``
+shift   ``set_false_path -hold`` from ``rst_n``     the same 759                                the same, with no hold check
+shift   ``set_max_delay 1000``, ``ring_clk`` to     the same 44 as in ``func``                  separate tester sources and no chain
+        ``clk``                                                                                 across the domains, so the handshake
+                                                                                                keeps its functional bound
+shift   ``set_false_path -hold``, ``ring_clk`` to   the same 44                                 the same, with no hold check
+        ``clk``
+shift   ``set_max_delay 1000``, ``clk`` to          the same 126 as in ``func``                 acknowledge and status snapshot back to
+        ``ring_clk``                                                                            the ring, bounded the same way
+shift   ``set_false_path -hold``, ``clk`` to        the same 126                                the same, with no hold check
+        ``ring_clk``
+layout  ``set_multicycle_path 10 -setup`` from      20,448: the scan enable pins of the         ``scan_en`` switches only between shift
+        ``scan_en``                                 20,373 scan flops on ``clk`` and the test   cycles of ten core periods, so its setup
+                                                    enables of the 75 clock gates on ``clk``    is checked over ten periods
+layout  ``set_multicycle_path 9 -hold`` from        the same 20,448                             its hold is checked at the launching
+        ``scan_en``                                                                             edge
+======  ==========================================  ==========================================  ==========================================
+
+The layout rows apply in functional mode only, to synthesis and to every layout stage that
+reads the constraints. The 175 flops of the ring chain and the three clock gates on
+``ring_clk`` are reached from ``scan_en`` across the clock domains, so the ``clk`` to
+``ring_clk`` bound of one core period applies to them instead. The rule on which the
+multicycle rests is given in the interface specification (section 7), and the scan shift
+simulation (``make scan-flush``) checks it at every change of ``scan_en``.
+
+Synthesis alone adds three constraints, which neither layout nor sign-off reads: false
+paths from and to the virtual port clock of ``ring_clk``, which leave the ring's 8 ns port
+budgets to layout and sign-off, and a maximum delay of 850 ps between the peak list
+registers, which keeps the ECO's 150 ps margin in the loop.
