@@ -29,29 +29,37 @@ proc clock_arrival {pin} {
 }
 
 # The pin after the start in the path's own list is the launch clock pin
-proc launch_arrival {path side} {
+proc launch_pin {path} {
     set pins [[$path path] pins]
     set at [lsearch -exact $pins [get_property $path startpoint]]
     if {$at < 0 || $at + 1 >= [llength $pins]} {
         return -
     }
-    lindex [clock_arrival [lindex $pins [expr {$at + 1}]]] [expr {$side eq "max" ? 1 : 0}]
+    lindex $pins [expr {$at + 1}]
 }
 
+# The clock arrivals are read once the path list is done with, because a
+# report in between can leave the list's entries stale
 foreach {side word} {max setup min hold} {
+    set rows {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+        lappend rows [list [ps [$path slack]] [launch_pin $path] [ps [$path target_clk_delay]] [ps [$path margin]] \
+            [ps [$path data_arrival_time]] [string map {" " _} [$path check_role]] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+
     set out [open $out_dir/endpoints_${corner}_$word.txt w]
     puts $out "# corner $corner mode $mode side $side netlist $netlist spef $spef"
-    set count 0
-    foreach path [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
-        set start [get_full_name [get_property $path startpoint]]
-        set end [get_full_name [get_property $path endpoint]]
-        puts $out [join [list [ps [$path slack]] [launch_arrival $path $side] [ps [$path target_clk_delay]] \
-            [ps [$path margin]] [ps [$path data_arrival_time]] [string map {" " _} [$path check_role]] $start $end] \t]
-        incr count
+    foreach row $rows {
+        set pin [lindex $row 1]
+        if {$pin ne "-"} {
+            lset row 1 [lindex [clock_arrival $pin] [expr {$side eq "max" ? 1 : 0}]]
+        }
+        puts $out [join $row \t]
     }
-    puts $out "# end $count endpoints"
+    puts $out "# end [llength $rows] endpoints"
     close $out
-    puts "worst paths: $count $word endpoints at $corner"
+    puts "worst paths: [llength $rows] $word endpoints at $corner"
     report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
         -digits 2 > $out_dir/paths_${corner}_$word.rpt
 }
