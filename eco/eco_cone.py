@@ -254,27 +254,24 @@ def read_functions(lib_files):
 
 
 def lag_stimulus(width, seed=1):
-    """Lags for each of the parallel runs: the next metric's lag near both ends
-    of the half-frame, anywhere in it, or out of range, and every entry's lag
-    within seven of it in three runs out of four, across the wrap too."""
+    """Lags for each of the parallel runs: the next metric's lag takes every
+    value of its register in turn, so that window bits that differ for any lag
+    tell apart, and each entry's lag lies within seven of it (across the wrap
+    too) in three runs out of four."""
     generator = random.Random(seed)
     buses = collections.defaultdict(int)
     for run in range(width):
-        kind = run % 4
-        if kind == 0:
-            ahead = generator.randrange(0, 16)
-        elif kind == 1:
-            ahead = generator.randrange(HALF_FRAME - 16, HALF_FRAME)
-        elif kind == 2:
-            ahead = generator.randrange(0, HALF_FRAME)
-        else:
-            ahead = generator.randrange(0, 1 << LAG_BITS)
+        ahead = run % (1 << LAG_BITS)
         lags = {AHEAD_LAG: ahead}
         for bus in ENTRY_LAGS:
-            if generator.random() < 0.75:
-                lags[bus] = (ahead + generator.randrange(-7, 8)) % HALF_FRAME
+            kind = generator.randrange(4)
+            offset = generator.randrange(-7, 8)
+            if kind < 2:
+                lags[bus] = (ahead + offset) % (1 << LAG_BITS)
+            elif kind == 2:
+                lags[bus] = (ahead + offset + generator.choice((-HALF_FRAME, HALF_FRAME))) % (1 << LAG_BITS)
             else:
-                lags[bus] = generator.randrange(0, 1 << LAG_BITS)
+                lags[bus] = generator.randrange(1 << LAG_BITS)
         for bus, lag in lags.items():
             for bit in range(LAG_BITS):
                 if lag >> bit & 1:
@@ -283,15 +280,15 @@ def lag_stimulus(width, seed=1):
 
 
 class Values:
-    """Values of a netlist's nets, 4096 runs at once. A register or port gets
-    the same value in every netlist, from its name, or from the stimulus."""
+    """Values of a netlist's nets, 16,384 runs at once. A register or port gets
+    the same value in every netlist, from the lag stimulus or its name."""
 
-    WIDTH = 4096
+    WIDTH = 1 << LAG_BITS
 
-    def __init__(self, flat, functions, stimulus=None):
+    def __init__(self, flat, functions, stimulus):
         self.flat = flat
         self.functions = functions
-        self.stimulus = stimulus or {}
+        self.stimulus = stimulus
         self.mask = (1 << self.WIDTH) - 1
         self.memo = {}
 
@@ -345,9 +342,10 @@ class Edits:
         self.eco = eco
         self.routed = routed
         self.functions = functions
-        self.base_values = Values(base, functions)
-        self.eco_values = Values(eco, functions)
-        self.routed_values = Values(routed, functions)
+        self.stimulus = lag_stimulus(Values.WIDTH)
+        self.base_values = Values(base, functions, self.stimulus)
+        self.eco_values = Values(eco, functions, self.stimulus)
+        self.routed_values = Values(routed, functions, self.stimulus)
         self.cells = []
         self.reconnects = []
         self.moves = []
@@ -538,7 +536,7 @@ class Edits:
 
     def check(self, default_masters):
         """Next state of the match registers in the edited routed netlist
-        against the ECO synthesis, on the same random states."""
+        against the ECO synthesis, on the same runs."""
         cells = dict(self.routed.cells)
         for cell, pin, old, kind, new in self.reconnects:
             master, pins = cells[cell]
@@ -557,12 +555,12 @@ class Edits:
         for name, master, connections, _ in self.cells:
             master = default_masters.get(master, master)
             edited.add_cell(name, master, {pin: net for pin, kind, net in connections})
-        stimulus = lag_stimulus(Values.WIDTH)
-        missing = [bus for bus in stimulus if not any(cell.startswith(bus + "$") for cell in self.eco.cells)]
+        registers = {re.sub(r"\$.*", "", cell) for cell in self.eco.cells if "$" in cell}
+        missing = [bit for bit in self.stimulus if bit not in registers]
         if missing:
             sys.exit(f"eco_cone: no register {missing[0]} in the ECO synthesis")
-        values = Values(edited, self.functions, stimulus)
-        expected_values = Values(self.eco, self.functions, stimulus)
+        values = Values(edited, self.functions, self.stimulus)
+        expected_values = self.eco_values
         failed = []
         for register in self.match_registers():
             expected = expected_values.value(self.eco.cells[register][1]["D"])
@@ -640,7 +638,7 @@ def main():
         out.write("set eco_moves {\n" + tcl_list(edits.moves) + "\n}\n")
     print(f"eco_cone: window cone of {cone} gates, {twins} found in the base, {window_cells} copied; "
           f"{len(edits.reconnects)} match pins move; {len(edits.cells) - window_cells} root term gates; "
-          f"next state of {checked} match registers equals the ECO synthesis's on random states")
+          f"next state of {checked} match registers equals the ECO synthesis's in {Values.WIDTH} runs")
 
 
 if __name__ == "__main__":
