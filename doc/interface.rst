@@ -215,3 +215,30 @@ ring reset during an operation                 the operation continues; a pendin
                                                ring reset reached the core, in which case it is
                                                taken once with the held word unchanged
 =============================================  ===================================================
+
+7 Scan
+======
+
+In test, ``scan_mode`` is held high, which bypasses the core reset synchronizer so that
+``rst_n`` drives the reset directly. Chains 0 to 15 shift on ``clk`` and chain 16 on
+``ring_clk``, both at the shift clock of 100 MHz, while ``scan_en`` is high. ``scan_en``
+is also the test enable of every clock gate. The chains and their lengths are given in the
+specification (section 22). The tester changes ``rst_n`` only between patterns.
+
+The next table gives the test inputs in each phase.
+
+==========  ===========  =========  ==============================================
+Phase       scan_mode    scan_en    Clocks
+==========  ===========  =========  ==============================================
+shift       1            1          ``clk`` and ``ring_clk`` at 100 MHz
+capture     1            0          the pulses of the pattern
+functional  0            0          ``clk`` at 1.0 GHz, ``ring_clk`` at 50 MHz
+==========  ===========  =========  ==============================================
+
+``scan_en`` is launched by a rising edge of ``clk``, at most 10 ps after it, and neither
+``clk`` nor ``ring_clk`` may rise again until ten core periods (10 ns) after that edge. It
+therefore changes only in a shift cycle, never beside a capture pulse that is shorter than
+a shift cycle. The layout constraints rest on this rule: they time ``scan_en`` to the scan
+flops and clock gates on ``clk`` with a multicycle path of ten core periods for setup, and
+hold at the launching edge. The scan shift simulation checks the rule at every change of
+``scan_en``.

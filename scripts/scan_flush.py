@@ -280,16 +280,24 @@ def cell_models(out_dir, masters):
 BENCH = """
 `timescale 1ns/1ps
 module scan_flush_tb;
+  localparam int    ENABLE_LOW    = 4;
+  localparam int    SHORT_EDGE    = {short_edge};
+  localparam int    LATE_ENABLE   = {late_enable};
+  localparam real   SHIFT_HALF    = 5.0;
+  localparam real   SHORT_HALF    = 0.5;
+  localparam real   LAUNCH_MAX    = 0.010;
+  localparam real   ENABLE_CYCLE  = 10.0;
+  localparam real   TOLERANCE     = 0.0005;
+
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
+  logic        scan_en = 1'b0;
   logic [16:0] scan_in = '0;
   wire  [16:0] scan_out;
   logic [16:0] pattern [0:{cycles}-1];
   integer      cycle;
   integer      result;
-
-  always #5 clk = ~clk;
-  always #5 ring_clk = ~ring_clk;
+  integer      edges = 0;
 
   nwl dut (
     .clk(clk), .rst_n(1'b1), .ring_clk(ring_clk), .ring_rst_n(1'b1),
@@ -297,23 +305,106 @@ module scan_flush_tb;
     .s_axis_host_tdata(64'd0), .s_axis_host_tlast(1'b0), .s_axis_host_tvalid(1'b0), .s_axis_host_tready(),
     .s_axis_fe_tdata(24'd0), .s_axis_fe_tvalid(1'b0), .s_axis_fe_tready(),
     .ring_data_in(1'b0), .ring_data_out(), .ring_shift(1'b0), .ring_update(1'b0),
-    .scan_en(1'b1), .scan_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+    .scan_en(scan_en), .scan_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
   );
 
-  // Inputs change and outputs are read on the falling edge, so each line is the state after that many rising edges
+  // Both clocks run in phase at the shift period, and a bad case makes one cycle short
+  real half = SHIFT_HALF;
+
+  initial begin
+    #(SHIFT_HALF);
+    forever begin
+      clk = 1'b1;
+      ring_clk = 1'b1;
+      edges = edges + 1;
+      half = (edges == SHORT_EDGE) ? SHORT_HALF : SHIFT_HALF;
+      #(half);
+      clk = 1'b0;
+      ring_clk = 1'b0;
+      #(half);
+    end
+  end
+
+  // Scan enable check
+  // The layout flow times scan_en with a multicycle of ten core periods from
+  // the clk edge that launches it, so a change must follow a rising edge of clk
+  // within the port's 10 ps input delay, and neither clock may rise again
+  // until ten core periods after that edge.
+  real    clk_rise = -1.0;
+  real    launch = 0.0;
+  logic   pending_clk = 1'b0;
+  logic   pending_ring = 1'b0;
+  integer enable_changes = 0;
+  integer enable_faults = 0;
+
+  // The simulator may report the start value at time 0, which is no change
+  always @(scan_en) if ($realtime > 0.0) begin
+    enable_changes = enable_changes + 1;
+    if (clk_rise < 0.0 || $realtime <= clk_rise || $realtime - clk_rise > LAUNCH_MAX + TOLERANCE) begin
+      enable_faults = enable_faults + 1;
+      $display("scan_en fault: change at %0.3f ns is not launched by a rising edge of clk (last at %0.3f ns)",
+               $realtime, clk_rise);
+    end
+    launch = clk_rise;
+    pending_clk = 1'b1;
+    pending_ring = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (pending_clk && $realtime - launch < ENABLE_CYCLE - TOLERANCE) begin
+      enable_faults = enable_faults + 1;
+      $display("scan_en fault: clk rises at %0.3f ns, %0.3f ns after the edge that launched scan_en",
+               $realtime, $realtime - launch);
+    end
+    pending_clk = 1'b0;
+    clk_rise = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (pending_ring && $realtime - launch < ENABLE_CYCLE - TOLERANCE) begin
+      enable_faults = enable_faults + 1;
+      $display("scan_en fault: ring_clk rises at %0.3f ns, %0.3f ns after the edge that launched scan_en",
+               $realtime, $realtime - launch);
+    end
+    pending_ring = 1'b0;
+  end
+
+  task automatic set_enable(input logic value);
+    @(posedge clk);
+    if (LATE_ENABLE != 0) begin
+      #(SHIFT_HALF);
+    end else begin
+      #0.001;
+    end
+    scan_en = value;
+  endtask
+
+  // A few capture cycles from the unknown start, the shift, then one capture
+  // cycle and a return to shift, so that scan_en rises and falls in the run.
+  // Inputs change and outputs are read on the falling edge, so each line is
+  // the state after that many shift edges.
   initial begin
     $readmemh("{pattern}", pattern);
     result = $fopen("{result}", "w");
+    repeat (ENABLE_LOW - 1) @(posedge clk);
+    set_enable(1'b1);
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       @(negedge clk);
       $fdisplay(result, "%05x", scan_out);
       scan_in = pattern[cycle];
     end
+    set_enable(1'b0);
+    set_enable(1'b1);
+    repeat (2) @(posedge clk);
+    $fdisplay(result, "scan_en changes %0d faults %0d", enable_changes, enable_faults);
     $fclose(result);
     $finish;
   end
 endmodule
 """
+
+ENABLE_FAULTS = {"short": "one clock cycle of one core period right after scan_en rises",
+                 "late": "scan_en changes at the falling edge, half a shift cycle after its launching edge"}
 
 
 def run(command, log, stdin=None, cwd=None, timeout=3600):
@@ -330,7 +421,7 @@ def run(command, log, stdin=None, cwd=None, timeout=3600):
         raise Fail(f"{command[0]} exited {status}, see {log}:\n" + "\n".join(tail))
 
 
-def simulate(work, netlist_copy, models, cycles, seed, threads):
+def simulate(work, netlist_copy, models, cycles, seed, threads, enable_fault=None):
     rng = random.Random(seed)
     pattern = [rng.getrandbits(CHAINS) for _ in range(cycles)]
     pattern_file = os.path.join(work, "pattern.hex")
@@ -341,7 +432,9 @@ def simulate(work, netlist_copy, models, cycles, seed, threads):
         os.remove(result_file)
     bench = os.path.join(work, "scan_flush_tb.sv")
     with open(bench, "w") as out:
-        out.write(BENCH.format(cycles=cycles, pattern=pattern_file, result=result_file))
+        out.write(BENCH.format(cycles=cycles, pattern=pattern_file, result=result_file,
+                               short_edge=4 if enable_fault == "short" else 0,
+                               late_enable=1 if enable_fault == "late" else 0))
 
     obj = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "--top-module", "scan_flush_tb", "-Mdir", obj,
@@ -358,13 +451,21 @@ def simulate(work, netlist_copy, models, cycles, seed, threads):
     if not os.path.exists(result_file):
         raise Fail(f"the simulation wrote no {result_file}")
     outputs = []
+    enable = None
     for number, line in enumerate(open(result_file), 1):
+        summary = re.fullmatch(r"scan_en changes (\d+) faults (\d+)", line.strip())
+        if summary and number == cycles + 1:
+            enable = tuple(int(value) for value in summary.groups())
+            continue
         if not re.fullmatch(r"[0-9a-f]{5}", line.strip()):
             raise Fail(f"{result_file}:{number}: unparsed line '{line.strip()}'")
         outputs.append(int(line, 16))
     if len(outputs) != cycles:
         raise Fail(f"{result_file}: {len(outputs)} lines, expected {cycles}")
-    return pattern, outputs, built, ran
+    if enable is None:
+        raise Fail(f"{result_file}: no scan_en summary after the last cycle")
+    faults = [line.strip() for line in open(os.path.join(work, "run.log")) if line.startswith("scan_en fault")]
+    return pattern, outputs, enable, faults, built, ran
 
 
 def measured_delay(bits_in, bits_out, limit):
@@ -388,6 +489,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--prepare-only", action="store_true", help="write the simulation netlist and cell models only")
+    parser.add_argument("--enable-fault", choices=sorted(ENABLE_FAULTS), help="stimulus that breaks the scan_en rule")
     options = parser.parse_args()
     os.makedirs(options.work, exist_ok=True)
     start = time.time()
@@ -436,12 +538,23 @@ def main():
     longest = max(length for length, _, _ in expected.values())
     cycles = 2 * longest + MARGIN
     try:
-        pattern, outputs, built, ran = simulate(options.work, netlist_copy, models, cycles, options.seed, options.threads)
+        pattern, outputs, enable, faults, built, ran = simulate(options.work, netlist_copy, models, cycles, options.seed,
+                                                                options.threads, options.enable_fault)
     except Fail as fault:
         verdict(False, f"shift simulation: {fault}")
         print(f"{passed} passed, {failed} failed")
         return 1
     print(f"shift simulation: {cycles} cycles, build {built:.0f} s, run {ran:.0f} s")
+    if options.enable_fault:
+        print(f"scan_en stimulus broken on purpose: {ENABLE_FAULTS[options.enable_fault]}")
+
+    # Scan enable changes against the multicycle of the layout constraints
+    changes, fault_count = enable
+    for line in faults:
+        print(f"      {line}")
+    verdict(changes >= 2 and fault_count == 0 and len(faults) == fault_count,
+            f"scan_en: {changes} changes, {fault_count} faults (a change must follow a rising edge of clk by at most "
+            f"10 ps, and no clock may rise again within ten core periods of that edge)")
 
     shifting = 0
     for chain in traced:
