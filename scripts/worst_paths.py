@@ -8,7 +8,8 @@ import os
 import re
 import sys
 
-# Path groups, first match wins; a pattern matches a pin's full name
+# Path groups by start and end pin, first match wins. The peak list's group
+# takes every path into the list; its list-to-list paths come from the loop report.
 MACRO_PIN = r"u_bank_\d+\.u_macro/"
 OTHER_MACRO_PIN = r"(u_crs\.u_tone_\d|u_crs\.u_profile|u_fft\.u_delay_\d+)\.u_macro/"
 GROUPS = [
@@ -51,8 +52,6 @@ def read_paths(path, scale):
             block = {"start": words[1], "line": number}
         elif block is None:
             continue
-        elif line.startswith("Endpoint:"):
-            block["end_instance"] = words[1]
         elif words[-3:] == ["data", "arrival", "time"] and "end" not in block:
             pin = re.search(r"[v^]\s+(\S+)(?:\s+\(\S+\))?\s*$", previous or "")
             if not pin:
