@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/route.mk
 include tools/eco.mk
 include tools/checks.mk
+include tools/views.mk
 
 RTL_FILES ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
@@ -133,11 +134,16 @@ LEF_FILES     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach master,fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef)
 GDS_EMPTY     := fake.*
 
+# $(1) routed DEF, $(2) GDS, $(3) log
+define gds_merge
+	klayout -zz -rd top_name=nwl -rd def_file=$(1) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(LEF_FILES)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_EMPTY)' -rd out=$(2) \
+	    -r flow/gds.py > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@tail -1 $(3)
+endef
+
 define run_gds
-	klayout -zz -rd top_name=nwl -rd def_file=$(ROUTE_DIR)/13_route.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(LEF_FILES)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_EMPTY)' -rd out=$(ROUTE_DIR)/nwl.gds \
-	    -r flow/gds.py > $(ROUTE_DIR)/gds.log 2>&1 || { tail -20 $(ROUTE_DIR)/gds.log; exit 1; }
-	@tail -1 $(ROUTE_DIR)/gds.log
+	$(call gds_merge,$(ROUTE_DIR)/13_route.def,$(ROUTE_DIR)/nwl.gds,$(ROUTE_DIR)/gds.log)
 endef
 
 picture: $(PLACE_DIR)/placed.png
@@ -167,36 +173,77 @@ check-floorplan-bad: $(PLACE_DIR)/10_place.odb
 # stay as they are and make still rebuilds its database. The ECO stage works
 # on copies of a routed database and of the synthesized netlist it came from,
 # by default those of this build (ECO_BASE=DIR takes DIR/synth and DIR/route).
-ECO_DIR  := $(BUILD)/eco
-ECO_BASE ?= $(BUILD)
-ECO_RTL  := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_DIR    := $(BUILD)/eco
+ECO_BASE   ?= $(BUILD)
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_RTL    := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_LIBS   := $(sort $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_*.lib*)))
+ECO_COPIED := $(RTL_FILES) $(sort $(wildcard rtl/macros/*.v tb/*.sv tb/cells/*.v))
 
-.PHONY: eco-rtl eco-bench eco-synth eco eco-equiv
+# Content sums, as for the base stages: the copies follow the benches too,
+# synthesis only the RTL, and the edits the routed base
+SUM_eco_rtl   := $(call sum,eco_rtl $(ECO_COPIED),eco/nwl_eco.patch $(ECO_COPIED))
+SUM_eco_synth := $(call sum,eco_synth $(RTL_FILES) $(TOOL_VERSIONS),eco/nwl_eco.patch $(RTL_FILES) tools/synth.tcl tools/eco_synth.tcl tools/tools.mk flow/settings.tcl $(COMMON))
+SUM_eco_edits := $(call sum,$(SUM_eco_synth) $(SUM_detail_route) $(ECO_LIBS),eco/eco_cone.py)
+SUM_eco_stage := $(call sum,$(SUM_eco_edits),eco/eco.tcl tools/hooks/eco.tcl tools/eco.mk flow/settings.tcl flow/common.tcl)
+SUM_eco_gds   := $(call sum,$(SUM_eco_stage),flow/gds.py)
+
+$(ECO_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SUM_$*)" | cmp -s - $@ || echo "$(SUM_$*)" > $@
+
+.PHONY: eco-rtl eco-bench eco-synth eco eco-gds eco-layout eco-equiv eco-design
 
 eco-rtl: $(ECO_DIR)/rtl/nwl_peak_list.sv
-$(ECO_DIR)/rtl/nwl_peak_list.sv: eco/nwl_eco.patch $(RTL_FILES) tb/nwl_tb.sv tb/nwl_peak_list_tb.sv
+$(ECO_DIR)/rtl/nwl_peak_list.sv: $(ECO_STAMPS)/eco_rtl.sum
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb $(ECO_DIR)/
 	patch -p1 -s -d $(ECO_DIR) < eco/nwl_eco.patch
 
+# Design description of the revision for sign-off, from designs/nwl.json
+eco-design: $(ECO_DIR)/rtl/nwl_peak_list.sv
+	@python3 eco/eco_design.py --folder $(ECO_DIR) --out $(ECO_DIR)/nwl_eco.json.new
+	@cmp -s $(ECO_DIR)/nwl_eco.json.new $(ECO_DIR)/nwl_eco.json && rm $(ECO_DIR)/nwl_eco.json.new \
+	    || mv $(ECO_DIR)/nwl_eco.json.new $(ECO_DIR)/nwl_eco.json
+
 eco-bench: $(ECO_DIR)/rtl/nwl_peak_list.sv
 	$(run_eco_bench)
 
 eco-synth: $(ECO_DIR)/synth/nwl.v
-$(ECO_DIR)/synth/nwl.v: $(ECO_DIR)/rtl/nwl_peak_list.sv tools/synth.tcl tools/eco_synth.tcl flow/settings.tcl constraints/nwl_func.sdc
+$(ECO_DIR)/synth/nwl.v: $(ECO_STAMPS)/eco_synth.sum | $(ECO_DIR)/rtl/nwl_peak_list.sv
 	$(run_eco_synthesis)
 
 # Edits of the routed netlist, from the two syntheses and the routed netlist
-$(ECO_DIR)/edits.tcl: $(ECO_DIR)/synth/nwl.v eco/eco_cone.py $(ECO_BASE)/route/13_route.odb
+$(ECO_DIR)/edits.tcl: $(ECO_STAMPS)/eco_edits.sum | $(ECO_DIR)/synth/nwl.v $(ECO_BASE)/route/13_route.odb
 	@mkdir -p $(ECO_DIR)/base
 	cp $(ECO_BASE)/synth/nwl.v $(ECO_BASE)/route/13_route.odb $(ECO_BASE)/route/13_route.v $(ECO_DIR)/base/
 	python3 eco/eco_cone.py --base $(ECO_DIR)/base/nwl.v --eco $(ECO_DIR)/synth/nwl.v \
-	    --routed $(ECO_DIR)/base/13_route.v --lef $(LEF_FILES) --out $@
+	    --routed $(ECO_DIR)/base/13_route.v --lef $(LEF_FILES) --lib $(ECO_LIBS) --out $@
 
 eco: $(ECO_DIR)/14_eco.odb
-$(ECO_DIR)/14_eco.odb: $(ECO_DIR)/edits.tcl eco/eco.tcl tools/hooks/eco.tcl
+$(ECO_DIR)/14_eco.odb: $(ECO_STAMPS)/eco_stage.sum | $(ECO_DIR)/edits.tcl
 	$(run_eco_stage)
+
+eco-gds: $(ECO_DIR)/nwl_eco.gds
+$(ECO_DIR)/nwl_eco.gds: $(ECO_STAMPS)/eco_gds.sum | $(ECO_DIR)/14_eco.odb
+	$(call gds_merge,$(ECO_DIR)/14_eco.def,$@,$(ECO_DIR)/gds.log)
+
+eco-layout: eco-gds eco-design
+
+# REV=nwl_eco checks the ECO's copy of the routed database; the chains are
+# the base's, which the ECO does not touch
+REV ?= nwl
+ifeq ($(REV),nwl_eco)
+REV_DIR   := $(ECO_DIR)
+REV_STAGE := 14_eco
+else
+REV_DIR   := $(ROUTE_DIR)
+REV_STAGE := 13_route
+endif
+REV_DB        := $(REV_DIR)/$(REV_STAGE)
+CHECK_DIR     := $(BUILD)/checks/$(REV)
+CHECK_THREADS := 4
 
 eco-equiv: $(ECO_DIR)/14_eco.odb
 	$(run_eco_equiv)
@@ -212,39 +259,107 @@ early: $(PLACE_DIR)/10_place.odb
 bench:
 	$(SIGNOFF) run signoff/nwl.toml --only lock,design,bench
 
-# The project's own checks of the routed block, for what sign-off does not
-# judge; each has a bad case that must fail (the *-bad targets)
+# The project's own checks of each routed revision, for what sign-off does
+# not judge; each has a bad case that must fail (the *-bad targets). The ECO
+# revision adds its frozen macros and grid, and its benches.
 OWN_CHECKS := feed-points-check check-port-buffers scan-flush xcheck check-targets
+ECO_CHECKS := frozen-check eco-equiv eco-bench
+REVISIONS  := nwl nwl_eco
 
-own-checks: layout
-	@status=0; for check in $(OWN_CHECKS); do \
-	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
-	done; exit $$status
+own-checks: layout eco-layout
+	@$(MAKE) --no-print-directory -j2 $(addprefix own-checks-,$(REVISIONS))
 
-# Everything from the committed files to GDS, the own checks, then sign-off
-# (SIGNOFF_ARGS=--record writes runs/signoff.csv). Sign-off runs even when an
-# own check fails, and make then fails.
-SIGNOFF_ARGS ?=
-signoff: layout
-	@status=0; $(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 || status=1; \
-	    grep -E "^== |^FAIL|^MISS|passed|misses|port buffers|feed_points" $(BUILD)/own_checks.log; \
-	    $(SIGNOFF) run signoff/nwl.toml $(SIGNOFF_ARGS) || status=1; exit $$status
+own-checks-%:
+	@status=0; for check in $(OWN_CHECKS) $(if $(filter nwl_eco,$*),$(ECO_CHECKS)); do \
+	    echo "== $* $$check"; $(MAKE) --no-print-directory REV=$* $$check || { echo "FAIL  $* $$check"; status=1; }; \
+	done > $(BUILD)/own_checks_$*.log 2>&1; \
+	grep -E "^== |^FAIL|^MISS|passed|misses|port buffers|feed_points|frozen:" $(BUILD)/own_checks_$*.log; exit $$status
 
-# The feed points of signoff/nwl.toml against the routed DEF's straps
+# Everything from the committed files to GDS for both revisions, the views,
+# the own checks, then both sign-off runs side by side, and the checks that
+# read sign-off's reports (SIGNOFF_ARGS=--record writes runs/signoff.csv).
+# Sign-off runs even when an own check fails, and make then fails.
+SIGNOFF_ARGS  ?=
+SIGNOFF_CORES ?= 7
+
+signoff: layout eco-layout views
+	@mkdir -p $(BUILD)/signoff
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	    for rev in $(REVISIONS); do \
+	        $(SIGNOFF) run signoff/$$rev.toml --out $(BUILD)/signoff/$$rev -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	            > $(BUILD)/signoff_$$rev.log 2>&1 & \
+	    done; \
+	    for run in $$(jobs -p); do wait $$run || status=1; done; \
+	    for rev in $(REVISIONS); do grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff_$$rev.log || { echo "$$rev: no verdict"; status=1; }; done; \
+	    $(MAKE) --no-print-directory -j2 $(addprefix after-signoff-,$(REVISIONS)) || status=1; \
+	    $(MAKE) --no-print-directory views-check > $(BUILD)/views_check.log 2>&1 || { echo "FAIL  views-check"; status=1; }; \
+	    grep -E "^(MISS|FAIL|pass|views)" $(BUILD)/views_check.log | tail -20; exit $$status
+
+# Checks that read a revision's sign-off reports
+after-signoff-%:
+	@$(MAKE) --no-print-directory REV=$* loop-slack > $(BUILD)/after_signoff_$*.log 2>&1 \
+	    || { tail -5 $(BUILD)/after_signoff_$*.log; echo "FAIL  $* loop-slack"; exit 1; }
+	@grep -E "peak list" $(BUILD)/after_signoff_$*.log | sed "s/^/$* /"
+
+# Worst endpoints by path group, from sign-off's reports of the revision and a
+# timing session on sign-off's parasitics, one corner a session; the peak
+# list's setup slack at SS from them against the specification's 60 ps
+WORST_PATHS = $(FLOW_ENV) NWL_CORNER=$(2) NWL_SIGNOFF_DIR=$(CURDIR)/$(BUILD)/signoff/$(REV) \
+    NWL_NETLIST=$(CURDIR)/$(REV_DB).v NWL_OUT_DIR=$(CURDIR)/$(1) NWL_THREADS=$(CHECK_THREADS) \
+    $(VIEW_TOOL) -no_init -no_splash -exit scripts/worst_paths.tcl > $(1)/$(2).log 2>&1
+
+worst-paths: $(REV_DB).odb
+	@mkdir -p $(CHECK_DIR)/worst_paths
+	@$(call WORST_PATHS,$(CHECK_DIR)/worst_paths,SS) || { tail -5 $(CHECK_DIR)/worst_paths/SS.log; exit 1; }
+	@$(call WORST_PATHS,$(CHECK_DIR)/worst_paths,FF) || { tail -5 $(CHECK_DIR)/worst_paths/FF.log; exit 1; }
+	python3 scripts/worst_paths.py $(BUILD)/signoff/$(REV) --session $(CHECK_DIR)/worst_paths > $(CHECK_DIR)/worst_paths.txt
+	@grep -E "^(Setup|Hold) at|endpoints, worst|list register" $(CHECK_DIR)/worst_paths.txt
+
+# The reader must fail on a sign-off report cut short
+worst-paths-bad:
+	@rm -rf $(CHECK_DIR)/worst_paths_bad && mkdir -p $(CHECK_DIR)/worst_paths_bad/timing/func/SS $(CHECK_DIR)/worst_paths_bad/timing/func/FF
+	@cp $(BUILD)/signoff/$(REV)/report.json $(CHECK_DIR)/worst_paths_bad/
+	@cp $(BUILD)/signoff/$(REV)/timing/func/FF/hold.rpt $(CHECK_DIR)/worst_paths_bad/timing/func/FF/
+	@head -n 40 $(BUILD)/signoff/$(REV)/timing/func/SS/setup.rpt > $(CHECK_DIR)/worst_paths_bad/timing/func/SS/setup.rpt
+	@if python3 scripts/worst_paths.py $(CHECK_DIR)/worst_paths_bad --session $(CHECK_DIR)/worst_paths \
+	    2> $(CHECK_DIR)/worst_paths_bad.rpt; then echo "worst paths read a cut report"; exit 1; fi
+	@grep "report cut short" $(CHECK_DIR)/worst_paths_bad.rpt
+
+loop-slack: worst-paths
+	@python3 scripts/loop_slack.py $(CHECK_DIR)/worst_paths.txt
+
+loop-slack-bad:
+	@if python3 scripts/loop_slack.py tests/cases/loop_slack_bad/worst_paths.txt; then echo "loop slack check passed a miss"; exit 1; fi
+
+# Macros and supply grid of the ECO revision against the routed base
+FROZEN_CHECK = python3 scripts/check_frozen.py --start $(ROUTE_DIR)/13_route.def --final $(ECO_DIR)/14_eco.def
+
+frozen-check: $(ECO_DIR)/14_eco.odb
+	@$(FROZEN_CHECK)
+
+# The check must fail with one memory moved and one supply wire gone
+frozen-check-bad: $(ECO_DIR)/14_eco.odb
+	@mkdir -p $(CHECK_DIR)
+	@if $(FROZEN_CHECK) --edits tests/cases/frozen_bad/edits.txt > $(CHECK_DIR)/frozen_bad.rpt; then \
+	    echo "frozen check passed a moved memory"; exit 1; fi
+	@grep -E "^MISS|misses" $(CHECK_DIR)/frozen_bad.rpt
+
+# The feed points of the sign-off configurations against the routed DEF's straps
+FEED_TOML := signoff/nwl.common.toml
 feed-points: $(ROUTE_DIR)/13_route.odb
-	python3 scripts/feed_points.py $(ROUTE_DIR)/13_route.def --toml signoff/nwl.toml --write
+	python3 scripts/feed_points.py $(ROUTE_DIR)/13_route.def --toml $(FEED_TOML) --write
 
-feed-points-check: $(ROUTE_DIR)/13_route.odb
-	python3 scripts/feed_points.py $(ROUTE_DIR)/13_route.def --toml signoff/nwl.toml
+feed-points-check: $(REV_DB).odb
+	python3 scripts/feed_points.py $(REV_DB).def --toml $(FEED_TOML)
 
 # The check must fail on a copy of the configuration with one VDD point moved 1 um
-feed-points-check-bad: $(ROUTE_DIR)/13_route.odb
+feed-points-check-bad: $(REV_DB).odb
 	@mkdir -p $(CHECK_DIR)
-	@python3 -c "import re,sys; t=open('signoff/nwl.toml').read(); \
+	@python3 -c "import re,sys; t=open('$(FEED_TOML)').read(); \
 	    m=re.search(r'sources.VDD = \[\n    \[\"M9\", ([0-9.]+),', t); \
 	    sys.exit('no VDD point') if m is None else None; \
 	    open('$(CHECK_DIR)/feed_points_bad.toml','w').write(t[:m.start(1)] + '%.3f' % (float(m.group(1)) + 1) + t[m.end(1):])"
-	@if python3 scripts/feed_points.py $(ROUTE_DIR)/13_route.def --toml $(CHECK_DIR)/feed_points_bad.toml; then \
+	@if python3 scripts/feed_points.py $(REV_DB).def --toml $(CHECK_DIR)/feed_points_bad.toml; then \
 	    echo "feed point check passed a moved point"; exit 1; fi
 
 clean:
@@ -285,30 +400,28 @@ ci:
 #------------------------------------------------------------------------------
 # Own checks of the routed block: scan shift, four-state reset, targets
 #------------------------------------------------------------------------------
-CHECK_DIR     := $(BUILD)/checks
-CHECK_THREADS := 4
 
-SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(ROUTE_DIR)/13_route.v --chains $(ROUTE_DIR)/scan_chains.rpt \
+SCAN_FLUSH = python3 scripts/scan_flush.py --netlist $(REV_DB).v --chains $(ROUTE_DIR)/scan_chains.rpt \
     --threads $(CHECK_THREADS)
 
-scan-flush: $(ROUTE_DIR)/13_route.odb
+scan-flush: $(REV_DB).odb
 	@$(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush
 
 # The flush must fail on the routed netlist with one flop bypassed
-scan-flush-bad: $(ROUTE_DIR)/13_route.odb
+scan-flush-bad: $(REV_DB).odb
 	@if $(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush_bad --edits tests/cases/scan_flush_bad/edits.txt \
 	    > $(CHECK_DIR)/scan_flush_bad.rpt; then echo "scan flush passed a bad netlist"; exit 1; fi
 	@grep -E "^FAIL|passed, .* failed" $(CHECK_DIR)/scan_flush_bad.rpt
 
 # Four-state runs of the RTL and of the routed netlist from an unknown start
-xcheck: $(ROUTE_DIR)/13_route.odb
+xcheck: $(REV_DB).odb
 	@status=0; tools/xcheck.sh rtl $(CHECK_DIR)/xcheck_rtl || status=1; \
 	    $(SCAN_FLUSH) --work $(CHECK_DIR)/xcheck_netlist --prepare-only && \
 	    tools/xcheck.sh netlist $(CHECK_DIR)/xcheck_netlist $(CHECK_DIR)/xcheck_netlist/nwl_sim.v \
 	        $(CHECK_DIR)/xcheck_netlist/models.f || status=1; \
 	    exit $$status
 
-xcheck-bad: $(ROUTE_DIR)/13_route.odb
+xcheck-bad: $(REV_DB).odb
 	@$(SCAN_FLUSH) --work $(CHECK_DIR)/xcheck_bad --edits tests/cases/xcheck_bad/edits.txt --prepare-only
 	@if tools/xcheck.sh netlist $(CHECK_DIR)/xcheck_bad $(CHECK_DIR)/xcheck_bad/nwl_sim.v $(CHECK_DIR)/xcheck_bad/models.f \
 	    > $(CHECK_DIR)/xcheck_bad.rpt; then echo "four-state check passed a bad netlist"; exit 1; fi
@@ -318,19 +431,19 @@ xcheck-bad: $(ROUTE_DIR)/13_route.odb
 define check_targets
 	@mkdir -p $(1)
 	@$(FLOW_ENV) NWL_PLACE_DIR=$(CURDIR)/$(1) NWL_ROUTE_DIR=$(CURDIR)/$(1) NWL_THREADS=$(CHECK_THREADS) \
-	    NWL_CHECK_DEF=$(ROUTE_DIR)/13_route.def NWL_CHECK_EDITS=$(2) \
+	    NWL_CHECK_DEF=$(REV_DB).def NWL_CHECK_EDITS=$(2) \
 	    $(VIEW_TOOL) -no_init -no_splash -exit scripts/check_targets.tcl > $(1)/clock_tree.log 2>&1 \
 	    || { tail -20 $(1)/clock_tree.log; exit 1; }
 	python3 scripts/check_targets.py --floorplan $(PLACE_DIR)/1_floorplan.def --swapped $(PLACE_DIR)/6_scan_swap.def \
-	    --routed $(ROUTE_DIR)/13_route.def --netlist $(ROUTE_DIR)/13_route.v --clock-report $(1)/clock_tree.rpt \
+	    --routed $(REV_DB).def --netlist $(REV_DB).v --clock-report $(1)/clock_tree.rpt \
 	    --settings flow/settings.tcl --work $(1) $(if $(2),--edits $(2))
 endef
 
-check-targets: $(ROUTE_DIR)/13_route.odb
+check-targets: $(REV_DB).odb
 	$(call check_targets,$(CHECK_DIR)/targets)
 
 # Every target must miss on the routed block with the edits of the bad case
-check-targets-bad: $(ROUTE_DIR)/13_route.odb
+check-targets-bad: $(REV_DB).odb
 	@if $(MAKE) --no-print-directory check-targets-bad-run > $(CHECK_DIR)/check_targets_bad.rpt 2>&1; then \
 	    echo "target check passed a bad layout"; exit 1; fi
 	@status=0; while read -r target; do \
@@ -343,14 +456,14 @@ check-targets-bad-run:
 # Every switching port meets a buffer of its own (the routed stage's hook
 # makes the same check); the bad case takes one buffer away and must fail
 CHECK_PORT_BUFFERS = mkdir -p $(1) && $(FLOW_ENV) NWL_PLACE_DIR=$(CURDIR)/$(1) NWL_ROUTE_DIR=$(CURDIR)/$(1) \
-    NWL_CHECK_ROUTE=$(CURDIR)/$(ROUTE_DIR) NWL_CHECK_BAD=$(2) $(LAYOUT_SCRIPT) flow/check_port_buffers.tcl \
+    NWL_CHECK_ROUTE=$(CURDIR)/$(REV_DIR) NWL_CHECK_STAGE=$(REV_STAGE) NWL_CHECK_BAD=$(2) $(LAYOUT_SCRIPT) flow/check_port_buffers.tcl \
     > $(1)/check_port_buffers.log 2>&1
 
-check-port-buffers: $(ROUTE_DIR)/13_route.odb
+check-port-buffers: $(REV_DB).odb
 	@$(call CHECK_PORT_BUFFERS,$(CHECK_DIR)/port_buffers,0) || { grep -E "port buffers" $(CHECK_DIR)/port_buffers/check_port_buffers.log; exit 1; }
 	@grep -E "^port buffers" $(CHECK_DIR)/port_buffers/check_port_buffers.log
 
-check-port-buffers-bad: $(ROUTE_DIR)/13_route.odb
+check-port-buffers-bad: $(REV_DB).odb
 	@if $(call CHECK_PORT_BUFFERS,$(CHECK_DIR)/port_buffers_bad,1); then echo "port buffer check passed a bad layout"; exit 1; fi
 	@grep -E "port buffers: 1 ports .*s_axis_host_tvalid" $(CHECK_DIR)/port_buffers_bad/check_port_buffers.log
 
@@ -371,4 +484,4 @@ ir-estimate: $(ROUTE_DIR)/13_route.odb
 	    || { tail -20 $(CHECK_DIR)/ir_estimate/ir_estimate.log; exit 1; }
 	@cat $(CHECK_DIR)/ir_estimate/ir_estimate.rpt
 
-.PHONY: own-checks feed-points feed-points-check feed-points-check-bad ir-estimate check-port-buffers check-port-buffers-bad scan-flush scan-flush-bad xcheck xcheck-bad check-targets check-targets-bad check-targets-bad-run
+.PHONY: own-checks frozen-check frozen-check-bad worst-paths worst-paths-bad loop-slack loop-slack-bad feed-points feed-points-check feed-points-check-bad ir-estimate check-port-buffers check-port-buffers-bad scan-flush scan-flush-bad xcheck xcheck-bad check-targets check-targets-bad check-targets-bad-run

@@ -6,7 +6,9 @@
 # s_axis_host_tvalid, joining its loads to the port, and must then fail.
 
 source $::env(NWL_ROOT)/flow/common.tcl
-open_route_stage $::env(NWL_CHECK_ROUTE) 13_route
+set stage 13_route
+if {[info exists ::env(NWL_CHECK_STAGE)]} { set stage $::env(NWL_CHECK_STAGE) }
+open_route_stage $::env(NWL_CHECK_ROUTE) $stage
 
 if {[info exists ::env(NWL_CHECK_BAD)] && $::env(NWL_CHECK_BAD)} {
     set port_net [[[block] findBTerm s_axis_host_tvalid] getNet]

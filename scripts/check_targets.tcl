@@ -87,8 +87,11 @@ foreach clock {clk ring_clk} {
 #------------------------------------------------------------------------------
 # Insertion delay and skew at the registers
 #------------------------------------------------------------------------------
+# The extracted parasitics reach the timer only through a SPEF read back
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
+write_spef $report_dir/clock_tree.spef
+read_spef $report_dir/clock_tree.spef
 
 # The report's body runs in a scope of its own, so it takes its words as a list
 foreach scene [dict keys $timing_corners] {
