@@ -413,6 +413,12 @@ scan-flush-bad: $(REV_DB).odb
 	    > $(CHECK_DIR)/scan_flush_bad.rpt; then echo "scan flush passed a bad netlist"; exit 1; fi
 	@grep -E "^FAIL|passed, .* failed" $(CHECK_DIR)/scan_flush_bad.rpt
 
+# The flush must fail when scan_en changes next to a cycle of one core period
+scan-flush-enable-bad: $(REV_DB).odb
+	@if $(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush_enable_bad --enable-fault short \
+	    > $(CHECK_DIR)/scan_flush_enable_bad.rpt; then echo "scan flush passed a bad scan enable"; exit 1; fi
+	@grep -E "^FAIL  scan_en|passed, .* failed" $(CHECK_DIR)/scan_flush_enable_bad.rpt
+
 # Four-state runs of the RTL and of the routed netlist from an unknown start
 xcheck: $(REV_DB).odb
 	@status=0; tools/xcheck.sh rtl $(CHECK_DIR)/xcheck_rtl || status=1; \
@@ -484,4 +490,4 @@ ir-estimate: $(ROUTE_DIR)/13_route.odb
 	    || { tail -20 $(CHECK_DIR)/ir_estimate/ir_estimate.log; exit 1; }
 	@cat $(CHECK_DIR)/ir_estimate/ir_estimate.rpt
 
-.PHONY: own-checks frozen-check frozen-check-bad worst-paths worst-paths-bad loop-slack loop-slack-bad feed-points feed-points-check feed-points-check-bad ir-estimate check-port-buffers check-port-buffers-bad scan-flush scan-flush-bad xcheck xcheck-bad check-targets check-targets-bad check-targets-bad-run
+.PHONY: scan-flush-enable-bad own-checks frozen-check frozen-check-bad worst-paths worst-paths-bad loop-slack loop-slack-bad feed-points feed-points-check feed-points-check-bad ir-estimate check-port-buffers check-port-buffers-bad scan-flush scan-flush-bad xcheck xcheck-bad check-targets check-targets-bad check-targets-bad-run

@@ -29,6 +29,12 @@ function_group() {
   step peak-list-bench make peak-list-bench
   step signoff-function signoff run signoff/nwl.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-function
+  step eco-function eco_function
+}
+
+# The ECO revision's patched RTL and benches
+eco_function() {
+  make eco-design && signoff run signoff/nwl_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-function
 }
 
 flow_group() {
@@ -44,7 +50,7 @@ wait
 
 passed=$(grep -l '^PASS' "$logs"/*.result 2>/dev/null | wc -l)
 failed=$(grep -l '^FAIL' "$logs"/*.result 2>/dev/null | wc -l)
-expected=7
+expected=8
 if [ $((passed + failed)) -ne $expected ]; then
   echo "ci: $((passed + failed)) of $expected steps reported"
   failed=$((failed + expected - passed - failed))
