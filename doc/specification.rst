@@ -626,6 +626,9 @@ Tap cells stand every 25 um.
 20 Clock tree
 =============
 
+20.1 Structure
+--------------
+
 Both clock trees are built from LVT buffers (x4, x8 and x12) with their wires on M5 and
 M6, a skew bound of 40 ps and leaf clusters at most 30 um across. The macros' clock pins
 are taken off the tree before it is built. Each macro then gets its own clock buffer, whose
@@ -637,6 +640,130 @@ buffers that scan links between leaves would need. Every switching port has a bu
 of its own; the stages after the tree put back any that the reorder or timing repair took
 away, and the routed stage fails on a port without one. Hold is repaired at FF with a margin of
 10 ps, setup at SS with a margin of 10 ps.
+
+20.2 Clock figures
+------------------
+
+Several figures are quoted for the spread of the core clock, and each measures something
+different. The tree builder's bound of 40 ps applies to its own estimate at the clock tree
+stage, which uses placement's wire estimates and no derate and covers the 20,373 registers
+on ``clk``. The macros' clock pins are off the tree at that point. Its report put the
+spread at 31.9 ps (run 008).
+
+The figures of the routed block are compared in the next table (ps, SS, run 008's routed
+database).
+
+=================================  ==================  =====================  =============  ===================
+Figure                             Sinks               Parasitics             Arrivals       Value
+=================================  ==================  =====================  =============  ===================
+sign-off, clocks check             registers           sign-off's, one        midway         37.2
+                                                       corner
+``check-targets``' report, rerun   registers, macros   sign-off's, both       early to late  80.7
+                                                       corners
+``check-targets``, as fixed        registers, macros   the flow's             early to late  ``TBD ps (run 009)``
+                                                       extraction
+=================================  ==================  =====================  =============  ===================
+
+Sign-off's figure is the latest clock arrival less the earliest over the 20,373 register
+clock pins on ``clk``. Each arrival is taken midway between its early and late value, so
+the 5% derate does not enter it, and the macros' clock pins and the clock gates are left
+out. It reads 37.2 ps at SS and 37.1 ps at TT and FF, although the mean arrival falls from
+291.1 ps at SS to 174.2 ps at FF. Most of the spread is therefore wire delay, whose
+parasitics are the same at every corner.
+
+The figure of ``make check-targets`` is the timer's latency report, the late arrival of the
+latest sink less the early arrival of the earliest. It therefore holds the derate window,
+about 10% of the insertion delay, on top of the spread. Before the fix, the extraction
+that ``scripts/check_targets.tcl`` runs never reached its timer, and every clock net was
+timed with pin loads alone (107,230 drivers without parasitics before and after the
+extraction, and the same 131.8 to 207.2 ps). The 75.4 ps that run 008 recorded from it is
+withdrawn. The script now writes its extraction as SPEF and reads it back, and its new
+figure is ``TBD ps (run 009)``. With sign-off's parasitics the same report reads 261.9 to
+342.6 ps, a spread of 80.7 ps at SS and 61.2 ps at FF. Neither value is a skew between
+related registers.
+
+The timer's skew report (``report_clock_skew``) gives a fourth figure, larger still: 233.7 ps
+for setup at SS. It is set by the gating check from ``u_clock_reset.core_run_q`` to the
+clock pin of ``u_fft.u_gate_unit``. The clock reaches that pin 124.7 ps after the port,
+about 165 ps ahead of the registers below the gate, because the gate drives their tree.
+
+The 37 ps lies between two groups of registers. The earliest are the replay output
+registers under ``u_replay.u_gate_output`` (282.1 ps at SS) and the correlator's registers
+under ``u_correlator.u_gate_pipe`` and ``u_gate_line`` (gate means of 285.3 and 286.4 ps),
+in the central column next to the root buffer. The latest are ungated registers just above
+the east bank group (``u_capture.g_bank[7].ce_q`` and ``u_replay.select_q``, 319.3 ps at
+x = 296 um, y = 170 um). Their branch runs down between the banks to a buffer at y = 85 um
+and back up, seven buffers from the port, against five buffers and a gate for the
+earliest. The gated registers span 282.1 to 318.7 ps under 75 gates, and the 530 ungated
+registers 287.2 to 319.3 ps. 98% of the registers lie between 283.1 and 309.3 ps, and the
+macros between 295.2 and 315.2 ps.
+
+Related registers are much closer. For each endpoint's worst path, the midway arrivals at
+launch and capture differ by at most 10 ps on 86% of the setup paths at SS and on 97.6% of
+the hold paths at FF, and by at most 30 ps on every path within one clock. The spread
+therefore neither helps nor costs timing where it matters, as the next table shows (ps,
+run 008, sign-off's parasitics).
+
+==============================================  ==========  ===========  ==========================
+Path                                            Slack       Skew         Launch, capture, credit
+==============================================  ==========  ===========  ==========================
+worst setup, derotator product (SS)             +41.3       -1.0         307.7, 268.2, 33.2
+200 worst setup paths (SS)                      +41 to +70  -15.8 to
+                                                            +4.7
+worst hold, bank 0 write data (FF)              +3.5        +1.0         164.5, 188.4, 14.3
+200 worst hold paths (FF)                       +3.5 to     -18.7 to
+                                                +12.9       +8.4
+==============================================  ==========  ===========  ==========================
+
+Skew is the launch arrival less the capture arrival, both taken midway, so a positive value
+costs setup and helps hold. The last column gives the arrivals that the check uses and the
+common path's credit. At the worst hold path the capture clock is in effect 9.6 ps later
+than the launch clock, although their midway arrivals differ by 1.0 ps. The difference is
+the derate on the two branches below ``clkbuf_leaf_3_clk``, 54 and 63 ps long (the bank's
+data gate and a leaf buffer for the register, ``clkbuf_leaf_14_clk`` and the macro's own
+buffer for the memory).
+
+20.3 Hold margin at FF
+----------------------
+
+Hold is repaired at FF with a 10 ps margin after the tree and again after global routing,
+on estimated wires, and not after detailed routing. Sign-off reads +3.5 ps at
+``u_bank_0.u_macro/wd_in[1]``, with the 8 ps uncertainty already taken off. That endpoint
+and ``u_bank_6.u_macro/wd_in[35]``, the flow's worst, are timed one factor at a time on run
+008's databases in the next table (ps, FF).
+
+==============================================  =======  =======  =======  =======
+Session                                         Bank 0   Bank 6   Worst    Corners
+==============================================  =======  =======  =======  =======
+flow, global route estimate (stage 12)          +16.9    +18.9    +10.1    SS, FF
+flow, own extraction (stage 13)                 +5.5     +4.3     +4.3     SS, FF
+layout tool, sign-off's parasitics              +4.6     +6.9     +4.6     SS, FF
+layout tool, sign-off's parasitics              +4.6     +6.9     +4.6     FF
+OpenROAD, sign-off's parasitics, as sign-off    +3.5     +5.9     +3.5     FF
+==============================================  =======  =======  =======  =======
+
+Most of the loss, 11.4 ps at bank 0, lies between the global route estimate, on which the
+last repair met its margin, and the routed wires. Every delay falls with the extracted
+wires. The tree down to ``clkbuf_leaf_3_clk`` falls by about 12 ps on both sides, the
+register's branch below it by 5.8 ps and the macro's by 2.8 ps, and the data path (the
+register's clock to output, an inverter and its wire) by 8.4 ps. The data therefore
+arrives 25.4 ps earlier, while the hold requirement falls by only 14.0 ps. The flow's own
+reading after detailed routing already shows the loss (+4.3 ps).
+
+The remaining 0.8 ps lies in extraction and timer. The flow's extraction and sign-off's
+differ by -2.2 to +2.6 ps on the ten worst endpoints and swap the worst one. On the same
+inputs OpenROAD's timer, which sign-off runs, reads bank 0 1.1 ps lower than the layout
+tool, because it gives the macro's clock buffer (``clkbuf_macro_0``, 25 fF load) a slower
+edge. Loading both corners in one session changes nothing here, since the design has no
+generated or divided clock. The memories' typical views carry the SDC's 10% derate in both
+sessions, and every bank write check rests on the typical view's 50 ps hold time, so the
+bank figures are estimates.
+
+At FF three endpoints lie below 6 ps, 18 below 10 ps and 120 below 12 ps. The 18 are bank
+write data pins (8), scan links from QN to SI (9), which sign-off also times in the
+functional mode, and one input port (``s_axis_fe_tdata[9]``). The block was not repaired
+on its routed parasitics. Such a repair is the remedy if flat chip timing shows a miss at
+these endpoints (integration notes, section 7).
 
 21 Power grid
 =============
