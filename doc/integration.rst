@@ -9,9 +9,129 @@ Caura-NWL network-listen engine: integration notes
 Its ports are given in the interface specification (Caura-NWL network-listen engine:
 interface). The top abuts the block on its north edge, where the interconnect block's
 streams, the core clock and the core reset arrive in the interconnect block's pin order
-with no routing channel between them. The ring and scan ports are on the west edge.
+with no routing channel between them. The ring and scan ports are on the west edge. The die
+is 380.592 x 257.040 um.
 
-2 Clocks
+The block ships in two revisions, ``nwl`` (the frozen design) and ``nwl_eco`` (the peak list
+ECO). Both are one hard block named ``nwl`` with the same ports, pins, outline, clock tree,
+macros and supply grid, so either can be placed in the same spot of the chip. Section 2
+gives what differs.
+
+2 Revisions
+===========
+
+``nwl_eco`` changes the peak list's match rule alone: an entry matches only a metric of its
+own PSS root, and the window widens from two lags to four (specification, section 18). The
+peak list note (Caura-NWL network-listen engine: peak list) describes the change in the
+netlist and the loop's slack. The two revisions are compared in the next table.
+
+================================  ==============================  ==============================
+Item                              ``nwl``                         ``nwl_eco``
+================================  ==============================  ==============================
+match rule                        any root, within 2 lags         same root, within 4 lags
+routed database                   ``build/route/13_route.odb``    ``build/eco/14_eco.odb``
+layout                            ``build/route/nwl.gds``         ``build/eco/nwl_eco.gds``
+sign-off configuration            ``signoff/nwl.toml``            ``signoff/nwl_eco.toml``
+placed cells                      97,843                          97,852
+cells added, moved, removed                                       74, 2, 65
+setup WNS at SS, layout tool      +33.9 ps                        +33.9 ps
+hold WNS at FF, layout tool       +4.3 ps                         +4.3 ps
+sign-off                          ``SIGNOFF PASS`` (run 008)      ``TBD (run 009)``
+================================  ==============================  ==============================
+
+The figures of ``nwl`` are those of run 008 and the figures of ``nwl_eco`` those of run 009.
+The ECO's routed netlist is proved equivalent to the patched RTL (``make eco-equiv``, run
+009).
+
+Ports, pins and their order, the outline, the clock tree, the macros and the supply grid
+are frozen, and ``nwl_eco`` holds them exactly as ``nwl`` does. Sign-off's ``frozen`` check
+compares ports, pins, pin order, outline, clock tree and placement with the routed base.
+On run 009's database it passed the first five, and placement named exactly the 65 removed
+and 2 moved cells, which ``signoff/nwl_eco.toml`` lists as exceptions with their reason.
+``make frozen-check`` (``scripts/check_frozen.py``) compares every macro's name, master,
+place and orientation and every wire, via and pin of ``VDD`` and ``VSS``. On the same
+database it found the 15 macros and the 103,363 ``VDD`` and 103,072 ``VSS`` wires and vias
+unchanged, and its bad case (one memory moved, one supply wire gone) fails with two misses.
+
+3 Hand-off files
+================
+
+``make views`` writes the views of each revision from its routed database into
+``build/views/REV/``, where ``REV`` is ``nwl`` or ``nwl_eco``. The files are listed in the
+next table.
+
+======================  ==============================================================
+File                    Content
+======================  ==============================================================
+``REV.gds``             layout, a copy of the GDS that sign-off judges
+``REV.lef``             abstract: size, pins, obstructions
+``REV.v``               gate-level netlist
+``REV.pg.v``            gate-level netlist with ``VDD`` and ``VSS`` on every cell, for LVS
+``REV_ss.spef``         parasitics for the slow corner (maximum RC)
+``REV_ff.spef``         parasitics for the fast corner (minimum RC)
+``REV_ss.lib``          timing model at SS, 0.63 V, 100 C (library ``REV_ss``)
+``REV_ff.lib``          timing model at FF (library ``REV_ff``)
+``REV_func.sdc``        functional mode constraints, after the clock tree
+``REV_shift.sdc``       scan shift mode constraints, after the clock tree
+======================  ==============================================================
+
+The layouts and routed databases are those of section 2. Every view is made again when the
+content of its inputs changes. ``make -j 4 views`` runs the sessions of both revisions side
+by side, in about 1.5 GB each. Sections 11 to 13 give how each view is made, how it is
+checked and the scripts.
+
+Every timing figure that involves a memory rests on the platform's fakeram views, which
+have a typical corner only and carry a 10% derate in the block's constraints, so these
+figures are estimates.
+
+4 Pins
+======
+
+The signal pins lie on the die edge. The north pins are on M5 at a pitch of 2.208 um, and
+the west pins on M4 at a pitch of 1.728 um, in the band above the west bank group. Buses run
+from their top bit, so that each field keeps the interconnect block's order. The pins of
+the north edge, west to east, are given in the next table (x of the first and last pin,
+run 008's routed DEF).
+
+======================  =====  ========================  ==========  ==========
+Pins                    Count  Order                     First x     Last x
+======================  =====  ========================  ==========  ==========
+m_axis_host_tdata       64     bit 63 to bit 0           10.044      149.148
+m_axis_host_tlast       1                                151.356
+m_axis_host_tvalid      1                                153.564
+m_axis_host_tready      1                                155.772
+clk                     1                                157.980
+rst_n                   1                                160.188
+s_axis_host_tdata       64     bit 63 to bit 0           162.396     301.500
+s_axis_host_tlast       1                                303.708
+s_axis_host_tvalid      1                                305.916
+s_axis_host_tready      1                                308.124
+s_axis_fe_tdata         24     bit 23 to bit 0           310.332     361.116
+s_axis_fe_tvalid        1                                363.324
+s_axis_fe_tready        1                                365.532
+======================  =====  ========================  ==========  ==========
+
+The pins of the west edge, north to south, are given in the next table (y in um).
+
+======================  =====  ========================  ==========  ==========
+Pins                    Count  Order                     First y     Last y
+======================  =====  ========================  ==========  ==========
+ring_clk                1                                244.860
+ring_rst_n              1                                243.132
+ring_data_in            1                                241.404
+ring_data_out           1                                239.676
+ring_shift              1                                237.948
+ring_update             1                                236.220
+scan_en                 1                                234.492
+scan_mode               1                                232.764
+scan_in                 17     bit 0 to bit 16           231.036     203.388
+scan_out                17     bit 0 to bit 16           201.660     174.012
+======================  =====  ========================  ==========  ==========
+
+The block has 204 signal pins, 162 north and 42 west. ``VDD`` and ``VSS`` are the M9
+straps of section 10.
+
+5 Clocks
 ========
 
 The clocks are given in the next table.
@@ -28,43 +148,277 @@ two-flop synchronizer or is held data qualified by one, and each is bounded by a
 delay of one core period in the block's constraints. The top needs no exception between
 them beyond its own clock groups.
 
-Port budgets count from the mean clock arrival at the block's registers: 450 ps for
-``s_axis_fe_*``, 550 ps for the host streams and 8 ns for ``ring_*``, input and output.
-The block's timing views are to be written at SS and FF with that latency included.
+The latency of each clock from its pin to the block's registers, and the spread of the
+arrivals, are given in the next table. The latency is the mean arrival at the registers in
+sign-off's clocks check (run 008, ``clock_arrival_*`` of its report). The spread at the
+port registers is sign-off's port skew, and the spread over all registers on ``clk`` is
+that of specification section 20.2. Times are in ps.
 
-3 Reset
+=========================================  ========  ========  ===========================
+Figure                                     SS        FF        ``nwl_eco``
+=========================================  ========  ========  ===========================
+``clk`` latency, mean at the registers     291.1     174.2     ``TBD ps (run 009)``
+``clk`` spread, every register             37.2      37.1
+``clk`` spread, port registers             22.2      11.8
+``ring_clk`` latency                       176.9     105.0     ``TBD ps (run 009)``
+``ring_clk`` spread, port registers        0.9       0.7
+=========================================  ========  ========  ===========================
+
+At TT the latencies are 216.4 ps on ``clk`` and 131.2 ps on ``ring_clk``. Sign-off limits
+the spread at the port registers to 50 ps on ``clk`` in functional mode. The clock tree of
+``nwl_eco`` is that of ``nwl`` (section 2). The timing models include the latency from the
+clock pin to the registers, so the top's tree drives the clock pins and does not add it.
+
+6 Port timing
+=============
+
+Port budgets count from the mean clock arrival at the block's registers. Each stream port
+is registered beside its pin. The budgets of the block's constraints are given in the next
+table, for inputs and outputs alike.
+
+======================================  ==========  ==========  ==========
+Ports                                   Clock       Maximum     Minimum
+======================================  ==========  ==========  ==========
+``s_axis_fe_*``                         clk         450 ps      0
+``s_axis_host_*``, ``m_axis_host_*``    clk         550 ps      0
+``ring_*``                              ring_clk    8 ns        0
+``scan_*``, functional mode             clk         10 ps       0
+``scan_*``, shift mode                  both        10 ps       0
+======================================  ==========  ==========  ==========
+
+An input delay of 450 ps leaves the block 550 ps of the core period, less the uncertainty
+of 30 ps. The minimum of 0 means that the top must hold each input until the mean clock
+arrival at the block's registers. The scan ports have no budget in the specification, and
+their nominal 10 ps stands for the outside wire. ``scan_in[16]`` and ``scan_out[16]`` are
+timed to ``ring_clk``. ``rst_n`` is asynchronous and has no input delay. Inside the block
+its paths to the reset synchronizer and the reset bypass are bounded to one core period.
+Inputs are driven by a BUFx4 and outputs load 10 fF.
+
+At sign-off (run 008) the worst port path at SS has +65.1 ps of setup slack
+(``m_axis_host_tready`` to ``u_host.space_q[4]``) and the worst at FF +9.7 ps of hold
+(``s_axis_fe_tdata[9]`` to ``u_capture.fe_data_q[9]``), from ``runs/worst_paths_nwl.txt``.
+The SDC of the views resolves every port delay to a reference pin at the register nearest
+the mean clock arrival (section 11.4), and the Liberty models are checked against
+sign-off's port slacks (section 12).
+
+7 Hold margin for flat chip timing
+==================================
+
+At FF the block leaves +3.5 ps of hold inside it, at ``u_bank_0.u_macro/wd_in[1]`` (run
+008's sign-off, after the 8 ps uncertainty). 18 endpoints lie under 10 ps: 8 bank write
+data pins, 9 scan links and the input port ``s_axis_fe_tdata[9]``. The specification
+(section 20.3) takes this margin apart. Flat chip timing extracts and times the block's
+nets again. On the ten worst endpoints the flow's extraction and sign-off's differed by
+-2.2 to +2.6 ps, and two timers differed by 1.1 ps at bank 0, so a flat run can read these
+endpoints a few ps lower and show small misses at the bank write data pins. The block was
+not repaired on its routed parasitics, and such a repair is the remedy if the chip's flat
+run shows them. The figures already take off the specification's hold uncertainty of 8 ps,
+and a larger uncertainty at the top comes off them.
+
+``nwl_eco`` keeps the hold WNS of ``nwl`` on the layout tool's extraction (+4.3 ps, run
+009). Its sign-off hold slack at FF is ``+TBD ps (run 009)``.
+
+8 Reset
 =======
 
 ``rst_n`` may be asserted and released at any time, asynchronously to ``clk``. It must stay
 low for at least four ``clk`` cycles. The block synchronizes both edges, so its stream
-handshakes change only on ``clk``; they go low from the third ``clk`` edge after ``rst_n``
-falls and come back from the fourth edge after it rises. ``ring_rst_n`` is synchronous to
-``ring_clk`` and must meet the ring's 8 ns input budget. Either reset can be applied alone;
-the specification (section 16) gives what each leaves untouched.
+handshakes change only on ``clk``. They go low from the third ``clk`` edge after ``rst_n``
+falls and come back from the fourth edge after it rises, and no port accepts or offers a
+transfer while the logic behind it is in reset. ``ring_rst_n`` is synchronous to
+``ring_clk`` and must meet the ring's 8 ns input budget. Either reset can be applied alone,
+and the specification (section 16) gives what each leaves untouched. The banks keep their
+words through a core reset.
 
-4 Test
+9 Test
 ======
 
-``scan_mode`` must be tied low in functional use. In test, it bypasses the core reset
-synchronizer so that the tester drives the reset directly. ``scan_en`` shifts all 17
-chains: chains 0 to 15 on ``clk`` and chain 16 on ``ring_clk``. The chains use scan flops
-with an inverting output, so each chain inverts an odd or even number of times; the chain
-lengths and inversions are written by the scan stitch stage to ``build/place/scan_chains.rpt``.
+``scan_mode`` and ``scan_en`` must be tied low in functional use. In test, ``scan_mode`` is
+held high, which bypasses the core reset synchronizer so that the tester drives the reset
+directly. The tester changes ``rst_n`` only between patterns. ``scan_en`` shifts all 17
+chains at 100 MHz and is the test enable of every clock gate. It must change at most 10 ps
+after a rising edge of ``clk``, and neither clock may rise again within ten core periods
+after that edge (interface specification, section 7).
 
-5 Power
-=======
+The chains use scan flops with an inverting output, so each chain inverts once for every
+flop. The chains of the routed block are given in the next table (the routed stage's
+``scan_chains.rpt``). ``nwl_eco`` keeps the chains of ``nwl``.
 
-The block's supply pins ``VDD`` and ``VSS`` are M9 straps of the block's mesh. The static
-drop of the block is held to its share of the 3% per rail in the specification, with the
-chip's bumps as feed points on the M9 straps; the specification derives the points. The
-memories' power figures are those of the specification (1.5 mW per capture bank, 0.6 mW per
-other macro), because their views have no power model.
+==========  ==========  ==========  ===========
+Chains      Clock       Flops       Data out
+==========  ==========  ==========  ===========
+0 to 4      clk         1,274       as shifted in
+5 to 15     clk         1,273       inverted
+16          ring_clk    175         inverted
+==========  ==========  ==========  ===========
 
-6 Views
-=======
+10 Supply and feed points
+=========================
 
-Every timing figure that involves a memory rests on the platform's fakeram views, which
-have a typical corner only and carry a 10% derate in the block's constraints, so these
-figures are estimates. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF,
-SDC by mode) for both revisions, ``nwl`` and ``nwl_eco``, follow the routed database, which
-does not exist yet.
+The block's supply pins ``VDD`` and ``VSS`` are its M9 straps, 1.6 um wide at a 10.8 um
+pitch, which run north to south over the whole block. The chip's bumps stand on a 50 um
+grid for each rail. The first ``VDD`` bump lies 25 um from the block's lower left corner,
+and the ``VSS`` grid is offset by 25 um in both axes. Each bump's 16 um pad lands on the
+nearest M9 strap of its rail, at most 7.1 um away, and feeds it at the pad's bottom, centre
+and top where the strap reaches. This gives 40 ``VDD`` bumps with 120 feed points and 35
+``VSS`` bumps with 98, since the top row of ``VSS`` pads reaches past the die and feeds at
+two points. ``scripts/feed_points.py`` derives the points from the routed DEF, and
+``signoff/nwl.common.toml`` holds them as the sources of the static drop analysis
+(``[power]``) for both revisions. ``make feed-points-check`` holds them to the straps of
+each routed revision.
+
+Sign-off's static analysis of ``nwl`` read 1.78% on ``VDD`` (12.5 mV, at the CRS profile
+register file) and 1.47% on ``VSS`` (10.3 mV, at the FFT's 64 x 64 register file) at
+85.1 mW, against the limit of 3% per rail (run 008). It takes the bumps as ideal sources.
+The drop from the chip's supply to the bumps adds to the block's, so if the 3% holds from
+the chip's supply to the cells, the chip's part of it is at most 1.22% on ``VDD`` and 1.53%
+on ``VSS``. The memories' power figures are those
+of the specification (1.5 mW per capture bank, 0.6 mW per other macro), because their views
+have no power model.
+
+11 How each view is made
+========================
+
+11.1 Layout, abstract and netlists
+----------------------------------
+
+The GDS is copied unchanged. The abstract closes every layer that the block uses (M1 to M9
+and the threshold implants) over the whole die, so the top routes no wire across the block
+and reaches the signal pins at the die edge and the supply pins on M9. The signal pins are
+those of the layout (section 4). Both netlists leave out the fillers and tap cells, which
+have supply pins only.
+
+11.2 Parasitics
+---------------
+
+The parasitics come from the flow's own extraction of the routed database, with the
+platform's wire and via values. The ASAP7 rules hold one model, so the slow and the fast
+file are the same extraction, as they are at sign-off.
+
+11.3 Timing models
+------------------
+
+Each Liberty file is written in a session of its own with one corner loaded and that
+corner's parasitics. With both corners loaded, the fast model would take the slow
+clock-to-output and hide hold misses at the top. Clocks are propagated through the built
+tree, so the model's checks and arcs include the latency from the clock pin to the
+registers. The model is written in functional mode from the block's SDC with one change.
+The driving cell is set on the inputs other than ``clk`` and ``ring_clk``, because a
+driving cell on a clock port would be counted into every arc (about 25 ps) and the top
+drives the clock pins with its own tree. The model carries no OCV derate, so the top's own
+derate applies to its arcs.
+
+11.4 Constraints
+----------------
+
+The SDC of each mode is the block's SDC, with the driving cell kept off the clock ports as
+in 11.3, read after the clock tree with both corners loaded and written out by the timing
+tool. Every port delay is thereby resolved to a ``-reference_pin`` at the register nearest
+the mean clock arrival at both corners, and the file sources nothing, so it reads without
+the sign-off install. The memories' derates name their cells by cell name alone
+(``*/fakeram7_2048x39``), so that the file reads with any library names.
+
+12 View checks
+==============
+
+12.1 What is checked
+--------------------
+
+``make views-check`` runs the checks in the next table for both revisions, and ``make
+views-check-bad`` runs each on the views of ``nwl`` with one edit of
+``tests/cases/views_bad/edits.txt``, where it must fail for the reason of that edit.
+
+=========================  ======================================================  ==========================================
+Check                      Passes when                                             Bad case
+=========================  ======================================================  ==========================================
+abstract                   size equals the routed die; pins, directions, edges,    ``s_axis_fe_tdata[3]`` and ``[4]`` swapped
+                           layers and order as in the interface specification;
+                           supply pins on M9 only; obstructions on M1 to M9; a
+                           GDS label of each pin on its shape, and no other
+Liberty, SS and FF         each port's setup and hold slack in a wrapper that      setup arcs of ``s_axis_fe_tvalid``
+                           drives the model as sign-off drove the block lies       100 ps shorter
+                           within the tolerance of 12.2 of sign-off's at the
+                           same corner
+SDC, func and shift        read back on ``REV.v`` with both SPEF files, the        ``s_axis_fe_tvalid`` misspelt
+                           timing tool stops at no unmatched object; worst setup
+                           slack at SS and hold slack at FF within 2% of the
+                           block's own SDC on the same files
+=========================  ======================================================  ==========================================
+
+The SDC check takes the block's own SDC on the same netlist and parasitics as its
+reference. Sign-off's figures are not comparable there, because sign-off extracts with an
+extractor of its own. Its worst setup slack in functional mode is 41.3 ps at SS on the
+``nwl`` database, where the flow's extraction gives 33.9 ps (the routed stage's own figure,
+``build/route/13_route.rpt``).
+
+12.2 Tolerance of the Liberty check
+-----------------------------------
+
+Sign-off times a port path from the reference register's clock arrival, late where it
+launches and early where it captures, and derates the block's own clock latency and data
+path by 5% each way. The wrapper times the reference at its mean arrival, and the model has
+no derate. The reference latency is ``r`` (291.1 ps for ``clk`` at SS, 174.2 ps at FF, in
+sign-off's run). The block's own part of a port path is its clock latency, about ``r``,
+plus a data path no longer than that latency, since every port is registered beside its
+pin. The two figures then differ by at most 5% of ``3 r``. A margin of 5 ps covers the two
+extractions, the driving cell of the clock pin and the table steps of the model. The
+limits that follow are given in the next table.
+
+==========  ========  ==========
+Corner      Clock     Limit (ps)
+==========  ========  ==========
+SS          clk       48.7
+SS          ring_clk  31.5
+FF          clk       31.1
+FF          ring_clk  20.8
+==========  ========  ==========
+
+Sign-off records the worst path of each endpoint only, so an input's own worst path is
+missing from its records where another port is worse at that endpoint. Such an input may
+lie below its record, but not below the worst record of its clock's inputs by more than the
+limit. ``ring_rst_n`` (setup) and ``ring_update`` (hold) are in that case at both corners.
+``rst_n`` is asynchronous, with no input delay, and is not compared.
+
+12.3 Results
+------------
+
+The next table gives the results of ``make views-check`` on the routed database of run 008
+(``nwl``) and on an earlier ECO database, made before the final edits of run 009
+(``nwl_eco``). Its column shows that the checks run on the revision, and not the results of
+the database that ships. The ``nwl_eco`` abstract was checked
+against a GDS merged from its DEF by the flow's GDS script, in the scratch folder, because
+the revision's own GDS was not yet built.
+
+=========================  ==============================================  ============================================
+Check                      ``nwl``                                         ``nwl_eco``, before the edit fix
+=========================  ==============================================  ============================================
+abstract                   pass: 204 pins, 206 labels                      pass: 204 pins, 206 labels
+Liberty SS                 pass: 337 checks, deltas -28.5 to +32.9 ps      fails: no sign-off timing of ``nwl_eco``
+Liberty FF                 pass: 336 checks, deltas -8.0 to +20.0 ps       fails: no sign-off timing of ``nwl_eco``
+SDC func                   pass: setup 33.92 ps, hold 4.26 ps, both equal  pass: setup 33.92 ps, hold 4.26 ps
+SDC shift                  pass: setup 804.19 ps, hold 4.26 ps             pass: setup 804.19 ps, hold 4.26 ps
+=========================  ==============================================  ============================================
+
+Every bad case failed as it must: the abstract with ``north edge order`` and two labels off
+their shapes, the Liberty with ``s_axis_fe_tvalid`` setup 124.5 ps over sign-off's, and the
+SDC at the misspelt port. The SS model of ``nwl`` judged against sign-off's FF timing also
+fails, on 286 of 336 checks, so a model of the wrong corner does not pass. The views of the
+run 009 ECO database have not been checked yet, and their Liberty checks need the ECO's
+sign-off timing (``TBD (run 009)``).
+
+13 Scripts
+==========
+
+The scripts and the make rules are listed in the next table. The make rules stand in
+``tools/views.mk``, which names the tools.
+
+==================================  ===========================================================
+Script                              Use
+==================================  ===========================================================
+``flow/views.tcl``                  abstract, netlists and parasitics of one revision
+``flow/views_timing.tcl``           timing model of one corner, or the SDC of one mode
+``flow/views_lib_check.tcl``        port slacks of a timing model in a wrapper
+``flow/views_sdc_check.tcl``        an SDC read back on the delivered netlist and parasitics
+``scripts/check_views_lef.py``      abstract against the interface and the GDS labels
+``scripts/check_views_lib.py``      wrapper and constraints from sign-off's run, comparison
+==================================  ===========================================================
