@@ -23,8 +23,8 @@ insertion place and ``j`` the removed entry (``p <= j``), the entries before ``p
 the old entries ``p .. j - 1``.
 
 The ECO revision ``nwl_eco`` changes the match alone (specification, section 18): an entry
-matches only a metric of its own root, and the window is ``(L - 4) mod 9600 .. (L + 4) mod
-9600``. The peak list unit bench compares the whole list with the reference model after
+matches only a metric of its own root, and the window is
+``(L - 4) mod 9600 .. (L + 4) mod 9600``. The peak list unit bench compares the whole list with the reference model after
 every cycle, for each revision on its own cases.
 
 2 Structure
@@ -54,9 +54,8 @@ entry) and registers it in ``match_q[0..14]``.
 In the cycle of an update each entry reads only its registered match bit. The update path
 holds the 16 strict 24-bit metric compares, the first-match priority over the 15 match bits
 and the three-way insertion select for every bit of every entry. The next match bits are
-list state as well, so two further paths stay inside the loop: each entry's lag and valid
-bit (and in ``nwl_eco`` its root) through its window test, and the select of the test
-results into ``match_q``.
+list state as well, so the paths from each entry's lag and valid bit (and in ``nwl_eco``
+its root) through its window test and the select into ``match_q`` stay inside the loop.
 The paths from the correlator's next lag through the bounds into the tests enter the list
 but do not return to it.
 
@@ -84,8 +83,9 @@ for a density of 0.35, with a height of at least 20 um, and the list's cells get
 of padding on either side (``flow/global_place.tcl``, settings of global placement). The
 flat synthesis gives only the registers, the clock gates and the kept match instances the
 list's name, so these 1,381 cells (318.2 um2) form the region's group, and the compares,
-priority and selects are placed freely by timing. At 318.2 um2 the height floor sets the
-region. The placement of run 008 gives the box in the next table.
+priority and selects are placed freely by timing. At a density of 0.35 the group would
+need 9.1 um of height, so the floor of 20 um sets the region. The placement of run 008
+gives the box in the next table.
 
 ==========================  ======================================
 Figure                      Run 008
@@ -236,8 +236,8 @@ slack                                           +119.0
 ==============================================  ==========
 
 The test limits the path. Synthesis builds the 14-bit compare of the entry's lag with a
-window bound as a ripple of majority cells. The match registers hang below the window's clock gate
-(``u_peak_list.u_gate_window``) and the lag registers below the list's
+window bound as a ripple of majority cells. The match registers hang below the window's
+clock gate (``u_peak_list.u_gate_window``) and the lag registers below the list's
 (``u_gate_list``), so the capture clock arrives 40.1 ps before the launch clock, of which
 24.7 ps comes back as common path credit.
 
@@ -253,5 +253,5 @@ sign-off's figure of ``nwl_eco`` decides (``+TBD ps (run 009)``).
 =================
 
 Sign-off has not yet run on ``nwl_eco``, so its loop figures at sign-off and the check of
-``make loop-slack`` on it are open. The memories have typical views only, but no path of
-the list reaches a memory.
+``make loop-slack`` on it are open. The loop figures of ``nwl_eco`` above come from the
+layout tool alone.
