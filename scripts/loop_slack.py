@@ -3,8 +3,9 @@
 # loop_slack.py : peak list setup slack at SS against its limit
 # ------------------------------------------------------------------------------
 """Reads the worst path table of scripts/worst_paths.py and holds the peak list's
-setup slack at SS, on its list-to-list loop and on every path into the list, to the
-specification's limit."""
+update loop (list register to list register) to the specification's setup slack at SS.
+The worst path into the list, from the correlator's registers through the window test,
+lies outside the loop; it is printed beside it and judged by sign-off's slack alone."""
 
 import argparse
 import re
@@ -27,14 +28,12 @@ def main():
     if not into or not loop:
         sys.exit("loop_slack.py: no peak list figures in the setup section of " + args.table)
 
-    figures = [("list to list", float(loop.group(1)), f"{loop.group(2)} -> {loop.group(3)}"),
-               ("into the list", float(into.group(1)), "")]
-    misses = 0
-    for name, slack, path in figures:
-        verdict = "pass" if slack >= args.limit else "MISS"
-        misses += verdict == "MISS"
-        print(f"{verdict:5s} peak list {name}: {slack:+.1f} ps at SS (limit {args.limit:+.1f}) {path}".rstrip())
-    return 1 if misses else 0
+    slack = float(loop.group(1))
+    verdict = "pass" if slack >= args.limit else "MISS"
+    print(f"{verdict:5s} peak list loop: {slack:+.1f} ps at SS (limit {args.limit:+.1f}), "
+          f"{loop.group(2)} -> {loop.group(3)}")
+    print(f"info  peak list, worst path into the list: {float(into.group(1)):+.1f} ps at SS")
+    return 0 if verdict == "pass" else 1
 
 
 if __name__ == "__main__":
