@@ -273,6 +273,12 @@ test, because it is removed whether it matches or not.
 8.3 Timing
 ----------
 
+The update loop, every path from a list register to a list register, keeps at least 60 ps
+of setup slack at SS after routing, so that the functional change of section 18 fits in it.
+``make loop-slack`` holds the figure from sign-off's parasitics to that limit. The paths
+from the correlator's lag registers through the window tests into the registered match
+bits lie outside the loop and need only positive slack.
+
 The peak list state changes only in cycles in which a metric arrives. ``K_search``, the
 number of cycles from the read of word ``L + 128`` of a pass to the cycle in which the
 list holds the result of lag ``L``, is 16 (*exact*). A read request presented in cycle
