@@ -666,7 +666,7 @@ sign-off, clocks check             registers           sign-off's, one        mi
                                                        corner
 ``check-targets``' report, rerun   registers, macros   sign-off's, both       early to late  80.7
                                                        corners
-``check-targets``, as fixed        registers, macros   the flow's             early to late  ``TBD ps (run 009)``
+``check-targets``, as fixed        registers, macros   the flow's             early to late  80.7 (run 010)     
                                                        extraction
 =================================  ==================  =====================  =============  ===================
 
@@ -683,9 +683,9 @@ about 10% of the insertion delay, on top of the spread. Before the fix, the extr
 that ``scripts/check_targets.tcl`` runs never reached its timer, and every clock net was
 timed with pin loads alone (107,230 drivers without parasitics before and after the
 extraction, and the same 131.8 to 207.2 ps). The 75.4 ps that run 008 recorded from it is
-withdrawn. The script now writes its extraction as SPEF and reads it back, and its new
-figure is ``TBD ps (run 009)``. With sign-off's parasitics the same report reads 261.9 to
-342.6 ps, a spread of 80.7 ps at SS and 61.2 ps at FF. Neither value is a skew between
+withdrawn. The script now writes its extraction as SPEF and reads it back. On run 010's
+routed base it reads 261.9 to 342.6 ps, a spread of 80.7 ps at SS and 61.2 ps at FF, the
+same as the report gives with sign-off's parasitics. Neither value is a skew between
 related registers.
 
 The timer's skew report (``report_clock_skew``) gives a fourth figure, larger still: 233.7 ps

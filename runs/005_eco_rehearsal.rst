@@ -118,10 +118,10 @@ flavour and 15 their size. The moved cells are seven spares and two base cells t
 upsized, which legalization then moved. The removed cells are the old bound logic and its
 buffers. No macro, clock tree cell or supply net was changed.
 
-``make eco-equiv`` proved the ECO netlist equal to the patched RTL of run 006 (``Verdict:
-EQUIVALENT (exit 0)``, about one minute, with scan held off as for the base). The same
-netlist against the unpatched RTL ended after 22 minutes with ``Verdict: INCONCLUSIVE (exit
-2)``, runs having made paired registers differ, so the script fails it.
+``make eco-equiv`` proved the ECO netlist equal to the patched RTL of run 006 (about one
+minute, with scan held off as for the base). The same netlist against the unpatched RTL
+ended undecided after 22 minutes, runs having made paired registers differ, so the script
+fails it.
 
 5 Not checked
 =============

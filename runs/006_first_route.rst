@@ -45,7 +45,7 @@ Routing
 
 The first global route overflowed by 5,502 tracks and cleared in three iterations, with a
 0.25 adjustment on M2 to M7; the congestion map showed at most 15% use. The detailed route
-first left 631 markers (DRT-9910, pins hemmed in) at both 128 x 64 register files, whose M4
+first left 631 markers (pins without access) at both 128 x 64 register files, whose M4
 supply stripes stand 24 nm from their signal pins; blocking M5 and V4 over the pin column
 removed them. The routed database has no router marker.
 

@@ -193,11 +193,11 @@ router markers                  0           0
 
 It added 72 cells (50 on spares) and moved 2, 74 of the limit of 400; 44 were resized, 57
 removed and 333 nets rerouted. ``make eco-equiv``, the proof of the ECO netlist against the
-patched RTL with the ECO synthesis's stages as hints, ended ``INCONCLUSIVE (exit 2)``, both
+patched RTL with the ECO synthesis's stages as hints, ended undecided, both
 before and after this change: its search found no pairing of the registers, and named the
 host output's ``head_valid_q`` as a register that may be held inverted; with the base
 synthesis's stages as hints it ended the same way, after 25 minutes. The same script
-proves the routed base netlist equal to the base RTL (``EQUIVALENT``, 107 s). Run 005's ECO
+proves the routed base netlist equal to the base RTL (107 s). Run 005's ECO
 netlist had been proved equal to its patched RTL. Why the pairing fails on this base is
 open; the ECO revision is not signed off.
 

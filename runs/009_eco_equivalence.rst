@@ -3,7 +3,7 @@ Run 009: why the ECO netlist could not be proved
 =====================================================
 
 Run 008 left the proof of the ECO netlist against the patched RTL (``make eco-equiv``)
-``INCONCLUSIVE``: no pairing of registers was found, and the host output's
+undecided: no pairing of registers was found, and the host output's
 ``head_valid_q`` was named as a register that might be held inverted. The same script
 proves the routed base equal to the base RTL. This run finds the cause, which was a real
 functional error of the ECO edits, and mends the edit script. Times are in ps, setup at SS
@@ -12,8 +12,8 @@ and hold at FF, from the layout tool's extraction unless said otherwise.
 1 Diagnosis
 ===========
 
-Three proofs between netlists, with registers paired by name (the equivalence tool's
-strict mode, about a minute each), narrowed it down:
+Two proofs between netlists, with registers paired one to one by name (about a minute
+each), narrowed it down:
 
 =====================================================  ==================================
 Golden against candidate                               Result
@@ -21,13 +21,12 @@ Golden against candidate                               Result
 routed base against run 008's ECO netlist              differs only at the 15
                                                        ``u_peak_list.match_q`` inputs,
                                                        which the ECO means to change
-ECO synthesis against run 008's ECO netlist            ``NOT-EQUIVALENT``: 8 of the 15
-                                                       ``match_q`` inputs differ
+ECO synthesis against run 008's ECO netlist            8 of the 15 ``match_q`` inputs
+                                                       differ
 =====================================================  ==================================
 
-So the ECO netlist's window test was not the patched RTL's, and the settled-mode proof
-against the RTL, which pairs registers by behaviour, could pair nothing near the list and
-gave up. The host output it named was only the first output whose cone it had tried.
+So the ECO netlist's window test was not the patched RTL's, and the proof against the RTL,
+which pairs registers by behaviour, could pair nothing near the list and gave up. The host output it named was only the first output whose cone it had tried.
 
 The edit script (``eco/eco_cone.py``) moves every match pin that reads an old window bit
 onto the new bit. It found those pins by tracing buffers back from the nets that a vote of
@@ -84,9 +83,8 @@ ECO synthesis against ECO netlist   8 differ    15 differ   15 differ   equivale
 ==================================  ==========  ==========  ==========  ==========
 
 With the final edits the routed ECO netlist is proved equal to the ECO synthesis, register
-by register (``EQUIVALENT``, 1 minute), and ``make eco-equiv`` proves it equal to the
-patched RTL (``EQUIVALENT``, settled mode with the ECO synthesis's stages as hints, about
-1 minute). Sign-off's ``frozen`` check on this database passed ports, pins, pin order,
+by register (1 minute), and ``make eco-equiv`` proves it equal to the patched RTL, with
+registers paired by behaviour and the ECO synthesis's stages as hints (about 1 minute). Sign-off's ``frozen`` check on this database passed ports, pins, pin order,
 outline and clock tree; placement named exactly the 65 removed and 2 moved cells, which
 ``signoff/nwl_eco.toml`` now lists under ``except``.
 
