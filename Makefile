@@ -276,18 +276,24 @@ own-checks-%:
 	grep -E "^== |^FAIL|^MISS|passed|misses|port buffers|feed_points|frozen:" $(BUILD)/own_checks_$*.log; exit $$status
 
 # Everything from the committed files to GDS for both revisions, the views,
-# the own checks, then both sign-off runs side by side, and the checks that
-# read sign-off's reports (SIGNOFF_ARGS=--record writes runs/signoff.csv).
-# Sign-off runs even when an own check fails, and make then fails.
-SIGNOFF_ARGS  ?=
-SIGNOFF_CORES ?= 7
+# the own checks, then a sign-off run of each revision, and the checks that
+# read sign-off's reports (SIGNOFF_ARGS=--record writes runs/signoff.csv; a
+# release run, --release, must be a run of its own). Sign-off runs even when
+# an own check fails, and make then fails.
+#
+# Each sign-off run holds up to 22 GB in its own process during DRC, so two
+# side by side overran 47 GB (run 010). They run one after the other unless
+# SIGNOFF_TOGETHER=1.
+SIGNOFF_ARGS     ?=
+SIGNOFF_TOGETHER ?= 0
+SIGNOFF_CORES    ?= $(if $(filter 1,$(SIGNOFF_TOGETHER)),7,14)
 
 signoff: layout eco-layout views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	    for rev in $(REVISIONS); do \
 	        $(SIGNOFF) run signoff/$$rev.toml --out $(BUILD)/signoff/$$rev -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
-	            > $(BUILD)/signoff_$$rev.log 2>&1 & \
+	            > $(BUILD)/signoff_$$rev.log 2>&1 $(if $(filter 1,$(SIGNOFF_TOGETHER)),&,|| status=1;) \
 	    done; \
 	    for run in $$(jobs -p); do wait $$run || status=1; done; \
 	    for rev in $(REVISIONS); do grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff_$$rev.log || { echo "$$rev: no verdict"; status=1; }; done; \
