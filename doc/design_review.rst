@@ -95,8 +95,10 @@ flow that has not run yet.
      - high
      - Window bounds a cycle ahead, kept ``nwl_peak_match`` boundary, spare gates, rehearsal.
      - ECO rehearsal on the routed database of run 006 (run 005): 62 cells added and 9
-       moved of 400; on the frozen base (run 008) 72 added and 2 moved, window path
-       +43.9 ps at SS; the ECO netlist's equivalence proof there is inconclusive, open
+       moved of 400. On the frozen base the edits had left match pins on cloned drivers of
+       the old window (run 009); mended, 74 added and 2 moved, and the ECO netlist is
+       proved equal to the patched RTL (runs 009 and 010); its whole sign-off run is open
+       (run 010)
    * - R12
      - The west half of the north band held about 62% of its area, the east half about 4%.
      - medium

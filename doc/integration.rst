@@ -36,12 +36,14 @@ placed cells                      97,843                          97,852
 cells added, moved, removed                                       74, 2, 65
 setup WNS at SS, layout tool      +33.9 ps                        +33.9 ps
 hold WNS at FF, layout tool       +4.3 ps                         +4.3 ps
-sign-off                          ``SIGNOFF PASS`` (run 008)      ``TBD (run 009)``
+sign-off                          ``SIGNOFF PASS`` (runs 008,     no whole run yet (run 010)
+                                  010)
 ================================  ==============================  ==============================
 
-The figures of ``nwl`` are those of run 008 and the figures of ``nwl_eco`` those of run 009.
-The ECO's routed netlist is proved equivalent to the patched RTL (``make eco-equiv``, run
-009).
+The figures of ``nwl`` are those of run 008, which run 010 repeated, and the figures of
+``nwl_eco`` those of runs 009 and 010. The ECO's routed netlist is proved equivalent to the
+patched RTL (``make eco-equiv``, runs 009 and 010). Its sign-off run of run 010 did not reach
+its end, so the figures below that come from sign-off are given for ``nwl`` alone.
 
 Ports, pins and their order, the outline, the clock tree, the macros and the supply grid
 are frozen, and ``nwl_eco`` holds them exactly as ``nwl`` does. Sign-off's ``frozen`` check
@@ -157,10 +159,10 @@ that of specification section 20.2. Times are in ps.
 =========================================  ========  ========  ===========================
 Figure                                     SS        FF        ``nwl_eco``
 =========================================  ========  ========  ===========================
-``clk`` latency, mean at the registers     291.1     174.2     ``TBD ps (run 009)``
+``clk`` latency, mean at the registers     291.1     174.2     not measured (run 010)
 ``clk`` spread, every register             37.2      37.1
 ``clk`` spread, port registers             22.2      11.8
-``ring_clk`` latency                       176.9     105.0     ``TBD ps (run 009)``
+``ring_clk`` latency                       176.9     105.0     not measured (run 010)
 ``ring_clk`` spread, port registers        0.9       0.7
 =========================================  ========  ========  ===========================
 
@@ -216,7 +218,8 @@ run shows them. The figures already take off the specification's hold uncertaint
 and a larger uncertainty at the top comes off them.
 
 ``nwl_eco`` keeps the hold WNS of ``nwl`` on the layout tool's extraction (+4.3 ps, run
-009). Its sign-off hold slack at FF is ``+TBD ps (run 009)``.
+009 and 010). Sign-off's slack check of run 010 passed on it, but the run did not reach
+its end and kept no figure.
 
 8 Reset
 =======
@@ -402,9 +405,10 @@ SDC shift                  pass: setup 804.19 ps, hold 4.26 ps             pass:
 Every bad case failed as it must: the abstract with ``north edge order`` and two labels off
 their shapes, the Liberty with ``s_axis_fe_tvalid`` setup 124.5 ps over sign-off's, and the
 SDC at the misspelt port. The SS model of ``nwl`` judged against sign-off's FF timing also
-fails, on 286 of 336 checks, so a model of the wrong corner does not pass. The views of the
-run 009 ECO database have not been checked yet, and their Liberty checks need the ECO's
-sign-off timing (``TBD (run 009)``).
+fails, on 286 of 336 checks, so a model of the wrong corner does not pass. In run 010 the
+views of ``nwl`` passed every check; those of ``nwl_eco`` passed the abstract and SDC
+checks, and their Liberty checks need the ECO's sign-off timing, which that run did not
+give.
 
 13 Scripts
 ==========

@@ -201,8 +201,8 @@ extraction. Times are in ps.
 ======================================  ============  ============================  ==========
 Figure                                  nwl           nwl_eco                       Run
 ======================================  ============  ============================  ==========
-list to list, sign-off's parasitics     +119.0        ``+TBD ps (run 009)``         008
-into the list, sign-off's parasitics    +70.8         ``+TBD ps (run 009)``         008
+list to list, sign-off's parasitics     +119.0        not measured                  008, 010
+into the list, sign-off's parasitics    +70.8         not measured                  008, 010
 list to list, layout tool               +99.7         +97.0                         008, 009
 window path, layout tool                +55.6         +44.2                         008, 009
 ======================================  ============  ============================  ==========
@@ -210,7 +210,7 @@ window path, layout tool                +55.6         +44.2                     
 The window path runs from the next metric's lag register through the bounds and a test into
 the match bits, which is also the worst path into the list at sign-off
 (``u_correlator.lag_q[7][1]`` to ``u_peak_list.match_q[9]``, +70.8 ps). The worst list to
-list path of ``nwl_eco`` at sign-off is ``TBD (run 009)``. Hold in the list is +12.0 ps at
+list path of ``nwl_eco`` at sign-off is not measured yet. Hold in the list is +12.0 ps at
 FF in ``nwl`` (a scan link, ``lag_q[1][1]`` to ``lag_q[2][10]``).
 
 4.2 Worst loop path
@@ -246,12 +246,14 @@ are shorter, so the layout tool's loop figure fell by 2.7 ps only. The window pa
 11.4 ps. In the ECO it runs from the lag register through the copied bound logic, whose
 nets each load 15 to 60 match pins, into the same compare chain. At sign-off the base
 read 19.3 ps above the layout tool on the loop and 15.2 ps above it on the window path. If
-the ECO keeps those offsets, its path into the list reads about +59 ps, at the limit, so
-sign-off's figure of ``nwl_eco`` decides (``+TBD ps (run 009)``).
+the ECO keeps those offsets, its loop reads about +116 ps and its path into the list about
++59 ps. The 60 ps limit applies to the loop alone (specification, section 8.3); the path
+into the list needs positive slack, which sign-off's slack check of run 010 found on
+``nwl_eco`` before that run stopped.
 
 5 Not yet checked
 =================
 
-Sign-off has not yet run on ``nwl_eco``, so its loop figures at sign-off and the check of
-``make loop-slack`` on it are open. The loop figures of ``nwl_eco`` above come from the
-layout tool alone.
+``nwl_eco`` has no whole sign-off run yet (run 010 stopped before its end), so its loop
+figures at sign-off and the check of ``make loop-slack`` on it are open. The loop figures
+of ``nwl_eco`` above come from the layout tool alone.

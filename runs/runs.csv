@@ -8,3 +8,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 007_make_signoff,e085f01,sign-off,34.2,0,0.8,0,0,15726.4,97938,86.1,007_make_signoff.rst
 008_grid_and_signoff,ed7606c,sign-off,33.9,0,4.3,0,0,15709.7,97843,99.7,008_grid_and_signoff.rst
 009_eco_equivalence,6be7b72,ECO on routed database,33.9,0,4.3,,0,15713.1,97852,97.0,009_eco_equivalence.rst
+010_both_revisions (nwl),00dba4a,sign-off with release bars,33.9,0,4.3,0,0,15709.7,97843,99.7,010_both_revisions.rst
+010_both_revisions (nwl_eco),00dba4a,sign-off incomplete (20 checks passed),33.9,0,4.3,,0,15713.1,97852,97.0,010_both_revisions.rst
