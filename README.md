@@ -5,41 +5,77 @@ synchronization chip. It captures 10.7 ms of front-end samples into ten SRAM ban
 searches one half-frame for the PSS of all three roots, keeps the 16 strongest peaks in a
 sorted list, and replays each candidate through a CFO derotator and a shared 256-point FFT
 to decide the cell identity (SSS) and measure the delay profile (CRS ports 0 and 1). This
-repository takes the block `nwl` from SystemVerilog RTL to GDS in ASAP7 at 1.0 GHz.
+repository takes the block `nwl` from SystemVerilog RTL to GDS in ASAP7 at 1.0 GHz, in two
+revisions: the base `nwl`, frozen at RTL freeze (specification section 23), and `nwl_eco`,
+whose peak list merges only peaks of the same root within four lags (specification
+section 18). The ECO is a script on a copy of the routed base, with its RTL change as a
+patch (`eco/nwl_eco.patch`).
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: base revision signed off.** The RTL is frozen (specification section 23) and the
-block is routed to GDS with no router marker. `make signoff` at commit `ed7606c` ran the
-project's own checks (all passed) and then the whole `signoff run`, in both modes at every
-corner, which ended `SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults` ([runs/008](runs/008_grid_and_signoff.rst)); nothing is open in
-`signoff/pending`. The ECO revision `nwl_eco` is rehearsed on the frozen base (72 cells
-added, 2 moved, timing met on the layout tool's extraction), but the proof of its netlist
-against the patched RTL is inconclusive, and it has no sign-off configuration or hand-off
-views yet.
+**Status: `nwl` signed off and passed its release run; `nwl_eco` is not signed off yet.** Run 010 rebuilt both
+revisions from a clean checkout of commit `00dba4a` (`make signoff`: both layouts, the
+ECO, the hand-off views, and the own checks of both revisions, all passed). Its sign-off
+runs were then started on that build: `nwl` with the release bars ended `SIGNOFF PASS nwl:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its 18 recorded
+figures within 2% of run 008's. The whole sign-off run of `nwl_eco` did not reach its
+end: it ran out of memory beside the `nwl` run, and its second attempt was killed the same
+way after 20 of its checks had passed (among them bench, gate simulation, coverage,
+mutants, `equiv`, `rtl`, `frozen`, crossings, LVS, power, grid, slack and electrical), with
+IR drop, DRC, routing, clocks, constraints, goals and the record still to run. The ECO's
+netlist is proved equal to the patched RTL, and its own checks all passed. Release 1.0 is
+not made; [doc/release_notes.rst](doc/release_notes.rst) gives what remains.
 
 ## Targets and results
 
-The table gives each target of the specification with the figure measured and the run
-that measured it. Figures that involve the memories rest on their typical-only views with
-a 10% derate and are estimates.
+The table gives each target of the specification with the figure measured for each
+revision. Every figure comes from run 010 (`make signoff` from a clean checkout at commit
+`00dba4a`, [runs/010](runs/010_both_revisions.rst)) unless the row names another run. A
+figure of `nwl_eco` marked "not run" belongs to a sign-off check that its incomplete run
+did not reach.
+Figures that involve the memories rest on their typical-only views with a 10% derate and
+are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | `nwl` | `nwl_eco` |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +41.3 ps, both modes, every corner; routed WNS +33.9 ps on the layout tool's extraction | runs/008 |
-| Hold at FF | 8 ps uncertainty | sign-off slack +3.5 ps | runs/008 |
-| Peak list loop slack at SS | >= 60 ps after routing | +99.7 ps routed (layout tool) | runs/008 |
-| Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | sign-off goal, runs/008 |
-| Synthesized cells | planned at about 50,000, corrected to 89,194 with one root lane, by unit in specification section 24 (ceiling 100,000) | 89,194 (sign-off's count), 80,489 at the first synthesis; nothing padded or cut | runs/001, runs/008 |
-| Starting utilization | 54% | 53.5% (frozen outline, scan flops counted) | runs/008, `make check-targets` |
-| Outline | near 3:2, long edge north | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | runs/008 |
-| SLVT share | <= 28% of cells | 3.8% routed | runs/008 |
-| Signal layers | M1 to M7 | M2 to M7 used, sign-off routing check passed | runs/008 |
-| Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat (its `levels` check has nothing to judge) | runs/008 |
-| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.47% at 85.1 mW | runs/008 |
-| Clock skew and insertion (clk, SS) | reported | skew 75.4 ps at the registers, insertion 131.8 to 207.2 ps (`make check-targets`); sign-off clock skew 37.2 ps | runs/008 |
-| ECO size | <= 400 cells added or moved | 72 added, 2 moved on the frozen base (window path +43.9 ps, loop +107.4 ps); its equivalence proof is inconclusive (open) | runs/008 |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +41.3 ps, both modes, every corner (layout tool +33.9 ps) | slack check passed in every mode and corner, no figure kept (incomplete run) (layout tool +33.9 ps) |
+| Hold at FF | 8 ps uncertainty | sign-off slack +3.5 ps | slack check passed, no figure kept |
+| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +119.0 ps from sign-off's parasitics (`make loop-slack`), layout tool +99.7 ps; worst path into the list +70.8 ps | not measured, layout tool +97.0 ps; worst path into the list not measured |
+| Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles |
+| Synthesized cells | planned at about 50,000, corrected to 89,194 with one root lane, by unit in specification section 24 (ceiling 100,000) | 89,194 (sign-off's count), 80,489 at the first synthesis (run 001); nothing padded or cut | 88,206 in the synthesis log of the patched RTL (89,209 for the base there); sign-off's size check passed |
+| ECO size | <= 400 cells added plus moved | | 74 added (50 on spares) and 2 moved: 76; 65 removed (sign-off goal `eco_cells`) |
+| Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 65 removed and 2 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) |
+| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL (runs 009, 010) |
+| Starting utilization | 54% | 53.5% (frozen outline, scan flops counted) | same floorplan |
+| Outline | near 3:2, long edge north; die at most 97,828 um2 | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | the same (frozen) |
+| SLVT share | <= 28% of cells | 3.8% routed | 3.8% routed |
+| Signal layers | M1 to M7 | M2 to M7 used, sign-off routing check passed | not run |
+| Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat | the same |
+| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.47% at 85.1 mW | not run (power and grid checks passed) |
+| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | LVS passed; DRC not run |
+| Clock skew and insertion (clk) | reported | sign-off 37.2 ps at the registers (midway arrivals), port skew 22.2 ps; `make check-targets` 261.9 to 342.6 ps at SS, 80.7 ps early to late with macros (specification 20.2) | clocks check not run; `make check-targets` 262.3 to 343.0 ps at SS, 80.7 ps |
+| Testbench | coverage and mutants at 90% | lines 99.0%, branches 97.5%; mutants 28 of 30 and 18 of 20 | coverage passed; mutants 28 of 30 and 18 of 20, the same four survivors |
+
+## Open items and known weaknesses
+
+- Four mutants survive in both revisions, within the bars: 12, 18 and 98 change no port in
+  any run, and the proof from reset that would show them equivalent was undecided for 12
+  after 2,046 s and not run for 18 and 98; 107 changes only when replay records leave,
+  whose cycle the specification does not state ([doc/verification.rst](doc/verification.rst)).
+- `nwl_eco` needs one whole sign-off run (then its release run, which compares with the
+  record that the first writes). `make signoff` now runs the two revisions one after the
+  other, since side by side they need more than this machine's 47 GB.
+- Paths through the memories rest on typical-only views with a 10% derate, so their slack
+  is an estimate.
+- Hold at FF leaves +3.5 ps; flat chip timing reads inner hold a few ps worse, and the flow
+  has no hold repair on routed parasitics (specification 20.3, integration notes).
+- The ECO edit script's own check is a guard, not a proof: the proofs above decide. The
+  top-level testbench passed gate simulation of run 008's wrong ECO netlist; no test aims
+  at the window's carry boundaries or at the new metric's own test (runs/009).
+- The per-unit cell counts of specification section 24 come from synthesis runs named by
+  commit, whose counting script is not in the repository.
+- Sign-off's `rtl` check rests the CFO CORDIC's compare points on random cycles, as its
+  note says.
 
 ## What is needed
 
@@ -53,12 +89,14 @@ a 10% derate and are estimates.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early`; its last line counts passes and failures |
-| `make layout` | synthesized netlist, placed and routed database, GDS and pictures under `build/` |
-| `make signoff` | `make layout`, the own checks (`make own-checks`), then the whole `signoff run` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make own-checks` | the project's own checks of the routed block: feed points against the routed straps (`feed-points-check`), a buffer on every switching port (`check-port-buffers`), scan shift through every chain (`scan-flush`), the four-state reset run (`xcheck`), and the targets that sign-off does not measure (`check-targets`); each has a `-bad` case that must fail |
-| `make ir-estimate` | the layout tool's own static drop estimate, a design aid for the grid, from the instance powers of the last sign-off power run |
-| `make eco-rtl`, `make eco`, `make eco-equiv` | the ECO revision: patched RTL, the ECO stage on a copy of the routed database, its equivalence |
+| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL, the flow through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early`; its last line counts passes and failures. From a clean clone with an empty `HOME` it took 725 s (12.1 minutes) at commit `1768900`, 8 passed |
+| `make layout` | synthesized netlist, placed and routed database, GDS and pictures of `nwl` under `build/` |
+| `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
+| `make views` | hand-off views of both revisions under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
+| `make signoff` | everything above from the committed files, the own checks of both revisions, a `signoff run` of each revision one after the other (`build/signoff/nwl`, `build/signoff/nwl_eco`; `SIGNOFF_TOGETHER=1` runs them side by side, which needs more than 47 GB), then the checks that read sign-off's reports: the peak list loop (`loop-slack`, with `worst-paths`) and the views (`views-check`). `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`; a release run (`SIGNOFF_ARGS=--release`) compares with that record and must be a run of its own |
+| `make own-checks` | for each revision (`REV=nwl`, `REV=nwl_eco`): feed points against the routed straps (`feed-points-check`), a buffer on every switching port (`check-port-buffers`), scan shift through every chain with the scan enable's timing rule (`scan-flush`), the four-state reset run (`xcheck`), the targets that sign-off does not measure (`check-targets`); for `nwl_eco` also its macros and supply grid against the base (`frozen-check`), its proof against the patched RTL (`eco-equiv`) and its benches (`eco-bench`). Each check has a `-bad` case that must fail |
+| `make worst-paths`, `make loop-slack` | worst endpoints by path group from sign-off's reports and a timing session on sign-off's parasitics, and the loop's setup slack at SS against 60 ps |
+| `make ir-estimate` | the layout tool's own static drop estimate, a design aid for the grid |
 | `make model` | the reference model's checks and the generated test cases |
 
 `build/` is created on first use; a link to a cache folder keeps it out of the checkout.
@@ -68,15 +106,15 @@ Stages rerun when the content of their inputs changes.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, peak list note, verification, design review, integration notes, release notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` own SRAM models |
 | `model/` | reference model and test case generator |
 | `tb/` | top-level testbench, peak list unit bench, four-state reset bench |
-| `tests/cases/` | generated test inputs and expected results, and the checks' bad inputs |
+| `tests/cases/` | generated test inputs and expected results (with ECO twins), mutant patches, and the checks' bad inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout stages and settings |
+| `flow/` | layout stages and settings, hand-off view scripts |
 | `tools/` | tool-specific scripts and make includes |
 | `scripts/` | own checks and small utilities |
-| `eco/` | the ECO patch and stage |
-| `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | the ECO patch, its edit script and stage |
+| `signoff/` | sign-off configurations of `nwl` and `nwl_eco`, their shared settings, locked limits |
+| `runs/` | table of runs, sign-off records, worst paths by group, and a record of each run that decided something |
