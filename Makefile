@@ -497,3 +497,37 @@ ir-estimate: $(ROUTE_DIR)/13_route.odb
 	@cat $(CHECK_DIR)/ir_estimate/ir_estimate.rpt
 
 .PHONY: scan-flush-enable-bad own-checks frozen-check frozen-check-bad worst-paths worst-paths-bad loop-slack loop-slack-bad feed-points feed-points-check feed-points-check-bad ir-estimate check-port-buffers check-port-buffers-bad scan-flush scan-flush-bad xcheck xcheck-bad check-targets check-targets-bad check-targets-bad-run
+
+#------------------------------------------------------------------------------
+# Cells by unit
+#------------------------------------------------------------------------------
+# A second synthesis of the same RTL with every module boundary kept, for the
+# count of section 24.1 of the specification only. Its netlist is never used.
+SIZE_DIR := $(BUILD)/size
+
+.PHONY: unit-cells unit-cells-bad
+
+unit-cells:
+	@mkdir -p $(SIZE_DIR)
+	@$(FLOW_ENV) NWL_SYNTH_DIR=$(CURDIR)/$(SIZE_DIR) NWL_RTL_FILES="$(abspath $(RTL_FILES))" \
+	    $(call MEASURE,$(SIZE_DIR)/synth) $(SYNTH_TOOL) tools/unit_cells.tcl > $(SIZE_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SIZE_DIR)/synth.log; exit 1; }
+	@cat $(SIZE_DIR)/synth.time
+	@python3 scripts/unit_cells.py $(SIZE_DIR)/usage.rpt | tee $(SIZE_DIR)/unit_cells.txt
+
+# Each edit of tests/cases/unit_cells_bad makes a report that the count must
+# refuse with the message named on the edit's first line
+unit-cells-bad:
+	@test -f $(SIZE_DIR)/usage.rpt || { echo "no $(SIZE_DIR)/usage.rpt: run make unit-cells first"; exit 1; }
+	@mkdir -p $(SIZE_DIR)/bad
+	@status=0; for edit in tests/cases/unit_cells_bad/*.sed; do \
+	    name=$$(basename $$edit .sed); expected=$$(sed -n 's/^# expect: //p' $$edit); \
+	    sed -f $$edit $(SIZE_DIR)/usage.rpt > $(SIZE_DIR)/bad/$$name.rpt; \
+	    if python3 scripts/unit_cells.py $(SIZE_DIR)/bad/$$name.rpt > /dev/null 2> $(SIZE_DIR)/bad/$$name.err; then \
+	        echo "FAIL  $$name: the count passed a bad report"; status=1; \
+	    elif grep -qF "$$expected" $(SIZE_DIR)/bad/$$name.err; then \
+	        echo "fails as it must  $$name: $$(cat $(SIZE_DIR)/bad/$$name.err)"; \
+	    else \
+	        echo "FAIL  $$name: refused for another reason: $$(cat $(SIZE_DIR)/bad/$$name.err)"; status=1; \
+	    fi; \
+	done; exit $$status

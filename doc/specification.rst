@@ -845,6 +845,10 @@ synthesis is that of commit ``aafd77a`` with that commit's script, and RTL freez
 commit ``e085f01``, both at four threads. These grouped runs come out 3.0% and 2.1% larger
 than the flat counts, so each figure is a unit's share and not an exact part of the flat
 netlist. A flat rerun of ``aafd77a`` gave 79,820 cells, 0.8% below run 001.
+``make unit-cells`` repeats this grouped synthesis on the RTL in ``rtl/`` and prints the
+Freeze and Registers columns from its cell usage report by module
+(``scripts/unit_cells.py``). The First column was counted the same way, with the
+boundaries kept in the script of commit ``aafd77a``.
 
 The next table gives the synthesized cells of each unit at the first synthesis and at RTL
 freeze, with the registers of each unit at freeze.

@@ -1,0 +1,2 @@
+# expect: report ends inside section nwl
+/-   nwl_peak_list$/,$d

@@ -1,0 +1,2 @@
+# expect: empty report
+d

@@ -1,0 +1,2 @@
+# expect: line not understood
+0,/- port bits$/s//- wire bits/
