@@ -71,3 +71,22 @@ endef
 define run_eco_equiv
 	NWL_EQUIV_RTL="$(abspath $(ECO_RTL))" tools/equiv.sh $(ECO_DIR)/14_eco.v $(ECO_DIR)/synth/stages $(ECO_DIR)/equiv
 endef
+
+#------------------------------------------------------------------------------
+# Directed window case on the RTL and the ECO netlist
+#------------------------------------------------------------------------------
+# The bench reads tests/cases/NAME/ from its working folder, so each run gets a
+# folder of its own in which the directed case is linked under that name.
+# Netlists run with the cell models of their simulation copy, without specify
+# blocks. $(1) run folder, $(2) case folder, $(3) pass or fail, $(4) files
+define eco_window_run
+	@rm -rf $(1) && mkdir -p $(1)/tests/cases && ln -s $(CURDIR)/$(2) $(1)/tests/cases/$(notdir $(2))
+	@status=0; cd $(1) && $(call MEASURE,run) poppy sim $(4) --top nwl_tb --seed 1 -nospecify --threads $(ECO_THREADS) \
+	    +test=$(notdir $(2)) > run.log 2>&1 || status=$$?; \
+	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" run.log | tail -1); \
+	    if [ "$(3)" = pass ] && [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	        echo "$(1): passes as it must ($$(tail -1 run.time | cut -d, -f1))"; \
+	    elif [ "$(3)" = fail ] && [ $$status -ne 0 ] && [ -n "$$verdict" ] && [ "$$verdict" != "BENCH PASS" ]; then \
+	        echo "$(1): fails as it must ($$(tail -1 run.time | cut -d, -f1))"; grep -m1 "^BENCH FAIL" run.log; \
+	    else echo "$(1): exit $$status, '$$verdict', where it must $(3)"; tail -5 run.log; exit 1; fi
+endef
