@@ -142,3 +142,26 @@ window that carries it, and shows none at the ports only because of how the sequ
 orders windows. A proof from reset therefore needs a relation that ties those registers to
 the tags and positions that travel with them, which the equivalence search did not find
 for mutant 12. The three stay open until such a proof passes.
+
+4 ECO window case
+=================
+
+The ECO revision's top-level cases are twins of the base cases with the ECO rule's
+results, and none of them aims at the window's edges. Run 008's first ECO netlist, whose
+window tests were wrong, passed all five in gate simulation, and only the proof against
+the patched RTL found the fault (run 009). The directed case ``tests/directed/window_eco``
+answers that. Its peaks of one root lie 3, 4 and 5 lags apart across the lag carries at
+128, 256, 4,096 and 8,192 and across the half-frame wrap, and two peaks of roots 0 and 2
+lie two lags apart. ``model/window_case.py`` writes it and its base twin
+``tests/directed/window``, and 50 of its 65 result words differ between the two rules.
+
+``make eco-window-gatesim`` runs the bench on the case with the patched RTL (must pass),
+the base RTL (must fail, while the base twin passes) and the ECO netlist in gate
+simulation (must pass). ``make eco-window-gatesim-bad`` ties one input of a window test in
+a copy of the netlist and must fail. Run 011 gives the results. The case also fails on run
+008's netlist, where the five ECO cases pass.
+
+A top-level case reaches each window test only where the list happens to stand when a
+metric arrives, and the high bound and the new metric's same-root term decide almost no
+result in a search with one root lane (run 011, section 3). The case is a check of the
+netlist in gate simulation, and the proof stays the full check of the window tests.

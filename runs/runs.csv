@@ -10,3 +10,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 009_eco_equivalence,6be7b72,ECO on routed database,33.9,0,4.3,,0,15713.1,97852,97.0,009_eco_equivalence.rst
 010_both_revisions (nwl),00dba4a,sign-off with release bars,33.9,0,4.3,0,0,15709.7,97843,99.7,010_both_revisions.rst
 010_both_revisions (nwl_eco),00dba4a,sign-off incomplete (20 checks passed),33.9,0,4.3,,0,15713.1,97852,97.0,010_both_revisions.rst
+011_eco_window_case,e628c4b,directed case in gate simulation of the ECO netlist,,,,,,,,,011_eco_window_case.rst
