@@ -248,14 +248,14 @@ CHECK_THREADS := 4
 eco-equiv: $(ECO_DIR)/14_eco.odb
 	$(run_eco_equiv)
 
-# Directed window case (tests/directed, written by model/window_case.py). It
+# Directed window case (tests/cases/window_eco, written by model/window_case.py). It
 # must pass on the patched RTL and fail on the base RTL, where its base twin
 # passes, then pass in gate simulation of the ECO netlist. The bad case ties one
 # input of a window test low in a copy of the netlist and must fail. Both run on
 # the ECO netlist as it stands (make eco builds it).
 ECO_WINDOW_DIR   := $(BUILD)/eco_window
-ECO_WINDOW_CASE  := tests/directed/window_eco
-BASE_WINDOW_CASE := tests/directed/window
+ECO_WINDOW_CASE  := tests/cases/window_eco
+BASE_WINDOW_CASE := tests/cases/window
 BASE_TOP_FILES   := $(RTL_FILES) $(wildcard rtl/macros/*.v tb/cells/*.v) tb/nwl_tb.sv
 GATE_NETLIST      = python3 scripts/gate_netlist.py --netlist $(ECO_DIR)/14_eco.v --work $(ECO_WINDOW_DIR)/$(1) \
                     $(if $(2),--edits $(2)) > $(ECO_WINDOW_DIR)/$(1).log || { cat $(ECO_WINDOW_DIR)/$(1).log; exit 1; }
@@ -275,7 +275,7 @@ eco-window-gatesim: $(ECO_DIR)/rtl/nwl_peak_list.sv eco-netlist-present
 	$(call eco_window_run,$(ECO_WINDOW_DIR)/eco_netlist,$(ECO_WINDOW_CASE),pass,$(call GATE_FILES,netlist))
 
 eco-window-gatesim-bad: eco-netlist-present
-	@$(call GATE_NETLIST,netlist_bad,tests/directed/window_eco_bad/edits.txt)
+	@$(call GATE_NETLIST,netlist_bad,tests/cases/window_eco_bad/edits.txt)
 	@grep "^edit:" $(ECO_WINDOW_DIR)/netlist_bad.log
 	$(call eco_window_run,$(ECO_WINDOW_DIR)/eco_netlist_bad,$(ECO_WINDOW_CASE),fail,$(call GATE_FILES,netlist_bad))
 
@@ -294,7 +294,7 @@ bench:
 # not judge; each has a bad case that must fail (the *-bad targets). The ECO
 # revision adds its frozen macros and grid, and its benches.
 OWN_CHECKS := feed-points-check check-port-buffers scan-flush xcheck check-targets
-ECO_CHECKS := frozen-check eco-equiv eco-bench
+ECO_CHECKS := frozen-check eco-equiv eco-bench eco-window-gatesim
 REVISIONS  := nwl nwl_eco
 
 own-checks: layout eco-layout

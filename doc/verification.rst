@@ -149,11 +149,11 @@ for mutant 12. The three stay open until such a proof passes.
 The ECO revision's top-level cases are twins of the base cases with the ECO rule's
 results, and none of them aims at the window's edges. Run 008's first ECO netlist, whose
 window tests were wrong, passed all five in gate simulation, and only the proof against
-the patched RTL found the fault (run 009). The directed case ``tests/directed/window_eco``
+the patched RTL found the fault (run 009). The directed case ``tests/cases/window_eco``
 answers that. Its peaks of one root lie 3, 4 and 5 lags apart across the lag carries at
 128, 256, 4,096 and 8,192 and across the half-frame wrap, and two peaks of roots 0 and 2
 lie two lags apart. ``model/window_case.py`` writes it and its base twin
-``tests/directed/window``, and 50 of its 65 result words differ between the two rules.
+``tests/cases/window``, and 50 of its 65 result words differ between the two rules.
 
 ``make eco-window-gatesim`` runs the bench on the case with the patched RTL (must pass),
 the base RTL (must fail, while the base twin passes) and the ECO netlist in gate

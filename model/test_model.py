@@ -16,6 +16,7 @@ import cases
 import fft
 import sequencer
 import tables
+import window_case
 from peak_list import HALF_FRAME_LAGS, Entry, PeakList
 
 CFO_TOLERANCE = 1200
@@ -271,6 +272,7 @@ def test_committed_cases_up_to_date():
     with tempfile.TemporaryDirectory() as folder:
         fresh = pathlib.Path(folder)
         cases.generate(fresh, verbose=False)
+        window_case.generate(fresh)
         generated = sorted(path.relative_to(fresh) for path in fresh.rglob("*.hex"))
         committed = sorted(path.relative_to(cases.CASES_DIR) for path in cases.CASES_DIR.rglob("*.hex"))
         assert generated == committed, "case files differ in name"

@@ -14,7 +14,6 @@ from cases import CaptureCase
 from lte_signal import Cell, Path
 from peak_list import ENTRIES, HALF_FRAME_LAGS, Entry, PeakList
 
-DIRECTED_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "directed"
 LAG_BITS = 14
 ECO_RADIUS = 4
 BASE_RADIUS = 2
@@ -205,19 +204,26 @@ def search_stream(case):
     return sequencer.metric_stream(normalized)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write the directed window case and its base twin.")
-    parser.add_argument("--output", type=pathlib.Path, default=DIRECTED_DIR)
-    parser.add_argument("--faults", action="store_true",
-                        help="also list the stale window bits whose fault changes the results")
-    args = parser.parse_args()
-
+def generate(output):
     results = {}
     for case in WINDOW_CASES:
         words = case.capture()
         result = sequencer.run(words, case.configuration(), case.timestamp, case.eco)
-        cases.write_capture_case(args.output / case.name, case, words, result)
+        cases.write_capture_case(output / case.name, case, words, result)
         results[case.name] = result
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the directed window case and its base twin.")
+    parser.add_argument("--output", type=pathlib.Path, default=cases.CASES_DIR)
+    parser.add_argument("--faults", action="store_true",
+                        help="also list the stale window bits whose fault changes the results")
+    args = parser.parse_args()
+
+    results = generate(args.output)
+    for case in WINDOW_CASES:
+        result = results[case.name]
         print(cases.describe(case, result))
         entries = [entry for entry in result.search.peak_list.entries if entry.valid]
         pairs = ", ".join(f"{first}/{second} root {root} ({distance})"

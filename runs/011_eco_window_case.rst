@@ -6,9 +6,13 @@ The ECO revision widens the peak list's match window from two lags to four and a
 same-root term to every window test. Run 008's first ECO netlist had wrong window tests
 and still passed gate simulation of the five ECO top-level cases, because none of them
 aims at the window's edges (run 009). This run adds a directed case for them
-(``tests/directed/window_eco``, written by ``model/window_case.py``) and runs it on the
+(``tests/cases/window_eco``, written by ``model/window_case.py``) and runs it on the
 patched RTL, the base RTL, the present routed ECO netlist (run 009's edits, which the
-proof finds equal to the patched RTL), a bad copy of that netlist and run 008's netlist. The make runs are of commit ``e628c4b``.
+proof finds equal to the patched RTL), a bad copy of that netlist and run 008's netlist.
+The make runs are of commit ``e628c4b``, where the case stood in ``tests/directed/``. It
+was then moved unchanged to ``tests/cases/`` beside the other cases, the model's check of
+the committed cases covers it, and ``make eco-window-gatesim`` joined the own checks of
+``nwl_eco``.
 
 1 Case
 ======
@@ -32,7 +36,7 @@ Lags           Root  Distance  Crosses       ECO rule                    Base ru
 =============  ====  ========  ============  ==========================  ====================
 
 Of the 65 result words, 50 differ between the two rules. The base twin
-(``tests/directed/window``) holds the same capture with the base rule's results.
+(``tests/cases/window``) holds the same capture with the base rule's results.
 
 2 Runs
 ======
