@@ -261,16 +261,18 @@ GATE_NETLIST      = python3 scripts/gate_netlist.py --netlist $(ECO_DIR)/14_eco.
                     $(if $(2),--edits $(2)) > $(ECO_WINDOW_DIR)/$(1).log || { cat $(ECO_WINDOW_DIR)/$(1).log; exit 1; }
 GATE_FILES        = -f $(CURDIR)/$(ECO_WINDOW_DIR)/$(1)/files.f $(CURDIR)/tb/nwl_tb.sv
 
-.PHONY: eco-window-gatesim eco-window-gatesim-bad eco-netlist-present
+.PHONY: eco-window-rtl eco-window-gatesim eco-window-gatesim-bad eco-netlist-present
 
 eco-netlist-present:
 	@test -f $(ECO_DIR)/14_eco.v || { echo "no ECO netlist $(ECO_DIR)/14_eco.v: make eco"; exit 1; }
 	@mkdir -p $(ECO_WINDOW_DIR)
 
-eco-window-gatesim: $(ECO_DIR)/rtl/nwl_peak_list.sv eco-netlist-present
+eco-window-rtl: $(ECO_DIR)/rtl/nwl_peak_list.sv
 	$(call eco_window_run,$(ECO_WINDOW_DIR)/eco_rtl,$(ECO_WINDOW_CASE),pass,$(abspath $(ECO_TOP_FILES)))
 	$(call eco_window_run,$(ECO_WINDOW_DIR)/base_rtl,$(ECO_WINDOW_CASE),fail,$(abspath $(BASE_TOP_FILES)))
 	$(call eco_window_run,$(ECO_WINDOW_DIR)/base_rtl_twin,$(BASE_WINDOW_CASE),pass,$(abspath $(BASE_TOP_FILES)))
+
+eco-window-gatesim: eco-window-rtl eco-netlist-present
 	@$(call GATE_NETLIST,netlist)
 	$(call eco_window_run,$(ECO_WINDOW_DIR)/eco_netlist,$(ECO_WINDOW_CASE),pass,$(call GATE_FILES,netlist))
 

@@ -32,9 +32,9 @@ function_group() {
   step eco-function eco_function
 }
 
-# The ECO revision's patched RTL and benches
+# The ECO revision's patched RTL and benches, with the directed window case
 eco_function() {
-  make eco-design && signoff run signoff/nwl_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-function
+  make eco-design && make eco-window-rtl && signoff run signoff/nwl_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-function
 }
 
 flow_group() {
