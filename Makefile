@@ -317,20 +317,28 @@ own-checks-%:
 # Each sign-off run holds up to 22 GB in its own process during DRC, so two
 # side by side overran 47 GB (run 010). They run one after the other unless
 # SIGNOFF_TOGETHER=1.
+#
+# SIGNOFF_ARGS applies to every run, SIGNOFF_ARGS_<revision> to one (a
+# revision's first record and another's release bars in one make), and
+# SIGNOFF_REVISIONS sets which revisions sign-off runs, in that order.
 SIGNOFF_ARGS     ?=
+$(foreach r,$(REVISIONS),$(eval SIGNOFF_ARGS_$(r) ?=))
+SIGNOFF_REVISIONS ?= $(REVISIONS)
+close := )
 SIGNOFF_TOGETHER ?= 0
 SIGNOFF_CORES    ?= $(if $(filter 1,$(SIGNOFF_TOGETHER)),7,14)
 
 signoff: layout eco-layout views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	    for rev in $(REVISIONS); do \
-	        $(SIGNOFF) run signoff/$$rev.toml --out $(BUILD)/signoff/$$rev -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	    for rev in $(SIGNOFF_REVISIONS); do \
+	        case $$rev in $(foreach r,$(REVISIONS),$(r)$(close) extra="$(SIGNOFF_ARGS_$(r))";;) esac; \
+	        $(SIGNOFF) run signoff/$$rev.toml --out $(BUILD)/signoff/$$rev -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $$extra \
 	            > $(BUILD)/signoff_$$rev.log 2>&1 $(if $(filter 1,$(SIGNOFF_TOGETHER)),&,|| status=1;) \
 	    done; \
 	    for run in $$(jobs -p); do wait $$run || status=1; done; \
-	    for rev in $(REVISIONS); do grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff_$$rev.log || { echo "$$rev: no verdict"; status=1; }; done; \
-	    $(MAKE) --no-print-directory -j2 $(addprefix after-signoff-,$(REVISIONS)) || status=1; \
+	    for rev in $(SIGNOFF_REVISIONS); do grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff_$$rev.log || { echo "$$rev: no verdict"; status=1; }; done; \
+	    $(MAKE) --no-print-directory -j2 $(addprefix after-signoff-,$(SIGNOFF_REVISIONS)) || status=1; \
 	    $(MAKE) --no-print-directory views-check > $(BUILD)/views_check.log 2>&1 || { echo "FAIL  views-check"; status=1; }; \
 	    grep -E "^(MISS|FAIL|pass|views)" $(BUILD)/views_check.log | tail -20; exit $$status
 
