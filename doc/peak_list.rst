@@ -188,10 +188,12 @@ covers the edits in full.
 4.1 Limit and figures
 ---------------------
 
-The list's setup slack at SS must be at least 60 ps after routing, on every path between
-list registers and on every path into the list, in both revisions. ``make loop-slack``
-(``scripts/loop_slack.py``) holds sign-off's figures of each revision to it after its
-sign-off run.
+The update loop, every path from a list register to a list register, must keep at least
+60 ps of setup slack at SS after routing, in both revisions (specification, section 8.3).
+The paths into the list, from the correlator's lag registers through the window tests,
+need only positive slack. ``make loop-slack`` (``scripts/loop_slack.py``) holds sign-off's
+loop figure of each revision to the limit after its sign-off run and prints the worst path
+into the list beside it.
 
 The next table gives the slack at SS of both revisions. Sign-off's figures come from a
 timing session on sign-off's SS parasitics in OpenROAD's timer, which sign-off also runs

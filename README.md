@@ -70,10 +70,11 @@ are estimates.
 - Hold at FF leaves +3.5 ps; flat chip timing reads inner hold a few ps worse, and the flow
   has no hold repair on routed parasitics (specification 20.3, integration notes).
 - The ECO edit script's own check is a guard, not a proof: the proofs above decide. The
-  top-level testbench passed gate simulation of run 008's wrong ECO netlist; no test aims
-  at the window's carry boundaries or at the new metric's own test (runs/009).
-- The per-unit cell counts of specification section 24 come from synthesis runs named by
-  commit, whose counting script is not in the repository.
+  top-level testbench passed gate simulation of run 008's wrong ECO netlist (runs/009).
+  The directed window case (`make eco-window-gatesim`, run 011) fails on that netlist and
+  passes on the shipped one, but reaches only part of the window tests: 5 of the 42 single
+  ties at entry 9's test, and neither the high bound nor the new metric's same-root term,
+  which a search with one root lane almost never decides.
 - Sign-off's `rtl` check rests the CFO CORDIC's compare points on random cycles, as its
   note says.
 
@@ -98,6 +99,7 @@ are estimates.
 | `make worst-paths`, `make loop-slack` | worst endpoints by path group from sign-off's reports and a timing session on sign-off's parasitics, and the loop's setup slack at SS against 60 ps |
 | `make ir-estimate` | the layout tool's own static drop estimate, a design aid for the grid |
 | `make model` | the reference model's checks and the generated test cases |
+| `make unit-cells` | synthesized cells and registers by unit, from a second synthesis of the RTL that keeps every module boundary, for the table of specification section 24.1 (`build/size/`) |
 
 `build/` is created on first use; a link to a cache folder keeps it out of the checkout.
 Stages rerun when the content of their inputs changes.
