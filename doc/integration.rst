@@ -36,14 +36,18 @@ placed cells                      97,843                          97,852
 cells added, moved, removed                                       74, 2, 65
 setup WNS at SS, layout tool      +33.9 ps                        +33.9 ps
 hold WNS at FF, layout tool       +4.3 ps                         +4.3 ps
-sign-off                          ``SIGNOFF PASS`` (runs 008,     no whole run yet (run 010)
-                                  010)
+setup WNS at SS, sign-off         +41.3 ps                        +41.3 ps
+hold WNS at FF, sign-off          +3.5 ps                         +3.5 ps
+peak list loop at SS, sign-off    +119.0 ps                       +116.6 ps
+power, sign-off workload          85.1 mW                         85.0 mW
+sign-off                          ``SIGNOFF PASS`` with the       release run under way (run
+                                  012)
+                                  release bars (runs 010, 012)
 ================================  ==============================  ==============================
 
-The figures of ``nwl`` are those of run 008, which run 010 repeated, and the figures of
-``nwl_eco`` those of runs 009 and 010. The ECO's routed netlist is proved equivalent to the
-patched RTL (``make eco-equiv``, runs 009 and 010). Its sign-off run of run 010 did not reach
-its end, so the figures below that come from sign-off are given for ``nwl`` alone.
+The figures come from run 012, which rebuilt both revisions from a clean checkout and
+repeated the layout figures of runs 008 and 009. The ECO's routed netlist is proved
+equivalent to the patched RTL (``make eco-equiv``, runs 009, 010 and 012).
 
 Ports, pins and their order, the outline, the clock tree, the macros and the supply grid
 are frozen, and ``nwl_eco`` holds them exactly as ``nwl`` does. Sign-off's ``frozen`` check
@@ -152,21 +156,23 @@ them beyond its own clock groups.
 
 The latency of each clock from its pin to the block's registers, and the spread of the
 arrivals, are given in the next table. The latency is the mean arrival at the registers in
-sign-off's clocks check (run 008, ``clock_arrival_*`` of its report). The spread at the
+sign-off's clocks check (runs 008 and 012, ``clock_arrival_*`` of its report). The spread at the
 port registers is sign-off's port skew, and the spread over all registers on ``clk`` is
 that of specification section 20.2. Times are in ps.
 
-=========================================  ========  ========  ===========================
-Figure                                     SS        FF        ``nwl_eco``
-=========================================  ========  ========  ===========================
-``clk`` latency, mean at the registers     291.1     174.2     not measured (run 010)
-``clk`` spread, every register             37.2      37.1
-``clk`` spread, port registers             22.2      11.8
-``ring_clk`` latency                       176.9     105.0     not measured (run 010)
-``ring_clk`` spread, port registers        0.9       0.7
-=========================================  ========  ========  ===========================
+=========================================  ========  ========  ==================  ==================
+Figure                                     SS        FF        ``nwl_eco`` SS      ``nwl_eco`` FF
+=========================================  ========  ========  ==================  ==================
+``clk`` latency, mean at the registers     291.1     174.2     291.5               174.4
+``clk`` spread, every register             37.2      37.1      37.2                not read
+``clk`` spread, port registers             22.2      11.8      22.2                11.8
+``ring_clk`` latency                       176.9     105.0     176.9               105.0
+``ring_clk`` spread, port registers        0.9       0.7       0.9                 0.7
+=========================================  ========  ========  ==================  ==================
 
-At TT the latencies are 216.4 ps on ``clk`` and 131.2 ps on ``ring_clk``. Sign-off limits
+At TT the latencies are 216.4 ps on ``clk`` (216.7 ps in ``nwl_eco``) and 131.2 ps on
+``ring_clk``. The ECO's 0.3 ps on ``clk`` comes from the load of its new cells on the leaf
+nets, since the tree itself is frozen. Sign-off limits
 the spread at the port registers to 50 ps on ``clk`` in functional mode. The clock tree of
 ``nwl_eco`` is that of ``nwl`` (section 2). The timing models include the latency from the
 clock pin to the registers, so the top's tree drives the clock pins and does not add it.
@@ -196,9 +202,11 @@ timed to ``ring_clk``. ``rst_n`` is asynchronous and has no input delay. Inside 
 its paths to the reset synchronizer and the reset bypass are bounded to one core period.
 Inputs are driven by a BUFx4 and outputs load 10 fF.
 
-At sign-off (run 008) the worst port path at SS has +65.1 ps of setup slack
+At sign-off (runs 008 and 012) the worst port path at SS has +65.1 ps of setup slack
 (``m_axis_host_tready`` to ``u_host.space_q[4]``) and the worst at FF +9.7 ps of hold
 (``s_axis_fe_tdata[9]`` to ``u_capture.fe_data_q[9]``), from ``runs/worst_paths_nwl.txt``.
+``nwl_eco`` reads +65.6 ps and +10.5 ps on the same paths (run 012,
+``runs/worst_paths_nwl_eco.txt``).
 The SDC of the views resolves every port delay to a reference pin at the register nearest
 the mean clock arrival (section 11.4), and the Liberty models are checked against
 sign-off's port slacks (section 12).
@@ -217,9 +225,8 @@ not repaired on its routed parasitics, and such a repair is the remedy if the ch
 run shows them. The figures already take off the specification's hold uncertainty of 8 ps,
 and a larger uncertainty at the top comes off them.
 
-``nwl_eco`` keeps the hold WNS of ``nwl`` on the layout tool's extraction (+4.3 ps, run
-009 and 010). Sign-off's slack check of run 010 passed on it, but the run did not reach
-its end and kept no figure.
+``nwl_eco`` leaves the same +3.5 ps at the same pin at sign-off (run 012), since the ECO
+touches no bank write path, and +4.3 ps on the layout tool's extraction.
 
 8 Reset
 =======
@@ -272,7 +279,8 @@ each routed revision.
 
 Sign-off's static analysis of ``nwl`` read 1.78% on ``VDD`` (12.5 mV, at the CRS profile
 register file) and 1.47% on ``VSS`` (10.3 mV, at the FFT's 64 x 64 register file) at
-85.1 mW, against the limit of 3% per rail (run 008). It takes the bumps as ideal sources.
+85.1 mW, against the limit of 3% per rail (runs 008 and 012). On ``nwl_eco`` it read 1.78%
+and 1.47% at the same two macros, at 85.0 mW (run 012). It takes the bumps as ideal sources.
 The drop from the chip's supply to the bumps adds to the block's, so if the 3% holds from
 the chip's supply to the cells, the chip's part of it is at most 1.22% on ``VDD`` and 1.53%
 on ``VSS``. The memories' power figures are those

@@ -197,23 +197,28 @@ into the list beside it.
 
 The next table gives the slack at SS of both revisions. Sign-off's figures come from a
 timing session on sign-off's SS parasitics in OpenROAD's timer, which sign-off also runs
-(``runs/worst_paths_nwl.txt`` for ``nwl``). The layout tool's figures use the flow's own
+(``runs/worst_paths_nwl.txt`` and ``runs/worst_paths_nwl_eco.txt``). The layout tool's figures use the flow's own
 extraction. Times are in ps.
 
-======================================  ============  ============================  ==========
-Figure                                  nwl           nwl_eco                       Run
-======================================  ============  ============================  ==========
-list to list, sign-off's parasitics     +119.0        not measured                  008, 010
-into the list, sign-off's parasitics    +70.8         not measured                  008, 010
-list to list, layout tool               +99.7         +97.0                         008, 009
-window path, layout tool                +55.6         +44.2                         008, 009
-======================================  ============  ============================  ==========
+======================================  ============  ============  ===============
+Figure                                  nwl           nwl_eco       Run
+======================================  ============  ============  ===============
+list to list, sign-off's parasitics     +119.0        +116.6        008, 010, 012
+into the list, sign-off's parasitics    +70.8         +56.6         008, 010, 012
+list to list, layout tool               +99.7         +97.0         008, 009, 012
+window path, layout tool                +55.6         +44.2         008, 009, 012
+======================================  ============  ============  ===============
+
+Run 012 rebuilt both revisions from a clean checkout and gave every figure of the table
+again; the sign-off figures of ``nwl_eco`` are first measured there.
 
 The window path runs from the next metric's lag register through the bounds and a test into
-the match bits, which is also the worst path into the list at sign-off
-(``u_correlator.lag_q[7][1]`` to ``u_peak_list.match_q[9]``, +70.8 ps). The worst list to
-list path of ``nwl_eco`` at sign-off is not measured yet. Hold in the list is +12.0 ps at
-FF in ``nwl`` (a scan link, ``lag_q[1][1]`` to ``lag_q[2][10]``).
+the match bits, which is also the worst path into the list at sign-off. In ``nwl`` it ends
+at ``u_peak_list.match_q[9]`` (+70.8 ps) and in ``nwl_eco`` at ``match_q[14]`` (+56.6 ps),
+both from ``u_correlator.lag_q[7][1]``. The worst list to list path is the same in both
+revisions, ``u_peak_list.lag_q[1][2]`` to ``u_peak_list.match_q[1]``. Hold in the list is
++12.0 ps at FF in ``nwl`` and +11.9 ps in ``nwl_eco`` (a scan link, ``lag_q[1][1]`` to
+``lag_q[2][10]``).
 
 4.2 Worst loop path
 -------------------
@@ -247,15 +252,17 @@ The ECO adds no gate to this path. Its three gates lie on the root and valid pat
 are shorter, so the layout tool's loop figure fell by 2.7 ps only. The window path lost
 11.4 ps. In the ECO it runs from the lag register through the copied bound logic, whose
 nets each load 15 to 60 match pins, into the same compare chain. At sign-off the base
-read 19.3 ps above the layout tool on the loop and 15.2 ps above it on the window path. If
-the ECO keeps those offsets, its loop reads about +116 ps and its path into the list about
-+59 ps. The 60 ps limit applies to the loop alone (specification, section 8.3); the path
-into the list needs positive slack, which sign-off's slack check of run 010 found on
-``nwl_eco`` before that run stopped.
+read 19.3 ps above the layout tool on the loop and 15.2 ps above it on the window path. At
+sign-off the ECO reads +116.6 ps on the loop, 2.4 ps below the base, and +56.6 ps into the
+list, 14.2 ps below it (run 012). The 60 ps limit applies to the loop alone
+(specification, section 8.3), and both revisions meet it with room; the path into the
+list needs positive slack and has it. The ECO's bound logic, with its high fanout into the match
+pins, limits the path into the list, and the lag compare chain limits the loop.
 
-5 Not yet checked
-=================
+5 Not checked
+=============
 
-``nwl_eco`` has no whole sign-off run yet (run 010 stopped before its end), so its loop
-figures at sign-off and the check of ``make loop-slack`` on it are open. The loop figures
-of ``nwl_eco`` above come from the layout tool alone.
+The loop figures rest on SS timing with the memories' typical-only views derated by 10%,
+which do not touch the list. No test reaches the high window bound or the new metric's
+same-root term at the top level (verification description, section 4); the proof of the
+ECO netlist against the patched RTL covers them.

@@ -13,48 +13,46 @@ patch (`eco/nwl_eco.patch`).
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: `nwl` signed off and passed its release run; `nwl_eco` is not signed off yet.** Run 010 rebuilt both
-revisions from a clean checkout of commit `00dba4a` (`make signoff`: both layouts, the
-ECO, the hand-off views, and the own checks of both revisions, all passed). Its sign-off
-runs were then started on that build: `nwl` with the release bars ended `SIGNOFF PASS nwl:
-29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its 18 recorded
-figures within 2% of run 008's. The whole sign-off run of `nwl_eco` did not reach its
-end: it ran out of memory beside the `nwl` run, and its second attempt was killed the same
-way after 20 of its checks had passed (among them bench, gate simulation, coverage,
-mutants, `equiv`, `rtl`, `frozen`, crossings, LVS, power, grid, slack and electrical), with
-IR drop, DRC, routing, clocks, constraints, goals and the record still to run. The ECO's
-netlist is proved equal to the patched RTL, and its own checks all passed. Release 1.0 is
-not made; [doc/release_notes.rst](doc/release_notes.rst) gives what remains.
+**Status: `nwl` signed off with the release bars; the release run of `nwl_eco` is under
+way, after its record passed every check ([doc/release_notes.rst](doc/release_notes.rst)).** Run 012 rebuilt both revisions from a
+clean checkout of commit `1aaede7` in one `make signoff`: both layouts, the ECO, the
+hand-off views, the own checks of both revisions, a release run of each, and the checks
+that read sign-off's reports. The verdicts:
+
+```
+SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+nwl_eco: release run under way; its record runs passed every check (run 012, section 2)
+```
+
+Later commits change no design, flow, constraint or sign-off input.
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured for each
-revision. Every figure comes from run 010 (`make signoff` from a clean checkout at commit
-`00dba4a`, [runs/010](runs/010_both_revisions.rst)) unless the row names another run. A
-figure of `nwl_eco` marked "not run" belongs to a sign-off check that its incomplete run
-did not reach.
-Figures that involve the memories rest on their typical-only views with a 10% derate and
-are estimates.
+revision. Every figure comes from run 012 (`make signoff` from a clean checkout at commit
+`1aaede7`, [runs/012](runs/012_release.rst)) unless the row names another run; run 012
+repeated every figure of `nwl` from runs 008 and 010. Figures that involve the memories
+rest on their typical-only views with a 10% derate and are estimates.
 
 | Target | Specification | `nwl` | `nwl_eco` |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +41.3 ps, both modes, every corner (layout tool +33.9 ps) | slack check passed in every mode and corner, no figure kept (incomplete run) (layout tool +33.9 ps) |
-| Hold at FF | 8 ps uncertainty | sign-off slack +3.5 ps | slack check passed, no figure kept |
-| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +119.0 ps from sign-off's parasitics (`make loop-slack`), layout tool +99.7 ps; worst path into the list +70.8 ps | not measured, layout tool +97.0 ps; worst path into the list not measured |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +41.3 ps, both modes, every corner (layout tool +33.9 ps) | +41.3 ps, the same path (layout tool +33.9 ps) |
+| Hold at FF | 8 ps uncertainty | sign-off slack +3.5 ps | +3.5 ps |
+| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +119.0 ps from sign-off's parasitics (`make loop-slack`), layout tool +99.7 ps; worst path into the list +70.8 ps (needs only positive slack) | +116.6 ps, layout tool +97.0 ps; worst path into the list +56.6 ps |
 | Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles |
-| Synthesized cells | planned at about 50,000, corrected to 89,194 with one root lane, by unit in specification section 24 (ceiling 100,000) | 89,194 (sign-off's count), 80,489 at the first synthesis (run 001); nothing padded or cut | 88,206 in the synthesis log of the patched RTL (89,209 for the base there); sign-off's size check passed |
+| Synthesized cells | planned at about 50,000, corrected to 89,194 with one root lane, by unit in specification section 24 (ceiling 100,000) | 89,194 (sign-off's count), 80,489 at the first synthesis (run 001); nothing padded or cut | 88,191 (sign-off's count of the patched RTL's synthesis) |
 | ECO size | <= 400 cells added plus moved | | 74 added (50 on spares) and 2 moved: 76; 65 removed (sign-off goal `eco_cells`) |
 | Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 65 removed and 2 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) |
-| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL (runs 009, 010) |
+| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL |
 | Starting utilization | 54% | 53.5% (frozen outline, scan flops counted) | same floorplan |
 | Outline | near 3:2, long edge north; die at most 97,828 um2 | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | the same (frozen) |
 | SLVT share | <= 28% of cells | 3.8% routed | 3.8% routed |
-| Signal layers | M1 to M7 | M2 to M7 used, sign-off routing check passed | not run |
+| Signal layers | M1 to M7 | M2 to M7 used, 636,651 um, sign-off routing check passed | M2 to M7, 638,266 um, passed |
 | Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat | the same |
-| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.47% at 85.1 mW | not run (power and grid checks passed) |
-| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | LVS passed; DRC not run |
-| Clock skew and insertion (clk) | reported | sign-off 37.2 ps at the registers (midway arrivals), port skew 22.2 ps; `make check-targets` 261.9 to 342.6 ps at SS, 80.7 ps early to late with macros (specification 20.2) | clocks check not run; `make check-targets` 262.3 to 343.0 ps at SS, 80.7 ps |
-| Testbench | coverage and mutants at 90% | lines 99.0%, branches 97.5%; mutants 28 of 30 and 18 of 20 | coverage passed; mutants 28 of 30 and 18 of 20, the same four survivors |
+| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.47% at 85.1 mW | VDD 1.78%, VSS 1.47% at 85.0 mW |
+| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | LVS and DRC passed in the release run (0 violations), whose verdict is pending |
+| Clock skew and insertion (clk) | reported | sign-off 37.2 ps at the registers (midway arrivals), port skew 22.2 ps; `make check-targets` 261.9 to 342.6 ps at SS, 80.7 ps early to late with macros (specification 20.2) | 37.2 ps, port skew 22.2 ps; `make check-targets` 262.3 to 343.0 ps, 80.7 ps |
+| Testbench | coverage and mutants at 90% | lines 99.0%, branches 97.5%; mutants 28 of 30 and 18 of 20 | bench 14 of 14 and gate simulation 20 of 20 in the release run; coverage and mutants as in run 010 |
 
 ## Open items and known weaknesses
 
@@ -62,9 +60,9 @@ are estimates.
   any run, and the proof from reset that would show them equivalent was undecided for 12
   after 2,046 s and not run for 18 and 98; 107 changes only when replay records leave,
   whose cycle the specification does not state ([doc/verification.rst](doc/verification.rst)).
-- `nwl_eco` needs one whole sign-off run (then its release run, which compares with the
-  record that the first writes). `make signoff` now runs the two revisions one after the
-  other, since side by side they need more than this machine's 47 GB.
+- `make signoff` runs the two sign-off runs one after the other, since side by side they
+  need more than this machine's 47 GB (run 010); the record of `nwl_eco` was written in
+  parts beside the release run of `nwl` for the same reason (run 012).
 - Paths through the memories rest on typical-only views with a 10% derate, so their slack
   is an estimate.
 - Hold at FF leaves +3.5 ps; flat chip timing reads inner hold a few ps worse, and the flow
@@ -90,7 +88,7 @@ are estimates.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL, the flow through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early`; its last line counts passes and failures. From a clean clone with an empty `HOME` it took 725 s (12.1 minutes) at commit `1768900`, 8 passed |
+| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL, the flow through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early`; its last line counts passes and failures. From a clean clone with an empty `HOME` it took 976 s (16.3 minutes) at commit `03f86e5`, 8 passed, while two sign-off runs shared the machine (run 012); alone it took 725 s at commit `1768900` |
 | `make layout` | synthesized netlist, placed and routed database, GDS and pictures of `nwl` under `build/` |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
 | `make views` | hand-off views of both revisions under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
