@@ -98,7 +98,7 @@ flow that has not run yet.
        moved of 400. On the frozen base the edits had left match pins on cloned drivers of
        the old window (run 009); mended, 74 added and 2 moved, and the ECO netlist is
        proved equal to the patched RTL (runs 009, 010 and 012). Run 012 signs ``nwl_eco``
-       off: every check of its record passed, release run under way, goal ``eco_cells`` 76 of 400, loop +116.6 ps at SS
+       off: ``SIGNOFF PASS`` with the release bars, goal ``eco_cells`` 76 of 400, loop +116.6 ps at SS
    * - R12
      - The west half of the north band held about 62% of its area, the east half about 4%.
      - medium

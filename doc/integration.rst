@@ -40,8 +40,8 @@ setup WNS at SS, sign-off         +41.3 ps                        +41.3 ps
 hold WNS at FF, sign-off          +3.5 ps                         +3.5 ps
 peak list loop at SS, sign-off    +119.0 ps                       +116.6 ps
 power, sign-off workload          85.1 mW                         85.0 mW
-sign-off                          ``SIGNOFF PASS`` with the       release run under way (run
-                                  012)
+sign-off                          ``SIGNOFF PASS`` with the       ``SIGNOFF PASS`` with the
+                                  release bars (run 012)
                                   release bars (runs 010, 012)
 ================================  ==============================  ==============================
 
@@ -393,30 +393,32 @@ limit. ``ring_rst_n`` (setup) and ``ring_update`` (hold) are in that case at bot
 12.3 Results
 ------------
 
-The next table gives the results of ``make views-check`` on the routed database of run 008
-(``nwl``) and on an earlier ECO database, made before the final edits of run 009
-(``nwl_eco``). Its column shows that the checks run on the revision, and not the results of
-the database that ships. The ``nwl_eco`` abstract was checked
-against a GDS merged from its DEF by the flow's GDS script, in the scratch folder, because
-the revision's own GDS was not yet built.
+The next table gives the results of ``make views-check`` on the views of run 012, built
+from the routed databases that sign-off judged in that run. The Liberty checks of
+``nwl_eco`` compare with the timing of its sign-off record; the ``views-check`` step of
+``make signoff`` repeats them on its release run.
 
 =========================  ==============================================  ============================================
-Check                      ``nwl``                                         ``nwl_eco``, before the edit fix
+Check                      ``nwl``                                         ``nwl_eco``
 =========================  ==============================================  ============================================
-abstract                   pass: 204 pins, 206 labels                      pass: 204 pins, 206 labels
-Liberty SS                 pass: 337 checks, deltas -28.5 to +32.9 ps      fails: no sign-off timing of ``nwl_eco``
-Liberty FF                 pass: 336 checks, deltas -8.0 to +20.0 ps       fails: no sign-off timing of ``nwl_eco``
+abstract                   pass: 204 pins (162 north, 42 west), 206        pass: the same
+                           labels, 0 misses
+Liberty SS                 pass: 337 checks, 0 misses (limits clk          pass: 337 checks, 0 misses (limits clk
+                           48.7 ps, ``ring_clk`` 31.5 ps)                  48.7 ps, ``ring_clk`` 31.5 ps)
+Liberty FF                 pass: 336 checks, 0 misses (limits clk          pass: 336 checks, 0 misses (limits clk
+                           31.1 ps, ``ring_clk`` 20.8 ps)                  31.2 ps, ``ring_clk`` 20.8 ps)
 SDC func                   pass: setup 33.92 ps, hold 4.26 ps, both equal  pass: setup 33.92 ps, hold 4.26 ps
 SDC shift                  pass: setup 804.19 ps, hold 4.26 ps             pass: setup 804.19 ps, hold 4.26 ps
 =========================  ==============================================  ============================================
 
-Every bad case failed as it must: the abstract with ``north edge order`` and two labels off
-their shapes, the Liberty with ``s_axis_fe_tvalid`` setup 124.5 ps over sign-off's, and the
-SDC at the misspelt port. The SS model of ``nwl`` judged against sign-off's FF timing also
-fails, on 286 of 336 checks, so a model of the wrong corner does not pass. In run 010 the
-views of ``nwl`` passed every check; those of ``nwl_eco`` passed the abstract and SDC
-checks, and their Liberty checks need the ECO's sign-off timing, which that run did not
-give.
+The SDC figures are the layout tool's timing of the delivered netlist with the delivered
+and with the block's own SDC, which must agree within 2%.
+
+In run 012 every bad case of ``make views-check-bad`` failed as it must: the abstract with
+``north edge order``, the Liberty with ``s_axis_fe_tvalid`` setup 124.5 ps over sign-off's,
+and the SDC at the misspelt port. The SS model of ``nwl`` judged against sign-off's FF
+timing also fails, on 286 of 336 checks, so a model of the wrong corner does not pass (run
+010).
 
 13 Scripts
 ==========

@@ -10,7 +10,8 @@ Release 1.0 hands over both revisions of the block: the base ``nwl`` and the ECO
 run 012, a ``make signoff`` on a clean checkout of commit ``1aaede7``. Release 1.0 is the
 commit that brings this note, and the commits after ``1aaede7`` add only records and
 documents, so no design, flow, constraint or sign-off input differs from the build that was
-signed off. Release 1.0 is made when the release run of ``nwl_eco`` passes.
+signed off. The record of ``nwl_eco`` in ``runs/signoff.csv`` is the one that run 012
+wrote and its release run compared with.
 Its state is given in the next table.
 
 ==========================  ===============================================================
@@ -20,9 +21,12 @@ build                       run 012: both layouts, the ECO, the views and the ow
                             of both revisions from the committed files, all passed
 ``nwl``                     ``SIGNOFF PASS nwl: 29 passed``, with the release bars and its
                             18 recorded figures within 2% of the record (runs 010, 012)
-``nwl_eco``                 record written (run 012, every check passed); release run
-                            under way
-checks after sign-off       to run after the release run
+``nwl_eco``                 ``SIGNOFF PASS nwl_eco: 30 passed``, with the release bars and
+                            its 19 recorded figures within 2% of the record that run 012
+                            wrote
+checks after sign-off       ``make loop-slack`` on both revisions (loop +119.0 and
+                            +116.6 ps at SS, limit 60) and ``make views-check`` on
+                            both passed (run 012)
 open items                  none in ``signoff/pending``
 ==========================  ===============================================================
 

@@ -92,12 +92,44 @@ again.
 3 Sign-off
 ==========
 
-The release run of ``nwl`` passed. The release run of ``nwl_eco`` is under way.
+Both sign-off runs of ``make signoff`` applied the release bars (``SIGNOFF_ARGS=--release``),
+one after the other. The run of ``nwl`` took from 12:17 to 15:05, beside the record of
+``nwl_eco``, and that of ``nwl_eco`` from 15:13 to 18:00, alone. Their verdicts:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 3129 s
+    PASS  routing      6 of 6 items passed, 9683 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures of ``nwl_eco``'s release run equal those of its record (setup +41.3, hold
++3.5, 85.04 mW, IR drop 1.78% on ``VDD`` and 1.47% on ``VSS``, 0 DRC violations, lines
+99.0% and branches 97.5% covered, mutants 28 of 30 and 18 of 20 with the survivors 12, 18,
+98 and 107 of ``nwl``). Its clocks check read a spread of 37.2 ps at the registers and a
+port skew of 22.2 ps, as in ``nwl``.
 
 4 Checks after sign-off
 =======================
 
-To run after the release run of ``nwl_eco``.
+``make signoff`` then runs the checks that read sign-off's reports. Before its end they
+were run by hand on the same build, with these results. ``make loop-slack`` on ``nwl``
+(release run) and on ``nwl_eco`` (the timing of its record, which its release run repeated
+figure for figure):
+
+::
+
+    nwl      pass  peak list loop: +119.0 ps at SS (limit +60.0), u_peak_list.lag_q[1][2] -> u_peak_list.match_q[1]
+    nwl      info  peak list, worst path into the list: +70.8 ps at SS
+    nwl_eco  pass  peak list loop: +116.6 ps at SS (limit +60.0), u_peak_list.lag_q[1][2] -> u_peak_list.match_q[1]
+    nwl_eco  info  peak list, worst path into the list: +56.6 ps at SS
+
+Every view check passed on both revisions (integration notes, section 12.3), and every bad
+case of ``make views-check-bad`` failed as it must.
 
 5 Worst endpoints by path group
 ===============================
@@ -147,4 +179,10 @@ machine:
 7 Not checked
 =============
 
-- The release run of ``nwl_eco`` has not ended.
+- The two sign-off runs ran one after the other, not side by side, since two do not fit
+  in 47 GB; the record of ``nwl_eco`` was written in three ``--only`` parts.
+- The release run of ``nwl`` repeats run 010's on the same inputs; its record is run
+  008's.
+- Paths through the memories rest on typical-only views and are estimates.
+- Mutants 12, 18, 98 and 107 survive in both revisions, within the bars (verification
+  description, section 3).

@@ -12,4 +12,4 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 010_both_revisions (nwl_eco),00dba4a,sign-off incomplete (20 checks passed),33.9,0,4.3,,0,15713.1,97852,97.0,010_both_revisions.rst
 011_eco_window_case,e628c4b,directed case in gate simulation of the ECO netlist,,,,,,,,,011_eco_window_case.rst
 012_release (nwl),1aaede7,sign-off with release bars,33.9,0,4.3,0,0,15709.7,97843,99.7,012_release.rst
-012_release (nwl_eco),1aaede7,sign-off record and release run under way,33.9,0,4.3,0,0,15713.1,97852,97.0,012_release.rst
+012_release (nwl_eco),1aaede7,sign-off record and release bars,33.9,0,4.3,0,0,15713.1,97852,97.0,012_release.rst

@@ -13,15 +13,15 @@ patch (`eco/nwl_eco.patch`).
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: `nwl` signed off with the release bars; the release run of `nwl_eco` is under
-way, after its record passed every check ([doc/release_notes.rst](doc/release_notes.rst)).** Run 012 rebuilt both revisions from a
+**Status: both revisions signed off with the release bars; release 1.0
+([doc/release_notes.rst](doc/release_notes.rst)).** Run 012 rebuilt both revisions from a
 clean checkout of commit `1aaede7` in one `make signoff`: both layouts, the ECO, the
 hand-off views, the own checks of both revisions, a release run of each, and the checks
 that read sign-off's reports. The verdicts:
 
 ```
 SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-nwl_eco: release run under way; its record runs passed every check (run 012, section 2)
+SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
 Later commits change no design, flow, constraint or sign-off input.
@@ -50,9 +50,9 @@ rest on their typical-only views with a 10% derate and are estimates.
 | Signal layers | M1 to M7 | M2 to M7 used, 636,651 um, sign-off routing check passed | M2 to M7, 638,266 um, passed |
 | Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat | the same |
 | Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.47% at 85.1 mW | VDD 1.78%, VSS 1.47% at 85.0 mW |
-| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | LVS and DRC passed in the release run (0 violations), whose verdict is pending |
+| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed |
 | Clock skew and insertion (clk) | reported | sign-off 37.2 ps at the registers (midway arrivals), port skew 22.2 ps; `make check-targets` 261.9 to 342.6 ps at SS, 80.7 ps early to late with macros (specification 20.2) | 37.2 ps, port skew 22.2 ps; `make check-targets` 262.3 to 343.0 ps, 80.7 ps |
-| Testbench | coverage and mutants at 90% | lines 99.0%, branches 97.5%; mutants 28 of 30 and 18 of 20 | bench 14 of 14 and gate simulation 20 of 20 in the release run; coverage and mutants as in run 010 |
+| Testbench | coverage and mutants at 90% | lines 99.0%, branches 97.5%; mutants 28 of 30 and 18 of 20 | lines 99.0%, branches 97.5%; mutants 28 of 30 and 18 of 20, the same four survivors |
 
 ## Open items and known weaknesses
 
