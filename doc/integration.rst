@@ -394,9 +394,9 @@ limit. ``ring_rst_n`` (setup) and ``ring_update`` (hold) are in that case at bot
 ------------
 
 The next table gives the results of ``make views-check`` on the views of run 012, built
-from the routed databases that sign-off judged in that run. The Liberty checks of
-``nwl_eco`` compare with the timing of its sign-off record; the ``views-check`` step of
-``make signoff`` repeats them on its release run.
+from the routed databases that sign-off judged in that run. The checks ran as the last step of
+``make signoff``, after both release runs, and each Liberty was compared with the timing of
+its revision's release run.
 
 =========================  ==============================================  ============================================
 Check                      ``nwl``                                         ``nwl_eco``

@@ -7,12 +7,11 @@ Caura-NWL network-listen engine: release notes
 
 Release 1.0 hands over both revisions of the block: the base ``nwl`` and the ECO revision
 ``nwl_eco``, since the ECO's results are not yet accepted. Its sign-off runs are those of
-run 012, a ``make signoff`` on a clean checkout of commit ``1aaede7``. Release 1.0 is the
-commit that brings this note, and the commits after ``1aaede7`` add only records and
-documents, so no design, flow, constraint or sign-off input differs from the build that was
-signed off. The record of ``nwl_eco`` in ``runs/signoff.csv`` is the one that run 012
-wrote and its release run compared with.
-Its state is given in the next table.
+run 012, a ``make signoff`` on a clean checkout of commit ``1aaede7``. Release 1.0 is
+commit ``8925bca``. The commits from ``1aaede7`` to it add only records and documents, so
+no design, flow, constraint or sign-off input differs from the build that was signed off.
+The record of ``nwl_eco`` in ``runs/signoff.csv`` is the one that run 012 wrote and its
+release run compared with. The state of the release is given in the next table.
 
 ==========================  ===============================================================
 Item                        State

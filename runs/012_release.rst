@@ -116,10 +116,9 @@ port skew of 22.2 ps, as in ``nwl``.
 4 Checks after sign-off
 =======================
 
-``make signoff`` then runs the checks that read sign-off's reports. Before its end they
-were run by hand on the same build, with these results. ``make loop-slack`` on ``nwl``
-(release run) and on ``nwl_eco`` (the timing of its record, which its release run repeated
-figure for figure):
+``make signoff`` then ran the checks that read sign-off's reports. ``make loop-slack`` on
+the release runs of both revisions (the same figures as on the record's timing of
+``nwl_eco``, which was run by hand first):
 
 ::
 
@@ -129,7 +128,8 @@ figure for figure):
     nwl_eco  info  peak list, worst path into the list: +56.6 ps at SS
 
 Every view check passed on both revisions (integration notes, section 12.3), and every bad
-case of ``make views-check-bad`` failed as it must.
+case of ``make views-check-bad``, run by hand on the same build, failed as it must.
+``make signoff`` ended at 18:10 with exit status 0, 6 hours 54 minutes after it started.
 
 5 Worst endpoints by path group
 ===============================
