@@ -92,7 +92,7 @@ rest on their typical-only views with a 10% derate and are estimates.
 | `make layout` | synthesized netlist, placed and routed database, GDS and pictures of `nwl` under `build/` |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
 | `make views` | hand-off views of both revisions under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
-| `make signoff` | everything above from the committed files, the own checks of both revisions, a `signoff run` of each revision one after the other (`build/signoff/nwl`, `build/signoff/nwl_eco`; `SIGNOFF_TOGETHER=1` runs them side by side, which needs more than 47 GB), then the checks that read sign-off's reports: the peak list loop (`loop-slack`, with `worst-paths`) and the views (`views-check`). `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`; a release run (`SIGNOFF_ARGS=--release`) compares with that record and must be a run of its own |
+| `make signoff` | everything above from the committed files, the own checks of both revisions, a `signoff run` of each revision one after the other (`build/signoff/nwl`, `build/signoff/nwl_eco`; `SIGNOFF_TOGETHER=1` runs them side by side, which needs more than 47 GB), then the checks that read sign-off's reports: the peak list loop (`loop-slack`, with `worst-paths`) and the views (`views-check`). `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`; a release run (`SIGNOFF_ARGS=--release`) compares with that record and must be a run of its own; `SIGNOFF_ARGS_nwl`, `SIGNOFF_ARGS_nwl_eco` and `SIGNOFF_REVISIONS` set one revision's arguments and which revisions run. Run 012 took 6 h 54 min with both release runs |
 | `make own-checks` | for each revision (`REV=nwl`, `REV=nwl_eco`): feed points against the routed straps (`feed-points-check`), a buffer on every switching port (`check-port-buffers`), scan shift through every chain with the scan enable's timing rule (`scan-flush`), the four-state reset run (`xcheck`), the targets that sign-off does not measure (`check-targets`); for `nwl_eco` also its macros and supply grid against the base (`frozen-check`), its proof against the patched RTL (`eco-equiv`) and its benches (`eco-bench`). Each check has a `-bad` case that must fail |
 | `make worst-paths`, `make loop-slack` | worst endpoints by path group from sign-off's reports and a timing session on sign-off's parasitics, and the loop's setup slack at SS against 60 ps |
 | `make ir-estimate` | the layout tool's own static drop estimate, a design aid for the grid |
