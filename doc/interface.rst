@@ -187,6 +187,66 @@ Type   Word    Bits         Field
 When the SSS decision is not valid, the CRS steps are skipped and word 3 holds only its
 type. Bin ``t`` is a path at ``t - 8`` samples of 3.84 Msps from the PSS timing ``L``.
 
+5.3 Record timing
+-----------------
+
+The cycles in which a search's results leave are exact. They count from the cycle in which
+the search record is written into the 16-word host out FIFO, at the end of the search.
+When the FIFO holds no word then, as it does unless words of an earlier dump or search
+still wait in it, the search record is offered from the next cycle, whatever
+``m_axis_host_tready`` does. Replay windows never stall, so back-pressure moves a
+candidate only where its record waits for FIFO space.
+
+Each candidate takes ``R`` cycles, from the write of the previous record's last word (the
+search record, for candidate 0) to the write of its own first word. ``R`` depends only on
+the SSS decision and the root, which its record carries (word 1 bit 55, word 0 bits
+51:50), and not on the candidate count, the position or the data otherwise.
+
+=============================  =======  ==================================================
+Candidate                      ``R``    Steps (specification, section 9)
+=============================  =======  ==================================================
+SSS decision not valid         1,123    CFO window and estimate; PSS and SSS windows and
+                                        their flush; SSS decision
+SSS decision valid, root 0, 1  2,908    as above, then CRS windows and their flush, the
+                                        tones of both ports through the inverse FFT and
+                                        their flush, and the profile search
+SSS decision valid, root 2     2,910    as above; the tone readout starts two cycles
+                                        later, because the last output of CRS symbol 4,
+                                        bin 255 (``k = 35``), is then a pilot still on its
+                                        way into its tone buffer
+=============================  =======  ==================================================
+
+A record's four words are written in four consecutive cycles. The sequencer looks for
+space two cycles before the write: if fewer than four FIFO words are free in cycle
+``t - 2``, where ``t`` is the cycle that ``R`` gives, the record is written two cycles
+after the first later cycle in which four are free. A word is held from the cycle after
+its write through the cycle in which it leaves. The next candidate's ``R`` counts from the
+record's actual last write, so each cycle of such a wait moves every later record by one
+cycle.
+
+The FIFO passes on every word, a dump word too, by one rule. A word is offered from the
+cycle after its write, or from two cycles after it if the word ahead of it leaves in the
+cycle of its write, or from the cycle after the word ahead leaves if that is later still.
+It leaves in the first cycle from then on in which ``m_axis_host_tready`` is high.
+
+With ``m_axis_host_tready`` held high no record waits, and the results leave in the cycles
+of the next table, counted from the cycle in which the search record leaves.
+
+=================================  ==================================================
+Word                               Cycle
+=================================  ==================================================
+search record                      0
+word 0 of candidate 0              ``R`` of candidate 0
+word 0 of candidate ``i > 0``      that of candidate ``i - 1``, plus 3, plus ``R`` of
+                                   candidate ``i``
+words 1, 2 and 3 of a candidate    its word 0, plus 2, 3 and 4
+=================================  ==================================================
+
+Word 1 is written in the cycle in which word 0 leaves, which gives the gap after word 0.
+For example, word 0 of candidate 0 with a valid decision of root 0 leaves 2,908 cycles
+after the search record, and word 0 of a next candidate without a valid decision 1,126
+cycles after that. A core reset ends the replay and empties the FIFO.
+
 6 Requests that meet
 ====================
 
@@ -207,7 +267,7 @@ in one cycle                                   does it (one operation at a time;
                                                stages read one address ahead)
 host out back-pressure during a dump           reads wait for FIFO space, no word is lost
 host out back-pressure during replay           a record waits for four free FIFO words between
-                                               candidates; replay windows never stall
+                                               candidates; replay windows never stall (5.3)
 core reset during an operation                 the operation ends, the FIFO empties, the banks
                                                keep their words
 ring reset during an operation                 the operation continues; a pending request is

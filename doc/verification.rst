@@ -75,8 +75,9 @@ No.   Change                                          Answer
 18    halfband valid taken for every replay           no difference at the ports (3.1), proof open
       destination
 98    FFT ``delay_64_wen_q`` stuck at 1               no difference at the ports (3.1), proof open
-107   sequencer ``flush_valid`` high in every cycle   open (3.2)
-      out of reset
+107   sequencer ``flush_valid`` high in every cycle   caught by the record timing check
+      out of reset                                    (interface 5.3): seven runs fail,
+                                                      sign-off names ``gain_step`` (3.2)
 ====  ==============================================  ==============================================
 
 With mutant 22 the logic is reset on the first edge after ``rst_n`` falls, while the
@@ -108,11 +109,52 @@ build of the mutated design, ``m_axis_host_tdata`` compared whether valid or not
 
 Mutant 107 feeds the FFT zero samples in every cycle without a sample, not only during a
 flush. The pipeline then pushes the last symbol of a group out three cycles earlier, and
-each candidate with a valid SSS decision finishes six cycles earlier. Every result word
-is unchanged and only the cycle in which the records leave differs. The specification
-gives no cycle count for the replay of a candidate, so no check written from it can catch
-this mutant, and no proof can show it equivalent. It stays a survivor until the
-specification states that count.
+each candidate finishes earlier: six cycles with a valid SSS decision and two without
+(sequencer states traced in a copy of the bench). Every result word is unchanged and only
+the cycle in which the records leave differs. The specification of release 1.0 gave no
+cycle count for a candidate's replay, so no check written from it could catch this
+mutant.
+
+The interface specification now states the record timing (section 5.3). A candidate takes
+``R`` cycles from the write of the previous record's last word to the write of its own
+first word: 1,123 without a valid SSS decision, 2,908 with one and 2,910 with one of root
+2. A record waits for four free FIFO words, and the FIFO passes each word on by a stated
+rule, so the cycle in which each result word leaves follows from the search record's
+cycle and ``m_axis_host_tready`` alone. The model gives the same cycles
+(``model/sequencer.py``, ``replay_cycles`` and ``result_cycles``) and writes, for each
+case, ``cycles.hex``: the cycle in which each result word leaves with ``tready`` held
+high. ``model/test_model.py`` holds the model's cycles of ``edge_lags`` to those of the
+RTL.
+
+The top testbench logs the cycle in which each host out word is first offered and the
+cycle in which it leaves. After the results of ``workload``, ``core_reset`` (its first
+records), ``ring_reset`` (both searches), ``dump_backpressure``, ``wrap``, ``gain_step``,
+``edge_lags`` and ``early_path`` it rebuilds the write of every record from the search
+record's, with ``R`` from the case's ``cycles.hex``, which must agree with the table for
+the record's fields, or from the table where no case is loaded. It fails a word that is
+offered or leaves in any other cycle than section 5.3 gives, with the message ``record
+timing: result word N (candidate C word W) offered in cycle A and left in cycle B,
+interface 5.3 gives ...``. The runs with back-pressure check the wait for space and the
+FIFO's passage: ``workload`` with ``tready`` high 90% of cycles, ``core_reset`` 60%, and
+``dump_backpressure``, whose last record waits 5,020 cycles for space.
+
+The results are these:
+
+- The bench passes all ten runs on the unchanged RTL, in Verilator and in Poppy.
+- On a copy of the RTL with ``tests/cases/mutants/flush_valid.patch``, the mutant's
+  change, it fails seven runs with the record timing message, in both simulators:
+  ``workload``, ``core_reset``, ``ring_reset``, ``wrap``, ``gain_step``, ``edge_lags``
+  and ``early_path``. In ``edge_lags``, word 0 of candidate 0 leaves in cycle 64,124,
+  where 64,130 is due. ``dump_backpressure`` passes, since the stalled port hides when
+  its first records are written and its last one waits for space.
+- ``signoff run signoff/nwl.toml --only bench,mutants -j 4`` (release 1.0's draw, 13
+  minutes) passed the bench (14 of 14) and caught 28 of 30 (93%) and 19 of 20 (95%),
+  against 28 of 30 and 18 of 20 at release 1.0. Mutant 107 is caught by ``gain_step``,
+  where word 0 of candidate 0 leaves in cycle 64,126, where 64,132 is due. 12, 18 and 98
+  survive as before.
+- ``make eco-rtl eco-bench`` applies ``eco/nwl_eco.patch`` unchanged: the ECO top bench
+  passes ``workload_eco`` with the new check and fails ``workload`` on its result words,
+  as it must. ``make eco-window-rtl`` passes, fails and passes as it must.
 
 3.3 Proofs
 ----------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """tests/cases/<case>/: capture.hex (39-bit words), config.hex (ring word, host-out words, search cycles, timestamp),
-expected.hex ({tlast, tdata}); tests/cases/peak_list[_eco]/<case>/: metrics.hex and trace.hex, one line per cycle."""
+expected.hex ({tlast, tdata}), cycles.hex (cycle in which each host-out word leaves, from the search record's,
+with host out always ready); tests/cases/peak_list[_eco]/<case>/: metrics.hex and trace.hex, one line per cycle."""
 
 # ----------------------------------------------------------------------------
 # cases.py: test case generator and writer
@@ -214,6 +215,7 @@ def write_capture_case(folder, case, words, result):
         f"{case.timestamp:016x}",
     ])
     write_lines(folder / "expected.hex", [f"{last:01x}{word:016x}" for last, word in host_words])
+    write_lines(folder / "cycles.hex", [f"{cycle:08x}" for cycle in result.host_cycles()])
 
 
 def describe(case, result):

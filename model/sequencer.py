@@ -168,6 +168,83 @@ def candidate_records(candidate):
     return words
 
 
+# ----------------------------------------------------------------------------
+# Host-out timing of the records (interface specification, section 5.3)
+# ----------------------------------------------------------------------------
+
+# Cycles of one candidate's replay, counted from the cycle in which the
+# previous record's last word (the search record's one word before candidate
+# 0) is written to the host-out FIFO. Candidate setup, then the CFO window's 131
+# reads from REPLAY_CFO_READ; the PSS and SSS windows (128 reads each, one in
+# every second cycle) and their 256 flush samples; the SSS detector's done is
+# taken in cycle REPLAY_SSS_DECIDED. With a valid decision the CRS windows and
+# their flush, the tone readout through the inverse FFT (512 samples) and its
+# flush, and the two passes of the profile search follow, and the CRS unit's
+# done is taken in cycle REPLAY_CRS_DONE. The record waits there for four free
+# FIFO words, and its first word is written RECORD_WRITE cycles later.
+REPLAY_CFO_READ = 2
+REPLAY_SSS_DECIDED = 1121
+REPLAY_CRS_DONE = 2906
+RECORD_WRITE = 2
+
+# The tone readout starts only once the last pilot of CRS symbol 4 is written to
+# its tone buffer. That symbol's last FFT output is bin 255, subcarrier k = 35,
+# which is a pilot of ports 0 and 1 exactly when cell_id mod 3 = 2, that is for
+# root 2: the readout, and so the candidate, then takes two cycles more.
+TONE_WAIT_ROOT_2 = 2
+
+FIFO_WORDS = 16
+RECORD_WORDS = 4
+
+
+def replay_cycles(valid, root):
+    """R: cycles from the write of the previous record's last word to the write
+    of the candidate's first record word, with four FIFO words free."""
+    if not valid:
+        return REPLAY_SSS_DECIDED + RECORD_WRITE
+    return REPLAY_CRS_DONE + (TONE_WAIT_ROOT_2 if root == 2 else 0) + RECORD_WRITE
+
+
+def fifo_leave_cycles(writes, ready=lambda cycle: True):
+    """Cycles in which words written to an empty host-out FIFO in the cycles
+    writes leave it, with m_axis_host_tready given by ready(cycle). A word is
+    offered from the cycle after its write; a word written in the cycle in which
+    the word ahead of it leaves is offered one cycle later, and a word written
+    while the word ahead of it stays is offered in the cycle after that word
+    leaves. It leaves in the first cycle from its offer on with tready high."""
+    leaves = []
+    for index, write in enumerate(writes):
+        ahead = leaves[-1] if index else None
+        if ahead is None or ahead < write:
+            offer = write + 1
+        elif ahead == write:
+            offer = write + 2
+        else:
+            offer = ahead + 1
+        leave = offer
+        while not ready(leave):
+            leave += 1
+        leaves.append(leave)
+    return leaves
+
+
+def record_writes(candidates):
+    """Write cycles of a search's host-out words with m_axis_host_tready held
+    high, counted from the write of the search record."""
+    writes = [0]
+    for candidate in candidates:
+        first = writes[-1] + replay_cycles(candidate.decision.valid, candidate.root)
+        writes.extend(first + word for word in range(RECORD_WORDS))
+    return writes
+
+
+def result_cycles(candidates):
+    """Cycles in which a search's host-out words leave with m_axis_host_tready
+    held high, counted from the cycle in which the search record leaves."""
+    leaves = fifo_leave_cycles(record_writes(candidates))
+    return [leave - leaves[0] for leave in leaves]
+
+
 @dataclass
 class RunResult:
     search: SearchResult
@@ -177,6 +254,10 @@ class RunResult:
     def host_words(self):
         # (tlast, tdata) pairs
         return [(int(index == len(self.words) - 1), word) for index, word in enumerate(self.words)]
+
+    def host_cycles(self):
+        # Cycle of each host-out word, from the search record's, host out always ready
+        return result_cycles(self.candidates)
 
 
 def run(capture_words, configuration, timestamp=0, eco=False, keep_trace=False):

@@ -265,6 +265,40 @@ def test_wrap_merges_across_roots():
 
 
 # ----------------------------------------------------------------------------
+# Host-out timing of the records
+# ----------------------------------------------------------------------------
+
+# Cycles in which the results of edge_lags left host out in the RTL (Verilator,
+# tb/nwl_tb.sv +test=edge_lags +trace_out, tready high), from the search record's
+# cycle 61,222: candidates 0 and 3 have a valid SSS decision, of roots 0 and 2
+EDGE_LAGS_RTL_CYCLES = [61222, 64130, 64132, 64133, 64134, 65256, 65258, 65259, 65260, 66382, 66384,
+                        66385, 66386, 69295, 69297, 69298, 69299, 70421, 70423, 70424, 70425, 71547,
+                        71549, 71550, 71551]
+
+
+def test_replay_cycles():
+    assert sequencer.replay_cycles(False, 0) == sequencer.replay_cycles(False, 2) == 1123
+    assert sequencer.replay_cycles(True, 0) == sequencer.replay_cycles(True, 1) == 2908
+    assert sequencer.replay_cycles(True, 2) == 2910
+
+
+def test_fifo_passage():
+    # A record of four words into an empty FIFO leaves in the cycles after the
+    # write of its words 0, 2, 3 and 4; a stalled port holds the others back
+    assert sequencer.fifo_leave_cycles([10, 11, 12, 13]) == [11, 13, 14, 15]
+    assert sequencer.fifo_leave_cycles([10, 11, 12, 13], lambda cycle: cycle >= 20) == [20, 21, 22, 23]
+    assert sequencer.fifo_leave_cycles([10, 11], lambda cycle: cycle != 12) == [11, 13]
+
+
+def test_edge_lags_cycles_match_rtl():
+    case = next(case for case in cases.CAPTURE_CASES if case.name == "edge_lags")
+    result = case.run()
+    assert [(candidate.decision.valid, candidate.root) for candidate in result.candidates] == \
+        [(True, 0), (False, 0), (False, 0), (True, 2), (False, 0), (False, 0)]
+    assert result.host_cycles() == [cycle - EDGE_LAGS_RTL_CYCLES[0] for cycle in EDGE_LAGS_RTL_CYCLES]
+
+
+# ----------------------------------------------------------------------------
 # Committed cases
 # ----------------------------------------------------------------------------
 

@@ -17,6 +17,14 @@ module nwl_tb;
   localparam int MAX_RESULTS    = 1 + 16 * 4;
   localparam int EXPECTED_LINES = 128;
 
+  // Record timing (interface section 5.3): replay cycles R of a candidate by
+  // its SSS decision and root, and the host out FIFO's words
+  localparam int FIFO_WORDS     = 16;
+  localparam int RECORD_WORDS   = 4;
+  localparam int REPLAY_INVALID = 1123;
+  localparam int REPLAY_VALID   = 2908;
+  localparam int REPLAY_ROOT_2  = 2;
+
   localparam logic [3:0] CMD_NONE    = 4'd0;
   localparam logic [3:0] CMD_CAPTURE = 4'd1;
   localparam logic [3:0] CMD_LOAD    = 4'd2;
@@ -425,6 +433,33 @@ module nwl_tb;
     m_axis_host_tready = ready;
   end
 
+  // Log of host out for the record timing check: tready in every cycle, and
+  // for each word the cycle in which it was first offered and the cycle in
+  // which it left (-1 while it has not, or when a core reset dropped it)
+  bit          ready_log [$];
+  longint      log_offer [$];
+  longint      log_leave [$];
+  logic [64:0] log_word [$];
+  bit          log_held = 1'b0;
+  longint      log_reset_cycle = -1;
+
+  always @(posedge clk) begin
+    if (ready_log.size() != cycle) fail("bench: host out log out of step with the cycle count");
+    ready_log.push_back(m_axis_host_tready === 1'b1);
+    if (rst_n !== 1'b1) log_reset_cycle = cycle;
+    if (m_axis_host_tvalid === 1'b1) begin
+      if (!log_held) begin
+        log_offer.push_back(cycle);
+        log_leave.push_back(-1);
+        log_word.push_back({m_axis_host_tlast, m_axis_host_tdata});
+      end
+      log_held = m_axis_host_tready !== 1'b1;
+      if (!log_held) log_leave[log_leave.size() - 1] = cycle;
+    end else begin
+      log_held = 1'b0;
+    end
+  end
+
   logic [64:0] received [$];
 
   // Collects count words from host out into received
@@ -688,6 +723,8 @@ module nwl_tb;
   logic [39:0] case_capture [0:WORDS-1];
   logic [64:0] case_config [0:3];
   logic [67:0] case_expected [0:EXPECTED_LINES-1];
+  logic [32:0] case_leave [0:EXPECTED_LINES-1];
+  bit          case_timed = 1'b0;
   logic [63:0] case_word;
   int          case_words;
   int          case_cycles;
@@ -741,6 +778,19 @@ module nwl_tb;
         fail($sformatf("case %s: expected.hex has not %0d lines", name, case_words));
         return;
       end
+    end
+    // Cycles in which the model's results leave host out with tready high
+    case_timed = file_exists({folder, "cycles.hex"});
+    if (case_timed) begin
+      foreach (case_leave[i]) case_leave[i] = {1'b1, 32'd0};
+      $readmemh({folder, "cycles.hex"}, case_leave);
+      for (int i = 0; i < EXPECTED_LINES; i++) begin
+        if ((case_leave[i][32] === 1'b0) != (i < case_words)) begin
+          fail($sformatf("case %s: cycles.hex has not %0d lines", name, case_words));
+          return;
+        end
+      end
+      if (case_leave[0][31:0] != 0) fail($sformatf("case %s: cycles.hex does not start at 0", name));
     end
     for (int i = 0; i < WORDS; i++) begin
       host_words[i] = case_capture[i][38:0];
@@ -805,6 +855,123 @@ module nwl_tb;
   endtask
 
   // ===========================================================================
+  // Record timing
+  // ===========================================================================
+
+  // Replay cycles R of a candidate by the interface's table, from the fields
+  // of its record, whose word 0 is host out word first of the log
+  function automatic int table_replay(input int first);
+    if (!log_word[first + 1][55]) return REPLAY_INVALID;
+    return REPLAY_VALID + (log_word[first][51:50] == 2'd2 ? REPLAY_ROOT_2 : 0);
+  endfunction
+
+  // Replay cycles R of candidate c from the model's cycles.hex: with tready
+  // high, word 0 of candidate 0 leaves R cycles after the search record, and
+  // word 0 of candidate c R + 3 cycles after word 0 of candidate c - 1
+  function automatic int model_replay(input int c);
+    if (c == 0) return int'(case_leave[1][31:0]);
+    return int'(case_leave[4 * c + 1][31:0]) - int'(case_leave[4 * c - 3][31:0]) - 3;
+  endfunction
+
+  // Words of the FIFO held in cycle e: written before e and not left before e
+  function automatic int held_words(input longint write [$], input int base, input longint e);
+    int held;
+    held = 0;
+    for (int k = 0; k < write.size(); k++) begin
+      if (write[k] < e && (log_leave[base + k] < 0 || e <= log_leave[base + k])) held++;
+    end
+    return held;
+  endfunction
+
+  // Checks the cycle in which each word of the last search's results was
+  // offered and left host out against interface section 5.3. The search
+  // record, written to an empty FIFO, is offered from the cycle after its
+  // write. Each candidate's record is written R cycles after the previous
+  // record's last word, or, if fewer than four FIFO words are free two cycles
+  // before that, two cycles after the first cycle in which four are. A word is
+  // offered from the cycle after its write, two cycles after it when the word
+  // ahead leaves in the cycle of its write, or from the cycle after the word
+  // ahead leaves, and leaves in the first cycle from then on with tready high.
+  // Only records whose four words have left are checked.
+  function automatic void check_record_timing(input string label);
+    int     s;
+    int     count;
+    int     checked;
+    int     replay;
+    longint waited;
+    longint write [$];
+    longint e;
+    longint offer;
+    longint leave;
+    longint ahead;
+
+    s = -1;
+    for (int i = log_word.size() - 1; i >= 0 && s < 0; i--) begin
+      if (log_word[i][63:56] == 8'h01) s = i;
+    end
+    if (s < 0 || log_leave[s] < 0) begin
+      fail($sformatf("%s: record timing: no search record left host out", label));
+      return;
+    end
+    for (int i = 0; i < s; i++) begin
+      if (log_leave[i] >= log_offer[s] - 2 ||
+          (log_leave[i] < 0 && !(log_reset_cycle > log_offer[i] && log_reset_cycle < log_offer[s]))) begin
+        fail($sformatf("%s: record timing: host out word %0d of an earlier operation still held", label, i));
+        return;
+      end
+    end
+
+    // Writes: the search record, then the records in order
+    count  = int'(log_word[s][55:51]);
+    waited = 0;
+    write.push_back(log_offer[s] - 1);
+    for (int c = 0; c < count; c++) begin
+      int first;
+      first = s + 1 + RECORD_WORDS * c;
+      if (first + RECORD_WORDS > log_word.size() || log_leave[first + RECORD_WORDS - 1] < 0) break;
+      replay = table_replay(first);
+      if (case_timed && 4 * c + 1 < case_words) begin
+        if (model_replay(c) != replay) begin
+          fail($sformatf("%s: record timing: candidate %0d replays in %0d cycles in the model, %0d by the table for its record (%016h %016h)",
+                         label, c, model_replay(c), replay, log_word[first][63:0], log_word[first + 1][63:0]));
+          return;
+        end
+      end
+      e = write[write.size() - 1] + replay - 2;
+      while (FIFO_WORDS - held_words(write, s, e) < RECORD_WORDS) begin
+        e++;
+        waited++;
+        if (e > cycle) begin
+          fail($sformatf("%s: record timing: candidate %0d never finds four free FIFO words", label, c));
+          return;
+        end
+      end
+      for (int k = 0; k < RECORD_WORDS; k++) write.push_back(e + 2 + k);
+    end
+
+    // Passage through the FIFO, word by word
+    for (int k = 0; k < write.size(); k++) begin
+      if (k == 0) begin
+        offer = write[k] + 1;
+      end else begin
+        ahead = log_leave[s + k - 1];
+        offer = ahead < write[k] ? write[k] + 1 : ahead == write[k] ? write[k] + 2 : ahead + 1;
+      end
+      leave = offer;
+      while (leave < ready_log.size() && !ready_log[leave]) leave++;
+      if (log_offer[s + k] != offer || log_leave[s + k] != leave) begin
+        fail($sformatf("%s: record timing: result word %0d (%s) offered in cycle %0d and left in cycle %0d, interface 5.3 gives %0d and %0d (search record written in cycle %0d)",
+                       label, k, k == 0 ? "search record" : $sformatf("candidate %0d word %0d", (k - 1) / RECORD_WORDS,
+                       (k - 1) % RECORD_WORDS), log_offer[s + k], log_leave[s + k], offer, leave, write[0]));
+        return;
+      end
+    end
+    checked = (write.size() - 1) / RECORD_WORDS;
+    note($sformatf("%s: record timing of %0d candidates as interface 5.3 gives (%0s, %0d cycles waited for FIFO space)",
+                   label, checked, case_timed ? "replay cycles from the model" : "replay cycles from the table", waited));
+  endfunction
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
 
@@ -865,6 +1032,7 @@ module nwl_tb;
     if (int'(received[0][47:32]) > SEARCH_LIMIT) fail("search cycle count over the limit");
     check_record_fields("results", expected.size());
     compare_results(expected, "results");
+    check_record_timing("results");
 
     expect_silence(500, "after the results");
     read_status(status);
@@ -986,6 +1154,7 @@ module nwl_tb;
     read_status(status);
     check_status(status, STATE_REPLAY, 16, -1, "during replay");
     collect(4, 20000, "first candidate record");
+    check_record_timing("first candidate record");
 
     // Core reset while host out holds a word
     ready_hold = 1'b1;
@@ -1098,6 +1267,7 @@ module nwl_tb;
       case_results(count, expected);
       compare_results(expected, "results after a ring reset");
     end
+    check_record_timing("results after a ring reset");
     reference = received;
     read_status(status);
     check_status(status, STATE_IDLE, 16, 1, "after the first search");
@@ -1121,6 +1291,7 @@ module nwl_tb;
 
     collect(1 + 4 * count, 40000 + 8000 * count, "results after the second ring reset");
     compare_results(reference, "results after the second ring reset");
+    check_record_timing("results after the second ring reset");
     read_status(status);
     check_status(status, STATE_IDLE, 16, 2, "after the second search");
 
@@ -1252,6 +1423,7 @@ module nwl_tb;
       case_results(count, expected);
       compare_results(expected, "results under back-pressure");
     end
+    check_record_timing("results under back-pressure");
     ready_pct = 100;
     expect_silence(500, "after the results");
     read_status(status);
