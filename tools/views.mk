@@ -10,9 +10,9 @@ VIEWS_WORK    := $(BUILD)/h_views
 VIEWS_STAMPS  := $(VIEWS_WORK)/stamps
 VIEWS_THREADS := 4
 
-VIEWS_DB_nwl      := $(ROUTE_DIR)/13_route.odb
+VIEWS_DB_nwl      := $(ROUTE_DIR)/14_hold.odb
 VIEWS_GDS_nwl     := $(ROUTE_DIR)/nwl.gds
-VIEWS_DEF_nwl     := $(ROUTE_DIR)/13_route.def
+VIEWS_DEF_nwl     := $(ROUTE_DIR)/14_hold.def
 VIEWS_DB_nwl_eco  := $(BUILD)/eco/14_eco.odb
 VIEWS_GDS_nwl_eco ?= $(BUILD)/eco/nwl_eco.gds
 VIEWS_DEF_nwl_eco := $(BUILD)/eco/14_eco.def
