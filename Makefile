@@ -19,7 +19,7 @@ include tools/views.mk
 RTL_FILES ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 .PHONY: all synth floorplan macros pins taps pdn scan_swap global_place scan_stitch spares place picture \
-        cts global_route route gds layout check-floorplan check-floorplan-bad ci-flow early bench signoff clean FORCE
+        cts global_route route hold gds layout check-floorplan check-floorplan-bad ci-flow early bench signoff clean FORCE
 all: layout check-floorplan
 
 #------------------------------------------------------------------------------
@@ -30,8 +30,10 @@ all: layout check-floorplan
 # that is already built from the same files.
 sum = $(firstword $(shell (echo "$(1)"; cat $(2) /dev/null) | sha256sum))
 
-# Settings of the stages from the clock tree on rebuild only those stages
+# Settings from the clock tree on rebuild only the stages from there, and
+# those of the hold repair only that stage
 PLACE_SETTINGS := $(firstword $(shell sed '/^\# Clock tree$$/,$$d' flow/settings.tcl | sha256sum))
+ROUTE_SETTINGS := $(firstword $(shell sed '/^\# Hold repair on routed wires$$/,$$d' flow/settings.tcl | sha256sum))
 
 COMMON      := flow/common.tcl constraints/nwl_func.sdc
 SUM_synth        := $(call sum,$(TOOL_VERSIONS) $(PLACE_SETTINGS) $(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk tools/run_stage.tcl $(COMMON))
@@ -45,10 +47,11 @@ SUM_global_place := $(call sum,$(SUM_scan_swap),flow/global_place.tcl)
 SUM_scan_stitch  := $(call sum,$(SUM_global_place),flow/scan_stitch.tcl flow/scan_rules.tcl)
 SUM_spares       := $(call sum,$(SUM_scan_stitch),flow/spares.tcl)
 SUM_detail_place := $(call sum,$(SUM_spares),flow/detail_place.tcl tools/hooks/detail_place.tcl)
-SUM_cts          := $(call sum,$(SUM_detail_place),flow/settings.tcl flow/cts.tcl flow/clock_nets.tcl flow/scan_rules.tcl tools/route.mk tools/hooks/cts.tcl)
+SUM_cts          := $(call sum,$(SUM_detail_place) $(ROUTE_SETTINGS),flow/cts.tcl flow/clock_nets.tcl flow/scan_rules.tcl tools/route.mk tools/hooks/cts.tcl)
 SUM_global_route := $(call sum,$(SUM_cts),flow/global_route.tcl tools/hooks/global_route.tcl)
 SUM_detail_route := $(call sum,$(SUM_global_route),flow/detail_route.tcl tools/hooks/detail_route.tcl)
-SUM_gds          := $(call sum,$(SUM_detail_route),flow/gds.py flow/routed_picture.tcl)
+SUM_hold         := $(call sum,$(SUM_detail_route),flow/settings.tcl flow/hold.tcl tools/hooks/hold.tcl)
+SUM_gds          := $(call sum,$(SUM_hold),flow/gds.py flow/routed_picture.tcl)
 
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -104,6 +107,7 @@ $(PLACE_DIR)/10_place.odb: $(STAMP_DIR)/detail_place.sum | $(PLACE_DIR)/9_spares
 cts:          $(ROUTE_DIR)/11_cts.odb
 global_route: $(ROUTE_DIR)/12_global_route.odb
 route:        $(ROUTE_DIR)/13_route.odb
+hold:         $(ROUTE_DIR)/14_hold.odb
 
 $(ROUTE_DIR)/11_cts.odb: $(STAMP_DIR)/cts.sum | $(PLACE_DIR)/10_place.odb
 	$(call run_route,cts)
@@ -115,11 +119,16 @@ $(ROUTE_DIR)/13_route.odb: $(STAMP_DIR)/detail_route.sum | $(ROUTE_DIR)/12_globa
 	$(call run_route,detail_route)
 	@tail -1 $(ROUTE_DIR)/stages.log
 
+# Hold repair on the routed wires gives the base's final database
+$(ROUTE_DIR)/14_hold.odb: $(STAMP_DIR)/hold.sum | $(ROUTE_DIR)/13_route.odb
+	$(call run_route,hold)
+	@tail -2 $(ROUTE_DIR)/stages.log
+
 #------------------------------------------------------------------------------
 # GDS and the routed picture
 #------------------------------------------------------------------------------
 gds: $(ROUTE_DIR)/nwl.gds $(ROUTE_DIR)/routed.png
-$(ROUTE_DIR)/nwl.gds: $(STAMP_DIR)/gds.sum | $(ROUTE_DIR)/13_route.odb
+$(ROUTE_DIR)/nwl.gds: $(STAMP_DIR)/gds.sum | $(ROUTE_DIR)/14_hold.odb
 	$(run_gds)
 $(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/nwl.gds
 	$(run_routed_picture)
@@ -143,7 +152,7 @@ define gds_merge
 endef
 
 define run_gds
-	$(call gds_merge,$(ROUTE_DIR)/13_route.def,$(ROUTE_DIR)/nwl.gds,$(ROUTE_DIR)/gds.log)
+	$(call gds_merge,$(ROUTE_DIR)/14_hold.def,$(ROUTE_DIR)/nwl.gds,$(ROUTE_DIR)/gds.log)
 endef
 
 picture: $(PLACE_DIR)/placed.png
@@ -184,7 +193,7 @@ ECO_COPIED := $(RTL_FILES) $(sort $(wildcard rtl/macros/*.v tb/*.sv tb/cells/*.v
 # synthesis only the RTL, and the edits the routed base
 SUM_eco_rtl   := $(call sum,eco_rtl $(ECO_COPIED),eco/nwl_eco.patch $(ECO_COPIED))
 SUM_eco_synth := $(call sum,eco_synth $(RTL_FILES) $(TOOL_VERSIONS),eco/nwl_eco.patch $(RTL_FILES) tools/synth.tcl tools/eco_synth.tcl tools/tools.mk flow/settings.tcl $(COMMON))
-SUM_eco_edits := $(call sum,$(SUM_eco_synth) $(SUM_detail_route) $(ECO_LIBS),eco/eco_cone.py)
+SUM_eco_edits := $(call sum,$(SUM_eco_synth) $(SUM_hold) $(ECO_LIBS),eco/eco_cone.py)
 SUM_eco_stage := $(call sum,$(SUM_eco_edits),eco/eco.tcl tools/hooks/eco.tcl tools/eco.mk flow/settings.tcl flow/common.tcl)
 SUM_eco_gds   := $(call sum,$(SUM_eco_stage),flow/gds.py)
 
@@ -215,11 +224,11 @@ $(ECO_DIR)/synth/nwl.v: $(ECO_STAMPS)/eco_synth.sum | $(ECO_DIR)/rtl/nwl_peak_li
 	$(run_eco_synthesis)
 
 # Edits of the routed netlist, from the two syntheses and the routed netlist
-$(ECO_DIR)/edits.tcl: $(ECO_STAMPS)/eco_edits.sum | $(ECO_DIR)/synth/nwl.v $(ECO_BASE)/route/13_route.odb
+$(ECO_DIR)/edits.tcl: $(ECO_STAMPS)/eco_edits.sum | $(ECO_DIR)/synth/nwl.v $(ECO_BASE)/route/14_hold.odb
 	@mkdir -p $(ECO_DIR)/base
-	cp $(ECO_BASE)/synth/nwl.v $(ECO_BASE)/route/13_route.odb $(ECO_BASE)/route/13_route.v $(ECO_DIR)/base/
+	cp $(ECO_BASE)/synth/nwl.v $(ECO_BASE)/route/14_hold.odb $(ECO_BASE)/route/14_hold.v $(ECO_DIR)/base/
 	python3 eco/eco_cone.py --base $(ECO_DIR)/base/nwl.v --eco $(ECO_DIR)/synth/nwl.v \
-	    --routed $(ECO_DIR)/base/13_route.v --lef $(LEF_FILES) --lib $(ECO_LIBS) --out $@
+	    --routed $(ECO_DIR)/base/14_hold.v --lef $(LEF_FILES) --lib $(ECO_LIBS) --out $@
 
 eco: $(ECO_DIR)/14_eco.odb
 $(ECO_DIR)/14_eco.odb: $(ECO_STAMPS)/eco_stage.sum | $(ECO_DIR)/edits.tcl
@@ -239,7 +248,7 @@ REV_DIR   := $(ECO_DIR)
 REV_STAGE := 14_eco
 else
 REV_DIR   := $(ROUTE_DIR)
-REV_STAGE := 13_route
+REV_STAGE := 14_hold
 endif
 REV_DB        := $(REV_DIR)/$(REV_STAGE)
 CHECK_DIR     := $(BUILD)/checks/$(REV)
@@ -309,44 +318,76 @@ own-checks-%:
 	grep -E "^== |^FAIL|^MISS|passed|misses|port buffers|feed_points|frozen:" $(BUILD)/own_checks_$*.log; exit $$status
 
 # Everything from the committed files to GDS for both revisions, the views,
-# the own checks, then a sign-off run of each revision, and the checks that
-# read sign-off's reports (SIGNOFF_ARGS=--record writes runs/signoff.csv; a
-# release run, --release, must be a run of its own). Sign-off runs even when
-# an own check fails, and make then fails.
+# the own checks, then the sign-off runs of SIGNOFF_STEPS one after the other:
+# a record of each revision (--record writes runs/signoff.csv), then its
+# release run (--release), which compares its figures with that record. Each
+# run is followed by the checks that read its reports, and the views are
+# checked last. Every step runs even when one before it fails, and make then
+# fails.
 #
-# Each sign-off run holds up to 22 GB in its own process during DRC, so two
-# side by side overran 47 GB (run 010). They run one after the other unless
-# SIGNOFF_TOGETHER=1.
-#
-# SIGNOFF_ARGS applies to every run, SIGNOFF_ARGS_<revision> to one (a
-# revision's first record and another's release bars in one make), and
-# SIGNOFF_REVISIONS sets which revisions sign-off runs, in that order.
-SIGNOFF_ARGS     ?=
-$(foreach r,$(REVISIONS),$(eval SIGNOFF_ARGS_$(r) ?=))
-SIGNOFF_REVISIONS ?= $(REVISIONS)
-close := )
-SIGNOFF_TOGETHER ?= 0
-SIGNOFF_CORES    ?= $(if $(filter 1,$(SIGNOFF_TOGETHER)),7,14)
+# Each sign-off run holds up to 23 GB in its own process, so two side by side
+# overran 47 GB (run 010), and each takes about three hours. The steps can be
+# run one at a time as make signoff-record-REV and make signoff-release-REV.
+SIGNOFF_CORES ?= 14
+SIGNOFF_STEPS ?= $(addprefix record-,$(REVISIONS)) $(addprefix release-,$(REVISIONS))
+SIGNOFF_ARGS  ?=
 
 signoff: layout eco-layout views
-	@mkdir -p $(BUILD)/signoff
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	    for rev in $(SIGNOFF_REVISIONS); do \
-	        case $$rev in $(foreach r,$(REVISIONS),$(r)$(close) extra="$(SIGNOFF_ARGS_$(r))";;) esac; \
-	        $(SIGNOFF) run signoff/$$rev.toml --out $(BUILD)/signoff/$$rev -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $$extra \
-	            > $(BUILD)/signoff_$$rev.log 2>&1 $(if $(filter 1,$(SIGNOFF_TOGETHER)),&,|| status=1;) \
-	    done; \
-	    for run in $$(jobs -p); do wait $$run || status=1; done; \
-	    for rev in $(SIGNOFF_REVISIONS); do grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff_$$rev.log || { echo "$$rev: no verdict"; status=1; }; done; \
-	    $(MAKE) --no-print-directory -j2 $(addprefix after-signoff-,$(SIGNOFF_REVISIONS)) || status=1; \
+	    for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory signoff-$$step || status=1; done; \
 	    $(MAKE) --no-print-directory views-check > $(BUILD)/views_check.log 2>&1 || { echo "FAIL  views-check"; status=1; }; \
 	    grep -E "^(MISS|FAIL|pass|views)" $(BUILD)/views_check.log | tail -20; exit $$status
 
+# One sign-off run of a revision into build/signoff/REV, then the checks that
+# read its reports; $(1) revision, $(2) arguments
+define signoff_revision
+	@mkdir -p $(BUILD)/signoff
+	@echo "sign-off $(1) $(strip $(2)): $$(date +%H:%M)"
+	@status=0; $(SIGNOFF) run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_CORES) $(2) \
+	    > $(BUILD)/signoff_$(1).log 2>&1 || status=1; \
+	    grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff_$(1).log || { echo "$(1): no verdict"; status=1; }; \
+	    $(MAKE) --no-print-directory after-signoff-$(1) || status=1; exit $$status
+endef
+
+signoff-record-%: layout eco-layout
+	$(call signoff_revision,$*,--record)
+
+signoff-release-%: layout eco-layout
+	$(call signoff_revision,$*,--release)
+
+signoff-run-%: layout eco-layout
+	$(call signoff_revision,$*,$(SIGNOFF_ARGS))
+
 # Checks that read a revision's sign-off reports
 after-signoff-%:
-	@$(MAKE) --no-print-directory REV=$* loop-slack > $(BUILD)/after_signoff_$*.log 2>&1 \
-	    || { tail -5 $(BUILD)/after_signoff_$*.log; echo "FAIL  $* loop-slack"; exit 1; }
-	@grep -E "peak list" $(BUILD)/after_signoff_$*.log | sed "s/^/$* /"
+	@status=0; for check in loop-slack hold-margin; do \
+	    $(MAKE) --no-print-directory REV=$* $$check > $(BUILD)/after_signoff_$*_$$check.log 2>&1 \
+	        || { tail -5 $(BUILD)/after_signoff_$*_$$check.log; echo "FAIL  $* $$check"; status=1; }; \
+	done; grep -hE "peak list|^hold margin" $(BUILD)/after_signoff_$*_*.log | sed "s/^/$* /"; exit $$status
+
+# Every hold endpoint at FF, in both modes, against the block's own margin
+# (specification 20.3), from sign-off's timing of the revision
+HOLD_MARGIN_PS := 10
+HOLD_MARGIN     = python3 scripts/hold_margin.py --limit $(HOLD_MARGIN_PS)
+
+hold-margin:
+	@$(HOLD_MARGIN) $(BUILD)/signoff/$(REV)
+
+# The check must fail on sign-off's timing facts with one endpoint's slack
+# cut under the margin, and on facts cut short
+hold-margin-bad:
+	@rm -rf $(CHECK_DIR)/hold_margin_bad && mkdir -p $(CHECK_DIR)/hold_margin_bad
+	@for mode in func shift; do mkdir -p $(CHECK_DIR)/hold_margin_bad/under/timing/$$mode/FF $(CHECK_DIR)/hold_margin_bad/cut/timing/$$mode/FF; \
+	    cp $(BUILD)/signoff/$(REV)/timing/$$mode/FF/sta.tsv $(CHECK_DIR)/hold_margin_bad/cut/timing/$$mode/FF/; \
+	    python3 tests/cases/hold_margin_bad/under.py $(BUILD)/signoff/$(REV)/timing/$$mode/FF/sta.tsv \
+	        > $(CHECK_DIR)/hold_margin_bad/under/timing/$$mode/FF/sta.tsv || exit 1; done
+	@sed -i '/^worst\tmin/d' $(CHECK_DIR)/hold_margin_bad/cut/timing/shift/FF/sta.tsv
+	@if $(HOLD_MARGIN) $(CHECK_DIR)/hold_margin_bad/under > $(CHECK_DIR)/hold_margin_bad/under.rpt; then \
+	    echo "hold margin check passed an endpoint under the margin"; exit 1; fi
+	@grep -E "^MISS" $(CHECK_DIR)/hold_margin_bad/under.rpt
+	@if $(HOLD_MARGIN) $(CHECK_DIR)/hold_margin_bad/cut > $(CHECK_DIR)/hold_margin_bad/cut.rpt 2>&1; then \
+	    echo "hold margin check passed timing facts cut short"; exit 1; fi
+	@grep -E "^FAIL" $(CHECK_DIR)/hold_margin_bad/cut.rpt
 
 # Worst endpoints by path group, from sign-off's reports of the revision and a
 # timing session on sign-off's parasitics, one corner a session; the peak
@@ -379,7 +420,7 @@ loop-slack-bad:
 	@if python3 scripts/loop_slack.py tests/cases/loop_slack_bad/worst_paths.txt; then echo "loop slack check passed a miss"; exit 1; fi
 
 # Macros and supply grid of the ECO revision against the routed base
-FROZEN_CHECK = python3 scripts/check_frozen.py --start $(ROUTE_DIR)/13_route.def --final $(ECO_DIR)/14_eco.def
+FROZEN_CHECK = python3 scripts/check_frozen.py --start $(ROUTE_DIR)/14_hold.def --final $(ECO_DIR)/14_eco.def
 
 frozen-check: $(ECO_DIR)/14_eco.odb
 	@$(FROZEN_CHECK)
@@ -393,8 +434,8 @@ frozen-check-bad: $(ECO_DIR)/14_eco.odb
 
 # The feed points of the sign-off configurations against the routed DEF's straps
 FEED_TOML := signoff/nwl.common.toml
-feed-points: $(ROUTE_DIR)/13_route.odb
-	python3 scripts/feed_points.py $(ROUTE_DIR)/13_route.def --toml $(FEED_TOML) --write
+feed-points: $(ROUTE_DIR)/14_hold.odb
+	python3 scripts/feed_points.py $(ROUTE_DIR)/14_hold.def --toml $(FEED_TOML) --write
 
 feed-points-check: $(REV_DB).odb
 	python3 scripts/feed_points.py $(REV_DB).def --toml $(FEED_TOML)
@@ -525,19 +566,19 @@ check-port-buffers-bad: $(REV_DB).odb
 # feed points of the routed DEF. Sign-off's ir check is the figure that counts.
 IR_POWERS ?= $(BUILD)/signoff/nwl/power/instances.tsv
 
-ir-estimate: $(ROUTE_DIR)/13_route.odb
+ir-estimate: $(ROUTE_DIR)/14_hold.odb
 	@test -f $(IR_POWERS) || { echo "no power table $(IR_POWERS): run the sign-off power check first"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/ir_estimate
-	python3 scripts/feed_points.py $(ROUTE_DIR)/13_route.def --vsrc VDD 0.7 $(CHECK_DIR)/ir_estimate/VDD.loc > /dev/null
-	python3 scripts/feed_points.py $(ROUTE_DIR)/13_route.def --vsrc VSS 0 $(CHECK_DIR)/ir_estimate/VSS.loc > /dev/null
+	python3 scripts/feed_points.py $(ROUTE_DIR)/14_hold.def --vsrc VDD 0.7 $(CHECK_DIR)/ir_estimate/VDD.loc > /dev/null
+	python3 scripts/feed_points.py $(ROUTE_DIR)/14_hold.def --vsrc VSS 0 $(CHECK_DIR)/ir_estimate/VSS.loc > /dev/null
 	@$(FLOW_ENV) NWL_PLACE_DIR=$(CURDIR)/$(CHECK_DIR)/ir_estimate NWL_ROUTE_DIR=$(CURDIR)/$(CHECK_DIR)/ir_estimate \
-	    NWL_IR_DB=$(CURDIR)/$(ROUTE_DIR)/13_route.odb NWL_IR_POWERS=$(abspath $(IR_POWERS)) \
+	    NWL_IR_DB=$(CURDIR)/$(ROUTE_DIR)/14_hold.odb NWL_IR_POWERS=$(abspath $(IR_POWERS)) \
 	    NWL_IR_VSRC_VDD=$(CURDIR)/$(CHECK_DIR)/ir_estimate/VDD.loc NWL_IR_VSRC_VSS=$(CURDIR)/$(CHECK_DIR)/ir_estimate/VSS.loc \
 	    $(LAYOUT_SCRIPT) tools/ir_estimate.tcl > $(CHECK_DIR)/ir_estimate/ir_estimate.log 2>&1 \
 	    || { tail -20 $(CHECK_DIR)/ir_estimate/ir_estimate.log; exit 1; }
 	@cat $(CHECK_DIR)/ir_estimate/ir_estimate.rpt
 
-.PHONY: scan-flush-enable-bad own-checks frozen-check frozen-check-bad worst-paths worst-paths-bad loop-slack loop-slack-bad feed-points feed-points-check feed-points-check-bad ir-estimate check-port-buffers check-port-buffers-bad scan-flush scan-flush-bad xcheck xcheck-bad check-targets check-targets-bad check-targets-bad-run
+.PHONY: hold-margin hold-margin-bad scan-flush-enable-bad own-checks frozen-check frozen-check-bad worst-paths worst-paths-bad loop-slack loop-slack-bad feed-points feed-points-check feed-points-check-bad ir-estimate check-port-buffers check-port-buffers-bad scan-flush scan-flush-bad xcheck xcheck-bad check-targets check-targets-bad check-targets-bad-run
 
 #------------------------------------------------------------------------------
 # Cells by unit

@@ -6,7 +6,7 @@ source $::env(NWL_ROOT)/flow/common.tcl
 set_thread_count $::env(NWL_THREADS)
 set ::clock_tree_built 1
 set eco_dir $::env(NWL_ROUTE_DIR)
-open_route_stage $::env(NWL_ECO_BASE) 13_route
+open_route_stage $::env(NWL_ECO_BASE) 14_hold
 set_propagated_clock [all_clocks]
 source $root_dir/flow/clock_nets.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
@@ -15,6 +15,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
 # gate's place; beyond it a new cell is placed there
 set spare_reach    25.0
 set default_master {XNOR2 XNOR2x1_ASAP7_75t_L AND2 AND2x2_ASAP7_75t_L}
+set eco_hold_margin 12.0
 
 source $::env(NWL_ECO_EDITS)
 
@@ -37,7 +38,7 @@ proc window_slack {scene} {
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_checks -path_delay max -scenes ss -group_path_count 10 > $eco_dir/base_paths_ss.rpt
-stage_report 13_route_base [dict create window_slack_ss_ps [window_slack ss]]
+stage_report 14_hold_base [dict create window_slack_ss_ps [window_slack ss]]
 
 set base_places [dict create]
 set base_masters [dict create]
@@ -310,10 +311,9 @@ while {[llength $work]} {
 # Unchanged nets keep their extracted parasitics and the edited ones are
 # estimated, so only the ECO's own paths miss. The copied gates and the spares
 # are sized and buffered like any other, and the wide window nets get buffers.
-# Hold is repaired just under a zero margin: the routed base keeps less than
-# the flow's margin in places, and at zero the repair pads every endpoint
-# that meets narrowly (80 buffers in the first rehearsal), none of them the
-# ECO's. Only paths that the ECO made too short get buffers.
+# The routed base leaves at least 13 ps of hold at FF on every endpoint. Hold
+# is repaired to 12 ps on ends under it only, so only paths that the ECO made
+# short get cells, and they keep the block's 10 ps at sign-off.
 # The copied bounds and the spares come at drive 1; the window bits each load
 # 15 to 60 pins. Drivers of the ECO's wide nets take their strongest twin up
 # to drive 4 before repair, which leaves ends that miss far alone.
@@ -348,7 +348,7 @@ dict for {name inst} $gate_inst {
 puts "ECO drivers strengthened: $strengthened"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin -0.1
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 set added {}
 set resized {}

@@ -6,7 +6,7 @@
 # s_axis_host_tvalid, joining its loads to the port, and must then fail.
 
 source $::env(NWL_ROOT)/flow/common.tcl
-set stage 13_route
+set stage 14_hold
 if {[info exists ::env(NWL_CHECK_STAGE)]} { set stage $::env(NWL_CHECK_STAGE) }
 open_route_stage $::env(NWL_CHECK_ROUTE) $stage
 

@@ -10,7 +10,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $route_dir/13_route.def
+read_def $route_dir/14_hold.def
 
 # The supply mesh would hide the signal wires, so it is left out
 foreach net [[ord::get_db_block] getNets] {

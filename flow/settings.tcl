@@ -187,3 +187,17 @@ set pin_column_spacing 0.072
 set route_end_iteration 64
 set filler_masters [concat {*}[lmap suffix {L SL R} { list FILLERxp5_ASAP7_75t_$suffix FILLER_ASAP7_75t_$suffix }]]
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+#------------------------------------------------------------------------------
+# Hold repair on routed wires
+#------------------------------------------------------------------------------
+# The block's own hold target is 10 ps at FF. Sign-off's timing reads logic
+# endpoints up to 3 ps lower than this stage, and the memories' pins up to
+# 6.2 ps lower (run 013), so the repair aims at 13 ps, and the memories'
+# clock pins carry 4 ps of hold uncertainty over the SDC's 8 ps
+# (specification 20.3).
+set routed_hold_target  10
+set routed_hold_margin  13
+set memory_hold_uncertainty 12
+set routed_setup_guard  30
+set hold_column_keepout 3.0

@@ -6,5 +6,5 @@ design  = "designs/nwl.json"
 # Layout hand-over
 [files]
 synth = "build/synth/nwl.v"
-def   = "build/route/13_route.def"
+def   = "build/route/14_hold.def"
 gds   = "build/route/nwl.gds"

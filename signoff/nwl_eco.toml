@@ -15,7 +15,7 @@ gds   = "build/eco/nwl_eco.gds"
 # The ECO stage removes the old window's gates, and legalization moves two
 # match gates beside its new cells (build/eco/eco_cells.rpt lists both)
 [frozen]
-start  = "build/route/13_route.def"
+start  = "build/route/14_hold.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "rebuffer4471", "_112127_", "_112124_", "rebuffer1394", "_112128_", "_112145_",
