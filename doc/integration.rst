@@ -214,19 +214,26 @@ sign-off's port slacks (section 12).
 7 Hold margin for flat chip timing
 ==================================
 
-At FF the block leaves +3.5 ps of hold inside it, at ``u_bank_0.u_macro/wd_in[1]`` (run
-008's sign-off, after the 8 ps uncertainty). 18 endpoints lie under 10 ps: 8 bank write
-data pins, 9 scan links and the input port ``s_axis_fe_tdata[9]``. The specification
-(section 20.3) takes this margin apart. Flat chip timing extracts and times the block's
-nets again. On the ten worst endpoints the flow's extraction and sign-off's differed by
--2.2 to +2.6 ps, and two timers differed by 1.1 ps at bank 0, so a flat run can read these
-endpoints a few ps lower and show small misses at the bank write data pins. The block was
-not repaired on its routed parasitics, and such a repair is the remedy if the chip's flat
-run shows them. The figures already take off the specification's hold uncertainty of 8 ps,
-and a larger uncertainty at the top comes off them.
+Inside the block every hold endpoint at FF leaves at least +10 ps in sign-off's timing,
+after the specification's 8 ps hold uncertainty, in both modes and on both clocks. The
+specification (section 20.3) derives the 10 ps from the loss that flat chip timing has
+shown inside ASAP7 blocks (up to 6 ps) and from the differences between two extractions
+(2.6 ps) and two timers (1.1 ps). The margin that each revision leaves is given in the next
+table (ps, FF, release 1.1).
 
-``nwl_eco`` leaves the same +3.5 ps at the same pin at sign-off (run 012), since the ECO
-touches no bank write path, and +4.3 ps on the layout tool's extraction.
+============  =========  ===============================================  ==========
+Revision      Worst      Endpoint                                         Run
+============  =========  ===============================================  ==========
+``nwl``       +12.0      ``u_halfband.g_component[0].odd_q[5]``, a scan   013
+                         link
+``nwl_eco``   pending    sign-off's timing of the ECO on the new base
+============  =========  ===============================================  ==========
+
+The chip's own hold uncertainty replaces the block's 8 ps. Any part of it over 8 ps comes
+off these figures, and so does a flat loss larger than 6 ps. A stage after detailed routing
+repairs hold on the routed wires (specification 20.3). Release 1.0 left +3.5 ps at
+``u_bank_0.u_macro/wd_in[1]`` and 18 endpoints under 10 ps, and needs the chip's flat run
+to show no miss there.
 
 8 Reset
 =======

@@ -645,7 +645,7 @@ that flops on the same clock leaf follow each other, which removes most of the h
 buffers that scan links between leaves would need. Every switching port has a buffer or inverter
 of its own; the stages after the tree put back any that the reorder or timing repair took
 away, and the routed stage fails on a port without one. Hold is repaired at FF with a margin of
-10 ps, setup at SS with a margin of 10 ps.
+10 ps, setup at SS with a margin of 10 ps, and hold once more on the routed wires (20.3).
 
 20.2 Clock figures
 ------------------
@@ -732,44 +732,91 @@ buffer for the memory).
 20.3 Hold margin at FF
 ----------------------
 
-Hold is repaired at FF with a 10 ps margin after the tree and again after global routing,
-on estimated wires, and not after detailed routing. Sign-off reads +3.5 ps at
-``u_bank_0.u_macro/wd_in[1]``, with the 8 ps uncertainty already taken off. That endpoint
-and ``u_bank_6.u_macro/wd_in[35]``, the flow's worst, are timed one factor at a time on run
-008's databases in the next table (ps, FF).
+Every hold endpoint at FF, in both modes and on both clocks, must leave at least +10 ps in
+sign-off's timing of the routed block, after the 8 ps hold uncertainty. The margin is the
+block's own and is held for flat chip timing, which extracts and times the block's nets
+again inside the chip. It is made up as the next table gives (ps).
 
-==============================================  =======  =======  =======  =======
-Session                                         Bank 0   Bank 6   Worst    Corners
-==============================================  =======  =======  =======  =======
-flow, global route estimate (stage 12)          +16.9    +18.9    +10.1    SS, FF
-flow, own extraction (stage 13)                 +5.5     +4.3     +4.3     SS, FF
-layout tool, sign-off's parasitics              +4.6     +6.9     +4.6     SS, FF
-layout tool, sign-off's parasitics              +4.6     +6.9     +4.6     FF
-OpenROAD, sign-off's parasitics, as sign-off    +3.5     +5.9     +3.5     FF
-==============================================  =======  =======  =======  =======
+==============================================  ======  ===========================================
+Part                                            Value   Source
+==============================================  ======  ===========================================
+flat timing inside the chip                     6.0     flat timing of ASAP7 blocks with the same
+                                                        tools has read hold inside a block 4 to
+                                                        6 ps worse than the block alone
+second extraction of the block's wires          2.6     the flow's extraction and sign-off's
+                                                        differed by -2.2 to +2.6 ps on the ten
+                                                        worst endpoints (run 008)
+second timer                                    1.1     two timers differed by 1.1 ps at bank 0 on
+                                                        the same parasitics (run 008)
+the chip's own hold uncertainty                 0.0     the figures are read after this
+                                                        specification's 8 ps, which the chip's
+                                                        uncertainty replaces; any excess over
+                                                        8 ps comes off the margin
+total, rounded up                               10.0
+==============================================  ======  ===========================================
 
-Most of the loss, 11.4 ps at bank 0, lies between the global route estimate, on which the
-last repair met its margin, and the routed wires. Every delay falls with the extracted
-wires. The tree down to ``clkbuf_leaf_3_clk`` falls by about 12 ps on both sides, the
-register's branch below it by 5.8 ps and the macro's by 2.8 ps, and the data path (the
-register's clock to output, an inverter and its wire) by 8.4 ps. The data therefore
-arrives 25.4 ps earlier, while the hold requirement falls by only 14.0 ps. The flow's own
-reading after detailed routing already shows the loss (+4.3 ps).
+Up to release 1.0 hold was repaired at FF with a 10 ps margin after the tree and after
+global routing, on estimated wires only. Sign-off then read +3.5 ps at
+``u_bank_0.u_macro/wd_in[1]``, with 18 endpoints under 10 ps (8 bank write data pins, 9 scan
+links from QN to SI and the input ``s_axis_fe_tdata[9]``). Most of the loss, 11.4 ps at
+bank 0, lies between the global route estimate and the routed wires (run 008). Every delay
+falls with the extracted wires, but the data path (the register's clock to output, an
+inverter and its wire) falls by 8.4 ps more than the hold requirement of the memory, whose
+clock buffer drives one large pin. The 10 ps repair margin therefore never reached the
+routed block.
 
-The remaining 0.8 ps lies in extraction and timer. The flow's extraction and sign-off's
-differ by -2.2 to +2.6 ps on the ten worst endpoints and swap the worst one. On the same
-inputs OpenROAD's timer, which sign-off runs, reads bank 0 1.1 ps lower than the layout
-tool, because it gives the macro's clock buffer (``clkbuf_macro_0``, 25 fF load) a slower
-edge. Loading both corners in one session changes nothing here, since the design has no
-generated or divided clock. The memories' typical views carry the SDC's 10% derate in both
-sessions, and every bank write check rests on the typical view's 50 ps hold time, so the
-bank figures are estimates.
+From release 1.1 a stage after detailed routing (``flow/hold.tcl``) repairs hold on the
+routed wires. It extracts them as sign-off does, with the platform's wire and via values,
+and reads the SPEF once for each corner. It then repairs hold at FF on the endpoints under
+its aim only, with setup at SS guarded at 30 ps. The new delay cells are placed alone,
+every other cell keeps its place, and a 3 um band in front of each memory's pin column is
+kept free of them, so that the M4 pin access of the banks is not crowded. Only the nets of
+new and resized cells are routed again. Clock tree, macros, supply grid and pins are not
+touched.
 
-At FF three endpoints lie below 6 ps, 18 below 10 ps and 120 below 12 ps. The 18 are bank
-write data pins (8), scan links from QN to SI (9), which sign-off also times in the
-functional mode, and one input port (``s_axis_fe_tdata[9]``). The block was not repaired
-on its routed parasitics. Such a repair is the remedy if flat chip timing shows a miss at
-these endpoints (integration notes, section 7).
+The aim allows for the difference between the stage's timing and sign-off's, measured on
+the same layout in run 013 (ps, FF). "Near the aim" means under 14 ps for logic and under
+18 ps for the memories' pins in the stage's timing.
+
+==============================================  ==================  ==================
+Endpoints                                       Sign-off lower by   Aim of the stage
+==============================================  ==================  ==================
+logic, every endpoint under 20 ps               up to 4.6           13
+logic, the 67 endpoints near the aim            up to 1.5
+memory pins, every pin under 20 ps              up to 6.2           17
+memory pins, the 21 near the aim                up to 4.5
+==============================================  ==================  ==================
+
+The largest logic differences lie at registers beside the banks (``u_capture.write_word_q``,
+which the stage reads at 17 ps), and the largest of all at the memories' pins, whose clock
+arrives through a buffer of its own with one large load. For the repair alone the
+memories' clock pins carry 12 ps of hold uncertainty in place of the SDC's 8 ps, which
+raises their aim to 17 ps. A first repair at 13 ps everywhere added 162 cells and left the
+memories' pins short at sign-off (+9.6 ps at ``u_bank_5.u_macro/wd_in[28]``, which the
+stage read at 13.3 ps).
+
+The repair of release 1.1 adds 211 buffers and resizes 6 cells (run 013). Sign-off's worst
+hold at FF by path group before and after it is given in the next table (ps, mode
+``func``; ``shift`` gives the same worst endpoints).
+
+=====================  ===============  ===============
+Group                  Release 1.0      Release 1.1
+=====================  ===============  ===============
+ports                  +9.7             +15.2
+bank reads and writes  +3.5             +12.7
+macro inputs           +10.2            +13.6
+peak list              +12.0            +14.0
+FFT                    +9.0             +12.7
+CFO                    +11.3            +13.2
+CRS                    +11.1            +13.2
+other                  +7.0             +12.0
+=====================  ===============  ===============
+
+The worst endpoint is now a scan link in the halfband filter
+(``u_halfband.g_component[0].odd_q[5]``, +12.0 ps). Setup at SS stays at +41.3 ps, and the
+stage's own figures for setup (+33.9 ps) and the peak list loop (+99.7 ps) are unchanged.
+The memories' typical views carry the SDC's 10% derate, and every bank write check rests
+on the typical view's 50 ps hold time, so the bank figures are estimates.
 
 21 Power grid
 =============

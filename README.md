@@ -92,9 +92,9 @@ rest on their typical-only views with a 10% derate and are estimates.
 | `make layout` | synthesized netlist, placed and routed database, GDS and pictures of `nwl` under `build/` |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
 | `make views` | hand-off views of both revisions under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
-| `make signoff` | everything above from the committed files, the own checks of both revisions, a `signoff run` of each revision one after the other (`build/signoff/nwl`, `build/signoff/nwl_eco`; `SIGNOFF_TOGETHER=1` runs them side by side, which needs more than 47 GB), then the checks that read sign-off's reports: the peak list loop (`loop-slack`, with `worst-paths`) and the views (`views-check`). `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`; a release run (`SIGNOFF_ARGS=--release`) compares with that record and must be a run of its own; `SIGNOFF_ARGS_nwl`, `SIGNOFF_ARGS_nwl_eco` and `SIGNOFF_REVISIONS` set one revision's arguments and which revisions run. Run 012 took 6 h 54 min with both release runs |
+| `make signoff` | everything above from the committed files, the own checks of both revisions, then four sign-off runs one after the other, each into `build/signoff/REV` and followed by the checks that read its reports (the peak list loop, `loop-slack`, and the block's hold margin, `hold-margin`): a record of `nwl` and of `nwl_eco` (`--record` writes their figures into `runs/signoff.csv`), then a release run of each (`--release`, which compares with that record); the views are checked last (`views-check`). Each run takes about three hours and holds up to 23 GB, so two never run side by side on a 47 GB machine. The same steps run one at a time as `make signoff-record-nwl`, `make signoff-record-nwl_eco`, `make signoff-release-nwl` and `make signoff-release-nwl_eco`, after `make own-checks views`; `SIGNOFF_STEPS` picks steps for `make signoff`, and `make signoff-run-REV SIGNOFF_ARGS=...` runs one with other arguments |
 | `make own-checks` | for each revision (`REV=nwl`, `REV=nwl_eco`): feed points against the routed straps (`feed-points-check`), a buffer on every switching port (`check-port-buffers`), scan shift through every chain with the scan enable's timing rule (`scan-flush`), the four-state reset run (`xcheck`), the targets that sign-off does not measure (`check-targets`); for `nwl_eco` also its macros and supply grid against the base (`frozen-check`), its proof against the patched RTL (`eco-equiv`) and its benches (`eco-bench`). Each check has a `-bad` case that must fail |
-| `make worst-paths`, `make loop-slack` | worst endpoints by path group from sign-off's reports and a timing session on sign-off's parasitics, and the loop's setup slack at SS against 60 ps |
+| `make worst-paths`, `make loop-slack`, `make hold-margin` | worst endpoints by path group from sign-off's reports and a timing session on sign-off's parasitics, the loop's setup slack at SS against 60 ps, and every hold endpoint at FF of both modes against the block's 10 ps (specification 20.3); `REV` picks the revision |
 | `make ir-estimate` | the layout tool's own static drop estimate, a design aid for the grid |
 | `make model` | the reference model's checks and the generated test cases |
 | `make unit-cells` | synthesized cells and registers by unit, from a second synthesis of the RTL that keeps every module boundary, for the table of specification section 24.1 (`build/size/`) |
