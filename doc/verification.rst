@@ -71,10 +71,13 @@ No.   Change                                          Answer
 22    reset bypass: ``scan_mode`` stuck at 1 at the   caught by ``reset_edges`` and ``core_reset``
       mode inverter, so a low ``rst_n`` resets the
       logic without the synchronizer
-12    FFT ``symbol_inverse_q`` reset value inverted   no difference at the ports (3.1), proof open
-18    halfband valid taken for every replay           no difference at the ports (3.1), proof open
-      destination
-98    FFT ``delay_64_wen_q`` stuck at 1               no difference at the ports (3.1), proof open
+12    FFT ``symbol_inverse_q`` reset value inverted   no difference at the ports (3.1); proof
+                                                      open: the unit proof gave no answer (3.3)
+18    halfband valid taken for every replay           no difference at the ports (3.1); proof
+      destination                                     open: the unit's outputs differ, so a unit
+                                                      proof cannot answer (3.3)
+98    FFT ``delay_64_wen_q`` stuck at 1               no difference at the ports (3.1); proof
+                                                      open: the unit proof gave no answer (3.3)
 107   sequencer ``flush_valid`` high in every cycle   caught by the record timing check
       out of reset                                    (interface 5.3): seven runs fail,
                                                       sign-off names ``gain_step`` (3.2)
@@ -183,7 +186,108 @@ Each of the three mutants holds a difference in registers for as long as the sym
 window that carries it, and shows none at the ports only because of how the sequencer
 orders windows. A proof from reset therefore needs a relation that ties those registers to
 the tags and positions that travel with them, which the equivalence search did not find
-for mutant 12. The three stay open until such a proof passes.
+for mutant 12.
+
+``scripts/mutant_unit_proof.py`` is a second method: a proof on a unit of the block, with
+the RTL on both sides. It copies the RTL twice, applies the patch to one copy, reads each
+copy whole with Yosys (``read_slang``) and cuts the unit out of ``nwl`` in each: the named
+instances with the top-level logic that drives their inputs. A miter compares in every
+cycle every signal that leaves the unit, to the rest of the block or to a port. Every
+signal that enters the unit is a free input, the same for both copies, in every cycle.
+``rst`` is forced high in the first cycle and is free after it, so a core reset may come
+at any time, and ``scan_en`` is 0. Every register and every word of a macro starts from a
+free value that is the same in both copies. The macros are the project's models in
+``rtl/macros/`` on both sides, so mutant 98's write enable reaches the model of the 64 x
+64 register file (``fakeregfile_64x64``). Each clock gate is an enable on the registers it
+clocks, and an ``x`` of the RTL is 0 on both sides. ABC's ``dprove``, without retiming,
+answers on the AIGER of the miter: BMC to 40 cycles, then signal correspondence,
+induction, interpolation and PDR, on one thread, within 2,400 s and 10 GB of address
+space. The script exits 0 only on a pass. It writes the verdict, the wall time and the
+peak memory to ``result.json`` in the output folder, and for a counterexample the unit's
+inputs cycle by cycle (``proof/cex_inputs.txt``).
+
+A pass shows that the rest of the block receives the same values from the unit in every
+cycle, for every input sequence of the unit, so no port can differ. A counterexample shows
+only that the unit's outputs differ for some input sequence of the unit. It is a
+difference at the ports only if the rest of the block can drive that sequence.
+
+The unit of mutants 12 and 98 is the FFT with the SSS and CRS units (``--unit
+u_fft,u_sss,u_crs``), the only readers of the FFT's data outputs. Its 14 outputs are
+``fft_valid``, ``fft_tag`` and ``fft_last`` to the sequencer, ``tone_valid``, and the
+results of the SSS and CRS units. The FFT alone cannot pass for mutant 12, because the
+outputs that the mutant conjugates do leave the FFT, and only the tag checks of the SSS
+and CRS units drop them. The unit of mutant 18 is the halfband with the top-level logic
+that forms its valid from ``replay_valid`` and ``replay_dest`` (``--unit u_halfband``);
+its outputs go to the correlator. There are two bad cases. ``ring_update_bad.patch`` runs
+on the ring (``--unit u_ring --reset rst=1,ring_rst_n=0``). Its two clocks are modelled
+by a free input for each clock that chooses the cycles in which that clock's registers
+load. ``symbol_tag_reset_bad.patch``, the twin of mutant 12 on the tag, runs on the unit
+of mutants 12 and 98. It gives tag 1 to the outputs of the symbol before the first one
+after a reset, and the SSS unit takes tag 1. The runs are given in the next table. The
+wall time is that of ``dprove``, and the whole run, building the miter included, is in
+brackets.
+
+==================================  ====================================  ==============
+Patch and unit                      Result                                Wall time,
+                                                                          peak memory
+==================================  ====================================  ==============
+``ring_update_bad.patch``           not equivalent at ``command_word``    0.2 s (6 s),
+(bad case), ring                    in cycle 2, as it must be             19 MB
+``symbol_tag_reset_bad.patch``      not equivalent at ``fft_tag`` in      66 s (554 s),
+(bad case), FFT, SSS and CRS        cycle 23, as it must be               871 MB
+``symbol_inverse_reset.patch``      no answer: stopped at the wall-time   2,400 s
+(mutant 12), FFT, SSS and CRS,      limit; no difference in 33 cycles     (2,850 s),
+first run                           of BMC, no later step reported        1.9 GB
+``symbol_inverse_reset.patch``      no answer: stopped at the wall-time   2,402 s
+(mutant 12), second run             limit; no difference in 33 cycles     (2,881 s),
+                                    of BMC, no later step reported        2.5 GB
+``halfband_valid.patch``            not equivalent at                     0.2 s (7 s),
+(mutant 18), halfband               ``halfband_search`` in cycle 1        18 MB
+``delay_64_write_enable.patch``     no answer: stopped at the wall-time   2,400 s
+(mutant 98), FFT, SSS and CRS,      limit; no difference in 33 cycles     (2,841 s),
+first run                           of BMC, no later step reported        1.9 GB
+``delay_64_write_enable.patch``     no answer: stopped at the wall-time   2,402 s
+(mutant 98), second run             limit; no difference in 33 cycles     (2,874 s),
+                                    of BMC, no later step reported        2.5 GB
+==================================  ====================================  ==============
+
+The first runs of mutants 12 and 98 used ``dprove`` with its default forward and
+minimum-register retiming. Their memory was read from the process list 30 minutes in,
+since the runs were stopped before they reported it; the script now samples it itself. The second runs, made with the script
+as it stands, leave the registers unretimed, so that signal correspondence sees the two
+copies' registers as they are. A comment-only patch of the halfband is proved equal on the
+halfband unit in 1.8 s, which shows that the miter of two equal copies passes.
+
+In the ring's counterexample, the cycle of the ring reset (with neither ``ring_update``
+nor ``ring_shift``) loads the held word in the mutant only, and the core reset in the next
+cycle copies it to ``command_word``. In that of ``symbol_tag_reset_bad.patch``, one sample
+enters in cycle 1 and its slot leaves the FFT in cycle 23 with tag 1 instead of 0.
+
+In mutant 18's counterexample, a replay beat for destination 2 in the reset cycle loads
+``halfband_search`` in the mutant only. Outside a reset, any beat for destination 2 or 3
+that is not the first of its window sets ``halfband_valid`` in the mutant only, so the
+outputs of the halfband, and of the correlator after it, differ whenever the sequencer
+replays a window or a dump. Only the sequencer keeps that difference from the ports, and
+a unit that holds the sequencer holds nearly the whole block, which is what
+``tools/mutant_equiv.sh`` tried. The unit proof cannot answer mutant 18.
+
+No run answered mutants 12 and 98. After BMC, ``dprove`` reported no further step before
+the limit. The miter of the unit has 104,796 registers and 1.13 million AND nodes, and
+signal correspondence alone (ABC ``&scorr`` on mutant 12's miter of the first run, 160 s)
+merges 124 of those registers. The likely reason lies in the SSS and CRS units. Both load
+the FFT's data outputs into their input registers in every cycle in which their unit
+clock runs, whether they take them or not. So the outputs that mutant 12 conjugates reach
+registers that differ between the two copies in reachable states without reaching an
+output. The registers after them are then equal only in relation to the valid and tag
+bits, not pair by pair, and through the tones that the CRS unit feeds back into the FFT
+that holds for most of the unit. PDR on the same miter after signal correspondence reached
+frame 36 in 900 s without an answer. Free inputs of this unit can start a window with
+``rot_first`` at a position other than 0, which the sequencer never does (3.1), and then
+mutant 98's write in a cycle without a sample is read before a sample overwrites it.
+Whether that reaches an output of the unit was not decided: an SSS or CRS result follows
+only a symbol of 256 samples, far beyond the 40 cycles of BMC.
+
+Mutants 12, 18 and 98 therefore stay survivors: no proof of either method has passed.
 
 4 ECO window case
 =================
