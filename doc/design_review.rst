@@ -165,3 +165,48 @@ A second reading of the plan against the requirements found the cases below.
        status bit ``update_taken`` (specification 16.3, interface 4.3).
      - bench run ``core_reset``: a command pending in the ring through a core reset is taken
        after release with the default configuration
+
+3 Review of release 1.0
+=======================
+
+Release 1.0 was read against the requirements and its own records. The findings are
+listed below with their fixes and covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - Hold at FF left +3.5 ps inside the block, 18 endpoints under 10 ps, while flat
+       chip timing reads hold inside an ASAP7 block 4 to 6 ps worse than the block alone.
+     - medium
+     - Hold repaired on the routed wires after detailed routing, to 13 ps and 17 ps at the
+       memories' pins; the block's 10 ps derived in specification 20.3.
+     - ``make hold-margin`` after every sign-off run of ``make signoff``; run 013:
+       +12.0 ps worst in both modes
+   * - T2
+     - The interface gave no cycle in which a candidate's records leave, so mutant 107,
+       which moves them by two to six cycles, could not be caught by a check written
+       from it.
+     - medium
+     - Interface section 5.3 states the replay count ``R``, the FIFO's passage and the
+       effect of back-pressure; the model writes each case's leave cycles.
+     - top testbench record timing check; sign-off's mutants check catches 107 (19 of 20
+       in control logic, verification description 3.2)
+   * - T3
+     - The release of 1.0 needed a guard script outside the repository and a make shell
+       held by a signal between its two sign-off runs.
+     - medium
+     - ``make signoff`` runs record and release of each revision one after the other, each
+       also as a make target of its own (README).
+     - the release record of 1.1
+   * - T4
+     - Mutants 12, 18 and 98 survive with no proof that they are equivalent.
+     - low
+     - One further proof of each by another method (verification description 3.3).
+     - verification description 3.3

@@ -2,7 +2,36 @@
 Caura-NWL network-listen engine: release notes
 =================================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 repairs hold on the routed wires of both revisions, so that every hold
+endpoint at FF keeps the block's 10 ps for flat chip timing (specification 20.3). Its
+function, ports, outline, macros, supply grid and clock tree are those of release 1.0, and
+the ECO revision is the same script re-applied on the new routed base. The changes from
+release 1.0 (commit ``8925bca``) are listed in the next table.
+
+==========================  ===============================================================
+Change                      Effect
+==========================  ===============================================================
+hold stage after detailed   211 delay buffers and 6 resized cells on the routed base;
+routing (``make hold``)     worst hold at FF from +3.5 to +12.0 ps at sign-off, setup at
+                            SS +41.3 ps as before (run 013)
+ECO on the new base         the same 74 added, 65 removed and 2 moved cells
+                            (``eco_cells`` 76); its stage pads only its own paths
+own check ``hold-margin``   every hold endpoint at FF of both modes at or above +10 ps in
+                            sign-off's timing, after every sign-off run of ``make signoff``
+record timing               interface section 5.3 states when each candidate's records
+                            leave host out, and the top testbench checks every result word
+                            against it; mutant 107 is caught
+sign-off steps              ``make signoff`` records each revision and then releases each,
+                            one run after the other; each step is a make target of its own
+==========================  ===============================================================
+
+Release 1.0 stays buildable from its own commit: a checkout of ``8925bca`` and its
+``make signoff`` rebuild it, since no file outside the repository is needed.
+
+2 Release 1.0
 =============
 
 Release 1.0 hands over both revisions of the block: the base ``nwl`` and the ECO revision
@@ -33,7 +62,7 @@ The record of ``nwl_eco`` was written in run 012 by three ``--record --only`` ru
 the release run of ``nwl``, because two whole sign-off runs do not fit in the machine's
 memory. Its release run then judged every check in one run.
 
-2 Contents
+3 Contents
 ==========
 
 The hand-off views of each revision are built by ``make views`` into ``build/views/REV/``
@@ -43,10 +72,11 @@ and the resolved SDC of each mode. Netlists, GDS and SPEF are not kept in the re
 The views of both revisions are checked by ``make views-check`` (integration notes,
 section 12).
 
-3 Known limitations
+4 Known limitations
 ===================
 
-The limitations are those that the README lists as open: four mutants that survive within
-the bars, paths through the memories that rest on typical-only views, a hold margin of
-+3.5 ps at FF for flat chip timing, and a directed window case that reaches only part of
-the ECO's window tests, whose proof against the patched RTL is the full check.
+The limitations are those that the README lists as open: three mutants that survive
+within the bars (four in release 1.0), paths through the memories that rest on
+typical-only views, and a directed window case that reaches only part of the ECO's window
+tests, whose proof against the patched RTL is the full check. Release 1.0 also leaves a
+hold margin of +3.5 ps at FF for flat chip timing.
