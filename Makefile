@@ -16,6 +16,8 @@ include tools/eco.mk
 include tools/checks.mk
 include tools/views.mk
 
+comma := ,
+
 RTL_FILES ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 .PHONY: all synth floorplan macros pins taps pdn scan_swap global_place scan_stitch spares place picture \
@@ -484,6 +486,33 @@ model:
 
 ci:
 	bash scripts/ci.sh
+
+#------------------------------------------------------------------------------
+# Proofs of the surviving mutants on one unit each
+#------------------------------------------------------------------------------
+# Each proof exits 0 only on a pass, 2 without an answer (40 minutes each);
+# the bad cases must end not equivalent. Verification description, 3.3.
+MUTANT_DIR   := $(BUILD)/mutant_proofs
+MUTANT_PROOF  = python3 scripts/mutant_unit_proof.py tests/cases/mutants/$(1).patch $(MUTANT_DIR)/$(1) --unit $(2) \
+                $(3) > $(MUTANT_DIR)/$(1).log 2>&1
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_DIR)
+	@status=0; \
+	    $(call MUTANT_PROOF,symbol_inverse_reset,u_fft$(comma)u_sss$(comma)u_crs) & \
+	    $(call MUTANT_PROOF,delay_64_write_enable,u_fft$(comma)u_sss$(comma)u_crs) & \
+	    $(call MUTANT_PROOF,halfband_valid,u_halfband); wait; \
+	    grep -h "VERDICT" $(MUTANT_DIR)/symbol_inverse_reset.log $(MUTANT_DIR)/delay_64_write_enable.log $(MUTANT_DIR)/halfband_valid.log; \
+	    for name in symbol_inverse_reset delay_64_write_enable halfband_valid; do \
+	        grep -q "VERDICT: equivalent" $(MUTANT_DIR)/$$name.log || { echo "no proof: $$name"; status=1; }; done; exit $$status
+
+mutant-proofs-bad:
+	@mkdir -p $(MUTANT_DIR)
+	@if $(call MUTANT_PROOF,ring_update_bad,u_ring,--reset rst=1$(comma)ring_rst_n=0); then echo "the proof passed ring_update_bad"; exit 1; fi
+	@if $(call MUTANT_PROOF,symbol_tag_reset_bad,u_fft$(comma)u_sss$(comma)u_crs); then echo "the proof passed symbol_tag_reset_bad"; exit 1; fi
+	@grep -h "VERDICT" $(MUTANT_DIR)/ring_update_bad.log $(MUTANT_DIR)/symbol_tag_reset_bad.log
 
 #------------------------------------------------------------------------------
 # Own checks of the routed block: scan shift, four-state reset, targets

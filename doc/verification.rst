@@ -54,7 +54,9 @@ edge by edge, counting the rising ``clk`` edges after ``rst_n`` moves:
 
 The first rule is skipped with ``scan_mode`` high, where ``rst_n`` reaches the logic
 directly. The host out monitor fails a beat that changes or drops while stalled outside a
-reset, and a valid beat with unknown bits. A watchdog ends a run that passes 400,000
+reset, and a valid beat with unknown bits. After the results of every run that has
+candidate records, the record timing check fails any result word that is offered or
+leaves in another cycle than interface section 5.3 gives (3.2). A watchdog ends a run that passes 400,000
 cycles.
 
 3 Mutants
@@ -88,7 +90,8 @@ handshakes still close on the third. A stalled host out beat then drops on the s
 and a running load drops ``s_axis_host_tready`` there. The release is unchanged. The
 check run after these changes (``signoff run --only mutants``) caught 28 of 30 (93%, at
 least 85% needed) and 18 of 20 (90%, at least 70%), with mutant 22 caught by
-``reset_edges``.
+``reset_edges``. These are release 1.0's figures; with the record timing check the same
+draw gives 28 of 30 and 19 of 20 (3.2).
 
 3.1 Mutants without a difference at the ports
 ---------------------------------------------

@@ -56,17 +56,20 @@ rest on their typical-only views with a 10% derate and are estimates.
 
 ## Open items and known weaknesses
 
-- Four mutants survive in both revisions, within the bars: 12, 18 and 98 change no port in
-  any run, and the proof from reset that would show them equivalent was undecided for 12
-  after 2,046 s and not run for 18 and 98; 107 changes only when replay records leave,
-  whose cycle the specification does not state ([doc/verification.rst](doc/verification.rst)).
-- `make signoff` runs the two sign-off runs one after the other, since side by side they
-  need more than this machine's 47 GB (run 010); the record of `nwl_eco` was written in
-  parts beside the release run of `nwl` for the same reason (run 012).
+- Three mutants survive, within the bars: 12, 18 and 98 change no port in any run. No
+  proof has shown them equivalent: the whole-block proof from reset was undecided for 12
+  after 2,046 s, and the unit proof (`make mutant-proofs`) gave no answer for 12 and 98 in
+  2,400 s each and cannot answer 18, whose halfband outputs do differ
+  ([doc/verification.rst](doc/verification.rst), section 3). Mutant 107 is caught since
+  the interface states the record timing (section 5.3).
+- A sign-off run takes about three hours and up to 23 GB, so the four runs of a release
+  (a record and a release run of each revision) run one after the other and take about
+  twelve hours; they cannot all run in one working session on this machine.
 - Paths through the memories rest on typical-only views with a 10% derate, so their slack
   is an estimate.
-- Hold at FF leaves +3.5 ps; flat chip timing reads inner hold a few ps worse, and the flow
-  has no hold repair on routed parasitics (specification 20.3, integration notes).
+- The hold stage aims at 13 ps, and 17 ps at the memories' pins, from differences between
+  its timing and sign-off's measured on one layout (run 013); a later layout can differ,
+  which `make hold-margin` after each sign-off run would show.
 - The ECO edit script's own check is a guard, not a proof: the proofs above decide. The
   top-level testbench passed gate simulation of run 008's wrong ECO netlist (runs/009).
   The directed window case (`make eco-window-gatesim`, run 011) fails on that netlist and
@@ -89,7 +92,7 @@ rest on their typical-only views with a 10% derate and are estimates.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL, the flow through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early`; its last line counts passes and failures. From a clean clone with an empty `HOME` it took 976 s (16.3 minutes) at commit `03f86e5`, 8 passed, while two sign-off runs shared the machine (run 012); alone it took 725 s at commit `1768900` |
-| `make layout` | synthesized netlist, placed and routed database, GDS and pictures of `nwl` under `build/` |
+| `make layout` | synthesized netlist, placed and routed database, the hold repair on the routed wires (`make hold`, `build/route/14_hold.*`), GDS and pictures of `nwl` under `build/` |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
 | `make views` | hand-off views of both revisions under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
 | `make signoff` | everything above from the committed files, the own checks of both revisions, then four sign-off runs one after the other, each into `build/signoff/REV` and followed by the checks that read its reports (the peak list loop, `loop-slack`, and the block's hold margin, `hold-margin`): a record of `nwl` and of `nwl_eco` (`--record` writes their figures into `runs/signoff.csv`), then a release run of each (`--release`, which compares with that record); the views are checked last (`views-check`). Each run takes about three hours and holds up to 23 GB, so two never run side by side on a 47 GB machine. The same steps run one at a time as `make signoff-record-nwl`, `make signoff-record-nwl_eco`, `make signoff-release-nwl` and `make signoff-release-nwl_eco`, after `make own-checks views`; `SIGNOFF_STEPS` picks steps for `make signoff`, and `make signoff-run-REV SIGNOFF_ARGS=...` runs one with other arguments |
@@ -97,6 +100,7 @@ rest on their typical-only views with a 10% derate and are estimates.
 | `make worst-paths`, `make loop-slack`, `make hold-margin` | worst endpoints by path group from sign-off's reports and a timing session on sign-off's parasitics, the loop's setup slack at SS against 60 ps, and every hold endpoint at FF of both modes against the block's 10 ps (specification 20.3); `REV` picks the revision |
 | `make ir-estimate` | the layout tool's own static drop estimate, a design aid for the grid |
 | `make model` | the reference model's checks and the generated test cases |
+| `make mutant-proofs`, `make mutant-proofs-bad` | the unit proofs of the surviving mutants 12, 18 and 98 (about 50 minutes; fails until a proof passes), and the two bad cases, which must end not equivalent ([doc/verification.rst](doc/verification.rst), section 3.3) |
 | `make unit-cells` | synthesized cells and registers by unit, from a second synthesis of the RTL that keeps every module boundary, for the table of specification section 24.1 (`build/size/`) |
 
 `build/` is created on first use; a link to a cache folder keeps it out of the checkout.
