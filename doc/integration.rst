@@ -226,7 +226,8 @@ Revision      Worst      Endpoint                                         Run
 ============  =========  ===============================================  ==========
 ``nwl``       +12.0      ``u_halfband.g_component[0].odd_q[5]``, a scan   013
                          link
-``nwl_eco``   pending    sign-off's timing of the ECO on the new base
+``nwl_eco``   +12.0      the same endpoint; the ECO's own paths keep       013
+                         +14.0 or more
 ============  =========  ===============================================  ==========
 
 The chip's own hold uncertainty replaces the block's 8 ps. Any part of it over 8 ps comes

@@ -115,11 +115,15 @@ before: 74 cells added (50 on spares), 65 removed, 2 moved, ``eco_cells`` 76, th
 cells excepted from ``[frozen]`` placement, no hold cell added, hold +13.1 ps and loop
 +97.0 ps on the stage's timing, 0 router markers.
 
+``signoff run signoff/nwl_eco.toml --only timing -j 4 --out /var/cache/so_eco1`` read the
+same worst hold at FF as the base, +12.0 ps at ``u_halfband.g_component[0].odd_q[5]`` in
+both modes, with no endpoint under 10 ps (``scripts/hold_margin.py`` passes). The peak
+list group, which holds the ECO's paths, keeps +14.0 ps.
+
 5 Not checked here
 ==================
 
 - The first repair's timing stopped before mode ``func`` at FF; its figures above are from
   mode ``shift``, whose worst hold endpoints are the same as ``func``'s in every other run.
-- Sign-off's timing of ``nwl_eco`` on the new base, and every other sign-off check, are left
-  to the record and release runs.
+- Every sign-off check other than timing is left to the record and release runs.
 - The differences in section 2 were measured on this layout only.
