@@ -363,9 +363,9 @@ signoff-run-%: layout eco-layout
 # Checks that read a revision's sign-off reports
 after-signoff-%:
 	@status=0; for check in loop-slack hold-margin; do \
-	    $(MAKE) --no-print-directory REV=$* $$check > $(BUILD)/after_signoff_$*_$$check.log 2>&1 \
-	        || { tail -5 $(BUILD)/after_signoff_$*_$$check.log; echo "FAIL  $* $$check"; status=1; }; \
-	done; grep -hE "peak list|^hold margin" $(BUILD)/after_signoff_$*_*.log | sed "s/^/$* /"; exit $$status
+	    $(MAKE) --no-print-directory REV=$* $$check > $(BUILD)/after_signoff_$*.$$check.log 2>&1 \
+	        || { tail -5 $(BUILD)/after_signoff_$*.$$check.log; echo "FAIL  $* $$check"; status=1; }; \
+	done; grep -hE "peak list|^hold margin" $(BUILD)/after_signoff_$*.*.log | sed "s/^/$* /"; exit $$status
 
 # Every hold endpoint at FF, in both modes, against the block's own margin
 # (specification 20.3), from sign-off's timing of the revision

@@ -28,6 +28,19 @@ sign-off steps              ``make signoff`` records each revision and then rele
                             one run after the other; each step is a make target of its own
 ==========================  ===============================================================
 
+Release 1.1 is not yet signed off. Its steps so far are given in the next table (run 014).
+
+==========================  ===============================================================
+Step                        State
+==========================  ===============================================================
+build and own checks        both revisions from commit ``54c9cc0``; every own check passed
+record of ``nwl``           ``SIGNOFF PASS nwl: 28 passed``; loop +119.0 ps, hold margin
+                            met (+12.0 ps)
+record of ``nwl_eco``       to run
+release runs                to run, on a clean checkout, one revision after the other
+views                       built; their checks wait for the record of ``nwl_eco``
+==========================  ===============================================================
+
 Release 1.0 stays buildable from its own commit: a checkout of ``8925bca`` and its
 ``make signoff`` rebuild it, since no file outside the repository is needed.
 

@@ -13,3 +13,6 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 011_eco_window_case,e628c4b,directed case in gate simulation of the ECO netlist,,,,,,,,,011_eco_window_case.rst
 012_release (nwl),1aaede7,sign-off with release bars,33.9,0,4.3,0,0,15709.7,97843,99.7,012_release.rst
 012_release (nwl_eco),1aaede7,sign-off record and release bars,33.9,0,4.3,0,0,15713.1,97852,97.0,012_release.rst
+013_hold_repair (nwl),54c9cc0,hold stage on routed wires; sign-off timing hold +12.0,33.9,0,13.1,0,0,15725.4,98054,99.7,013_hold_repair.rst
+013_hold_repair (nwl_eco),54c9cc0,ECO on the hold-repaired base; sign-off timing hold +12.0,33.9,0,13.1,0,0,15728.8,98063,97.0,013_hold_repair.rst
+014_release_1_1 (nwl),54c9cc0,sign-off record (SIGNOFF PASS),33.9,0,13.1,0,0,15725.4,98054,99.7,014_release_1_1.rst

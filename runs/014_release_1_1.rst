@@ -1,0 +1,126 @@
+=================================
+Run 014: release 1.1 sign-off
+=================================
+
+Release 1.1 is signed off step by step, with the make targets that ``make signoff`` runs
+one after the other: the own checks and views, a record of each revision, then a release
+run of each. Each sign-off run takes about three hours and up to 23 GB, so the four runs do
+not fit in one working session, and this record grows as the steps are made. Every step
+ran on the build of commit ``54c9cc0`` (hold stage, ECO on its base, record timing check);
+the later commits change documents, records and make targets of the proofs only. Times
+are in ps, setup at SS and hold at FF.
+
+1 Build, own checks and views
+=============================
+
+``make layout eco-layout`` rebuilt both revisions from the clock tree on. The stages up to
+detailed routing came out byte for byte as in run 012 (``13_route.def``), and the hold
+stage and the ECO as in run 013:
+
+::
+
+    stage 14_hold setup_wns_ss_ps=33.9 hold_wns_ff_ps=13.1 loop_slack_ss_ps=99.7 cells=98054
+        cells_added=211 cells_resized=6 nets_rerouted=431 router_violations=0
+    stage 14_eco setup_wns_ss_ps=33.9 hold_wns_ff_ps=13.1 loop_slack_ss_ps=97.0 cells=98063
+        cells_added=74 spares_used=50 cells_removed=65 cells_moved=2 router_violations=0
+
+``make own-checks-nwl own-checks-nwl_eco`` passed every check on both revisions: feed
+points on the routed straps, a buffer on every switching port, 17 of 17 chains shifting
+through the new hold buffers on their links (36 checks each), the four-state reset run
+(6 and 6), the targets (0 misses), and for ``nwl_eco`` its frozen macros and grid (15
+macros, 103,363 ``VDD`` and 103,072 ``VSS`` wires and vias, 0 misses), its proof against
+the patched RTL (``EQUIVALENT``), its benches and the directed window case. ``make views``
+wrote the views of both revisions. ``.ci/run`` on a clean clone of commit ``7d7d91c``,
+with an empty ``HOME``, passed its 8 steps in 782 s while the record of ``nwl`` shared the
+machine.
+
+2 Record of ``nwl``
+===================
+
+``make signoff-record-nwl`` ran from 00:46 to 03:27:
+
+::
+
+    PASS  routing      6 of 6 items passed, 9551 s
+    PASS  macros       19 of 19 items passed, 9562 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nwl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checks that read its reports passed:
+
+::
+
+    nwl pass  peak list loop: +119.0 ps at SS (limit +60.0), u_peak_list.lag_q[1][2]$_DFFE_PP_ -> u_peak_list.match_q[1]$_SDFF_PP0_/D
+    nwl info  peak list, worst path into the list: +70.8 ps at SS
+    nwl hold margin: every endpoint at or above +10.0 ps
+
+The figures of ``nwl`` before and after the hold stage are given in the next table (release
+1.0 from run 012, release 1.1 from this record).
+
+===============================  ============  ============
+Figure                           Release 1.0   Release 1.1
+===============================  ============  ============
+hold at FF, worst (both modes)   +3.5          +12.0
+hold endpoints under 10 ps       18            0
+setup at SS                      +41.3         +41.3
+peak list loop at SS             +119.0        +119.0
+cells added by the hold stage                  211, and 6 resized
+placed cells                     97,843        98,054
+cell area                        15,709.7 um2  15,725.4 um2
+wire length                      636,651 um    636,794 um
+power                            85.14 mW      85.15 mW
+IR drop, ``VDD`` and ``VSS``     1.78%, 1.47%  1.78%, 1.47%
+DRC violations                   0             0
+clock spread, port skew          37.2, 22.2    37.2, 22.2
+mutants, all and control logic   28/30, 18/20  28/30, 19/20
+===============================  ============  ============
+
+Hold at FF by path group, before and after:
+
+=====================  ===========  ===========
+Group                  Release 1.0  Release 1.1
+=====================  ===========  ===========
+ports                  +9.7         +15.2
+bank reads and writes  +3.5         +12.7
+macro inputs           +10.2        +13.7
+peak list              +12.0        +14.0
+FFT                    +9.0         +12.7
+CFO                    +11.3        +13.2
+CRS                    +11.1        +13.2
+other                  +7.0         +12.0
+=====================  ===========  ===========
+
+The ten worst hold endpoints at FF after the repair (mode ``func``; ``shift`` is the same):
+
+::
+
+    +12.0  u_replay.replay_sample0_re[8]$_DFF_P_/QN -> u_halfband.g_component[0].odd_q[5]$_DFFE_PP_/SI
+    +12.1  u_capture.g_bank[8].data_q[13]$_DFF_P_/QN -> u_capture.g_bank[8].data_q[15]$_DFF_P_/SI
+    +12.1  u_host.g_entry[9].entry_q[8]$_DFF_P_/QN -> u_host.g_entry[8].entry_q[13]$_DFF_P_/SI
+    +12.3  u_host.g_entry[4].entry_q[29]$_DFF_P_/QN -> u_host.g_entry[2].entry_q[1]$_DFF_P_/SI
+    +12.4  u_host.load_word[11]$_DFF_P_/QN -> u_capture.write_word_q[0][11]$_DFF_P_/D
+    +12.5  u_replay.word_q[6]$_DFF_P_/QN -> u_replay.valid_q[0]$_SDFF_PP0_/SI
+    +12.5  u_capture.g_bank[4].ce_q$_SDFF_PP0_/QN -> u_capture.g_bank[4].address_q[10]$_DFF_P_/SI
+    +12.6  u_host.g_entry[12].entry_q[19]$_DFF_P_/QN -> u_host.g_entry[3].entry_q[39]$_SDFF_PP0_/SI
+    +12.6  u_capture.g_bank[9].ce_q$_SDFF_PP0_/QN -> u_replay.g_bank[9].data_q[6]$_DFF_P_/SI
+    +12.7  u_correlator.line_diff_q[3][7]$_DFFE_PP_/QN -> u_correlator.line_diff_q[3][4]$_DFFE_PP_/SI
+
+Nine of the ten are scan links, which sign-off also times in mode ``func``. The record
+wrote 16 figures, four of them changed: hold slack 0.012006 ns, cell area 15,725.4 um2,
+power 85.148 mW and wire length 636,794 um. ``runs/worst_paths_nwl.txt`` holds the full
+table of worst endpoints by group.
+
+3 Record of ``nwl_eco``
+=======================
+
+``make signoff-record-nwl_eco`` started at 03:36, after the record of ``nwl``.
+
+4 Not checked yet
+=================
+
+- The record of ``nwl_eco`` and the release runs of both revisions.
+- ``make views-check`` on both revisions, which compares the views with sign-off's reports
+  of the same layout, and so waits for the record of ``nwl_eco``.
+- The steps ran on the working build, not on a clean checkout; the release runs are to run
+  from one.
