@@ -38,7 +38,8 @@ record of ``nwl``           ``SIGNOFF PASS nwl: 28 passed``; loop +119.0 ps, hol
                             met (+12.0 ps)
 record of ``nwl_eco``       to run
 release runs                to run, on a clean checkout, one revision after the other
-views                       built; their checks wait for the record of ``nwl_eco``
+views                       built; those of ``nwl`` pass their checks, those of
+                            ``nwl_eco`` wait for its record
 ==========================  ===============================================================
 
 Release 1.0 stays buildable from its own commit: a checkout of ``8925bca`` and its

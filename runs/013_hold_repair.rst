@@ -104,7 +104,8 @@ mode), and ``make hold-margin-bad`` fails on its two bad inputs as it must. The 
 stopped in its last session (mode ``shift`` at TT), once the record run of ``nwl`` needed
 the memory. Setup at SS is +41.3 ps, as in release 1.0. For the 67 logic
 endpoints that the stage reads under 14 ps, sign-off reads at most 1.5 ps less, and for the
-21 memory pins under 18 ps at most 4.5 ps less.
+21 memory pins under 18 ps at most 4.5 ps less. None of the 211 new cells lies in the 3 um
+bands in front of the memories' pin columns (``build/route/14_hold.def``, read back).
 
 4 The ECO on the new base
 =========================

@@ -116,11 +116,22 @@ table of worst endpoints by group.
 
 ``make signoff-record-nwl_eco`` started at 03:36, after the record of ``nwl``.
 
+``make views-check VIEWS_REVISIONS=nwl`` then passed on the views of ``nwl`` against this
+record:
+
+::
+
+    abstract build/views/nwl/nwl.lef: 204 signal pins, 162 north and 42 west expected, 206 GDS labels, 0 misses
+    liberty build/views/nwl/nwl_ss.lib: 337 port checks against sign-off, 0 misses, limits clk 48.7 ps, ring_clk 31.5 ps
+    liberty build/views/nwl/nwl_ff.lib: 336 port checks against sign-off, 0 misses, limits clk 31.1 ps, ring_clk 20.8 ps
+    /work/main/build/views/nwl/nwl_func.sdc: read back with no unmatched object, worst slack within 2% of the block's own SDC
+    /work/main/build/views/nwl/nwl_shift.sdc: read back with no unmatched object, worst slack within 2% of the block's own SDC
+
 4 Not checked yet
 =================
 
 - The record of ``nwl_eco`` and the release runs of both revisions.
-- ``make views-check`` on both revisions, which compares the views with sign-off's reports
-  of the same layout, and so waits for the record of ``nwl_eco``.
+- ``make views-check`` on ``nwl_eco``, which compares its views with sign-off's reports of
+  the same layout, and so waits for its record.
 - The steps ran on the working build, not on a clean checkout; the release runs are to run
   from one.
