@@ -67,6 +67,24 @@ followed, and the stage then read every memory pin at 16.9 ps or more.
 3 Sign-off's timing of the repair
 =================================
 
+The 211 buffers of the repair sit where each group's short path lies, read from the loads
+of their outputs in ``build/route/14_hold.v``:
+
+====================================================  =======  =============================
+Where the buffer drives                               Cells    Group
+====================================================  =======  =============================
+the scan input of the next flop of a chain            149      scan links of every group
+the inverter ahead of a memory's pin                  52       bank writes, macro inputs
+a register's data input                               4        ports and logic
+the next buffer of the same repair                    3
+not read back (escaped names)                         3
+====================================================  =======  =============================
+
+A scan link joins two flops that stand side by side, with no logic between them, so its
+buffer costs only shift-mode setup, which has 800 ps to spare. A bank write path is one
+register, one inverter and a short wire, because the register stands beside the pin; its
+buffer goes ahead of the inverter, outside the band in front of the pin column.
+
 ``signoff run signoff/nwl.toml --only timing -j 8 --out /var/cache/so_hold2`` on the
 repair with the memories' aim of 17 ps, by group (mode ``func``, FF):
 
