@@ -29,24 +29,26 @@ netlist and the loop's slack. The two revisions are compared in the next table.
 Item                              ``nwl``                         ``nwl_eco``
 ================================  ==============================  ==============================
 match rule                        any root, within 2 lags         same root, within 4 lags
-routed database                   ``build/route/13_route.odb``    ``build/eco/14_eco.odb``
+routed database                   ``build/route/14_hold.odb``     ``build/eco/14_eco.odb``
 layout                            ``build/route/nwl.gds``         ``build/eco/nwl_eco.gds``
 sign-off configuration            ``signoff/nwl.toml``            ``signoff/nwl_eco.toml``
-placed cells                      97,843                          97,852
+placed cells                      98,054                          98,063
 cells added, moved, removed                                       74, 2, 65
 setup WNS at SS, layout tool      +33.9 ps                        +33.9 ps
-hold WNS at FF, layout tool       +4.3 ps                         +4.3 ps
+hold WNS at FF, layout tool       +13.1 ps                        +13.1 ps
 setup WNS at SS, sign-off         +41.3 ps                        +41.3 ps
-hold WNS at FF, sign-off          +3.5 ps                         +3.5 ps
+hold WNS at FF, sign-off          +12.0 ps                        +12.0 ps
 peak list loop at SS, sign-off    +119.0 ps                       +116.6 ps
-power, sign-off workload          85.1 mW                         85.0 mW
-sign-off                          ``SIGNOFF PASS`` with the       ``SIGNOFF PASS`` with the
-                                  release bars (run 012)
-                                  release bars (runs 010, 012)
+power, sign-off workload          85.15 mW                        85.0 mW
+sign-off, release 1.1             ``SIGNOFF PASS``, record        record and release to run
+                                  (run 014)
+sign-off, release 1.0             ``SIGNOFF PASS``, release       ``SIGNOFF PASS``, release
+                                  bars (run 012)                  bars (run 012)
 ================================  ==============================  ==============================
 
-The figures come from run 012, which rebuilt both revisions from a clean checkout and
-repeated the layout figures of runs 008 and 009. The ECO's routed netlist is proved
+The figures of ``nwl`` come from the record of release 1.1 (run 014). Those of
+``nwl_eco`` come from run 013 for the layout tool and sign-off's timing on the 1.1 base,
+and from release 1.0's run 012 for the loop and power, until its 1.1 record. The ECO's routed netlist is proved
 equivalent to the patched RTL (``make eco-equiv``, runs 009, 010 and 012).
 
 Ports, pins and their order, the outline, the clock tree, the macros and the supply grid
@@ -202,11 +204,13 @@ timed to ``ring_clk``. ``rst_n`` is asynchronous and has no input delay. Inside 
 its paths to the reset synchronizer and the reset bypass are bounded to one core period.
 Inputs are driven by a BUFx4 and outputs load 10 fF.
 
-At sign-off (runs 008 and 012) the worst port path at SS has +65.1 ps of setup slack
-(``m_axis_host_tready`` to ``u_host.space_q[4]``) and the worst at FF +9.7 ps of hold
-(``s_axis_fe_tdata[9]`` to ``u_capture.fe_data_q[9]``), from ``runs/worst_paths_nwl.txt``.
-``nwl_eco`` reads +65.6 ps and +10.5 ps on the same paths (run 012,
-``runs/worst_paths_nwl_eco.txt``).
+At sign-off of release 1.1 (run 014) the worst port path at SS has +64.7 ps of setup slack
+(``m_axis_host_tready`` to ``u_host.space_q[4]``) and the worst at FF +15.2 ps of hold
+(``s_axis_host_tdata[13]`` to ``u_host.load_data[13]``), from ``runs/worst_paths_nwl.txt``.
+Release 1.0 read +65.1 ps of setup on the same path and +9.7 ps of hold at
+``s_axis_fe_tdata[9]``, before the hold stage. ``nwl_eco``
+reads +15.4 ps of hold at the same input on the 1.1 base (run 013), and +65.6 ps of setup
+in release 1.0 (run 012, ``runs/worst_paths_nwl_eco.txt``).
 The SDC of the views resolves every port delay to a reference pin at the register nearest
 the mean clock arrival (section 11.4), and the Liberty models are checked against
 sign-off's port slacks (section 12).
@@ -287,7 +291,8 @@ each routed revision.
 
 Sign-off's static analysis of ``nwl`` read 1.78% on ``VDD`` (12.5 mV, at the CRS profile
 register file) and 1.47% on ``VSS`` (10.3 mV, at the FFT's 64 x 64 register file) at
-85.1 mW, against the limit of 3% per rail (runs 008 and 012). On ``nwl_eco`` it read 1.78%
+85.1 mW, against the limit of 3% per rail (runs 008 and 012), and the same at 85.15 mW
+after the hold stage (run 014). On ``nwl_eco`` it read 1.78%
 and 1.47% at the same two macros, at 85.0 mW (run 012). It takes the bumps as ideal sources.
 The drop from the chip's supply to the bumps adds to the block's, so if the 3% holds from
 the chip's supply to the cells, the chip's part of it is at most 1.22% on ``VDD`` and 1.53%
@@ -368,7 +373,7 @@ The SDC check takes the block's own SDC on the same netlist and parasitics as it
 reference. Sign-off's figures are not comparable there, because sign-off extracts with an
 extractor of its own. Its worst setup slack in functional mode is 41.3 ps at SS on the
 ``nwl`` database, where the flow's extraction gives 33.9 ps (the routed stage's own figure,
-``build/route/13_route.rpt``).
+``build/route/14_hold.rpt``).
 
 12.2 Tolerance of the Liberty check
 -----------------------------------
@@ -421,6 +426,12 @@ SDC shift                  pass: setup 804.19 ps, hold 4.26 ps             pass:
 
 The SDC figures are the layout tool's timing of the delivered netlist with the delivered
 and with the block's own SDC, which must agree within 2%.
+
+The views of release 1.1's ``nwl`` pass the same checks against its record (run 014):
+abstract 204 pins and 206 labels, Liberty SS 337 and FF 336 checks with 0 misses and the
+same limits, SDC ``func`` with setup 33.92 ps and hold 11.20 ps, and SDC ``shift`` with
+setup 804.19 ps and hold 13.05 ps. The views of ``nwl_eco`` on the 1.1 base are checked
+after its record.
 
 In run 012 every bad case of ``make views-check-bad`` failed as it must: the abstract with
 ``north edge order``, the Liberty with ``s_axis_fe_tvalid`` setup 124.5 ps over sign-off's,
