@@ -18,8 +18,8 @@ patch (`eco/nwl_eco.patch`).
 **Status: release 1.0 is signed off on both revisions; release 1.1 is being signed off
 ([doc/release_notes.rst](doc/release_notes.rst)).** Release 1.1 repairs hold on the routed
 wires, so that every hold endpoint at FF keeps the block's 10 ps for flat chip timing
-(specification 20.3). Its record of `nwl` passed, with hold at +12.0 ps and every other
-figure as in release 1.0 ([runs/014](runs/014_release_1_1.rst)):
+(specification 20.3). Its record of `nwl` passed, with hold at +12.0 ps (release 1.0: +3.5 ps)
+and setup, loop, drop and DRC as in release 1.0 ([runs/014](runs/014_release_1_1.rst)):
 
 ```
 SIGNOFF PASS nwl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
