@@ -29,8 +29,11 @@ points on the routed straps, a buffer on every switching port, 17 of 17 chains s
 through the new hold buffers on their links (36 checks each), the four-state reset run
 (6 and 6), the targets (0 misses), and for ``nwl_eco`` its frozen macros and grid (15
 macros, 103,363 ``VDD`` and 103,072 ``VSS`` wires and vias, 0 misses), its proof against
-the patched RTL (``EQUIVALENT``), its benches and the directed window case. ``make views``
-wrote the views of both revisions. ``.ci/run`` on a clean clone of commit ``7d7d91c``,
+the patched RTL (``EQUIVALENT``), its benches and the directed window case. Each check's bad case, run on the 1.1 layouts, failed as it must
+(``check-port-buffers-bad``, ``scan-flush-bad``, ``scan-flush-enable-bad``,
+``xcheck-bad``, ``check-targets-bad``, ``feed-points-check-bad``, ``loop-slack-bad``,
+``worst-paths-bad`` and ``hold-margin-bad`` on ``nwl``, ``frozen-check-bad`` on
+``nwl_eco``). ``make views`` wrote the views of both revisions. ``.ci/run`` on a clean clone of commit ``7d7d91c``,
 with an empty ``HOME``, passed its 8 steps in 782 s while the record of ``nwl`` shared the
 machine.
 
