@@ -35,7 +35,8 @@ the patched RTL (``EQUIVALENT``), its benches and the directed window case. Each
 ``worst-paths-bad`` and ``hold-margin-bad`` on ``nwl``, ``frozen-check-bad`` on
 ``nwl_eco``). ``make views`` wrote the views of both revisions. ``.ci/run`` on a clean clone of commit ``7d7d91c``,
 with an empty ``HOME``, passed its 8 steps in 782 s while the record of ``nwl`` shared the
-machine.
+machine, and on a clean clone of commit ``f46f4bc`` in 1,232 s while the record of
+``nwl_eco`` and the bad cases shared it.
 
 2 Record of ``nwl``
 ===================

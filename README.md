@@ -98,7 +98,7 @@ estimates.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL, the flow through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early`; its last line counts passes and failures. From a clean clone with an empty `HOME` it took 976 s (16.3 minutes) at commit `03f86e5`, 8 passed, while two sign-off runs shared the machine (run 012); alone it took 725 s at commit `1768900` |
+| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL, the flow through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early`; its last line counts passes and failures. From a clean clone with an empty `HOME` it took 1,232 s (20.5 minutes) at commit `f46f4bc`, 8 passed, while the record run of `nwl_eco` and the own checks' bad cases shared the machine (run 014); alone it took 725 s at commit `1768900` |
 | `make layout` | synthesized netlist, placed and routed database, the hold repair on the routed wires (`make hold`, `build/route/14_hold.*`), GDS and pictures of `nwl` under `build/` |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
 | `make views` | hand-off views of both revisions under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
