@@ -1,50 +1,15 @@
 #!/usr/bin/env python3
-# =============================================================================
-# mutant_unit_proof.py: sequential equivalence proof of a mutant on one unit
-# =============================================================================
-# Usage: scripts/mutant_unit_proof.py PATCH OUT_DIR --unit u_fft,u_sss,u_crs
-#            [--reset rst=1] [--timeout 2400] [--mem-gb 10]
-#
-# The patch is applied to a copy of rtl/ (gate); a second, unpatched copy is the
-# reference (gold). Both copies are read whole with read_slang, and the unit is
-# cut out of the top level nwl in each: the named instances together with the
-# top-level logic (no registers) that drives their inputs. Every signal that
-# enters the unit is a free input, shared by both copies, in every cycle; every
-# signal that leaves it (to the rest of nwl or to a port) is compared in every
-# cycle. The proof therefore covers every input sequence, not only the ones the
-# rest of the block makes, and a pass means that the rest of the block, and so
-# every port, sees the same values with the mutant in every cycle.
-#
-# Modelling, the same in both copies:
-# - macros: the project's models in rtl/macros/ (fakeregfile_64x64 and the
-#   others, memory words as registers), and the cells of nwl_reset_bypass from
-#   tb/cells/;
-# - clock gates: nwl_clock_gate is replaced by an enable (ENA | SE) on every
-#   register of its gated clock, which is what the latch-based gate does at
-#   each rising edge;
-# - a unit with more than one clock (nwl_ring): each clock's registers load
-#   only in cycles where a free input tick_<clock> is high, so edges of the
-#   clocks come in any order, together or apart;
-# - scan_en is tied to 0 (functional mode);
-# - x in the RTL (don't-care branches) is 0 in both copies;
-# - the initial state of every register (memory words included) is free, and
-#   each gate register starts equal to its gold twin; the reset inputs given
-#   with --reset are forced to their active level in the first cycle, every
-#   clock ticks in it, and they are free after it, so a reset may come back at
-#   any time.
-#
-# The miter has one output per unit output, high when gold and gate differ. It
-# is written as AIGER and given to ABC's dprove without retiming (BMC, signal
-# correspondence, induction, interpolation, PDR), one thread, under a limit on
-# the address space; its peak resident memory is sampled while it runs. A
-# counterexample is checked again on the AIG (testcex),
-# the output that differs is named, and its inputs are written cycle by cycle
-# to proof/cex_inputs.txt. The verdict, wall time and peak memory go to
-# OUT_DIR/result.json.
-#
-# Exit 0 only when the proof passes; 1 on a counterexample, 2 on no answer
-# within the limits (wall time, memory), 3 on a set-up error.
-# =============================================================================
+#------------------------------------------------------------------------------
+# mutant_unit_proof.py : proof of a mutant on one unit of the block
+#------------------------------------------------------------------------------
+"""Proves a mutated copy of the RTL equal to the RTL on one unit, with every
+input of the unit free and every output compared in every cycle (verification
+description, section 3.3). Exits 0 on a proof, 1 on a counterexample, 2 without
+an answer within the limits and 3 on a set-up error.
+
+    scripts/mutant_unit_proof.py PATCH OUT_DIR --unit u_fft,u_sss,u_crs
+        [--reset rst=1] [--timeout 2400] [--mem-gb 10]
+"""
 
 import argparse
 import json
