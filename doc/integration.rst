@@ -38,17 +38,15 @@ setup WNS at SS, layout tool      +33.9 ps                        +33.9 ps
 hold WNS at FF, layout tool       +13.1 ps                        +13.1 ps
 setup WNS at SS, sign-off         +41.3 ps                        +41.3 ps
 hold WNS at FF, sign-off          +12.0 ps                        +12.0 ps
-peak list loop at SS, sign-off    +119.0 ps                       +116.6 ps
-power, sign-off workload          85.15 mW                        85.0 mW
-sign-off, release 1.1             ``SIGNOFF PASS``, record        record and release to run
-                                  (run 014)
+peak list loop at SS, sign-off    +119.0 ps                       +116.5 ps
+power, sign-off workload          85.15 mW                        85.04 mW
+sign-off, release 1.1             ``SIGNOFF PASS``, record        ``SIGNOFF PASS``, record
+                                  (run 014)                       (run 014)
 sign-off, release 1.0             ``SIGNOFF PASS``, release       ``SIGNOFF PASS``, release
                                   bars (run 012)                  bars (run 012)
 ================================  ==============================  ==============================
 
-The figures of ``nwl`` come from the record of release 1.1 (run 014). Those of
-``nwl_eco`` come from run 013 for the layout tool and sign-off's timing on the 1.1 base,
-and from release 1.0's run 012 for the loop and power, until its 1.1 record. The ECO's routed netlist is proved
+The figures come from the records of release 1.1 (run 014). The ECO's routed netlist is proved
 equivalent to the patched RTL (``make eco-equiv``, runs 009, 010 and 012).
 
 Ports, pins and their order, the outline, the clock tree, the macros and the supply grid
@@ -228,9 +226,9 @@ table (ps, FF, release 1.1).
 ============  =========  ===============================================  ==========
 Revision      Worst      Endpoint                                         Run
 ============  =========  ===============================================  ==========
-``nwl``       +12.0      ``u_halfband.g_component[0].odd_q[5]``, a scan   013
+``nwl``       +12.0      ``u_halfband.g_component[0].odd_q[5]``, a scan   013, 014
                          link
-``nwl_eco``   +12.0      the same endpoint; the ECO's own paths keep       013
+``nwl_eco``   +12.0      the same endpoint; the ECO's own paths keep       013, 014
                          +14.0 or more
 ============  =========  ===============================================  ==========
 
@@ -430,8 +428,8 @@ and with the block's own SDC, which must agree within 2%.
 The views of release 1.1's ``nwl`` pass the same checks against its record (run 014):
 abstract 204 pins and 206 labels, Liberty SS 337 and FF 336 checks with 0 misses and the
 same limits, SDC ``func`` with setup 33.92 ps and hold 11.20 ps, and SDC ``shift`` with
-setup 804.19 ps and hold 13.05 ps. The views of ``nwl_eco`` on the 1.1 base are checked
-after its record.
+setup 804.19 ps and hold 13.05 ps. The views of ``nwl_eco`` on the 1.1 base pass the same
+checks, with the same figures, against its record.
 
 In run 012 every bad case of ``make views-check-bad`` failed as it must: the abstract with
 ``north edge order``, the Liberty with ``s_axis_fe_tvalid`` setup 124.5 ps over sign-off's,

@@ -36,10 +36,11 @@ Step                        State
 build and own checks        both revisions from commit ``54c9cc0``; every own check passed
 record of ``nwl``           ``SIGNOFF PASS nwl: 28 passed``; loop +119.0 ps, hold margin
                             met (+12.0 ps)
-record of ``nwl_eco``       to run
+record of ``nwl_eco``       ``SIGNOFF PASS nwl_eco: 29 passed``; loop +116.5 ps, hold
+                            margin met (+12.0 ps), ``eco_cells`` 76, ``frozen`` passed
 release runs                to run, on a clean checkout, one revision after the other
-views                       built; those of ``nwl`` pass their checks, those of
-                            ``nwl_eco`` wait for its record
+views                       built; those of both revisions pass their checks against the
+                            records
 ==========================  ===============================================================
 
 Release 1.0 stays buildable from its own commit: a checkout of ``8925bca`` and its

@@ -118,7 +118,48 @@ table of worst endpoints by group.
 3 Record of ``nwl_eco``
 =======================
 
-``make signoff-record-nwl_eco`` started at 03:36, after the record of ``nwl``.
+``make signoff-record-nwl_eco`` ran from 03:36 to 06:21, after the record of ``nwl``:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 1054 s
+    PASS  routing      6 of 6 items passed, 9622 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nwl_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    nwl_eco hold margin: every endpoint at or above +10.0 ps
+    nwl_eco pass  peak list loop: +116.5 ps at SS (limit +60.0), u_peak_list.lag_q[1][2]$_DFFE_PP_ -> u_peak_list.match_q[1]$_SDFF_PP0_/D
+    nwl_eco info  peak list, worst path into the list: +56.9 ps at SS
+
+``[frozen]`` now starts from the hold stage's database, and found 0 changes outside the 67
+excepted cells. The goals held: 29,199 search cycles, a die of 97,827 um2 and
+``eco_cells`` 76 of 400. The figures of ``nwl_eco`` before and after are given in the next
+table (release 1.0 from run 012).
+
+===============================  ============  ============
+Figure                           Release 1.0   Release 1.1
+===============================  ============  ============
+hold at FF, worst (both modes)   +3.5          +12.0
+setup at SS                      +41.3         +41.3
+peak list loop at SS             +116.6        +116.5
+worst path into the list         +56.6         +56.9
+cells added by the ECO stage     74, 2 moved   74, 2 moved
+placed cells                     97,852        98,063
+cell area                        15,713.1 um2  15,728.8 um2
+wire length                      638,266 um    638,411 um
+power                            85.04 mW      85.04 mW
+IR drop, ``VDD`` and ``VSS``     1.78%, 1.47%  1.78%, 1.47%
+DRC violations                   0             0
+mutants, all and control logic   28/30, 18/20  28/30, 19/20
+===============================  ============  ============
+
+Its worst hold by path group equals that of ``nwl`` but at the ports (+15.4 ps against
++15.2 ps), and its ten worst hold endpoints are those of ``nwl`` with the same slack. ``runs/worst_paths_nwl_eco.txt`` holds the full table.
+
+``make views-check VIEWS_REVISIONS=nwl_eco`` then passed on its views against this record:
+abstract 204 pins and 206 labels, Liberty SS 337 and FF 336 checks, SDC of both modes, 0
+misses.
 
 ``make views-check VIEWS_REVISIONS=nwl`` then passed on the views of ``nwl`` against this
 record:
@@ -134,8 +175,6 @@ record:
 4 Not checked yet
 =================
 
-- The record of ``nwl_eco`` and the release runs of both revisions.
-- ``make views-check`` on ``nwl_eco``, which compares its views with sign-off's reports of
-  the same layout, and so waits for its record.
+- The release runs of both revisions.
 - The steps ran on the working build, not on a clean checkout; the release runs are to run
   from one.

@@ -18,34 +18,32 @@ patch (`eco/nwl_eco.patch`).
 **Status: release 1.0 is signed off on both revisions; release 1.1 is being signed off
 ([doc/release_notes.rst](doc/release_notes.rst)).** Release 1.1 repairs hold on the routed
 wires, so that every hold endpoint at FF keeps the block's 10 ps for flat chip timing
-(specification 20.3). Its record of `nwl` passed, with hold at +12.0 ps (release 1.0: +3.5 ps)
-and setup, loop, drop and DRC as in release 1.0 ([runs/014](runs/014_release_1_1.rst)):
+(specification 20.3). The records of both revisions passed, with hold at +12.0 ps
+(release 1.0: +3.5 ps) and setup, loop, drop and DRC as in release 1.0
+([runs/014](runs/014_release_1_1.rst)):
 
 ```
 SIGNOFF PASS nwl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS nwl_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-The record of `nwl_eco` and the release runs of both revisions are still to run; sign-off's
-timing of `nwl_eco` on the new base reads +12.0 ps of hold as well (run 013). Release 1.0
-is commit `8925bca`, signed off in run 012 (`SIGNOFF PASS` on `nwl`, 29 passed, and on
-`nwl_eco`, 30 passed, with the release bars).
+The release runs of both revisions are still to run. Release 1.0 is commit `8925bca`,
+signed off in run 012 (`SIGNOFF PASS` on `nwl`, 29 passed, and on `nwl_eco`, 30 passed,
+with the release bars).
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured for each
-revision. The figures of `nwl` come from the record of release 1.1 (run 014, the build of
-commit `54c9cc0`, [runs/014](runs/014_release_1_1.rst)); those of `nwl_eco` from release
-1.0's run 012 (`make signoff` on a clean checkout of commit `1aaede7`,
-[runs/012](runs/012_release.rst)) unless the row names run 013, the timing of `nwl_eco`
-on release 1.1's base (commit `54c9cc0`, [runs/013](runs/013_hold_repair.rst)). Figures
-that involve the memories rest on their typical-only views with a 10% derate and are
-estimates.
+revision. Every figure comes from the records of release 1.1 (run 014, the build of commit
+`54c9cc0`, [runs/014](runs/014_release_1_1.rst)) unless the row names another run.
+Figures that involve the memories rest on their typical-only views with a 10% derate and
+are estimates.
 
 | Target | Specification | `nwl` | `nwl_eco` |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +41.3 ps, both modes, every corner (layout tool +33.9 ps) | +41.3 ps, the same path (layout tool +33.9 ps), also in run 013 |
-| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +12.0 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`); release 1.0 +3.5 ps | +12.0 ps, 0 under 10 ps (run 013); release 1.0 +3.5 ps |
-| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +119.0 ps from sign-off's parasitics (`make loop-slack`), layout tool +99.7 ps; worst path into the list +70.8 ps (needs only positive slack) | +116.6 ps, layout tool +97.0 ps; worst path into the list +56.6 ps |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +41.3 ps, both modes, every corner (layout tool +33.9 ps) | +41.3 ps, the same path (layout tool +33.9 ps) |
+| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +12.0 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`); release 1.0 +3.5 ps | +12.0 ps, 0 under 10 ps; release 1.0 +3.5 ps |
+| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +119.0 ps from sign-off's parasitics (`make loop-slack`), layout tool +99.7 ps; worst path into the list +70.8 ps (needs only positive slack) | +116.5 ps, layout tool +97.0 ps; worst path into the list +56.9 ps |
 | Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles |
 | Synthesized cells | planned at about 50,000, corrected to 89,194 with one root lane, by unit in specification section 24 (ceiling 100,000) | 89,194 (sign-off's count), 80,489 at the first synthesis (run 001); nothing padded or cut | 88,191 (sign-off's count of the patched RTL's synthesis) |
 | ECO size | <= 400 cells added plus moved | | 74 added (50 on spares) and 2 moved: 76; 65 removed (sign-off goal `eco_cells`) |
@@ -54,12 +52,12 @@ estimates.
 | Starting utilization | 54% | 53.5% (frozen outline, scan flops counted) | same floorplan |
 | Outline | near 3:2, long edge north; die at most 97,828 um2 | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | the same (frozen) |
 | SLVT share | <= 28% of cells | 3.8% routed | 3.8% routed |
-| Signal layers | M1 to M7 | M2 to M7 used, 636,794 um, sign-off routing check passed | M2 to M7, 638,266 um, passed |
+| Signal layers | M1 to M7 | M2 to M7 used, 636,794 um, sign-off routing check passed | M2 to M7, 638,411 um, passed |
 | Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat | the same |
 | Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.47% at 85.15 mW | VDD 1.78%, VSS 1.47% at 85.0 mW |
 | DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed |
 | Clock skew and insertion (clk) | reported | sign-off 37.2 ps at the registers (midway arrivals), port skew 22.2 ps; `make check-targets` 261.9 to 342.6 ps at SS, 80.7 ps early to late with macros (specification 20.2) | 37.2 ps, port skew 22.2 ps; `make check-targets` 262.3 to 343.0 ps, 80.7 ps |
-| Testbench | coverage and mutants at 90% | lines 99.0%, branches 97.5%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | lines 99.0%, branches 97.5%; mutants 28 of 30 and 18 of 20, the four survivors of release 1.0 |
+| Testbench | coverage and mutants at 90% | lines 99.0%, branches 97.5%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | lines 99.0%, branches 97.5%; mutants 28 of 30 and 19 of 20, the same survivors |
 
 ## Open items and known weaknesses
 
