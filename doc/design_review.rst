@@ -204,7 +204,8 @@ listed below with their fixes and covers.
      - medium
      - ``make signoff`` runs record and release of each revision one after the other, each
        also as a make target of its own (README).
-     - the release record of 1.1
+     - run 014, section 4: the release runs of 1.1, one make command a step on a clean
+       checkout
    * - T4
      - Mutants 12, 18 and 98 survive with no proof that they are equivalent.
      - low

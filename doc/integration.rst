@@ -40,13 +40,14 @@ setup WNS at SS, sign-off         +41.3 ps                        +41.3 ps
 hold WNS at FF, sign-off          +12.0 ps                        +12.0 ps
 peak list loop at SS, sign-off    +119.0 ps                       +116.5 ps
 power, sign-off workload          85.15 mW                        85.04 mW
-sign-off, release 1.1             ``SIGNOFF PASS``, record        ``SIGNOFF PASS``, record
-                                  (run 014)                       (run 014)
+sign-off, release 1.1             ``SIGNOFF PASS``, record and    ``SIGNOFF PASS``, record and
+                                  release bars (run 014)          release bars (run 014)
 sign-off, release 1.0             ``SIGNOFF PASS``, release       ``SIGNOFF PASS``, release
                                   bars (run 012)                  bars (run 012)
 ================================  ==============================  ==============================
 
-The figures come from the records of release 1.1 (run 014). The ECO's routed netlist is proved
+The figures come from the records of release 1.1 (run 014); its release runs, on a clean
+checkout, held every recorded figure within 2%. The ECO's routed netlist is proved
 equivalent to the patched RTL (``make eco-equiv``, runs 009, 010 and 012).
 
 Ports, pins and their order, the outline, the clock tree, the macros and the supply grid

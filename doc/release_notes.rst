@@ -28,19 +28,28 @@ sign-off steps              ``make signoff`` records each revision and then rele
                             one run after the other; each step is a make target of its own
 ==========================  ===============================================================
 
-Release 1.1 is not yet signed off. Its steps so far are given in the next table (run 014).
+Release 1.1 is signed off on both revisions, by release runs on a clean checkout of commit
+``642dda6`` (run 014). Its state is given in the next table.
 
 ==========================  ===============================================================
 Step                        State
 ==========================  ===============================================================
-build and own checks        both revisions from commit ``54c9cc0``; every own check passed
+build and own checks        both revisions from the committed files of ``642dda6``; the
+                            stages equal the records' build (``54c9cc0``); every own check
+                            passed
 record of ``nwl``           ``SIGNOFF PASS nwl: 28 passed``; loop +119.0 ps, hold margin
                             met (+12.0 ps)
 record of ``nwl_eco``       ``SIGNOFF PASS nwl_eco: 29 passed``; loop +116.5 ps, hold
                             margin met (+12.0 ps), ``eco_cells`` 76, ``frozen`` passed
-release runs                to run, on a clean checkout, one revision after the other
-views                       built; those of both revisions pass their checks against the
-                            records
+release of ``nwl``          ``SIGNOFF PASS nwl: 29 passed`` with the release bars, 18
+                            recorded figures within 2%; loop +119.0 ps, hold margin met
+                            (+12.0 ps)
+release of ``nwl_eco``      ``SIGNOFF PASS nwl_eco: 30 passed`` with the release bars, 19
+                            recorded figures within 2%; loop +116.5 ps, hold margin met
+                            (+12.0 ps), ``eco_cells`` 76
+views                       rebuilt; those of ``nwl`` pass their checks against its release
+                            run, those of ``nwl_eco`` against its record
+open items                  none in ``signoff/pending``
 ==========================  ===============================================================
 
 Release 1.0 stays buildable from its own commit: a checkout of ``8925bca`` and its

@@ -172,9 +172,84 @@ record:
     /work/main/build/views/nwl/nwl_func.sdc: read back with no unmatched object, worst slack within 2% of the block's own SDC
     /work/main/build/views/nwl/nwl_shift.sdc: read back with no unmatched object, worst slack within 2% of the block's own SDC
 
-4 Not checked yet
-=================
+4 Release runs from a clean checkout
+====================================
 
-- The release runs of both revisions.
-- The steps ran on the working build, not on a clean checkout; the release runs are to run
-  from one.
+The release runs were made on a clean clone of commit ``642dda6``, with an empty build
+folder on a newly installed machine, one make command a step as the README gives them.
+The commits from ``54c9cc0`` to ``642dda6`` change documents, records and the make
+targets of the proofs only, and the stages came out as in section 1.
+
+``make layout eco-layout views`` ran from 11:23 to 11:34 and built synthesis, layout, hold
+stage, GDS, the ECO and the views of both revisions. The stage figures equal those of
+section 1:
+
+::
+
+    14_hold  setup_wns_ss_ps 33.9  hold_wns_ff_ps 13.1  loop_slack_ss_ps 99.7  cells 98054
+             cells_added 211  cells_resized 6  nets_rerouted 431  router_violations 0
+    14_eco   setup_wns_ss_ps 33.9  hold_wns_ff_ps 13.1  loop_slack_ss_ps 97.0  cells 98063
+             window_slack_ss_ps 44.3  cells_added 74  cells_removed 65  cells_moved 2
+             router_violations 0
+
+``make signoff-release-nwl`` ran alone from 11:55 to 13:07 (72 minutes on this machine;
+the records of section 2 and 3 took about three hours on the earlier one). Excerpt of its
+log:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1996 s
+    PASS  ir           2 of 2 items passed, 3602 s
+    PASS  macros       19 of 19 items passed, 3791 s
+    PASS  routing      6 of 6 items passed, 4020 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    pass  hold at FF, mode func: 42074 endpoints, worst +12.0 ps at u_halfband.g_component[0].odd_q[5]$_DFFE_PP_/SI, 0 under +10.0 ps
+    pass  hold at FF, mode shift: 42072 endpoints, worst +12.0 ps at u_halfband.g_component[0].odd_q[5]$_DFFE_PP_/SI, 0 under +10.0 ps
+    nwl pass  peak list loop: +119.0 ps at SS (limit +60.0), u_peak_list.lag_q[1][2]$_DFFE_PP_ -> u_peak_list.match_q[1]$_SDFF_PP0_/D
+
+Its 18 recorded figures are within 2% of the record of section 2, and the release bars
+left nothing open. Setup +41.3 ps and hold +12.0 ps are those of the record.
+
+``make own-checks`` ran from 14:13 to 14:38, beside the release run of ``nwl_eco``, and
+passed every check of both revisions: feed points, port buffers, scan flush (36 passed
+each), the four-state reset run (6 and 6), targets (0 misses), and for ``nwl_eco`` the
+frozen macros and grid (0 misses), its proof against the patched RTL (``EQUIVALENT``), its
+benches and the directed window case, each of whose bad netlists fails as it must.
+The views checks of ``nwl`` then passed against its release run (abstract 204 pins and
+206 labels, Liberty SS 337 and FF 336 port checks, SDC of both modes, 0 misses).
+
+``make signoff-release-nwl_eco`` ran from 14:14 to 15:34, beside the own checks and the
+views checks of ``nwl``. Excerpt of its log:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 594 s
+    PASS  drc          3 of 3 items passed, 1556 s
+    PASS  macros       19 of 19 items passed, 3531 s
+    PASS  routing      6 of 6 items passed, 4486 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    nwl_eco hold margin: every endpoint at or above +10.0 ps
+    nwl_eco pass  peak list loop: +116.5 ps at SS (limit +60.0), u_peak_list.lag_q[1][2]$_DFFE_PP_ -> u_peak_list.match_q[1]$_SDFF_PP0_/D
+    nwl_eco info  peak list, worst path into the list: +56.9 ps at SS
+
+Its 19 recorded figures are within 2% of the record of section 3: setup +41.3 ps, hold
++12.0 ps (0.012007 ns), ``eco_cells`` 76, 29,199 search cycles. The views checks of
+``nwl_eco`` were not run again on this build; they passed against its record (section 3).
+
+5 Not checked
+=============
+
+- The release runs compare with the records of sections 2 and 3, which were made on the
+  working build of commit ``54c9cc0``, not on a clean checkout; the clean build's stages
+  equal that build's figures, and the record check held to 2%.
+- One ``make signoff`` with its default steps (two records and two releases, about five
+  to twelve hours by machine) was not run as one command; its steps ran one at a time.
+- The views checks of ``nwl_eco`` on the clean build (they passed on the records' build).
+- Hold inside the chip's flat timing is not measured here: the 10 ps margin rests on the
+  derivation of specification 20.3.

@@ -17,3 +17,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 013_hold_repair (nwl_eco),54c9cc0,ECO on the hold-repaired base; sign-off timing hold +12.0,33.9,0,13.1,0,0,15728.8,98063,97.0,013_hold_repair.rst
 014_release_1_1 (nwl),54c9cc0,sign-off record (SIGNOFF PASS),33.9,0,13.1,0,0,15725.4,98054,99.7,014_release_1_1.rst
 014_release_1_1 (nwl_eco),54c9cc0,sign-off record (SIGNOFF PASS),33.9,0,13.1,0,0,15728.8,98063,97.0,014_release_1_1.rst
+014_release_1_1 (nwl),642dda6,sign-off release on a clean checkout (SIGNOFF PASS),33.9,0,13.1,0,0,15725.4,98054,99.7,014_release_1_1.rst
+014_release_1_1 (nwl_eco),642dda6,sign-off release on a clean checkout (SIGNOFF PASS),33.9,0,13.1,0,0,15728.8,98063,97.0,014_release_1_1.rst

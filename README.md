@@ -15,21 +15,20 @@ patch (`eco/nwl_eco.patch`).
 
 *Routed layout of release 1.1's base, drawn by `flow/routed_picture.tcl` in `make gds`.*
 
-**Status: release 1.0 is signed off on both revisions; release 1.1 is being signed off
+**Status: release 1.1 is signed off on both revisions
 ([doc/release_notes.rst](doc/release_notes.rst)).** Release 1.1 repairs hold on the routed
 wires, so that every hold endpoint at FF keeps the block's 10 ps for flat chip timing
-(specification 20.3). The records of both revisions passed, with hold at +12.0 ps
-(release 1.0: +3.5 ps) and setup, loop, drop and DRC as in release 1.0
-([runs/014](runs/014_release_1_1.rst)):
+(specification 20.3): hold at +12.0 ps (release 1.0: +3.5 ps), with setup, loop, drop and
+DRC as in release 1.0. The release runs, on a clean checkout of commit `642dda6`
+([runs/014](runs/014_release_1_1.rst), section 4), ended:
 
 ```
-SIGNOFF PASS nwl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS nwl_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-The release runs of both revisions are still to run. Release 1.0 is commit `8925bca`,
-signed off in run 012 (`SIGNOFF PASS` on `nwl`, 29 passed, and on `nwl_eco`, 30 passed,
-with the release bars).
+They compare with the records of both revisions (run 014, sections 2 and 3, on the build
+of commit `54c9cc0`). Release 1.0 is commit `8925bca`, signed off in run 012.
 
 ## Targets and results
 
@@ -67,9 +66,10 @@ are estimates.
   2,400 s each and cannot answer 18, whose halfband outputs do differ
   ([doc/verification.rst](doc/verification.rst), section 3). Mutant 107 is caught since
   the interface states the record timing (section 5.3).
-- A sign-off run takes about three hours and up to 23 GB, so the four runs of a release
-  (a record and a release run of each revision) run one after the other and take about
-  twelve hours; they cannot all run in one working session on this machine.
+- A sign-off run holds up to 23 GB and takes from about 75 minutes (release runs of run
+  014) to about three hours (its records, on an earlier machine), so the four runs of a
+  release run one after the other and may not all fit in one working session; release 1.1's
+  records and release runs were made in two.
 - Paths through the memories rest on typical-only views with a 10% derate, so their slack
   is an estimate.
 - The hold stage aims at 13 ps, and 17 ps at the memories' pins, from differences between
@@ -100,7 +100,7 @@ are estimates.
 | `make layout` | synthesized netlist, placed and routed database, the hold repair on the routed wires (`make hold`, `build/route/14_hold.*`), GDS and pictures of `nwl` under `build/` |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
 | `make views` | hand-off views of both revisions under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
-| `make signoff` | everything above from the committed files, the own checks of both revisions, then four sign-off runs one after the other, each into `build/signoff/REV` and followed by the checks that read its reports (the peak list loop, `loop-slack`, and the block's hold margin, `hold-margin`): a record of `nwl` and of `nwl_eco` (`--record` writes their figures into `runs/signoff.csv`), then a release run of each (`--release`, which compares with that record); the views are checked last (`views-check`). Each run takes about three hours and holds up to 23 GB, so two never run side by side on a 47 GB machine. The same steps run one at a time as `make signoff-record-nwl`, `make signoff-record-nwl_eco`, `make signoff-release-nwl` and `make signoff-release-nwl_eco`, after `make own-checks views`; `SIGNOFF_STEPS` picks steps for `make signoff`, and `make signoff-run-REV SIGNOFF_ARGS=...` runs one with other arguments |
+| `make signoff` | everything above from the committed files, the own checks of both revisions, then four sign-off runs one after the other, each into `build/signoff/REV` and followed by the checks that read its reports (the peak list loop, `loop-slack`, and the block's hold margin, `hold-margin`): a record of `nwl` and of `nwl_eco` (`--record` writes their figures into `runs/signoff.csv`), then a release run of each (`--release`, which compares with that record); the views are checked last (`views-check`). Each run takes 75 minutes to three hours, by machine, and holds up to 23 GB, so two never run side by side on a 47 GB machine. The same steps run one at a time as `make signoff-record-nwl`, `make signoff-record-nwl_eco`, `make signoff-release-nwl` and `make signoff-release-nwl_eco`, after `make own-checks views`; `SIGNOFF_STEPS` picks steps for `make signoff`, and `make signoff-run-REV SIGNOFF_ARGS=...` runs one with other arguments |
 | `make own-checks` | for each revision (`REV=nwl`, `REV=nwl_eco`): feed points against the routed straps (`feed-points-check`), a buffer on every switching port (`check-port-buffers`), scan shift through every chain with the scan enable's timing rule (`scan-flush`), the four-state reset run (`xcheck`), the targets that sign-off does not measure (`check-targets`); for `nwl_eco` also its macros and supply grid against the base (`frozen-check`), its proof against the patched RTL (`eco-equiv`) and its benches (`eco-bench`). Each check has a `-bad` case that must fail |
 | `make worst-paths`, `make loop-slack`, `make hold-margin` | worst endpoints by path group from sign-off's reports and a timing session on sign-off's parasitics, the loop's setup slack at SS against 60 ps, and every hold endpoint at FF of both modes against the block's 10 ps (specification 20.3); `REV` picks the revision |
 | `make ir-estimate` | the layout tool's own static drop estimate, a design aid for the grid |
