@@ -53,7 +53,7 @@ set_false_path -to [get_clocks ring_clk_ports]
 # The peak list loop is built with room for the ECO's extra gate level, which
 # must still fit after placement and routing
 set peak_registers [get_cells -filter "ref_name == register" u_peak_list.*]
-set_max_delay [expr {1000 - $loop_margin}] -from $peak_registers -to $peak_registers
+set_max_delay [expr {$clk_period - $loop_margin}] -from $peak_registers -to $peak_registers
 
 # Instantiated clock gates stay, also those whose enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]

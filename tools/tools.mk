@@ -11,7 +11,7 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(LAYOUT_TOOL) -ve
 #------------------------------------------------------------------------------
 # Environment of every stage
 #------------------------------------------------------------------------------
-FLOW_ENV = NWL_ROOT=$(CURDIR) NWL_SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) NWL_PLACE_DIR=$(CURDIR)/$(PLACE_DIR) \
+FLOW_ENV = NWL_ROOT=$(CURDIR) NWL_GRADE=$(GRADE) NWL_SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) NWL_PLACE_DIR=$(CURDIR)/$(PLACE_DIR) \
            NWL_ROUTE_DIR=$(CURDIR)/$(ROUTE_DIR)
 MEASURE  = /usr/bin/time -f "%e s wall, %M kB peak" -o $(1).time
 
