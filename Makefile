@@ -4,11 +4,23 @@
 
 SHELL       := /bin/bash
 BUILD       := build
-SYNTH_DIR   := $(BUILD)/synth
-PLACE_DIR   := $(BUILD)/place
-ROUTE_DIR   := $(BUILD)/route
-STAMP_DIR   := $(BUILD)/flow/stamps
 SIGNOFF     := signoff
+
+# Speed grade: the base grade 1000 builds under build/, another grade under
+# build/grade_NAME/ with the settings of flow/grade_NAME.tcl; REV=nwl_1100
+# picks grade 1100
+REV   ?= nwl
+GRADE ?= $(if $(filter nwl_1100,$(REV)),1100,1000)
+GRADE_FILE := flow/grade_$(GRADE).tcl
+GRADE_DIR  := $(if $(filter 1000,$(GRADE)),$(BUILD),$(BUILD)/grade_$(GRADE))
+ifeq ($(wildcard $(GRADE_FILE)),)
+$(error no grade file $(GRADE_FILE))
+endif
+
+SYNTH_DIR   := $(GRADE_DIR)/synth
+PLACE_DIR   := $(GRADE_DIR)/place
+ROUTE_DIR   := $(GRADE_DIR)/route
+STAMP_DIR   := $(GRADE_DIR)/flow/stamps
 
 include tools/tools.mk
 include tools/route.mk
@@ -33,9 +45,11 @@ all: layout check-floorplan
 sum = $(firstword $(shell (echo "$(1)"; cat $(2) /dev/null) | sha256sum))
 
 # Settings from the clock tree on rebuild only the stages from there, and
-# those of the hold repair only that stage
-PLACE_SETTINGS := $(firstword $(shell sed '/^\# Clock tree$$/,$$d' flow/settings.tcl | sha256sum))
-ROUTE_SETTINGS := $(firstword $(shell sed '/^\# Hold repair on routed wires$$/,$$d' flow/settings.tcl | sha256sum))
+# those of the hold repair only that stage. The grade file's sections count
+# with those of the same name.
+stage_settings = $(firstword $(shell (sed '/^\# $(1)$$/,$$d' flow/settings.tcl; sed '/^\# $(1)$$/,$$d' $(GRADE_FILE)) | sha256sum))
+PLACE_SETTINGS := $(call stage_settings,Clock tree)
+ROUTE_SETTINGS := $(call stage_settings,Hold repair on routed wires)
 
 COMMON      := flow/common.tcl constraints/nwl_func.sdc
 SUM_synth        := $(call sum,$(TOOL_VERSIONS) $(PLACE_SETTINGS) $(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk tools/run_stage.tcl $(COMMON))
@@ -52,12 +66,22 @@ SUM_detail_place := $(call sum,$(SUM_spares),flow/detail_place.tcl tools/hooks/d
 SUM_cts          := $(call sum,$(SUM_detail_place) $(ROUTE_SETTINGS),flow/cts.tcl flow/clock_nets.tcl flow/scan_rules.tcl tools/route.mk tools/hooks/cts.tcl)
 SUM_global_route := $(call sum,$(SUM_cts),flow/global_route.tcl tools/hooks/global_route.tcl)
 SUM_detail_route := $(call sum,$(SUM_global_route),flow/detail_route.tcl tools/hooks/detail_route.tcl)
-SUM_hold         := $(call sum,$(SUM_detail_route),flow/settings.tcl flow/hold.tcl tools/hooks/hold.tcl)
+SUM_hold         := $(call sum,$(SUM_detail_route),flow/settings.tcl $(GRADE_FILE) flow/hold.tcl tools/hooks/hold.tcl)
 SUM_gds          := $(call sum,$(SUM_hold),flow/gds.py flow/routed_picture.tcl)
 
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@echo "$(SUM_$*)" | cmp -s - $@ || echo "$(SUM_$*)" > $@
+
+#------------------------------------------------------------------------------
+# Design description of a speed grade
+#------------------------------------------------------------------------------
+# That of nwl with the grade's core clock period
+.PHONY: grade-design
+grade-design: $(BUILD)/grade_1100/nwl_1100.json
+$(BUILD)/grade_1100/nwl_1100.json: FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/grade_design.py designs/nwl.json $@ --grade flow/grade_1100.tcl
 
 #------------------------------------------------------------------------------
 # Synthesis
@@ -244,7 +268,6 @@ eco-layout: eco-gds eco-design
 
 # REV=nwl_eco checks the ECO's copy of the routed database; the chains are
 # the base's, which the ECO does not touch
-REV ?= nwl
 ifeq ($(REV),nwl_eco)
 REV_DIR   := $(ECO_DIR)
 REV_STAGE := 14_eco

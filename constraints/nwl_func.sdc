@@ -3,9 +3,25 @@
 #------------------------------------------------------------------------------
 
 #------------------------------------------------------------------------------
+# Speed grade
+#------------------------------------------------------------------------------
+# The flow's settings give clk_period (ps). Sign-off and the views' sessions
+# name the grade in NWL_GRADE instead, and its grade file is read here.
+if {![info exists clk_period]} {
+    set nwl_grade 1000
+    if {[info exists NWL_GRADE]} {
+        set nwl_grade $NWL_GRADE
+    } elseif {[info exists ::env(NWL_GRADE)]} {
+        set nwl_grade $::env(NWL_GRADE)
+    }
+    set nwl_root [expr {[info exists ::env(NWL_ROOT)] ? $::env(NWL_ROOT) : [pwd]}]
+    source [file join $nwl_root flow grade_$nwl_grade.tcl]
+}
+
+#------------------------------------------------------------------------------
 # Clocks
 #------------------------------------------------------------------------------
-create_clock -name clk      -period 1000  [get_ports clk]
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -64,7 +80,7 @@ proc port_clock {name period} {
 #------------------------------------------------------------------------------
 # clk: front-end stream
 #------------------------------------------------------------------------------
-set clk_outside [port_clock clk 1000]
+set clk_outside [port_clock clk $clk_period]
 
 set fe_inputs  [get_ports {s_axis_fe_tdata[*] s_axis_fe_tvalid}]
 set fe_outputs [get_ports s_axis_fe_tready]
@@ -97,7 +113,7 @@ set_output_delay {*}$clk_outside -min 0  $clk_test_outputs
 
 # rst_n is asynchronous and enters the two-flop reset synchronizer, so it has
 # no input delay; its path is bounded to one core period, with no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The layout and synthesis steps count an endpoint that only a maximum delay
@@ -130,9 +146,9 @@ set_output_delay {*}$ring_outside -min 0  [get_ports {scan_out[16]}]
 #------------------------------------------------------------------------------
 # The ring and the core exchange a four-phase handshake with held data through
 # synchronizers; each crossing is bounded to one core period and has no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Acknowledge and status snapshot back to the ring, bounded the same way
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -3,6 +3,22 @@
 #------------------------------------------------------------------------------
 
 #------------------------------------------------------------------------------
+# Speed grade
+#------------------------------------------------------------------------------
+# The flow's settings give clk_period (ps). Sign-off and the views' sessions
+# name the grade in NWL_GRADE instead, and its grade file is read here.
+if {![info exists clk_period]} {
+    set nwl_grade 1000
+    if {[info exists NWL_GRADE]} {
+        set nwl_grade $NWL_GRADE
+    } elseif {[info exists ::env(NWL_GRADE)]} {
+        set nwl_grade $::env(NWL_GRADE)
+    }
+    set nwl_root [expr {[info exists ::env(NWL_ROOT)] ? $::env(NWL_ROOT) : [pwd]}]
+    source [file join $nwl_root flow grade_$nwl_grade.tcl]
+}
+
+#------------------------------------------------------------------------------
 # Clocks
 #------------------------------------------------------------------------------
 create_clock -name clk      -period 10000 [get_ports clk]
@@ -79,9 +95,9 @@ set_output_delay {*}$ring_outside -min 0  $ring_outputs
 # The two clocks come from separate tester sources, and the chains never cross
 # domains; the functional handshake paths stay bounded to one core period of
 # functional mode without a hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Acknowledge and status snapshot back to the ring, bounded the same way
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -201,3 +201,11 @@ set routed_hold_margin  13
 set memory_hold_uncertainty 12
 set routed_setup_guard  30
 set hold_column_keepout 3.0
+
+#------------------------------------------------------------------------------
+# Speed grade
+#------------------------------------------------------------------------------
+# The grade file sets the core clock period and may override any setting
+# above; NWL_GRADE names it, the base grade by default
+set grade [expr {[info exists ::env(NWL_GRADE)] ? $::env(NWL_GRADE) : 1000}]
+source [file join [file dirname [info script]] grade_$grade.tcl]

@@ -3,6 +3,10 @@
 include = ["signoff/nwl.limits.toml", "signoff/nwl.common.toml"]
 design  = "designs/nwl.json"
 
+# The base speed grade, 1.0 GHz
+[vars]
+grade = "1000"
+
 # Layout hand-over
 [files]
 synth = "build/synth/nwl.v"

@@ -4,6 +4,10 @@ include = ["signoff/nwl.limits.toml", "signoff/nwl.common.toml"]
 name    = "nwl_eco"
 design  = "build/eco/nwl_eco.json"
 
+# The base speed grade, 1.0 GHz
+[vars]
+grade = "1000"
+
 # Layout hand-over: the ECO stage's copy of the routed base, and the
 # synthesis of the patched RTL
 [files]
