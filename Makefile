@@ -537,6 +537,29 @@ mutant-proofs-bad:
 	@if $(call MUTANT_PROOF,symbol_tag_reset_bad,u_fft$(comma)u_sss$(comma)u_crs); then echo "the proof passed symbol_tag_reset_bad"; exit 1; fi
 	@grep -h "VERDICT" $(MUTANT_DIR)/ring_update_bad.log $(MUTANT_DIR)/symbol_tag_reset_bad.log
 
+
+#------------------------------------------------------------------------------
+# Lockstep runs of a mutant beside the unchanged RTL
+#------------------------------------------------------------------------------
+# Mutant 18 must pass every bench run with no difference; mutant 107 must fail
+# with port differences. Verification description, 3.3.
+LOCKSTEP_DIR    := $(BUILD)/mutant_lockstep
+MUTANT_LOCKSTEP  = python3 scripts/mutant_lockstep.py tests/cases/mutants/$(1).patch $(LOCKSTEP_DIR)/$(1)
+
+.PHONY: mutant-lockstep mutant-lockstep-bad
+
+mutant-lockstep:
+	@mkdir -p $(LOCKSTEP_DIR)
+	@$(call MUTANT_LOCKSTEP,halfband_valid)
+
+mutant-lockstep-bad:
+	@mkdir -p $(LOCKSTEP_DIR)
+	@if $(call MUTANT_LOCKSTEP,flush_valid) > $(LOCKSTEP_DIR)/flush_valid.log 2>&1; then \
+	    cat $(LOCKSTEP_DIR)/flush_valid.log; echo "the lockstep check passed flush_valid"; exit 1; fi
+	@grep -q "port differences" $(LOCKSTEP_DIR)/flush_valid.log || \
+	    { cat $(LOCKSTEP_DIR)/flush_valid.log; echo "no port difference reported for flush_valid"; exit 1; }
+	@grep -E "port differences|^mutant lockstep" $(LOCKSTEP_DIR)/flush_valid.log
+
 #------------------------------------------------------------------------------
 # Own checks of the routed block: scan shift, four-state reset, targets
 #------------------------------------------------------------------------------

@@ -75,9 +75,9 @@ No.   Change                                          Answer
       logic without the synchronizer
 12    FFT ``symbol_inverse_q`` reset value inverted   no difference at the ports (3.1); proof
                                                       open: the unit proof gave no answer (3.3)
-18    halfband valid taken for every replay           no difference at the ports (3.1); proof
-      destination                                     open: the unit's outputs differ, so a unit
-                                                      proof cannot answer (3.3)
+18    halfband valid taken for every replay           no difference at the ports (3.1). An RTL
+      destination                                     trace and the lockstep runs find that no
+                                                      port can differ, which is not a proof (3.3)
 98    FFT ``delay_64_wen_q`` stuck at 1               no difference at the ports (3.1); proof
                                                       open: the unit proof gave no answer (3.3)
 107   sequencer ``flush_valid`` high in every cycle   caught by the record timing check
@@ -101,14 +101,16 @@ the first one after a reset. Those outputs carry tag 0, which neither the SSS un
 CRS unit takes. Mutant 18 lets the halfband and the correlator run on FFT windows and
 dumps as well. An FFT window of 128 words gives no lag, and a dump of 131 words or more
 starts a CFO estimate whose phase is replaced by the next candidate's estimate before any
-record uses it. Mutant 98 writes the 64-deep delay in cycles without a sample. Such a
-write goes to the address of the next sample, after that address has been read ahead and
-before the sample writes it, because every window and flush is 256 samples long and so
-starts at position 0.
+record uses it (3.3 gives the trace). Mutant 98 writes the 64-deep delay in cycles
+without a sample. Such a write goes to the address of the next sample, after that address
+has been read ahead and before the sample writes it, because every window and flush is
+256 samples long and so starts at position 0.
 
 On the nine runs of the bench before ``reset_edges`` was added, each of the three gave
 port outputs equal in every cycle to those of the unchanged RTL (Verilator, the sign-off
-build of the mutated design, ``m_axis_host_tdata`` compared whether valid or not).
+build of the mutated design, ``m_axis_host_tdata`` compared whether valid or not). For
+mutant 18 the lockstep check of 3.3 repeats this comparison on all ten runs, together
+with the state inside the block that the trace relies on.
 
 3.2 Flush valid
 ---------------
@@ -146,7 +148,8 @@ FIFO's passage: ``workload`` with ``tready`` high 90% of cycles, ``core_reset`` 
 
 The results are these:
 
-- The bench passes all ten runs on the unchanged RTL, in Verilator and in Poppy.
+- The bench passes all ten runs on the unchanged RTL, in Verilator and in the project's
+  simulator (``tools/README.rst``).
 - On a copy of the RTL with ``tests/cases/mutants/flush_valid.patch``, the mutant's
   change, it fails seven runs with the record timing message, in both simulators:
   ``workload``, ``core_reset``, ``ring_reset``, ``wrap``, ``gain_step``, ``edge_lags``
@@ -162,8 +165,8 @@ The results are these:
   passes ``workload_eco`` with the new check and fails ``workload`` on its result words,
   as it must. ``make eco-window-rtl`` passes, fails and passes as it must.
 
-3.3 Proofs
-----------
+3.3 Proofs and lockstep runs
+----------------------------
 
 ``tools/mutant_equiv.sh`` applies a patch from ``tests/cases/mutants/`` to a copy of the
 RTL and proves that copy equal, from the reset on and in functional mode, to the
@@ -272,7 +275,81 @@ that is not the first of its window sets ``halfband_valid`` in the mutant only, 
 outputs of the halfband, and of the correlator after it, differ whenever the sequencer
 replays a window or a dump. Only the sequencer keeps that difference from the ports, and
 a unit that holds the sequencer holds nearly the whole block, which is what
-``tools/mutant_equiv.sh`` tried. The unit proof cannot answer mutant 18.
+``tools/mutant_equiv.sh`` tried.
+
+Mutant 18 is therefore traced forward through the RTL. In the mutant, the second beat of
+an FFT window or a dump raises ``halfband_first``, which restarts the fill and lag counts
+of ``nwl_pss_correlator``. A window of N words gives the correlator N - 1 samples, and a
+lag is produced with the 128th sample and each one after it. An FFT window of 128 words
+therefore produces no lag, and a dump of N words produces lags 0 to N - 129. Each of
+these lags has ``ahead_search`` low, because ``halfband_search`` is loaded from
+``replay_dest == 0``.
+
+In ``nwl_sequencer`` the peak list takes a lag only through ``list_ahead_valid`` and
+``list_metric_valid``, which both need ``ahead_search``. The only other reader of a lag is
+``cfo_start``, which rises at lag 2 of a window that is not a search. A dump of 131 words
+or more therefore starts a CFO estimate, and one of 16,515 words or more starts a second
+one after the lag count wraps. Of the outputs of ``nwl_cfo_estimator``, an estimate
+changes only ``phi`` and ``cfo_done``, since ``busy`` is not used, and every start
+reloads the segment sums and clears the accumulators, so no estimate depends on an
+earlier one. ``cfo_done`` sets ``cfo_seen_q``, which ``S_CANDIDATE`` clears before
+``S_CFO_WAIT`` reads it. ``phi`` is read only by word 2 of a candidate record and by
+``nwl_derotator`` with the first word of an FFT window. Both reads come in candidate
+replay, after the candidate's own CFO window has rewritten ``phi``. An estimate is done
+in under 100 cycles, while candidate replay follows only a search, which begins no
+earlier than the cycle after a dump ends and takes 29,199 cycles. The registers of the
+halfband and the correlator that differ are rebuilt before a search or CFO window uses
+them. The halfband clears its history with the first word of a window, a lag is formed
+from a delay line that then holds 128 samples of its own window, and every pipeline stage
+is loaded for a lag before its metric leaves.
+
+The check ``scripts/mutant_lockstep.py`` (``make mutant-lockstep``) tests this trace on
+the bench. It applies ``halfband_valid.patch`` to a copy of the RTL, renames the mutated
+top and every module above a mutated one, and builds the locked testbench in Verilator
+with ``tests/lockstep/nwl_lockstep.sv`` as its ``nwl``. That module holds the unchanged
+top and the mutant side by side and drives the ports from the unchanged one. It counts a
+difference at every edge of ``clk`` or ``ring_clk`` at which an output of the mutant
+differs (``m_axis_host_tdata`` whether valid or not). It also counts one in every cycle
+in which the sequencer state, the peak list, the outputs of the derotator, FFT, SSS and
+CRS units or the record word differ, in which ``phi`` differs while it is read, or in
+which ``cfo_seen_q`` differs in ``S_CFO_WAIT``. The first ten of each kind are reported
+with an ``$error``, and a summary of the counts ends the log. The script makes the ten
+runs of ``designs/nwl.json`` and exits 0 only when each gives ``BENCH PASS`` with no
+difference. A failed build, a run without its summary or a run past 120 s fails the
+check. ``make mutant-lockstep-bad`` makes the same check of mutant 107
+(``flush_valid.patch``), which must fail with port differences.
+
+The script was run on the current RTL with each patch. With mutant 18 all ten runs passed
+with no difference, in 58 s of which the build took 54 s. With mutant 107 all ten runs
+failed on shared state, in 56 s, and seven of them also on port differences, the same
+seven that fail the record timing check (3.2). In ``gain_step`` the mutant offers its
+first record word early, which gives 107 port differences from the wrapper's cycle
+64,125. The next table gives what differs inside mutant 18 in each run, from the summary
+lines of its logs.
+
+==================  ======================  ==============  ==========  ==============
+Run                 ``halfband_valid`` of   Lags of the     Estimates   Cycles with
+                    the mutant alone,       mutant alone                ``phi``
+                    destination 2 and 3                                 different
+==================  ======================  ==============  ==========  ==============
+workload            5,080 and 0             0               0           0
+fe_capture          0 and 20,693            20,424          3           36,341
+core_reset          1,270 and 418           272             1           1,073
+ring_reset          2,032 and 0             0               0           0
+dump_backpressure   1,270 and 3,999         3,872           1           40,392
+wrap                1,270 and 0             0               0           0
+gain_step           1,270 and 0             0               0           0
+edge_lags           2,032 and 0             0               0           0
+early_path          2,794 and 0             0               0           0
+reset_edges         0 and 15                0               0           0
+==================  ======================  ==============  ==========  ==============
+
+Every lag of the mutant alone is produced in a dump or in the idle state just after it.
+In ``dump_backpressure`` the estimate that the dump starts is done 40,156 cycles before
+the first candidate, and ``phi`` differs until that candidate's own estimate. The trace
+rests on reading the RTL, and the check covers only the port sequences of the bench's ten
+runs. Together they are a simulation and an argument, not a proof, so mutant 18 stays a
+survivor in sign-off's count.
 
 No run answered mutants 12 and 98. After BMC, ``dprove`` reported no further step before
 the limit. The miter of the unit has 104,796 registers and 1.13 million AND nodes, and
@@ -290,7 +367,8 @@ mutant 98's write in a cycle without a sample is read before a sample overwrites
 Whether that reaches an output of the unit was not decided: an SSS or CRS result follows
 only a symbol of 256 samples, far beyond the 40 cycles of BMC.
 
-Mutants 12, 18 and 98 therefore stay survivors: no proof of either method has passed.
+Mutants 12, 18 and 98 therefore stay survivors, since no proof of either method has
+passed on any of them.
 
 4 ECO window case
 =================
