@@ -1032,5 +1032,95 @@ simulation (``make scan-flush``) checks it at every change of ``scan_en``.
 
 Synthesis alone adds three constraints, which neither layout nor sign-off reads: false
 paths from and to the virtual port clock of ``ring_clk``, which leave the ring's 8 ns port
-budgets to layout and sign-off, and a maximum delay of 850 ps between the peak list
-registers, which keeps the ECO's 150 ps margin in the loop.
+budgets to layout and sign-off, and a maximum delay between the peak list registers of
+one core period less 150 ps (850 ps, 759 ps in the 1.1 GHz grade), which keeps the ECO's
+150 ps margin in the loop.
+
+The maximum delays of one core period (``rst_n`` in ``func`` and the crossings in both
+modes) follow the grade's period, so they are 909 ps in the 1.1 GHz grade (26.1). The
+other exceptions are the same in every grade.
+
+
+26 Speed grade nwl_1100
+=======================
+
+26.1 Clocking
+-------------
+
+``nwl_1100`` is the base revision built for a core clock of 1.1 GHz (909 ps). Its RTL,
+function and cycle counts are those of ``nwl``, and it drops in at the same place of the
+chip: outline, ports, pins, pin order and feed points are those of ``nwl``, and so is the
+supply grid. ``ring_clk`` stays at 20 ns and the shift clocks at 10 ns. The port budgets
+(450 ps and 550 ps on the streams, 8 ns on the ring) are absolute and do not change, so
+their share of the shorter period grows. Uncertainties (30 ps setup, 8 ps hold), derates,
+the loop's 60 ps (8.3), the block's 10 ps of hold (20.3), the SLVT share of 28% and the
+3% drop are those of ``nwl``.
+
+The period comes from the grade file ``flow/grade_1100.tcl`` (``flow/grade_1000.tcl`` for
+the base). Synthesis and the layout stages read it with the settings, and may take other
+settings of the grade from it. Sign-off and the views' sessions name the grade in
+``NWL_GRADE``, and the SDC of each mode reads the grade file for the period. The
+exceptions that bound a path to one core period follow it (25). ``make GRADE=1100``
+builds the grade under ``build/grade_1100``.
+
+26.2 Starting point
+-------------------
+
+Release 1.1's routed base, timed by sign-off at 909 ps with its own parasitics
+(``signoff run --only timing``), misses setup at SS in ``func`` on 441 of 42,037
+endpoints, by 8.69 ns in all. The next table gives the worst endpoint of each path group
+(ps). Hold does not depend on the period and stays at +12.0 ps.
+
+=====================  ============  =================  ==================================
+Path group             Worst slack   Endpoints under 0  Worst path
+=====================  ============  =================  ==================================
+CFO and derotator      -49.7         59                 ``factor_a_q[1]`` to
+                                                        ``product_q[3][26]``
+FFT                    -46.8         130                twiddle 0, ``k1_q[2][4]`` to
+                                                        ``imag_high_q[29]``
+other                  -46.0         211                correlator ``reference_im_q[2]``
+                                                        to ``group_im_q[0][0][15]``
+CRS                    -40.8         22                 ``re_high_low_q[1]`` to
+                                                        ``weight_16_q[18]``
+ports                  -26.3         4                  ``m_axis_host_tready`` to the host
+                                                        FIFO's ``space_q[4]``
+into the peak list     -20.2         15                 correlator ``lag_q[7][1]`` to
+                                                        ``match_q[9]``
+macro inputs           +66.8         0
+bank reads and writes  +305.3        0
+=====================  ============  =================  ==================================
+
+Each worst path is logic, not wire or clock. The derotator's path runs through 19 cells
+in 897 ps, of which three RVT full adders (``FAx1``, the only size) take 298 ps at slews
+of 80 to 120 ps, and an RVT ``OA222x2`` takes 58 ps. The FFT's twiddle path runs through
+30 cells, with ``FAx1`` stages of 116 ps at a slew of 132 ps. Launch and capture share the
+tree down to the unit's clock gate, and their arrivals differ by 39 to 41 ps, of which
+reconvergence pessimism gives back 33 to 34 ps, so the clock costs each path 6 to 7 ps.
+The netlist was synthesized for 1,000 ps, with SLVT in 1.1% of its cells.
+
+26.3 Plan
+---------
+
+The misses lie spread over four datapaths, with 441 endpoints short by at most 50 ps,
+which is what synthesis for the longer period leaves. The fixes follow from that.
+
+- Synthesis is run for 909 ps, so that the arithmetic of the derotator, FFT, correlator
+  and CRS units is mapped for the grade. This is the main fix. Synthesis at 909 ps
+  already estimates the clock as met, with 90,225 cells (1% more than at 1,000 ps), and
+  the loop bound between the peak list registers becomes 759 ps.
+- Vt: SLVT stays at the price that holds it to paths that need it. The derotator's path
+  shows RVT full adders on the critical path, so a faster flavour pays there, and the
+  setup repair after the tree and after global routing may swap cells to SLVT. Everywhere
+  else SLVT only adds leakage, so no cell class is moved to it wholesale.
+- Sizing and the setup repair keep their 10 ps margin. In release 1.1 every stage's own
+  estimate was lower than sign-off's (28.3 ps after the tree, 26.5 ps after global
+  routing, 33.9 ps routed, against 41.3 ps at sign-off), so a layout whose stages meet
+  the margin is expected to meet sign-off.
+- The clock tree is left as it is. Its net cost on the worst paths is 6 to 7 ps, so
+  useful skew would gain little and would take hold margin from the next stage.
+- Placement and regions stay as in ``nwl``. No worst path is dominated by wire.
+
+Each layout is judged after the tree and after global routing, and routed only when the
+stage's estimate meets setup. A miss that the grade cannot close without an RTL change is
+listed with the paths and the change it would need.
+
