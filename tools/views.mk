@@ -1,23 +1,31 @@
 #------------------------------------------------------------------------------
-# views.mk : hand-off views of both revisions and their checks
+# views.mk : hand-off views of each revision and their checks
 #------------------------------------------------------------------------------
 
 BUILD     ?= build
-ROUTE_DIR ?= $(BUILD)/route
 
 VIEWS_DIR     := $(BUILD)/views
 VIEWS_WORK    := $(BUILD)/h_views
 VIEWS_STAMPS  := $(VIEWS_WORK)/stamps
 VIEWS_THREADS := 4
 
-VIEWS_DB_nwl      := $(ROUTE_DIR)/14_hold.odb
-VIEWS_GDS_nwl     := $(ROUTE_DIR)/nwl.gds
-VIEWS_DEF_nwl     := $(ROUTE_DIR)/14_hold.def
+VIEWS_DB_nwl      := $(BUILD)/route/14_hold.odb
+VIEWS_GDS_nwl     := $(BUILD)/route/nwl.gds
+VIEWS_DEF_nwl     := $(BUILD)/route/14_hold.def
 VIEWS_DB_nwl_eco  := $(BUILD)/eco/14_eco.odb
 VIEWS_GDS_nwl_eco ?= $(BUILD)/eco/nwl_eco.gds
 VIEWS_DEF_nwl_eco := $(BUILD)/eco/14_eco.def
 
-VIEWS_REVISIONS := nwl nwl_eco
+VIEWS_DB_nwl_1100  := $(BUILD)/grade_1100/route/14_hold.odb
+VIEWS_GDS_nwl_1100 := $(BUILD)/grade_1100/route/nwl.gds
+VIEWS_DEF_nwl_1100 := $(BUILD)/grade_1100/route/14_hold.def
+
+# Each revision's speed grade, which gives its SDC the core clock period
+VIEWS_GRADE_nwl      := 1000
+VIEWS_GRADE_nwl_eco  := 1000
+VIEWS_GRADE_nwl_1100 := 1100
+
+VIEWS_REVISIONS := nwl nwl_eco nwl_1100
 VIEWS_CORNERS   := ss ff
 VIEWS_MODES     := func shift
 SDC_HELPER      := /opt/signoff/sdc.tcl
@@ -59,7 +67,7 @@ $(VIEWS_WORK)/nwl_%_views.sdc: constraints/nwl_%.sdc tools/views.mk
 define views_session
 	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
 	@echo "views $(1): $(3)"
-	@$(FLOW_ENV) NWL_PLACE_DIR=$(CURDIR)/$(VIEWS_WORK)/$(1) NWL_ROUTE_DIR=$(CURDIR)/$(VIEWS_WORK)/$(1) \
+	@$(FLOW_ENV) NWL_GRADE=$(VIEWS_GRADE_$(1)) NWL_PLACE_DIR=$(CURDIR)/$(VIEWS_WORK)/$(1) NWL_ROUTE_DIR=$(CURDIR)/$(VIEWS_WORK)/$(1) \
 	    NWL_THREADS=$(VIEWS_THREADS) NWL_VIEWS_REVISION=$(1) NWL_VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/$(1) \
 	    NWL_VIEWS_DB=$(CURDIR)/$(VIEWS_DB_$(1)) $(4) $(call MEASURE,$(VIEWS_WORK)/$(1)/$(3)) \
 	    $(LAYOUT_SCRIPT) $(2) > $(VIEWS_WORK)/$(1)/$(3).log 2>&1 \
@@ -73,7 +81,7 @@ views-$(1): $(call views_files,$(1))
 
 VIEWS_SUM_gds_$(1)    = $$(call views_sum,gds,$(VIEWS_GDS_$(1)))
 VIEWS_SUM_layout_$(1) = $$(call views_sum,$$(TOOL_VERSIONS),$(VIEWS_DB_$(1)) flow/views.tcl flow/common.tcl \
-                            flow/settings.tcl tools/views.mk)
+                            flow/settings.tcl flow/grade_$(VIEWS_GRADE_$(1)).tcl tools/views.mk)
 
 $(VIEWS_DIR)/$(1)/$(1).gds: $(VIEWS_STAMPS)/gds_$(1).sum
 	@mkdir -p $$(@D)
@@ -85,7 +93,7 @@ $(addprefix $(VIEWS_DIR)/$(1)/$(1),.lef .v .pg.v _ss.spef _ff.spef) &: $(VIEWS_S
 $(foreach corner,$(VIEWS_CORNERS),
 $(VIEWS_STAMPS)/lib_$(1)_$(corner).sum: $(VIEWS_STAMPS)/layout_$(1).sum
 VIEWS_SUM_lib_$(1)_$(corner) = $$(call views_sum,$(corner),$(VIEWS_STAMPS)/layout_$(1).sum flow/views_timing.tcl \
-                                   constraints/nwl_func.sdc $(SDC_HELPER))
+                                   constraints/nwl_func.sdc flow/grade_$(VIEWS_GRADE_$(1)).tcl $(SDC_HELPER))
 $(VIEWS_DIR)/$(1)/$(1)_$(corner).lib: $(VIEWS_STAMPS)/lib_$(1)_$(corner).sum $(VIEWS_WORK)/nwl_func_views.sdc \
         | $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef
 	$$(call views_session,$(1),flow/views_timing.tcl,lib_$(corner),NWL_VIEWS_CORNER=$(corner) \
@@ -95,7 +103,7 @@ $(VIEWS_DIR)/$(1)/$(1)_$(corner).lib: $(VIEWS_STAMPS)/lib_$(1)_$(corner).sum $(V
 $(foreach mode,$(VIEWS_MODES),
 $(VIEWS_STAMPS)/sdc_$(1)_$(mode).sum: $(VIEWS_STAMPS)/layout_$(1).sum
 VIEWS_SUM_sdc_$(1)_$(mode) = $$(call views_sum,$(mode),$(VIEWS_STAMPS)/layout_$(1).sum flow/views_timing.tcl \
-                                 constraints/nwl_$(mode).sdc $(SDC_HELPER))
+                                 constraints/nwl_$(mode).sdc flow/grade_$(VIEWS_GRADE_$(1)).tcl $(SDC_HELPER))
 $(VIEWS_DIR)/$(1)/$(1)_$(mode).sdc: $(VIEWS_STAMPS)/sdc_$(1)_$(mode).sum $(VIEWS_WORK)/nwl_$(mode)_views.sdc \
         | $(VIEWS_DIR)/$(1)/$(1)_ss.spef
 	$$(call views_session,$(1),flow/views_timing.tcl,sdc_$(mode),NWL_VIEWS_CORNER=both \
@@ -122,6 +130,7 @@ VIEWS_BAD      := tests/cases/views_bad/edits.txt
 VIEWS_LYT       = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 VIEWS_SIGNOFF_nwl     := $(BUILD)/signoff/nwl
 VIEWS_SIGNOFF_nwl_eco ?= $(BUILD)/signoff/nwl_eco
+VIEWS_SIGNOFF_nwl_1100 ?= $(BUILD)/signoff/nwl_1100
 
 .PHONY: $(VIEWS_CHECKS) views-check-bad-lef views-check-bad-lib views-check-bad-sdc
 
@@ -140,7 +149,7 @@ endef
 define views_check_lib
 	@mkdir -p $(4)
 	python3 scripts/check_views_lib.py prepare --liberty $(3) --signoff $(VIEWS_SIGNOFF_$(1))/timing/func/$(2) --work $(4)
-	@$(FLOW_ENV) NWL_PLACE_DIR=$(CURDIR)/$(4) NWL_ROUTE_DIR=$(CURDIR)/$(4) NWL_VIEWS_CORNER=$(2) \
+	@$(FLOW_ENV) NWL_GRADE=$(VIEWS_GRADE_$(1)) NWL_PLACE_DIR=$(CURDIR)/$(4) NWL_ROUTE_DIR=$(CURDIR)/$(4) NWL_VIEWS_CORNER=$(2) \
 	    NWL_VIEWS_CHECK_WORK=$(CURDIR)/$(4) NWL_VIEWS_CHECK_LEF=$(CURDIR)/$(VIEWS_DIR)/$(1)/$(1).lef \
 	    NWL_VIEWS_CHECK_LIB=$(abspath $(3)) $(LAYOUT_SCRIPT) flow/views_lib_check.tcl > $(4)/wrapper.log 2>&1 \
 	    || { grep -E "ERROR|Error" $(4)/wrapper.log | head -20; exit 1; }
@@ -151,7 +160,7 @@ endef
 # $(1) revision, $(2) SDC, $(3) work folder, $(4) reference figures, if any
 define views_check_sdc
 	@mkdir -p $(3)
-	@$(FLOW_ENV) NWL_PLACE_DIR=$(CURDIR)/$(3) NWL_ROUTE_DIR=$(CURDIR)/$(3) NWL_THREADS=$(VIEWS_THREADS) \
+	@$(FLOW_ENV) NWL_GRADE=$(VIEWS_GRADE_$(1)) NWL_PLACE_DIR=$(CURDIR)/$(3) NWL_ROUTE_DIR=$(CURDIR)/$(3) NWL_THREADS=$(VIEWS_THREADS) \
 	    NWL_VIEWS_REVISION=$(1) NWL_VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) NWL_VIEWS_CHECK_SDC=$(abspath $(2)) \
 	    NWL_VIEWS_CHECK_OUT=$(CURDIR)/$(3)/$(if $(4),figures,reference).txt $(if $(4),NWL_VIEWS_CHECK_REFERENCE=$(CURDIR)/$(4)) \
 	    $(LAYOUT_TOOL) --no-guess --allow $(ROUTE_ALLOW) -exit flow/views_sdc_check.tcl \
