@@ -326,15 +326,21 @@ early: $(PLACE_DIR)/10_place.odb
 bench:
 	$(SIGNOFF) run signoff/nwl.toml --only lock,design,bench
 
+# The 1.1 GHz grade's layout and design description, from a make of its own
+.PHONY: grade-layout
+grade-layout:
+	@$(MAKE) --no-print-directory GRADE=1100 layout grade-design
+
 # The project's own checks of each routed revision, for what sign-off does
 # not judge; each has a bad case that must fail (the *-bad targets). The ECO
-# revision adds its frozen macros and grid, and its benches.
+# revision adds its frozen macros and grid, and its benches; the speed grade
+# nwl_1100 takes the checks of nwl.
 OWN_CHECKS := feed-points-check check-port-buffers scan-flush xcheck check-targets
 ECO_CHECKS := frozen-check eco-equiv eco-bench eco-window-gatesim
-REVISIONS  := nwl nwl_eco
+REVISIONS  := nwl nwl_eco nwl_1100
 
-own-checks: layout eco-layout
-	@$(MAKE) --no-print-directory -j2 $(addprefix own-checks-,$(REVISIONS))
+own-checks: layout eco-layout grade-layout
+	@$(MAKE) --no-print-directory -j3 $(addprefix own-checks-,$(REVISIONS))
 
 own-checks-%:
 	@status=0; for check in $(OWN_CHECKS) $(if $(filter nwl_eco,$*),$(ECO_CHECKS)); do \
@@ -342,22 +348,22 @@ own-checks-%:
 	done > $(BUILD)/own_checks_$*.log 2>&1; \
 	grep -E "^== |^FAIL|^MISS|passed|misses|port buffers|feed_points|frozen:" $(BUILD)/own_checks_$*.log; exit $$status
 
-# Everything from the committed files to GDS for both revisions, the views,
-# the own checks, then the sign-off runs of SIGNOFF_STEPS one after the other:
-# a record of each revision (--record writes runs/signoff.csv), then its
-# release run (--release), which compares its figures with that record. Each
-# run is followed by the checks that read its reports, and the views are
-# checked last. Every step runs even when one before it fails, and make then
-# fails.
+# Everything from the committed files to GDS for every revision, the views,
+# the own checks, then the sign-off runs of SIGNOFF_STEPS one after the other.
+# By default each revision gets a release run (--release), which compares its
+# figures with the record committed in runs/signoff.csv. A record
+# (make signoff-record-REV, --record) writes that file again, and is made
+# only after a change that moves the figures. Each run is followed by the
+# checks that read its reports, and the views are checked last. Every step
+# runs even when one before it fails, and make then fails.
 #
 # Each sign-off run holds up to 23 GB in its own process, so two side by side
-# overran 47 GB (run 010), and each takes about three hours. The steps can be
-# run one at a time as make signoff-record-REV and make signoff-release-REV.
+# overran 47 GB (run 010); each takes 75 minutes to three hours, by machine.
 SIGNOFF_CORES ?= 14
-SIGNOFF_STEPS ?= $(addprefix record-,$(REVISIONS)) $(addprefix release-,$(REVISIONS))
+SIGNOFF_STEPS ?= $(addprefix release-,$(REVISIONS))
 SIGNOFF_ARGS  ?=
 
-signoff: layout eco-layout views
+signoff: layout eco-layout grade-layout views
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	    for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory signoff-$$step || status=1; done; \
 	    $(MAKE) --no-print-directory views-check > $(BUILD)/views_check.log 2>&1 || { echo "FAIL  views-check"; status=1; }; \
@@ -374,13 +380,20 @@ define signoff_revision
 	    $(MAKE) --no-print-directory after-signoff-$(1) || status=1; exit $$status
 endef
 
-signoff-record-%: layout eco-layout
+# What each revision's sign-off reads: nwl_1100 is held to the routed base
+# of nwl by its frozen check
+.SECONDEXPANSION:
+SIGNOFF_NEEDS_nwl      := layout
+SIGNOFF_NEEDS_nwl_eco  := layout eco-layout
+SIGNOFF_NEEDS_nwl_1100 := layout grade-layout
+
+signoff-record-%: $$(SIGNOFF_NEEDS_$$*)
 	$(call signoff_revision,$*,--record)
 
-signoff-release-%: layout eco-layout
+signoff-release-%: $$(SIGNOFF_NEEDS_$$*)
 	$(call signoff_revision,$*,--release)
 
-signoff-run-%: layout eco-layout
+signoff-run-%: $$(SIGNOFF_NEEDS_$$*)
 	$(call signoff_revision,$*,$(SIGNOFF_ARGS))
 
 # Checks that read a revision's sign-off reports
