@@ -30,6 +30,7 @@ function_group() {
   step signoff-function signoff run signoff/nwl.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/ci-function
   step eco-function eco_function
+  step grade-function grade_function
 }
 
 # The ECO revision's patched RTL and benches, with the directed window case
@@ -37,11 +38,23 @@ eco_function() {
   make eco-design && make eco-window-rtl && signoff run signoff/nwl_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-function
 }
 
+# The speed grade's design description and bench
+grade_function() {
+  make grade-design && signoff run signoff/nwl_1100.toml --only lock,design,bench -j 4 --out build/signoff/ci-grade-function
+}
+
 flow_group() {
   step flow-placement make ci-flow
   step equivalence make equiv-place
   step signoff-early signoff run signoff/nwl.toml --early build/place/10_place.def \
     --out build/signoff/ci-early
+  step grade-placement make GRADE=1100 ci-flow
+  step grade-early grade_early
+}
+
+grade_early() {
+  make grade-design && signoff run signoff/nwl_1100.toml --early build/grade_1100/place/10_place.def \
+    --out build/signoff/ci-grade-early
 }
 
 function_group &
@@ -50,7 +63,7 @@ wait
 
 passed=$(grep -l '^PASS' "$logs"/*.result 2>/dev/null | wc -l)
 failed=$(grep -l '^FAIL' "$logs"/*.result 2>/dev/null | wc -l)
-expected=8
+expected=11
 if [ $((passed + failed)) -ne $expected ]; then
   echo "ci: $((passed + failed)) of $expected steps reported"
   failed=$((failed + expected - passed - failed))
