@@ -183,7 +183,8 @@ listed below with their fixes and covers.
      - Cover
    * - T1
      - Hold at FF left +3.5 ps inside the block, 18 endpoints under 10 ps, while flat
-       chip timing reads hold inside an ASAP7 block 4 to 6 ps worse than the block alone.
+       chip timing may read hold inside the block a few ps worse than the block alone
+       (6 ps allowed in specification 20.3, an estimate not measured here).
      - medium
      - Hold repaired on the routed wires after detailed routing, to 13 ps and 17 ps at the
        memories' pins; the block's 10 ps derived in specification 20.3.

@@ -219,9 +219,9 @@ sign-off's port slacks (section 12).
 
 Inside the block every hold endpoint at FF leaves at least +10 ps in sign-off's timing,
 after the specification's 8 ps hold uncertainty, in both modes and on both clocks. The
-specification (section 20.3) derives the 10 ps from the loss that flat chip timing has
-shown inside ASAP7 blocks (up to 6 ps) and from the differences between two extractions
-(2.6 ps) and two timers (1.1 ps). The margin that each revision leaves is given in the next
+specification (section 20.3) derives the 10 ps from an allowance of 6 ps for the chip's
+flat timing of the block, which is assumed and not measured in this repository, and from
+the differences between two extractions (2.6 ps) and two timers (1.1 ps), which were. The margin that each revision leaves is given in the next
 table (ps, FF, release 1.1).
 
 ============  =========  ===============================================  ==========

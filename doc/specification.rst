@@ -740,9 +740,11 @@ again inside the chip. It is made up as the next table gives (ps).
 ==============================================  ======  ===========================================
 Part                                            Value   Source
 ==============================================  ======  ===========================================
-flat timing inside the chip                     6.0     flat timing of ASAP7 blocks with the same
-                                                        tools has read hold inside a block 4 to
-                                                        6 ps worse than the block alone
+flat timing inside the chip                     6.0     an allowance assumed for the chip's own
+                                                        extraction and timing of the block in
+                                                        place; an estimate, since this block has
+                                                        no chip to be timed in and no run here
+                                                        measures it
 second extraction of the block's wires          2.6     the flow's extraction and sign-off's
                                                         differed by -2.2 to +2.6 ps on the ten
                                                         worst endpoints (run 008)
