@@ -212,3 +212,51 @@ listed below with their fixes and covers.
      - low
      - One further proof of each by another method (verification description 3.3).
      - verification description 3.3
+
+4 Review of release 1.1
+=======================
+
+Release 1.1 was read against the requirements and its own records. The findings are
+listed below with their fixes and covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - U1
+     - The verification description named the simulator by its product name, which only
+       the tools folder may hold.
+     - low
+     - The description speaks of the project's simulator and points to
+       ``tools/README.rst``.
+     - a search of the repository outside ``tools/`` for the four tool names, with no hit
+       (run 015)
+   * - U2
+     - Specification 20.3 took 6.0 ps for the chip's flat timing from flat runs of other
+       ASAP7 blocks, which no run of this project shows.
+     - low
+     - The 6.0 ps is stated as an allowance assumed from outside the project, an
+       estimate; the extraction and timer parts stay measured (run 008).
+     - specification 20.3, integration notes 7
+   * - U3
+     - Mutant 18 survives although its unit proof shows the halfband's outputs differ.
+     - medium
+     - The difference is traced to every reader in the RTL, and a lockstep check runs
+       the mutant beside the unchanged top on the bench's ten runs; it stays a survivor,
+       since this is not a proof.
+     - ``make mutant-lockstep`` (10 of 10 runs with no difference) and its bad case
+       ``make mutant-lockstep-bad`` on mutant 107, which fails; verification
+       description 3.3
+   * - U4
+     - The default ``make signoff`` recorded each revision and then released it against
+       that fresh record, so its release runs compared a build with itself.
+     - medium
+     - ``make signoff`` runs a release run of each revision against the committed
+       ``runs/signoff.csv``; a record is its own make target.
+     - run 015: the release run of ``nwl_1100`` on a clean checkout against the record
+       committed before it

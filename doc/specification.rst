@@ -1088,6 +1088,8 @@ ports                  -26.3         4                  ``m_axis_host_tready`` t
                                                         FIFO's ``space_q[4]``
 into the peak list     -20.2         15                 correlator ``lag_q[7][1]`` to
                                                         ``match_q[9]``
+peak list loop         +28.0         needs +60          ``lag_q[14][2]`` to a
+                                                        ``match_q`` register
 macro inputs           +66.8         0
 bank reads and writes  +305.3        0
 =====================  ============  =================  ==================================
@@ -1098,7 +1100,9 @@ of 80 to 120 ps, and an RVT ``OA222x2`` takes 58 ps. The FFT's twiddle path runs
 30 cells, with ``FAx1`` stages of 116 ps at a slew of 132 ps. Launch and capture share the
 tree down to the unit's clock gate, and their arrivals differ by 39 to 41 ps, of which
 reconvergence pessimism gives back 33 to 34 ps, so the clock costs each path 6 to 7 ps.
-The netlist was synthesized for 1,000 ps, with SLVT in 1.1% of its cells.
+The netlist was synthesized for 1,000 ps, with SLVT in 0.9% of its cells. The loop of the
+peak list, from its registers back to them, keeps +28.0 ps, short of its 60 ps (8.3), in a
+timing session on the same parasitics (``scripts/worst_paths.tcl``).
 
 26.3 Plan
 ---------
