@@ -74,6 +74,31 @@ foreach inst [[block] getInsts] {
 }
 set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clock_pins
 
+# Input ports against the mean arrival at FF
+# With both corners loaded, the SDC times the ports from the register nearest
+# the mean at both, which can lie later at FF than the FF mean that sign-off's
+# fast session takes. For the repair alone, every input on clk gets a second
+# minimum delay from the register nearest the FF mean, and the earlier one binds.
+proc nearest_mean_pin {clock corner} {
+    set found [::clock_arrival::sinks $clock]
+    if {![dict exists $found $corner]} {
+        error "no clock arrival of $clock at $corner"
+    }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2
+}
+
+set ff_reference [nearest_mean_pin clk ff]
+set clk_inputs {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {![string match ring_* $name] && $name ne "scan_in\[16\]"} { lappend clk_inputs $port }
+}
+set_input_delay -clock clk -reference_pin $ff_reference -min 0 -add_delay $clk_inputs
+puts "port hold: [llength $clk_inputs] inputs on clk also timed from [get_full_name $ff_reference] at FF"
+
 # Only ends under the margin get cells; by default the repair also pads
 # ends that meet it, some 3,000 buffers on this block
 repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_guard -skip_cell_moves \
