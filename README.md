@@ -98,14 +98,16 @@ are estimates.
 |---|---|
 | `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL, the flow through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early`; its last line counts passes and failures. From a clean clone with an empty `HOME` it took 1,232 s (20.5 minutes) at commit `f46f4bc`, 8 passed, while the record run of `nwl_eco` and the own checks' bad cases shared the machine (run 014); alone it took 725 s at commit `1768900` |
 | `make layout` | synthesized netlist, placed and routed database, the hold repair on the routed wires (`make hold`, `build/route/14_hold.*`), GDS and pictures of `nwl` under `build/` |
+| `make GRADE=1100 layout`, `make grade-layout` | the same for the 1.1 GHz speed grade `nwl_1100`, with the settings of `flow/grade_1100.tcl`, under `build/grade_1100/`; `make grade-layout` also writes its design description |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
 | `make views` | hand-off views of both revisions under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
-| `make signoff` | everything above from the committed files, the own checks of both revisions, then four sign-off runs one after the other, each into `build/signoff/REV` and followed by the checks that read its reports (the peak list loop, `loop-slack`, and the block's hold margin, `hold-margin`): a record of `nwl` and of `nwl_eco` (`--record` writes their figures into `runs/signoff.csv`), then a release run of each (`--release`, which compares with that record); the views are checked last (`views-check`). Each run takes 75 minutes to three hours, by machine, and holds up to 23 GB, so two never run side by side on a 47 GB machine. The same steps run one at a time as `make signoff-record-nwl`, `make signoff-record-nwl_eco`, `make signoff-release-nwl` and `make signoff-release-nwl_eco`, after `make own-checks views`; `SIGNOFF_STEPS` picks steps for `make signoff`, and `make signoff-run-REV SIGNOFF_ARGS=...` runs one with other arguments |
+| `make signoff` | everything above from the committed files, the own checks of every revision, then a release run of `nwl`, `nwl_eco` and `nwl_1100` one after the other (`--release`, which compares each with its record committed in `runs/signoff.csv`), each into `build/signoff/REV` and followed by the checks that read its reports (the peak list loop, `loop-slack`, and the block's hold margin, `hold-margin`); the views are checked last (`views-check`). Each run takes 75 minutes to three hours, by machine, and holds up to 23 GB, so two never run side by side on a 47 GB machine. The steps run one at a time as `make signoff-release-REV` after `make own-checks views`. A record, `make signoff-record-REV` (`--record`), writes a revision's figures into `runs/signoff.csv` again, and is made only after a change that moves them. `SIGNOFF_STEPS` picks steps for `make signoff` (such as `record-nwl_1100`), and `make signoff-run-REV SIGNOFF_ARGS=...` runs one with other arguments |
 | `make own-checks` | for each revision (`REV=nwl`, `REV=nwl_eco`): feed points against the routed straps (`feed-points-check`), a buffer on every switching port (`check-port-buffers`), scan shift through every chain with the scan enable's timing rule (`scan-flush`), the four-state reset run (`xcheck`), the targets that sign-off does not measure (`check-targets`); for `nwl_eco` also its macros and supply grid against the base (`frozen-check`), its proof against the patched RTL (`eco-equiv`) and its benches (`eco-bench`). Each check has a `-bad` case that must fail |
 | `make worst-paths`, `make loop-slack`, `make hold-margin` | worst endpoints by path group from sign-off's reports and a timing session on sign-off's parasitics, the loop's setup slack at SS against 60 ps, and every hold endpoint at FF of both modes against the block's 10 ps (specification 20.3); `REV` picks the revision |
 | `make ir-estimate` | the layout tool's own static drop estimate, a design aid for the grid |
 | `make model` | the reference model's checks and the generated test cases |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the unit proofs of the surviving mutants 12, 18 and 98 (about 50 minutes; fails until a proof passes), and the two bad cases, which must end not equivalent ([doc/verification.rst](doc/verification.rst), section 3.3) |
+| `make mutant-lockstep`, `make mutant-lockstep-bad` | mutant 18 beside the unchanged top on the ten bench runs, which must show no difference at any port or in the traced state (about a minute), and its bad case, mutant 107, which must fail with port differences ([doc/verification.rst](doc/verification.rst), section 3.3) |
 | `make unit-cells` | synthesized cells and registers by unit, from a second synthesis of the RTL that keeps every module boundary, for the table of specification section 24.1 (`build/size/`) |
 
 `build/` is created on first use; a link to a cache folder keeps it out of the checkout.
@@ -120,10 +122,11 @@ Stages rerun when the content of their inputs changes.
 | `model/` | reference model and test case generator |
 | `tb/` | top-level testbench, peak list unit bench, four-state reset bench |
 | `tests/cases/` | generated test inputs and expected results (with ECO twins), mutant patches, and the checks' bad inputs |
+| `tests/lockstep/` | the wrapper that runs a mutant beside the unchanged top |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout stages and settings, hand-off view scripts |
+| `flow/` | layout stages and settings, the grade files (`grade_1000.tcl`, `grade_1100.tcl`), hand-off view scripts |
 | `tools/` | tool-specific scripts and make includes |
 | `scripts/` | own checks and small utilities |
 | `eco/` | the ECO patch, its edit script and stage |
-| `signoff/` | sign-off configurations of `nwl` and `nwl_eco`, their shared settings, locked limits |
+| `signoff/` | sign-off configurations of `nwl`, `nwl_eco` and `nwl_1100`, their shared settings, locked limits |
 | `runs/` | table of runs, sign-off records, worst paths by group, and a record of each run that decided something |
