@@ -15,7 +15,8 @@ is 380.592 x 257.040 um.
 The block ships in two revisions, ``nwl`` (the frozen design) and ``nwl_eco`` (the peak list
 ECO). Both are one hard block named ``nwl`` with the same ports, pins, outline, clock tree,
 macros and supply grid, so either can be placed in the same spot of the chip. Section 2
-gives what differs.
+gives what differs. A speed grade of ``nwl`` at 1.1 GHz, ``nwl_1100``, drops in at the
+same spot as well (section 14).
 
 2 Revisions
 ===========
@@ -454,3 +455,42 @@ Script                              Use
 ``scripts/check_views_lef.py``      abstract against the interface and the GDS labels
 ``scripts/check_views_lib.py``      wrapper and constraints from sign-off's run, comparison
 ==================================  ===========================================================
+
+14 Speed grade nwl_1100
+=======================
+
+``nwl_1100`` is ``nwl`` built for a core clock of 1.1 GHz (909 ps), from the same RTL
+(specification 26). It is one hard block named ``nwl`` with the outline, ports, pins, pin
+order, feed points, macros and supply grid of ``nwl``, so it drops in at the same place of
+the chip. Its placement, clock tree and cells differ. ``ring_clk`` stays at 50 MHz in
+functional mode and both clocks at 100 MHz in shift mode. The port budgets are the same
+absolute times as in section 6, so the top has the same budgets at the faster clock.
+Its views are made and checked as those of the other revisions (sections 11 and 12) and
+stand in ``build/views/nwl_1100/`` under the names ``nwl_1100.gds``, ``.lef``, ``.v``,
+``.pg.v``, ``_ss.spef``, ``_ff.spef``, ``_ss.lib``, ``_ff.lib``, ``_func.sdc`` and
+``_shift.sdc``. The hand-off SDC creates ``clk`` at 909 ps and bounds the crossings and
+``rst_n`` to that period. The figures of the grade are given in the next table (sign-off
+record of run 015, times in ps).
+
+=========================================  ==============  ==============
+Figure                                     ``nwl``         ``nwl_1100``
+=========================================  ==============  ==============
+``clk`` period in ``func``                 1,000           909
+setup at SS, worst                         +41.3           +35.0
+worst port path at SS                      +64.7           +57.4
+hold at FF, worst (both modes)             +12.0           +12.0
+worst input at FF                          +15.2           +13.4
+peak list loop at SS                       +119.0          +96.8
+``clk`` latency, mean at the registers SS  291.1           282.6
+``clk`` latency, mean at the registers FF  174.2           168.5
+``clk`` spread at the port registers SS    22.2            24.5
+``ring_clk`` latency SS, FF                176.9, 105.0    180.3, 108.0
+power, sustained workload                  85.15 mW        91.53 mW
+static drop, ``VDD`` and ``VSS``           1.78%, 1.47%    1.93%, 1.60%
+=========================================  ==============  ==============
+
+The views' checks passed against the record of run 015: the abstract with 204 pins and 206
+labels, the Liberty models with 337 port checks at SS and at FF (limits on ``clk`` of 47.4
+and 30.3 ps), and the SDC of both modes read back within 2% of the block's own. The hold
+margin for flat chip timing (section 7) holds as in ``nwl``, with every endpoint at FF at
++12.0 ps or more.

@@ -1130,3 +1130,44 @@ Each layout is judged after the tree and after global routing, and routed only w
 stage's estimate meets setup. A miss that the grade cannot close without an RTL change is
 listed with the paths and the change it would need.
 
+
+26.4 Closure
+------------
+
+The first layout built to the plan met setup at sign-off (run 015). Its one miss was hold
+at FF on thirteen inputs, which the hold stage had read as met because, with both corners
+loaded, the ports' reference register lay later at FF than the FF mean that sign-off takes
+(20.3). The hold stage now also times each input on ``clk`` from the register nearest the
+FF mean, and the grade then passed sign-off. Its margins are given in the next table (ps,
+sign-off of run 015).
+
+==================================  ==============  ==============
+Margin                              Required        ``nwl_1100``
+==================================  ==============  ==============
+setup at SS, both modes             0               +35.0
+peak list loop at SS                60 (8.3)        +96.8
+paths into the peak list at SS      0               +52.0
+hold at FF, both modes              10 (20.3)       +12.0
+SLVT share of cells                 at most 28%     6.8%
+static drop, ``VDD`` and ``VSS``    at most 3%      1.93%, 1.60%
+==================================  ==============  ==============
+
+Synthesis for 909 ps mapped the four datapaths for the grade with 1.1% more cells, and the
+layout's setup repair spent SLVT only where a path needed it. The routed block holds 6,709
+SLVT cells of 99,284, against 3,673 in ``nwl``. The 3,036 more cells lie on the paths of
+the FFT, the derotator, the correlator and the CRS unit that the base missed at 909 ps, and
+leakage at TT is 2.08 mW of 91.53 mW. A wholesale move of a class of cells to SLVT was not
+needed.
+
+The power at 1.1 GHz is that of the sustained workload run at 909 ps, 91.53 mW, against
+85.15 mW for ``nwl`` at 1.0 GHz, 7.5% more for 10% more clock. Of it, sign-off counts
+73.2 mW in the memories, 4.3 mW in the clock tree and 2.1 mW of leakage. The static drop
+follows at 1.93% on ``VDD`` (1.78% in ``nwl``), so the grid of ``nwl`` serves the grade
+with no change.
+
+The clock tree is built as in ``nwl``. At SS the registers of ``clk`` see 250.7 to
+333.4 ps (``make check-targets``) and sign-off reads a spread of 41.5 ps at the registers
+and 24.5 ps at the port registers, against 37.2 and 22.2 ps in ``nwl``. No useful skew is
+used. The port budgets are absolute, so an input with 450 ps of budget leaves the block
+459 ps of the 909 ps period, less 30 ps of uncertainty, and the worst port path keeps
++57.4 ps at SS.

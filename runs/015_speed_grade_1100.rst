@@ -106,3 +106,96 @@ new layout at FF (``scripts/worst_paths.tcl``, the stage's own extraction) reads
 hold at +13.06 ps, a scan link inside the FFT, and no input under it. The same session on
 the first layout with sign-off's parasitics read the 13 inputs exactly as sign-off did
 (-0.89 ps at ``scan_in[12]``), so the session and sign-off agree on this path.
+
+5 Record of ``nwl_1100``
+========================
+
+The hold stage was run again on the grade (the only stage that changed), the base's
+``make layout eco-layout`` came out with the three SHA-256 sums of section 2, and
+``make signoff-record-nwl_1100`` ran from 19:26 to 20:41 at commit ``8c0e9dc``:
+
+::
+
+    PASS  slack        36 of 36 items passed, 2584 s
+    PASS  frozen       4 of 4 items passed
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nwl_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    nwl_1100 hold margin: every endpoint at or above +10.0 ps
+    nwl_1100 pass  peak list loop: +96.8 ps at SS (limit +60.0), u_peak_list.lag_q[13][2]$_DFFE_PP_ -> u_peak_list.match_q[13]$_SDFF_PP0_/D
+    nwl_1100 info  peak list, worst path into the list: +52.0 ps at SS
+
+``frozen`` compared ports, pins, pin order and outline with the routed base of ``nwl``.
+The figures of ``nwl_1100`` beside release 1.1's ``nwl`` (run 014) and release 1.1's base
+timed at 909 ps (section 1) are given in the next table.
+
+===============================  ==============  ==============  ==============
+Figure                           ``nwl``,        ``nwl`` base    ``nwl_1100``
+                                 1,000 ps        at 909 ps
+===============================  ==============  ==============  ==============
+setup at SS, worst               +41.3           -49.7           +35.0
+setup endpoints under 0          0               441             0
+hold at FF, worst (both modes)   +12.0           +12.0           +12.0
+hold endpoints under 10 ps       0               0               0
+peak list loop at SS             +119.0          +28.0           +96.8
+worst path into the list         +70.8           -20.2           +52.0
+synthesized cells                89,194                          90,210
+placed cells                     98,054                          99,284
+SLVT share of cells              3.8%                            6.8%
+cell area                        15,725.4 um2                    15,820.6 um2
+utilization                      54.8%                           54.9%
+wire length                      636,794 um                      625,841 um
+power, sustained workload        85.15 mW                        91.53 mW
+IR drop, ``VDD`` and ``VSS``     1.78%, 1.47%                    1.93%, 1.60%
+DRC violations, LVS              0, passed                       0, passed
+clock spread, port skew          37.2, 22.2                      41.5, 24.5
+mutants, all and control logic   28/30, 19/20                    28/30, 19/20
+===============================  ==============  ==============  ==============
+
+Setup at SS and hold at FF by path group are given in the next table
+(``runs/worst_paths_nwl_1100.txt``, from this record).
+
+=====================  ============  ===========  ============  ===========
+Group                  ``nwl``       ``nwl``      ``nwl_1100``  ``nwl_1100``
+                       setup         hold         setup         hold
+=====================  ============  ===========  ============  ===========
+ports                  +64.7         +15.2        +57.4         +13.4
+bank reads and writes  +396.3        +12.7        +370.3        +13.5
+macro inputs           +157.8        +13.7        +174.0        +16.5
+into the peak list     +70.8         +14.0        +52.0         +12.8
+FFT                    +44.2         +12.7        +35.0         +12.0
+CFO and derotator      +41.3         +13.2        +46.9         +12.8
+CRS                    +50.2         +13.2        +53.0         +13.0
+other                  +45.0         +12.0        +35.8         +12.2
+=====================  ============  ===========  ============  ===========
+
+The power is that of the sustained workload (``test=workload``) run at 909 ps, whose
+energy (7,194 nJ over 78.6 us) sign-off reads at TT; it counts 73.2 mW of it in the
+memories and 4.3 mW in the clock tree. The worst drop lies at the CRS
+profile memory on ``VDD`` and at the FFT's 64-deep delay memory on ``VSS``, as in ``nwl``.
+The SLVT share rose from 3.8% to 6.8%, with leakage at 2.08 mW, all of it placed by the
+setup repair on the paths that needed it (specification 26.4).
+
+The own checks of ``nwl_1100`` (``make own-checks-nwl_1100``, 9 minutes) passed on the
+first layout and again on the recorded one: feed points on the routed straps, a buffer on
+every switching port, 17 chains shifting (36 checks), the four-state reset (6 and 6), and
+the targets (0 misses; start utilization 53.6%, SLVT 6.8%, ``clk`` at SS from 250.7 to
+333.4 ps). ``check-port-buffers-bad``, ``scan-flush-bad``, ``scan-flush-enable-bad``,
+``xcheck-bad``, ``check-targets-bad`` and ``feed-points-check-bad`` failed as they must on
+the first layout, and ``loop-slack-bad``, ``worst-paths-bad`` and ``hold-margin-bad`` on
+the record's reports. The views of the recorded layout passed their checks against the
+record:
+
+::
+
+    abstract build/views/nwl_1100/nwl_1100.lef: 204 signal pins, 162 north and 42 west expected, 206 GDS labels, 0 misses
+    liberty build/views/nwl_1100/nwl_1100_ss.lib: 337 port checks against sign-off, 0 misses, limits clk 47.4 ps, ring_clk 32.1 ps
+    liberty build/views/nwl_1100/nwl_1100_ff.lib: 337 port checks against sign-off, 0 misses, limits clk 30.3 ps, ring_clk 21.2 ps
+    build/views/nwl_1100/nwl_1100_func.sdc: read back with no unmatched object, worst slack within 2% of the block's own SDC
+    build/views/nwl_1100/nwl_1100_shift.sdc: read back with no unmatched object, worst slack within 2% of the block's own SDC
+
+``make mutant-lockstep`` passed (10 of 10 runs with no difference, 59 s) and
+``make mutant-lockstep-bad`` failed as it must (mutant 107, 65 s). ``.ci/run`` on a clean
+clone of commit ``8c0e9dc`` with an empty ``HOME`` passed its 11 steps in 515 s while this
+record shared the machine.
