@@ -2,7 +2,61 @@
 Caura-NWL network-listen engine: release notes
 =================================================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 adds the 1.1 GHz speed grade ``nwl_1100`` of the base revision, built from the
+frozen RTL with a core clock of 909 ps (specification 26). It has the function, cycle
+counts, outline, ports, pins, pin order, feed points, macros and supply grid of ``nwl``, so
+it drops in at the same place of the chip. ``nwl`` and ``nwl_eco`` are left as released in
+1.1: their routed databases (``13_route.def``, ``14_hold.def``, ``14_eco.def``) rebuild byte
+for byte equal to release 1.1's (run 015), so their 1.1 sign-off stands. The ECO revision
+at 1.1 GHz is not part of this release. The changes from release 1.1 (commit ``a3742f2``)
+are listed in the next table.
+
+==========================  ===============================================================
+Change                      Effect
+==========================  ===============================================================
+grade files                 ``flow/grade_1000.tcl`` and ``flow/grade_1100.tcl`` give the
+                            core clock period to synthesis, every stage, the SDC of both
+                            modes, sign-off and the views; ``make GRADE=1100`` builds the
+                            grade under ``build/grade_1100``
+``nwl_1100``                synthesized for 909 ps, laid out with the settings of ``nwl``;
+                            its own sign-off configuration, design description, views and
+                            own checks
+hold stage                  the inputs on ``clk`` are also timed from the register nearest
+                            the mean clock arrival at FF, as sign-off times them; ``nwl``
+                            is unchanged by it
+``make signoff``            a release run of each revision against the records committed
+                            in ``runs/signoff.csv``; a record is its own make target
+mutant 18                   traced to every reader in the RTL and run beside the unchanged
+                            top on the bench (``make mutant-lockstep``); still a survivor
+==========================  ===============================================================
+
+The state of the release is given in the next table.
+
+==========================  ===============================================================
+Step                        State
+==========================  ===============================================================
+grade files and base        ``nwl`` and ``nwl_eco`` rebuild with ``13_route.def``,
+                            ``14_hold.def`` and ``14_eco.def`` equal byte for byte to
+                            release 1.1's, so their 1.1 release runs stand (run 014)
+record of ``nwl_1100``      ``SIGNOFF PASS nwl_1100: 29 passed`` at commit ``6197f33``;
+                            setup +35.0 ps, hold +12.0 ps with the hold margin met, loop
+                            +96.8 ps, SLVT 6.8%, drop 1.93% (run 015)
+release of ``nwl_1100``     ``SIGNOFF PASS nwl_1100: 30 passed`` with the release bars on a
+                            clean checkout of ``ba3d4b4``, 18 recorded figures within 2%;
+                            loop and hold margin met (run 015, section 6)
+own checks and views        every own check of ``nwl_1100`` passed and every bad case
+                            failed; its views passed their checks against the record
+open items                  none in ``signoff/pending``; ``make signoff`` was not run as one
+                            command, its steps ran one at a time (run 015, section 6)
+==========================  ===============================================================
+
+Release 1.1 stays buildable from its own commit ``a3742f2``, and release 1.0 from
+``8925bca``.
+
+2 Release 1.1
 =============
 
 Release 1.1 repairs hold on the routed wires of both revisions, so that every hold
@@ -55,7 +109,7 @@ open items                  none in ``signoff/pending``
 Release 1.0 stays buildable from its own commit: a checkout of ``8925bca`` and its
 ``make signoff`` rebuild it, since no file outside the repository is needed.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 hands over both revisions of the block: the base ``nwl`` and the ECO revision

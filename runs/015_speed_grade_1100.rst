@@ -76,7 +76,7 @@ of the critical cells to SLVT: the routed block holds 6,709 SLVT cells of 99,271
 4 First sign-off: port hold at FF
 =================================
 
-``make signoff-record-nwl_1100`` on this layout (commit ``0f760e3``) passed setup, but
+``make signoff-record-nwl_1100`` on this layout (commit ``8a6fe7d``) passed setup, but
 failed hold at FF in both modes on one input:
 
 ::
@@ -112,7 +112,7 @@ the first layout with sign-off's parasitics read the 13 inputs exactly as sign-o
 
 The hold stage was run again on the grade (the only stage that changed), the base's
 ``make layout eco-layout`` came out with the three SHA-256 sums of section 2, and
-``make signoff-record-nwl_1100`` ran from 19:26 to 20:41 at commit ``8c0e9dc``:
+``make signoff-record-nwl_1100`` ran from 19:26 to 20:41 at commit ``6197f33``:
 
 ::
 
@@ -199,3 +199,51 @@ record:
 ``make mutant-lockstep-bad`` failed as it must (mutant 107, 65 s). ``.ci/run`` on a clean
 clone of commit ``8c0e9dc`` with an empty ``HOME`` passed its 11 steps in 515 s while this
 record shared the machine.
+
+6 Release run from a clean checkout
+===================================
+
+A clean clone with an empty build folder was built with ``make layout eco-layout
+grade-layout views`` at commit ``74180eb`` (18 minutes). Its ``13_route.def``,
+``14_hold.def`` and ``14_eco.def`` have the SHA-256 sums of section 2, and the grade's
+``14_hold.def`` equals the one recorded in section 5 (``07fdcf01...``). The clone was then
+brought to commit ``ba3d4b4``, which adds the record to ``runs/signoff.csv`` and changes no
+input of a stage, so nothing was rebuilt. ``make signoff-release-nwl_1100`` ran there from
+20:36 to 21:58, beside the writing of this record:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 516 s
+    PASS  slack        36 of 36 items passed, 2935 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every recorded figure came out equal to the record (setup +34.97 ps, hold +12.02 ps,
+91.531 mW, 90,210 synthesized cells). The checks that read its reports passed:
+
+::
+
+    nwl_1100 hold margin: every endpoint at or above +10.0 ps
+    nwl_1100 pass  peak list loop: +96.8 ps at SS (limit +60.0), u_peak_list.lag_q[13][2]$_DFFE_PP_ -> u_peak_list.match_q[13]$_SDFF_PP0_/D
+    nwl_1100 info  peak list, worst path into the list: +52.0 ps at SS
+
+``make signoff`` as one command, with the release runs of ``nwl``, ``nwl_eco`` and
+``nwl_1100`` (about four hours here), was not run for release 1.2. The release runs of
+``nwl`` and ``nwl_eco`` were not repeated, because their databases are byte for byte those
+of release 1.1, whose release runs passed (run 014, section 4). Their configurations
+gained only the grade variable, which gives their SDC the same 1,000 ps as before.
+
+7 Not checked
+=============
+
+- Sign-off of ``nwl`` and ``nwl_eco`` with the new SDC text and mode variable was not run;
+  the period, the bounds and every other constraint resolve to the values of release 1.1
+  for grade 1000, and the databases are unchanged.
+- The ECO revision at 1.1 GHz was neither built nor judged.
+- The worst paths of the base at 909 ps were read in sign-off's reports and a timing
+  session at SS; the FF side of that study was not read, since hold does not depend on the
+  period.
+- The views of ``nwl`` and ``nwl_eco`` were rebuilt on this machine but not checked again
+  in this run; they passed against release 1.1's runs (run 014).
+- The scan shift check keeps its ten-period rule at 10 ns, which is stricter than the
+  grade's ten core periods of 9.09 ns.

@@ -20,5 +20,6 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 014_release_1_1 (nwl),642dda6,sign-off release on a clean checkout (SIGNOFF PASS),33.9,0,13.1,0,0,15725.4,98054,99.7,014_release_1_1.rst
 014_release_1_1 (nwl_eco),642dda6,sign-off release on a clean checkout (SIGNOFF PASS),33.9,0,13.1,0,0,15728.8,98063,97.0,014_release_1_1.rst
 015_speed_grade_1100 (nwl at 909 ps),a3742f2,sign-off timing study of release 1.1's base at 909 ps (sign-off's figures; 441 endpoints short),-49.7,-8694,12.0,,,15725.4,98054,28.0,015_speed_grade_1100.rst
-015_speed_grade_1100 (nwl_1100),0f760e3,first sign-off record (SIGNOFF FAIL: port hold at FF -0.9 ps),28.2,0,13.1,0,0,15819.4,99271,77.1,015_speed_grade_1100.rst
-015_speed_grade_1100 (nwl_1100),8c0e9dc,sign-off record (SIGNOFF PASS),28.2,0,13.1,0,0,15820.6,99284,77.1,015_speed_grade_1100.rst
+015_speed_grade_1100 (nwl_1100),8a6fe7d,first sign-off record (SIGNOFF FAIL: port hold at FF -0.9 ps),28.2,0,13.1,0,0,15819.4,99271,77.1,015_speed_grade_1100.rst
+015_speed_grade_1100 (nwl_1100),6197f33,sign-off record (SIGNOFF PASS),28.2,0,13.1,0,0,15820.6,99284,77.1,015_speed_grade_1100.rst
+015_speed_grade_1100 (nwl_1100),ba3d4b4,sign-off release on a clean checkout (SIGNOFF PASS),28.2,0,13.1,0,0,15820.6,99284,77.1,015_speed_grade_1100.rst
