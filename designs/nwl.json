@@ -74,7 +74,8 @@
       "+test=gain_step",
       "+test=edge_lags",
       "+test=early_path",
-      "+test=reset_edges +seed=5"
+      "+test=reset_edges +seed=5",
+      "+test=echo_path"
     ]
   },
   "spec": "doc/specification.rst",

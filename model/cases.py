@@ -37,6 +37,7 @@ class CaptureCase:
     seed: int
     candidate_count: int = 16
     eco: bool = False
+    noise_db: float = NOISE_DB
     gain_steps: list = field(default_factory=list)
     timestamp: int = 0
 
@@ -47,7 +48,7 @@ class CaptureCase:
         return gains
 
     def capture(self):
-        return lte_signal.make_capture(self.cells, NOISE_DB, self.gains(), self.seed)
+        return lte_signal.make_capture(self.cells, self.noise_db, self.gains(), self.seed)
 
     def configuration(self):
         return sequencer.config_word(SEARCH_COMMAND, self.candidate_count)
@@ -85,17 +86,26 @@ WRAP_CELLS = [
     Cell(77, 2, 2 * 9598, 5, -3000.0, 46.0),
 ]
 
+# Without noise the echo alone biases the CFO estimate, most at seed 1 of seeds 0 to 7
+def echo_cells(delay):
+    return [Cell(22, 2, 2 * 4000, 0, 0.0, 50.0, [Path(0, 0.0), Path(delay, -7.5)])]
+
+
+ECHO_CELLS = echo_cells(20)
+
 CAPTURE_CASES = [
     CaptureCase("workload", WORKLOAD_CELLS, seed=11),
     CaptureCase("gain_step", GAIN_STEP_CELLS, seed=12, candidate_count=4, gain_steps=GAIN_STEPS),
     CaptureCase("edge_lags", EDGE_CELLS, seed=13, candidate_count=6),
     CaptureCase("early_path", EARLY_PATH_CELLS, seed=14, candidate_count=8),
     CaptureCase("wrap", WRAP_CELLS, seed=15, candidate_count=4),
+    CaptureCase("echo_path", ECHO_CELLS, seed=1, candidate_count=1, noise_db=None),
     CaptureCase("workload_eco", WORKLOAD_CELLS, seed=11, eco=True),
     CaptureCase("gain_step_eco", GAIN_STEP_CELLS, seed=12, candidate_count=4, gain_steps=GAIN_STEPS, eco=True),
     CaptureCase("edge_lags_eco", EDGE_CELLS, seed=13, candidate_count=6, eco=True),
     CaptureCase("early_path_eco", EARLY_PATH_CELLS, seed=14, candidate_count=8, eco=True),
     CaptureCase("wrap_eco", WRAP_CELLS, seed=15, candidate_count=4, eco=True),
+    CaptureCase("echo_path_eco", ECHO_CELLS, seed=1, candidate_count=1, noise_db=None, eco=True),
 ]
 
 

@@ -19,20 +19,20 @@ def segment_product(seg_re, seg_im):
     return wrap(p_re, 40), wrap(p_im, 40)
 
 
-def vectoring_angle(p_re, p_im):
+def vectoring_angle(p_re, p_im, iterations=16, width=42):
     re, im = p_re, p_im
     z = 0
     if re < 0:
         re, im = -re, -im
         z = -32768
-    for i in range(16):
+    for i in range(iterations):
         if im >= 0:
             re, im = re + (im >> i), im - (re >> i)
             z += ATAN[i]
         else:
             re, im = re - (im >> i), im + (re >> i)
             z -= ATAN[i]
-        re, im = wrap(re, 42), wrap(im, 42)
+        re, im = wrap(re, width), wrap(im, width)
     return wrap(z, 16)
 
 

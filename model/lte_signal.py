@@ -145,6 +145,7 @@ def make_capture(cells, noise_db, gains, seed):
     samples = np.zeros(CAPTURE_SAMPLES, dtype=complex)
     for cell in cells:
         samples += cell_signal(cell, rng)
-    sigma = 10 ** (noise_db / 20) / np.sqrt(2)
-    samples += sigma * (rng.standard_normal(CAPTURE_SAMPLES) + 1j * rng.standard_normal(CAPTURE_SAMPLES))
+    if noise_db is not None:
+        sigma = 10 ** (noise_db / 20) / np.sqrt(2)
+        samples += sigma * (rng.standard_normal(CAPTURE_SAMPLES) + 1j * rng.standard_normal(CAPTURE_SAMPLES))
     return quantize(samples, np.asarray(gains, dtype=np.int64))

@@ -131,12 +131,14 @@ def replay(normalized, position, entry):
 
     pss_spectrum = fft_window(normalized, reference, "pss", candidate.phi)
     sss_spectrum = fft_window(normalized, reference, "sss", candidate.phi)
-    candidate.decision = sss.decide(*pss_spectrum, *sss_spectrum, entry.root)
+    candidate.decision = sss.decide(*pss_spectrum, *sss_spectrum, entry.root, candidate.phi)
     if not candidate.decision.valid:
         return candidate
 
-    spectra = {0: fft_window(normalized, reference, "crs0", candidate.phi),
-               4: fft_window(normalized, reference, "crs4", candidate.phi)}
+    # The CRS symbols are derotated with phi less the SSS decision's residual
+    phi_crs = candidate.decision.phi_crs
+    spectra = {0: fft_window(normalized, reference, "crs0", phi_crs),
+               4: fft_window(normalized, reference, "crs4", phi_crs)}
     tones = crs.tone_buffers(spectra, candidate.decision.cell_id, candidate.decision.half_frame)
     candidate.profile = crs.delay_profile(tones)
     return candidate

@@ -6,8 +6,9 @@ from dataclasses import dataclass
 
 import numpy as np
 
+import cfo
 import tables
-from numeric import sat
+from numeric import sat, wrap
 
 ZC = [tuple(np.array(part, dtype=np.int64) for part in tables.zc_table(root)) for root in range(3)]
 SSS_BINS = np.array([tables.pss_bin(n) % 256 for n in range(62)])
@@ -24,9 +25,31 @@ class SssDecision:
     cell_id: int
     m0: int
     m1: int
+    lane: int = 0
+    residual: int = 0
+    phi_crs: int = 0
 
 
-def hard_bits(pss_re, pss_im, sss_re, sss_im, root):
+# Decision lanes: the SSS bits are cut at 0, +90 and -90 degrees from the PSS
+# channel estimate, so a residual CFO that turns the SSS symbol by up to about
+# 135 degrees still gives one lane with clean bits.
+LANE_0 = 0
+LANE_PLUS_90 = 1
+LANE_MINUS_90 = 2
+
+PRODUCT_SHIFT = 6
+PRODUCT_WIDTH = 14
+SUM_WIDTH = 20
+CORDIC_ITERATIONS = 12
+CORDIC_WIDTH = 22
+
+# 64 / 274: the SSS symbol lies 274 samples before the PSS, and phi is in
+# 2^-22 turns per sample
+PHASE_GAIN = 15308
+
+
+def products(pss_re, pss_im, sss_re, sss_im, root):
+    """Y' conj(P) for each SSS element, at full precision."""
     d_re, d_im = ZC[root]
     y_re = sat(pss_re[SSS_BINS] >> 4, 16)
     y_im = sat(pss_im[SSS_BINS] >> 4, 16)
@@ -35,7 +58,24 @@ def hard_bits(pss_re, pss_im, sss_re, sss_im, root):
 
     s_re = sat(sss_re[SSS_BINS] >> 4, 16)
     s_im = sat(sss_im[SSS_BINS] >> 4, 16)
-    return (s_re * p_re + s_im * p_im < 0).astype(np.int64)
+    return s_re * p_re + s_im * p_im, s_im * p_re - s_re * p_im
+
+
+def lane_bits(real, imag):
+    plus_90 = (imag < 0).astype(np.int64)
+    return [(real < 0).astype(np.int64), plus_90, 1 - plus_90]
+
+
+def lane_sums(real, imag, bits):
+    """Decision-directed sums of each lane, sum of (1 - 2 b) x."""
+    x_re = sat(real >> PRODUCT_SHIFT, PRODUCT_WIDTH)
+    x_im = sat(imag >> PRODUCT_SHIFT, PRODUCT_WIDTH)
+    sums = []
+    for lane_bits_ in bits[:2]:
+        sign = 1 - 2 * lane_bits_
+        sums.append((wrap(int(np.sum(sign * x_re)), SUM_WIDTH), wrap(int(np.sum(sign * x_im)), SUM_WIDTH)))
+    sums.append((-sums[1][0], -sums[1][1]))
+    return sums
 
 
 def best_shift(descrambled):
@@ -46,15 +86,28 @@ def best_shift(descrambled):
     return agreements.index(best), best
 
 
-def decide(pss_re, pss_im, sss_re, sss_im, root):
-    bits = hard_bits(pss_re, pss_im, sss_re, sss_im, root)
+def residual_phase(z_re, z_im):
+    """SSS against PSS turn in 2^-16 turns, and the matching phi step."""
+    theta = cfo.vectoring_angle(z_re, z_im, CORDIC_ITERATIONS, CORDIC_WIDTH)
+    return theta, (theta * PHASE_GAIN + (1 << 15)) >> 16
+
+
+def decide(pss_re, pss_im, sss_re, sss_im, root, phi=0):
+    real, imag = products(pss_re, pss_im, sss_re, sss_im, root)
+    bits = lane_bits(real, imag)
+    sums = lane_sums(real, imag, bits)
     c = np.array(tables.SSS_C_BITS, dtype=np.int64)
     z = np.array(tables.SSS_Z_BITS, dtype=np.int64)
     n = np.arange(31)
 
-    even = bits[0::2] ^ c[(n + root) % 31]
-    e, even_count = best_shift(even)
-    odd = bits[1::2] ^ c[(n + root + 3) % 31] ^ z[(n + e % 8) % 31]
+    # Even half of every lane; the first lane with the most agreements goes on
+    lane, e, even_count = 0, 0, -1
+    for index, lane_bits_ in enumerate(bits):
+        shift, count = best_shift(lane_bits_[0::2] ^ c[(n + root) % 31])
+        if count > even_count:
+            lane, e, even_count = index, shift, count
+
+    odd = bits[lane][1::2] ^ c[(n + root + 3) % 31] ^ z[(n + e % 8) % 31]
     o, odd_count = best_shift(odd)
 
     if e < o:
@@ -66,4 +119,6 @@ def decide(pss_re, pss_im, sss_re, sss_im, root):
     in_table = n_id_1 != 0xFF
     cell_id = 3 * n_id_1 + root if in_table else 0x1FF
     valid = in_table and metric >= METRIC_THRESHOLD
-    return SssDecision(valid, half_frame, metric, n_id_1, cell_id, m0, m1)
+    theta, step = residual_phase(*sums[lane])
+    phi_crs = sat(phi - step, 16)
+    return SssDecision(valid, half_frame, metric, n_id_1, cell_id, m0, m1, lane, theta, phi_crs)

@@ -265,6 +265,42 @@ def test_wrap_merges_across_roots():
 
 
 # ----------------------------------------------------------------------------
+# Echo against the CFO estimate
+# ----------------------------------------------------------------------------
+
+ECHO_SEEDS = range(8)
+
+
+def echo_candidate(cell, seed, searched):
+    case = cases.CaptureCase("echo", [cell], seed, candidate_count=1, noise_db=None)
+    if searched:
+        return case.run().candidates[0]
+    return sequencer.replay(capture.normalize(case.capture()), 0, Entry(True, cell.n_id_2, cell.lag, 0))
+
+
+def test_echo_keeps_first_path():
+    # The echo phase of each seed biases the CFO estimate differently. Echoes at
+    # 19 and 21 samples replay the cell's own entry, which saves their searches.
+    misses = []
+    for delay in (20, 19, 21):
+        cell = cases.echo_cells(delay)[0]
+        for seed in ECHO_SEEDS:
+            candidate = echo_candidate(cell, seed, searched=delay == 20)
+            decision = candidate.decision
+            profile = candidate.profile
+            found = (candidate.lag == cell.lag and candidate.root == cell.n_id_2 and decision.valid
+                     and decision.cell_id == cell.cell_id)
+            if found and profile.peak_bin == 8 and 6 <= profile.first_bin <= 8:
+                continue
+            text = (f"echo {delay} seed {seed}: lag {candidate.lag} root {candidate.root} "
+                    f"cell {decision.cell_id} phi {candidate.phi}")
+            if profile is not None:
+                text += f" peak {profile.peak_bin} first {profile.first_bin}"
+            misses.append(text)
+    assert not misses, "; ".join(misses)
+
+
+# ----------------------------------------------------------------------------
 # Host-out timing of the records
 # ----------------------------------------------------------------------------
 

@@ -392,11 +392,16 @@ module nwl #(
 
   logic [2:0]  rotate_tag;
   logic [11:0] rotate_offset;
+  logic [15:0] phi_crs;
+  logic [15:0] rotate_phi;
   logic        rot_valid;
   logic        rot_first;
   logic [2:0]  rot_tag;
   logic [15:0] rot_re;
   logic [15:0] rot_im;
+
+  // The CRS windows (tags 3 and 4) take phi less the SSS decision's residual
+  assign rotate_phi = ((rotate_tag == 3'd3) | (rotate_tag == 3'd4)) ? phi_crs : phi;
 
   nwl_derotator u_derotator (
     .clk           (clk),
@@ -409,7 +414,7 @@ module nwl #(
     .in_sample1_re (replay_sample1_re),
     .in_sample1_im (replay_sample1_im),
     .in_tag        (rotate_tag),
-    .phi           (phi),
+    .phi           (rotate_phi),
     .offset        (rotate_offset),
     .out_valid     (rot_valid),
     .out_first     (rot_first),
@@ -473,12 +478,14 @@ module nwl #(
     .fft_last   (fft_last),
     .fft_re     (fft_re),
     .fft_im     (fft_im),
+    .phi        (phi),
     .done       (sss_done),
     .sss_valid  (sss_valid),
     .half_frame (half_frame),
     .sss_metric (sss_metric),
     .n_id_1     (n_id_1),
-    .cell_id    (cell_id)
+    .cell_id    (cell_id),
+    .phi_crs    (phi_crs)
   );
 
   logic        crs_prepare;

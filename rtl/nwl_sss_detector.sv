@@ -17,12 +17,14 @@ module nwl_sss_detector
   input  logic [23:0] fft_re,
   input  logic [23:0] fft_im,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [15:0] phi,
   output logic        done,
   output logic        sss_valid,
   output logic        half_frame,
   output logic [5:0]  sss_metric,
   output logic [7:0]  n_id_1,
-  output logic [8:0]  cell_id
+  output logic [8:0]  cell_id,
+  output logic [15:0] phi_crs
 );
 
   localparam logic [2:0] TAG_PSS          = 3'd1;
@@ -30,6 +32,10 @@ module nwl_sss_detector
   localparam int         ELEMENTS         = 62;
   localparam int         SHIFTS           = 31;
   localparam int         METRIC_THRESHOLD = 50;
+  localparam int         SUM_WIDTH        = 20;
+  localparam int         CORDIC_WIDTH     = 22;
+  localparam int         CORDIC_STEPS     = 12;
+  localparam int         PHASE_GAIN       = 15308;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -226,13 +232,27 @@ module nwl_sss_detector
   // verilator lint_on UNUSEDSIGNAL
   logic signed [22:0] real_q;
   logic signed [22:0] imag_q;
+  logic signed [13:0] lane_re_q;
+  logic signed [13:0] lane_im_q;
 
   assign real_sum = (34'(real_high_q) <<< 8) + 34'(real_low_q);
   assign imag_sum = (34'(imag_high_q) <<< 8) + 34'(imag_low_q);
 
+  function automatic logic signed [13:0] sat14_from28(input logic signed [27:0] value);
+    if (value > 28'sd8191) begin
+      sat14_from28 = 14'sh1fff;
+    end else if (value < -28'sd8192) begin
+      sat14_from28 = 14'sh2000;
+    end else begin
+      sat14_from28 = value[13:0];
+    end
+  endfunction
+
   always_ff @(posedge unit_clk) begin
-    real_q <= real_sum[33:11];
-    imag_q <= imag_sum[33:11];
+    real_q    <= real_sum[33:11];
+    imag_q    <= imag_sum[33:11];
+    lane_re_q <= sat14_from28(real_sum[33:6]);
+    lane_im_q <= sat14_from28(imag_sum[33:6]);
   end
 
   // --------------------------------------------------------------------------
@@ -274,12 +294,45 @@ module nwl_sss_detector
     estimate_q[ELEMENTS-1] <= {estimate_im, estimate_re};
   end
 
-  // Hard decision b = 1 where Re(Y' conj(P)) < 0, stored by element index
+  // Hard decisions of lane 0 (b = 1 where Re(Y' conj(P)) < 0) and of lane
+  // +90 (Im < 0), stored by element index; lane -90 takes the complement of +90
   logic [ELEMENTS-1:0] bits_q;
+  logic [ELEMENTS-1:0] bits_90_q;
 
   always_ff @(posedge unit_clk) begin
     if (bin_valid_q[4] & sss_q[4]) begin
-      bits_q[element_q[4]] <= real_q[22];
+      bits_q[element_q[4]]    <= real_q[22];
+      bits_90_q[element_q[4]] <= imag_q[22];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decision-directed lane sums
+  // --------------------------------------------------------------------------
+
+  // Each lane sums (1 - 2b) Y' conj(P) over the SSS elements, so its angle is
+  // the turn of the SSS symbol against the PSS when the lane's bits are right
+  logic signed [SUM_WIDTH-1:0] sum_0_re_q;
+  logic signed [SUM_WIDTH-1:0] sum_0_im_q;
+  logic signed [SUM_WIDTH-1:0] sum_90_re_q;
+  logic signed [SUM_WIDTH-1:0] sum_90_im_q;
+  logic signed [SUM_WIDTH-1:0] lane_re;
+  logic signed [SUM_WIDTH-1:0] lane_im;
+
+  assign lane_re = SUM_WIDTH'(lane_re_q);
+  assign lane_im = SUM_WIDTH'(lane_im_q);
+
+  always_ff @(posedge unit_clk) begin
+    if (bin_valid_q[4] & ~sss_q[4]) begin
+      sum_0_re_q  <= '0;
+      sum_0_im_q  <= '0;
+      sum_90_re_q <= '0;
+      sum_90_im_q <= '0;
+    end else if (bin_valid_q[4]) begin
+      sum_0_re_q  <= real_q[22] ? sum_0_re_q - lane_re : sum_0_re_q + lane_re;
+      sum_0_im_q  <= real_q[22] ? sum_0_im_q - lane_im : sum_0_im_q + lane_im;
+      sum_90_re_q <= imag_q[22] ? sum_90_re_q - lane_re : sum_90_re_q + lane_re;
+      sum_90_im_q <= imag_q[22] ? sum_90_im_q - lane_im : sum_90_im_q + lane_im;
     end
   end
 
@@ -294,23 +347,36 @@ module nwl_sss_detector
   endfunction
 
   logic [30:0] even_bits;
+  logic [30:0] even_90_bits;
   logic [30:0] odd_bits;
+  logic [30:0] odd_0_bits;
+  logic [30:0] odd_90_bits;
   logic [30:0] c0_bits;
   logic [30:0] c1_bits;
   logic [30:0] z1_bits;
-  logic [4:0]  best_shift_q;
+  logic [1:0]  lane;
+  logic [4:0]  lane_shift;
+  logic [4:0]  lane_count;
 
   assign c0_bits = rotate31(SSS_C, 5'(root));
   assign c1_bits = rotate31(SSS_C, 5'(root) + 5'd3);
-  assign z1_bits = rotate31(SSS_Z, {2'b00, best_shift_q[2:0]});
+  assign z1_bits = rotate31(SSS_Z, {2'b00, lane_shift[2:0]});
 
   always_comb begin
     for (int n = 0; n < SHIFTS; n++) begin
-      even_bits[n] = bits_q[2*n];
-      odd_bits[n]  = bits_q[2*n+1];
+      even_bits[n]    = bits_q[2*n];
+      even_90_bits[n] = bits_90_q[2*n];
+      odd_0_bits[n]   = bits_q[2*n+1];
+      odd_90_bits[n]  = bits_90_q[2*n+1];
     end
-    even_bits = even_bits ^ c0_bits;
-    odd_bits  = odd_bits ^ c1_bits ^ z1_bits;
+    even_bits    = even_bits ^ c0_bits;
+    even_90_bits = even_90_bits ^ c0_bits;
+    unique case (lane)
+      2'd0:    odd_bits = odd_0_bits;
+      2'd1:    odd_bits = odd_90_bits;
+      default: odd_bits = ~odd_90_bits;
+    endcase
+    odd_bits = odd_bits ^ c1_bits ^ z1_bits;
   end
 
   // --------------------------------------------------------------------------
@@ -328,21 +394,62 @@ module nwl_sss_detector
   logic [4:0]  count_shift_q;
   logic        count_valid_q;
   logic [5:0]  best_q;
+  logic [4:0]  best_shift_q;
   logic        phase_end;
+  logic [30:0] mismatch_90_bits;
+  logic [4:0]  mismatch_90_count;
+  logic [4:0]  count_90_q;
+  logic [5:0]  best_90_q;
+  logic [4:0]  best_90_shift_q;
+  logic [5:0]  worst_90_q;
+  logic [4:0]  worst_90_shift_q;
 
-  assign mismatch_bits = target_q ^ pattern_q;
-  assign phase_end     = shift_q == 6'(SHIFTS + 1);
+  assign mismatch_bits    = target_q ^ pattern_q;
+  assign mismatch_90_bits = even_90_bits ^ pattern_q;
+  assign phase_end        = shift_q == 6'(SHIFTS + 1);
 
   always_comb begin
-    mismatch_count = 5'd0;
+    mismatch_count    = 5'd0;
+    mismatch_90_count = 5'd0;
     for (int n = 0; n < SHIFTS; n++) begin
-      mismatch_count = mismatch_count + 5'(mismatch_bits[n]);
+      mismatch_count    = mismatch_count + 5'(mismatch_bits[n]);
+      mismatch_90_count = mismatch_90_count + 5'(mismatch_90_bits[n]);
+    end
+  end
+
+  // Lane of the even half: the most agreements, the first lane on a tie
+  logic [1:0] lane_q;
+  logic [4:0] even_shift_q;
+  logic [4:0] even_count_q;
+  logic [4:0] count_0;
+  logic [4:0] count_90;
+  logic [4:0] count_minus_90;
+
+  assign count_0        = 5'(SHIFTS) - best_q[4:0];
+  assign count_90       = 5'(SHIFTS) - best_90_q[4:0];
+  assign count_minus_90 = worst_90_q[4:0];
+
+  always_comb begin
+    if (state_q != EVEN) begin
+      lane       = lane_q;
+      lane_shift = even_shift_q;
+      lane_count = even_count_q;
+    end else if ((count_minus_90 > count_0) & (count_minus_90 > count_90)) begin
+      lane       = 2'd2;
+      lane_shift = worst_90_shift_q;
+      lane_count = count_minus_90;
+    end else if (count_90 > count_0) begin
+      lane       = 2'd1;
+      lane_shift = best_90_shift_q;
+      lane_count = count_90;
+    end else begin
+      lane       = 2'd0;
+      lane_shift = best_shift_q;
+      lane_count = count_0;
     end
   end
 
   logic       start;
-  logic [4:0] even_shift_q;
-  logic [4:0] even_count_q;
   logic [4:0] odd_shift_q;
   logic [4:0] odd_count_q;
 
@@ -388,9 +495,11 @@ module nwl_sss_detector
   always_ff @(posedge unit_clk) begin
     if ((state_q == IDLE) | phase_end) begin
       shift_q   <= 6'd0;
-      pattern_q <= SSS_S;
-      best_q    <= 6'd63;
-      target_q  <= (state_q == IDLE) ? even_bits : odd_bits;
+      pattern_q  <= SSS_S;
+      best_q     <= 6'd63;
+      best_90_q  <= 6'd63;
+      worst_90_q <= 6'd0;
+      target_q   <= (state_q == IDLE) ? even_bits : odd_bits;
     end else begin
       shift_q   <= shift_q + 6'd1;
       pattern_q <= rotate31(pattern_q, 5'd1);
@@ -398,12 +507,22 @@ module nwl_sss_detector
         best_q       <= 6'(count_q);
         best_shift_q <= count_shift_q;
       end
+      if (count_valid_q & (state_q == EVEN) & (6'(count_90_q) < best_90_q)) begin
+        best_90_q       <= 6'(count_90_q);
+        best_90_shift_q <= count_shift_q;
+      end
+      if (count_valid_q & (state_q == EVEN) & (6'(count_90_q) > worst_90_q)) begin
+        worst_90_q       <= 6'(count_90_q);
+        worst_90_shift_q <= count_shift_q;
+      end
     end
     count_q       <= mismatch_count;
+    count_90_q    <= mismatch_90_count;
     count_shift_q <= shift_q[4:0];
     if ((state_q == EVEN) & phase_end) begin
-      even_shift_q <= best_shift_q;
-      even_count_q <= 5'(SHIFTS) - best_q[4:0];
+      lane_q       <= lane;
+      even_shift_q <= lane_shift;
+      even_count_q <= lane_count;
     end
     if ((state_q == ODD) & phase_end) begin
       odd_shift_q <= best_shift_q;
@@ -435,6 +554,99 @@ module nwl_sss_detector
     end
     if (state_q == LOOKUP) begin
       table_q <= SSS_NID1[m0_q][m1_q];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Residual turn of the chosen lane
+  // --------------------------------------------------------------------------
+
+  // Vectoring CORDIC on the lane sum, one iteration a cycle from the end of
+  // the even half, so the angle is ready long before the odd half ends
+  logic signed [CORDIC_WIDTH-1:0] cordic_x_q;
+  logic signed [CORDIC_WIDTH-1:0] cordic_y_q;
+  logic signed [15:0]             angle_q;
+  logic [3:0]                     cordic_step_q;
+  logic signed [SUM_WIDTH-1:0]    chosen_re;
+  logic signed [SUM_WIDTH-1:0]    chosen_im;
+  logic                           cordic_load;
+  logic signed [CORDIC_WIDTH-1:0] cordic_x_shifted;
+  logic signed [CORDIC_WIDTH-1:0] cordic_y_shifted;
+
+  assign cordic_load      = (state_q == EVEN) & phase_end;
+  assign cordic_x_shifted = cordic_x_q >>> cordic_step_q;
+  assign cordic_y_shifted = cordic_y_q >>> cordic_step_q;
+
+  always_comb begin
+    unique case (lane)
+      2'd0:    {chosen_re, chosen_im} = {sum_0_re_q, sum_0_im_q};
+      2'd1:    {chosen_re, chosen_im} = {sum_90_re_q, sum_90_im_q};
+      default: {chosen_re, chosen_im} = {-sum_90_re_q, -sum_90_im_q};
+    endcase
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      cordic_step_q <= 4'(CORDIC_STEPS);
+    end else if (cordic_load) begin
+      cordic_step_q <= '0;
+    end else if (cordic_step_q != 4'(CORDIC_STEPS)) begin
+      cordic_step_q <= cordic_step_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (cordic_load) begin
+      if (chosen_re < 0) begin
+        cordic_x_q <= -CORDIC_WIDTH'(chosen_re);
+        cordic_y_q <= -CORDIC_WIDTH'(chosen_im);
+        angle_q    <= 16'sh8000;
+      end else begin
+        cordic_x_q <= CORDIC_WIDTH'(chosen_re);
+        cordic_y_q <= CORDIC_WIDTH'(chosen_im);
+        angle_q    <= '0;
+      end
+    end else if (cordic_step_q != 4'(CORDIC_STEPS)) begin
+      if (cordic_y_q >= 0) begin
+        cordic_x_q <= cordic_x_q + cordic_y_shifted;
+        cordic_y_q <= cordic_y_q - cordic_x_shifted;
+        angle_q    <= angle_q + CORDIC_ATAN[cordic_step_q];
+      end else begin
+        cordic_x_q <= cordic_x_q - cordic_y_shifted;
+        cordic_y_q <= cordic_y_q + cordic_x_shifted;
+        angle_q    <= angle_q - CORDIC_ATAN[cordic_step_q];
+      end
+    end
+  end
+
+  // phi step of the turn over the 274 samples from the SSS to the PSS,
+  // 64 / 274 in 2^-16 units, rounded
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [31:0] step_product;
+  // verilator lint_on UNUSEDSIGNAL
+  logic signed [13:0] step_q;
+  logic signed [16:0] phi_difference;
+
+  assign step_product   = 32'(angle_q) * 32'(PHASE_GAIN) + 32'sd32768;
+  assign phi_difference = 17'($signed(phi)) - 17'(step_q);
+
+  always_ff @(posedge unit_clk) begin
+    if (state_q == DECIDE) begin
+      step_q <= step_product[29:16];
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      phi_crs <= '0;
+    end else if (state_q == LOOKUP) begin
+      if (phi_difference > 17'sd32767) begin
+        phi_crs <= 16'h7fff;
+      end else if (phi_difference < -17'sd32768) begin
+        phi_crs <= 16'h8000;
+      end else begin
+        phi_crs <= phi_difference[15:0];
+      end
     end
   end
 
