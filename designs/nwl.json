@@ -75,7 +75,8 @@
       "+test=edge_lags",
       "+test=early_path",
       "+test=reset_edges +seed=5",
-      "+test=echo_path"
+      "+test=echo_path",
+      "+test=snapshot_race +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

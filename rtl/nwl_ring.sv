@@ -170,13 +170,14 @@ module nwl_ring (
   // Command word and status snapshot
   // ---------------------------------------------------------------------------
 
-  // Neither register is reset: the ring may be reading the snapshot while the
-  // core enters reset.
+  // Neither register is reset, and the gate stays shut through a core reset:
+  // the ring may still complete on the acknowledge seen before the reset and
+  // read the snapshot, which must hold the status of that take.
   logic take_clk;
 
   nwl_clock_gate u_gate_take (
     .clk         (clk),
-    .enable      (take | rst),
+    .enable      (take & ~rst),
     .test_enable (scan_en),
     .gated_clk   (take_clk)
   );

@@ -1228,6 +1228,45 @@ module nwl_tb;
     check_status(status, STATE_IDLE, 0, 0, "after a reset in scan mode");
   endtask
 
+
+  // Core reset after the core has taken an update and before the ring has seen its
+  // acknowledge: the ring completes the handshake on that acknowledge, so the next
+  // update returns the snapshot taken at it (specification 16.3, interface 4.3)
+  task automatic run_snapshot_race();
+    logic [63:0] status;
+    logic [63:0] seen;
+
+    prepare_data(1);
+    host_idle_pct = 20;
+    load_banks(config_word(CMD_LOAD, 1'b1, 2, 1'b0, 5, 3), 1'b0);
+    wait_idle(20000, "load");
+    ring_write(command_word(CMD_SEARCH), status);
+    wait_cycles(2000);
+    read_status(status);
+    check_status(status, STATE_SEARCH, -1, 0, "during the search");
+
+    // The core takes the update within a few cycles, and the ring sees the acknowledge
+    // two to three ring cycles after the update; the reset starts in between and lasts
+    // long enough for the request to fall before the release, so the word is taken once
+    ring_shift_word(command_word(CMD_NONE), seen, 1'b0);
+    ring_update <= 1'b1;
+    @(posedge ring_clk);
+    #(ring_period_ns * 1.9);
+    core_reset_assert();
+    @(negedge ring_clk);
+    ring_update <= 1'b0;
+    ring_updates++;
+    wait_cycles(100);
+    core_reset_release();
+    wait_cycles(RELEASE_EDGES + 1);
+    ring_write(command_word(CMD_NONE), status);
+    note($sformatf("status after the race: %s", status_text(status)));
+    check_status(status, STATE_SEARCH, -1, 0, "snapshot of an update whose handshake a core reset raced");
+
+    read_status(status);
+    check_status(status, STATE_IDLE, 0, 0, "after the core reset");
+  endtask
+
   // Ring reset alone during searches, after even and odd update counts
   task automatic run_ring_reset();
     logic [63:0] status;
@@ -1468,6 +1507,7 @@ module nwl_tb;
       "ring_reset":        run_ring_reset();
       "dump_backpressure": run_backpressure();
       "reset_edges":       run_reset_edges();
+      "snapshot_race":     run_snapshot_race();
       default: begin
         if (case_name == "") case_name = test_name;
         run_case(test_name == "workload");
