@@ -85,8 +85,6 @@ set band_spacing   20.0
 #------------------------------------------------------------------------------
 set north_pin_layer M5
 set west_pin_layer  M4
-set pin_pitch_north 1.440
-set pin_pitch_west  1.440
 
 #------------------------------------------------------------------------------
 # Power grid
