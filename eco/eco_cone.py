@@ -609,13 +609,16 @@ def main():
     if not base.match_ports or set(base.match_ports) != set(eco.match_ports):
         sys.exit("eco_cone: the match instances differ between the netlists")
 
-    # Window bits at the cut, the same nets for every match instance
+    # Window bits at the cut, the same nets for every match instance once
+    # synthesis's non-inverting buffers on them are traced back
     window = {}
     for netlist, label in ((base, "base"), (eco, "eco")):
         for instance, ports in netlist.match_ports.items():
             for port in WINDOW_PORTS:
                 bits = ports[port]
                 for index, net in enumerate(bits):
+                    source, inverted = netlist.trace(net)
+                    net = net if inverted else source
                     key = f"{port}[{len(bits) - 1 - index}]" if len(bits) > 1 else port
                     previous = window.setdefault(key, {}).setdefault(label, net)
                     if previous != net:

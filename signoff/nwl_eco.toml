@@ -16,24 +16,24 @@ def   = "build/eco/14_eco.def"
 gds   = "build/eco/nwl_eco.gds"
 
 # What the specification freezes, against the routed base
-# The ECO stage removes the old window's gates, and legalization moves two
-# match gates beside its new cells (build/eco/eco_cells.rpt lists both)
+# The ECO stage removes the old window's gates, and legalization moves seven
+# cells beside its new ones; the list is copied from the removed and moved
+# rows of build/eco/eco_cells.rpt
 [frozen]
 start  = "build/route/14_hold.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "rebuffer4471", "_112127_", "_112124_", "rebuffer1394", "_112128_", "_112145_",
-    "rebuffer3950", "_112148_", "rebuffer1445", "_112146_", "rebuffer1444", "rebuffer1443",
-    "rebuffer1446", "rebuffer6144", "rebuffer6145", "rebuffer6136", "rebuffer1507",
-    "rebuffer6146", "rebuffer1506", "_112121_", "rebuffer1541", "_112120_", "rebuffer1570",
-    "_112119_", "rebuffer1487", "rebuffer1571", "rebuffer158", "_112129_", "_112123_",
-    "_112151_", "_112152_", "_112153_", "_112603_", "_112117_", "_112122_", "_112150_",
-    "_112134_", "_112154_", "_112149_", "_112126_", "_112103_", "_112147_", "_112602_",
-    "_112118_", "_112105_", "_112104_", "_112133_", "_112140_", "_112142_", "_112115_",
-    "_112138_", "_112144_", "_112137_", "_112136_", "_112135_", "_112143_", "_112141_",
-    "_112114_", "_112139_", "_112112_", "_112125_", "_112111_", "_112109_", "_112108_",
-    "_112107_",
-    "u_peak_list.u_match_7/_087_", "u_peak_list.u_match_9/_088_"]
+    "rebuffer503", "_137009_", "remap7321", "_153148_", "remap7438", "_153150_",
+    "remap7453", "_150072_", "rebuffer4897", "_153143_", "_153142_", "remap8023",
+    "_153144_", "remap7351", "_153146_", "remap7415", "_110715_", "rebuffer2141",
+    "rebuffer2215", "rebuffer2145", "_110714_", "rebuffer2192", "_110713_", "rebuffer2214",
+    "_153917_", "_160900_", "remap7320", "remap7437", "remap7452", "_153130_", "_153030_",
+    "remap7400", "remap8022", "remap7350", "_153134_", "_153129_", "remap7414", "_110700_",
+    "_137008_", "_137006_", "_137151_", "_110698_", "_153138_", "_153140_", "_153029_",
+    "_135627_", "_153136_", "_110712_", "_110706_", "_153139_", "_110710_", "_153137_",
+    "_110709_", "_153135_", "_110707_", "_153133_", "_110705_", "_153132_", "_110704_",
+    "_153131_", "_137010_", "_110111_", "_110113_", "_110119_", "spare_2", "spare_18",
+    "spare_76", "spare_139"]
 reason = "the ECO replaces the peak list's window logic; every other cell keeps its place"
 
 # Cells added plus cells moved, at most 400
