@@ -76,8 +76,8 @@ flow that has not run yet.
      - Stream handshakes low while the synchronized reset is asserted; ``ring_rst_n`` used
        synchronously without resynchronization (specification 16).
      - bench runs ``core_reset``, ``ring_reset`` and ``fe_capture``: handshakes low from the
-       third edge after ``rst_n`` falls, a beat in a reset's first cycle, an access in the
-       first cycle after each reset
+       second edge after ``rst_n`` falls (the last transfer at that edge), a beat in a
+       reset's first cycle, an access in the first cycle after each reset
    * - R9
      - The SSS of a candidate at lag 50 started at word -87.
      - medium
@@ -155,7 +155,7 @@ A second reading of the plan against the requirements found the cases below.
      - high
      - Reset assertion synchronized as well as release, minimum pulse of four cycles
        (specification 16.1).
-     - bench run ``core_reset``: handshakes low from the third edge after ``rst_n`` falls;
+     - bench run ``core_reset``: handshakes low from the second edge after ``rst_n`` falls;
        sign-off check ``crossings``, after the bypass select was built from kept cells
    * - S4
      - A core reset shorter than the ring's view of the acknowledge made the core take the

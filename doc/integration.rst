@@ -245,12 +245,17 @@ to show no miss there.
 
 ``rst_n`` may be asserted and released at any time, asynchronously to ``clk``. It must stay
 low for at least four ``clk`` cycles. The block synchronizes both edges, so its stream
-handshakes change only on ``clk``. They go low from the third ``clk`` edge after ``rst_n``
-falls and come back from the fourth edge after it rises, and no port accepts or offers a
-transfer while the logic behind it is in reset. ``ring_rst_n`` is synchronous to
-``ring_clk`` and must meet the ring's 8 ns input budget. Either reset can be applied alone,
-and the specification (section 16) gives what each leaves untouched. The banks keep their
-words through a core reset.
+handshakes change only on ``clk``. They are low from the second ``clk`` edge after
+``rst_n`` falls, and the last transfer can be made at that edge. They rise at the third
+edge after ``rst_n`` rises, and the first transfer can be made at the fourth. No port
+accepts or offers a transfer while the logic behind it is in reset. ``ring_rst_n`` is
+synchronous to ``ring_clk`` and must meet the ring's 8 ns input budget. The ring's request
+and the core's view of the ring reset are registers on ``ring_clk``, and they are unknown
+until a ``ring_clk`` edge has sampled ``ring_rst_n`` low. A core out of reset before then
+can take a random word as a command. At power-up ``rst_n`` may therefore rise only after
+``ring_clk`` has risen at least once with ``ring_rst_n`` low. Either reset can be applied
+alone, and the specification (section 16) gives what each leaves untouched. The banks keep
+their words through a core reset.
 
 9 Test
 ======

@@ -130,7 +130,8 @@ the first one, and after a ring reset).
 Bits     Field               Meaning
 =======  ==================  ===============================================================
 0        update_taken        1: this update was taken; 0: an earlier request was pending
-1        core_in_reset       the ring's synchronized view of the core reset
+1        core_in_reset       1: the core reset synchronizer's output, through two ``ring_clk``
+                             stages, is asserted at the update
 4:2      state               0 idle, 1 capture, 2 load, 3 search, 4 replay, 5 dump
 5        command_dropped     a command was dropped since the previous snapshot
 10:6     list_valid          valid entries in the peak list, 0 to 16
@@ -192,6 +193,9 @@ type. Bin ``t`` is a path at ``t - 8`` samples of 3.84 Msps from the PSS timing 
 
 The cycles in which a search's results leave are exact. They count from the cycle in which
 the search record is written into the 16-word host out FIFO, at the end of the search.
+That write is made 29,202 cycles after the cycle in which the search starts (specification,
+section 4), which for a search after a capture or a load is the second cycle after the beat
+that ends it. It is made later only when the FIFO is full at the end of the search.
 When the FIFO holds no word then, as it does unless words of an earlier dump or search
 still wait in it, the search record is offered from the next cycle, whatever
 ``m_axis_host_tready`` does. Replay windows never stall, so back-pressure moves a
@@ -219,10 +223,13 @@ SSS decision valid, root 2     2,910    as above; the tone readout starts two cy
 A record's four words are written in four consecutive cycles. The sequencer looks for
 space two cycles before the write: if fewer than four FIFO words are free in cycle
 ``t - 2``, where ``t`` is the cycle that ``R`` gives, the record is written two cycles
-after the first later cycle in which four are free. A word is held from the cycle after
-its write through the cycle in which it leaves. The next candidate's ``R`` counts from the
-record's actual last write, so each cycle of such a wait moves every later record by one
-cycle.
+after the first later cycle in which four are free. The search record follows the same
+rule with one free word, where ``t`` is the cycle of its write given above. From a FIFO
+full of words held by ``m_axis_host_tready`` low, it is written three cycles after the
+first of them leaves, and every later record follows from that write. A word is held from
+the cycle after its write through the cycle in which it leaves. The next candidate's ``R``
+counts from the record's actual last write, so each cycle of such a wait moves every later
+record by one cycle.
 
 The FIFO passes on every word, a dump word too, by one rule. A word is offered from the
 cycle after its write, or from two cycles after it if the word ahead of it leaves in the

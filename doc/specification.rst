@@ -38,7 +38,8 @@ Normal operation is:
 All arithmetic is two's complement integer. ``>>>`` is an arithmetic right shift (floor
 division by a power of two). ``satN(v)`` clamps ``v`` to the range of an N-bit signed
 number, and ``usatN(v)`` to ``0 .. 2^N - 1``. Rounding is by floor unless a step says
-otherwise.
+otherwise. ``round()`` takes an exact half away from zero, as in the ``d_u`` table of every
+root, where ``2047 cos(2 pi / 3)`` is exactly -1023.5 and is stored as -1024.
 
 The following table lists the formats along the data path.
 
@@ -116,7 +117,10 @@ dropped. ``tdata[63:39]`` is ignored.
 A ``dump`` command reads ``dump_length`` words from ``dump_start`` and sends each as one
 beat on ``m_axis_host``. Addresses wrap from 20,479 to 0. Dump reads are issued only
 against free space in the 16-word output FIFO (section 15), because the bank read path
-has a fixed latency and cannot stall.
+has a fixed latency and cannot stall. One read is issued in every cycle in which a FIFO
+word is free for it. With ``m_axis_host_tready`` held high, a dump therefore sends one word
+per cycle, apart from one idle cycle after its first word that the FIFO's rule for passing
+words on gives (interface section 5.3).
 
 3.4 Memory models
 -----------------
@@ -139,18 +143,18 @@ as the pending configuration. The pending configuration becomes the active one w
 next operation starts, so a search always runs with one configuration from start to end.
 
 With ``search_after`` set in the configuration active during a capture or a load, a
-search starts in the cycle after it ends. Like every operation start, that search makes
-the pending configuration active.
+search starts in the second cycle after the beat that ends it. Like every operation
+start, that search makes the pending configuration active.
 
 A command takes effect two cycles after the core raises its acknowledge: the held word is
 taken on that edge, the sequencer decodes it in the next cycle, and the operation starts in
 the cycle after. A dump ends when its last word is in the output FIFO. ``search_count``
 counts a search when its last record is in the output FIFO.
 
-A search (sections 5 to 8) is followed by candidate replay (sections 9 to 14) for
-``min(candidate_count, valid entries)`` candidates, in list order, and then by the search
-record. The search record precedes the candidate records on the host out stream, but is
-written after the search, so its cycle count is known.
+A search (sections 5 to 8) is followed by the search record and then by candidate replay
+(sections 9 to 14) for ``min(candidate_count, valid entries)`` candidates, in list order.
+The search record is written at the end of the search, when its cycle count is known, and
+precedes the candidate records on the host out stream.
 
 5 Replay path
 =============
@@ -324,7 +328,8 @@ window runs through the halfband and correlator with root ``r``, and its third l
 second cycle, because the derotator and the FFT take one sample per cycle.
 
 The sequence for one candidate is: CFO window and CFO estimate; PSS and SSS windows,
-then 256 flush samples; SSS decision; CRS windows, then 256 flush samples; the inverse
+then 256 flush samples; SSS decision and its residual turn; CRS windows, derotated with
+the corrected ``phi_crs`` (section 13), then 256 flush samples; the inverse
 FFT of port 0 and port 1 tones, then 256 flush samples; delay profile search; result
 record. The CRS windows are replayed only after the SSS decision, because the pilot
 positions and the scrambling follow from the cell identity.
@@ -347,9 +352,21 @@ exactly, as 40-bit components, and takes its angle with a 16-iteration vectoring
 3. ``phi`` is ``z`` as a 16-bit signed number (wrapping).
 
 ``phi`` is the phase advance over 32 samples at 1.92 Msps (64 samples at 3.84 Msps). It
-covers offsets up to +-30 kHz. Each CORDIC iteration takes two cycles, a shift and an add,
-so the estimate is ready 87 cycles after the segment sums. No other unit depends on that
+covers offsets up to +-30 kHz, but the search ranks a single cell first only up to 15 kHz
+either way. Each CORDIC iteration takes two cycles, a shift and an add, so the estimate is
+ready 87 cycles after the segment sums. No other unit depends on that
 count, because the sequencer waits for the estimator's done signal.
+
+The segments take a delayed copy of the Zadoff-Chu sequence for a frequency offset, so an
+echo biases ``phi``. A path 7.5 dB down at 18 to 22 samples moves it by up to 1.9 kHz. The
+record reports ``phi`` as estimated, and the SSS detector measures the residual for the
+CRS windows (section 13).
+
+Beyond 15 kHz, ambiguity peaks of the Zadoff-Chu sequence, mostly 10 lags from the cell,
+can outrank it (in 3 of 30 captures at 16 kHz, 10 of 30 at 18 kHz and 25 of 30 at 22 kHz),
+and the cell is then replayed only as a later candidate. These figures are measured with
+the model by ``scripts/model_ranges.py``, with one path 32 dB above the noise and 30
+captures at each offset.
 
 11 Derotator
 ============
@@ -359,7 +376,8 @@ The derotator takes one 3.84 Msps sample per cycle. Its NCO phase for a sample a
 ``theta = (-phi) * s mod 2^22`` (22-bit, so ``-phi`` is the per-sample increment in units
 of ``2^-22`` turn). At the start of each window the phase is set from the window's first
 offset (-274 for SSS, 0 for PSS, +276 and +1372 for the CRS windows), and it advances by
-``-phi`` per sample. With ``i = theta[21:12]``, ``C = COS[i]`` and ``S = SIN[i]``, where
+``-phi`` per sample. The CRS windows take ``phi_crs`` (section 13) in place of ``phi``.
+With ``i = theta[21:12]``, ``C = COS[i]`` and ``S = SIN[i]``, where
 ``COS[i] = round(2047 cos(2 pi i / 1024))`` and ``SIN[i] = round(2047 sin(2 pi i / 1024))``
 from the generated table package:
 
@@ -425,28 +443,54 @@ The SSS unit takes the FFT outputs of the PSS and SSS windows of a candidate (bi
 -1 and +1 to +31, 62 bins). For each bin of the PSS symbol it forms the channel estimate
 ``P_k = sat16(((Y'_k * conj(d_u(k))) >>> 11)`` per component, with ``Y' = sat16(Y >>> 4)``
 and ``d_u`` from the generated table (``round(2047 cos)``, ``round(2047 sin)``). For the
-same bin of the SSS symbol it takes the hard decision ``b_k = 1`` when
-``Re(Y'_k conj(P_k)) < 0``, else 0, which equals the transmitted SSS bit of that bin when
-the decision is right.
+same bin of the SSS symbol it forms ``x_k = Y'_k conj(P_k)`` exactly.
+
+A residual CFO of ``f`` Hz after the derotator turns every ``x_k`` by the same angle,
+``2 pi f 274 / 3.84e6`` (the SSS symbol lies 274 samples before the PSS), and an echo
+can leave a residual of about 2 kHz (section 10). The unit therefore cuts the SSS bits
+in three lanes, given in the next table. For a clean cell at least one lane has every bit
+right while the turn stays within about 135 degrees (a residual of about 5 kHz).
+
+==========  ===============================  =================================
+Lane        ``b_k = 1`` when                 Right for a turn of
+==========  ===============================  =================================
+0           ``Re(x_k) < 0``                  -90 to +90 degrees
++90         ``Im(x_k) < 0``                  0 to +180 degrees
+-90         ``Im(x_k) >= 0``                 -180 to 0 degrees
+==========  ===============================  =================================
 
 The SSS elements ``d(0 .. 61)`` lie on the same subcarriers as the PSS elements (section
 7.1), and the sequences ``s``, ``c0``, ``c1`` and ``z1`` are those of the LTE physical layer
-specification, as +-1 values. The even elements ``d(2n)``, ``n = 0 .. 30``, are descrambled
-with ``c0`` (root ``r``) and correlated with the 31 cyclic shifts of ``s``; the shift
-``e`` with the most agreements wins (the lowest shift on a tie). The odd bins are
-descrambled with ``c1`` and ``z1^(e)`` and correlated in the same way, giving ``o``. Both
-half-frame hypotheses are decided by this one pass, because in both the odd elements are
-scrambled by the even elements' shift: if ``e < o`` the PSS lies in subframe 0 with
-``(m0, m1) = (e, o)``, and otherwise in subframe 5 with ``(m0, m1) = (o, e)``. ``N_ID_1``
-is the index of ``(m0, m1)`` in the SSS table. The SSS metric is the sum of the two
-winning agreement counts (0 to 62). The decision is valid when the pair is in the table
-and the metric is at least 50. The cell identity is ``3 N_ID_1 + r``. When the pair is not
-in the table, ``N_ID_1`` reads 255 and the cell identity 511. When ``e`` equals ``o`` the
-half-frame reads 1.
+specification, as +-1 values. The even elements ``d(2n)``, ``n = 0 .. 30``, of every lane
+are descrambled with ``c0`` (root ``r``) and correlated with the 31 cyclic shifts of
+``s``. In each lane the shift with the most agreements wins (the lowest shift on a tie),
+and the lane with the most agreements goes on (lane 0, then +90, then -90 on a tie),
+giving ``e``. The odd bins of that lane are descrambled with ``c1`` and ``z1^(e)`` and
+correlated in the same way, giving ``o``. Both half-frame hypotheses are decided by this
+one pass, because in both the odd elements are scrambled by the even elements' shift: if
+``e < o`` the PSS lies in subframe 0 with ``(m0, m1) = (e, o)``, and otherwise in subframe
+5 with ``(m0, m1) = (o, e)``. ``N_ID_1`` is the index of ``(m0, m1)`` in the SSS table.
+The SSS metric is the sum of the two winning agreement counts (0 to 62). The decision is
+valid when the pair is in the table and the metric is at least 50. The cell identity is
+``3 N_ID_1 + r``. When the pair is not in the table, ``N_ID_1`` reads 255 and the cell
+identity 511. When ``e`` equals ``o`` the half-frame reads 1.
 
 The threshold follows from the score of random bits: their sum of two best-of-31 counts
 averages 42.7 and reaches 40 in 98% of trials, but reaches 50 in under 0.1%, while the
 cells of the test cases score 56 to 62.
+
+The unit also measures the turn for the CRS windows. Each lane sums
+``(1 - 2 b_k) x'_k`` over the 62 elements in 20 bits, with
+``x'_k = sat14(x_k >>> 6)`` per component (the -90 lane's sum is the negated +90 sum).
+At the end of the even half the chosen lane's sum goes through a vectoring CORDIC as in
+section 10, with 12 iterations of one cycle and the components held in 22 bits, and gives
+the turn ``theta`` in 2^16 units. The CRS windows are derotated with
+
+``phi_crs = sat16(phi - ((theta * 15308 + 2^15) >>> 16))``
+
+where ``15308 / 2^16`` is ``64 / 274``, the step of ``phi`` that turns 274 samples by
+``theta``. The CORDIC runs during the odd half, so the decision is ready in the same cycle
+as without it, and ``phi`` itself is what the record reports.
 
 14 CRS delay profile
 ====================
@@ -478,6 +522,13 @@ spaced three subcarriers apart. The DC gap is ignored in this placement, which a
 phase step of ``2 pi d / 256`` between the upper and lower halves for a path at delay
 ``d``: 11 degrees at the 8-sample window advance.
 
+Symbols 0 and 4 lie 1,096 samples apart, so a residual CFO of ``f`` Hz turns the pilots of
+symbol 4 by ``2 pi f 1096 / 3.84e6`` against those of symbol 0. Past about 880 Hz (90
+degrees) the image at half the 85.3-bin period outgrows the path, which is why the CRS
+windows are derotated with ``phi_crs`` (section 13). With the model, a clean cell with
+paths of 0 dB at 0 and -7.5 dB at 18 to 22 samples has its peak at bin 8 in 40 of 40
+echo phases (``scripts/echo_study.py``, run 016).
+
 Each port's tones are read out in address order through the FFT in inverse mode, with
 zero at every address that is not a pilot of that port. Each output bin ``t`` adds
 ``usat32((re^2 + im^2) >> 8)`` to profile bin ``t``, with port 0 writing and port 1
@@ -489,15 +540,34 @@ accumulating, saturating at 32 bits. The profile register file holds bins ``t`` 
 
 Pilots three subcarriers apart make the profile repeat every 85.3 bins, so only bins 0 to
 84 are searched, in time order. A bin is one 3.84 Msps sample (260 ns), and bin ``t`` is a
-path at ``t - 8`` samples from the PSS timing, so paths from 8 samples early to 76
-samples late are seen without aliasing. The peak is the largest bin (the first on a
-tie). The first path is the first bin whose value, times 8, is at least the peak's
-value (within 9 dB of the peak).
+path at ``t - 8`` samples from the PSS timing. A path later than the cyclic prefix is read
+one or two bins late. The peak is the largest bin (the first on a tie). The first path is
+the first bin whose value, times 8, is at least the peak's value (within 9 dB of the
+peak).
 
 The pilots span 72 subcarriers, so a single path spreads over about three bins, and the
 bins one and two before it lie within 9 dB of it. The first path therefore reads up to two
 bins before the path that made it. Bin values are power over 2^8, so a weak cell whose
 peak falls below 8 counts any bin of 1 as its first path.
+
+A path that reaches past bin 84 wraps into the first bins, where the first-path rule takes it.
+Paths at 0 and 76 samples, the second 6 dB below the first, give the peak at bin 8 and, in
+11 of 12 echo phases, the first path at bin 0 or 1. A second path within 3 dB of the first
+also moves the first path to bin 2 or 3 in some echo phases at delays beyond 53 samples.
+Paths from 8 samples early to 53 samples late are therefore seen without moving the first
+path, and a second path 6 dB below the first up to 74 samples late. The next table gives
+the delays of a second path that move the first path, measured with the model by
+``scripts/model_ranges.py`` (one cell without noise, a second path from 30 to 80 samples,
+12 echo phases).
+
+==============  ====================  ==========================================================
+Second path     In place up to        Delays that move the first path (echo phases of 12)
+==============  ====================  ==========================================================
+0 dB            53 samples            54 to 57 (1 to 3), 61 to 65 (3 to 5), 69 to 71 (3 or 4),
+                                      74 to 80 (12)
+-3 dB           61 samples            62 to 64 (3), 70 and 71 (1 or 3), 74 to 80 (7 to 12)
+-6 dB           74 samples            75 to 80 (6 to 12)
+==============  ====================  ==========================================================
 
 15 Host out
 ===========
@@ -515,15 +585,17 @@ dump. Formats are in the interface specification.
 
 ``rst_n`` is asserted and released through a two-stage synchronizer with no asynchronous
 clear, so the core's logic, its clock gate enables and the forcing of its stream outputs
-change only on ``clk``. A pulse must be at least four ``clk`` cycles long. From the cycle in
-which the synchronizer's output asserts (the third ``clk`` edge after ``rst_n`` falls),
-``s_axis_fe_tready``, ``s_axis_host_tready`` and ``m_axis_host_tvalid`` are low. A third
-register stage drives the reset of the logic one cycle later, so that the synchronizer's
-output reaches the port handshakes through a few gates and not through the reset tree. On
-release the logic and the handshakes leave reset together, from the fourth ``clk`` edge
-after ``rst_n`` rises. No port therefore accepts or offers a transfer while the logic
-behind it is in reset. A beat accepted in the two cycles between ``rst_n`` falling and the
-synchronizer's output is taken by the live logic and then lost with the reset.
+change only on ``clk``. A pulse must be at least four ``clk`` cycles long. The
+synchronizer's output asserts at the second ``clk`` edge after ``rst_n`` falls and closes
+the handshakes at once. The handshakes ``s_axis_fe_tready``, ``s_axis_host_tready`` and
+``m_axis_host_tvalid`` are low from that edge, and the last transfer can be made at it. A
+third register stage drives the reset of the logic one cycle later, so that the
+synchronizer's output reaches the port handshakes through a few gates and not through the
+reset tree. On release the logic and the handshakes leave reset together at the third
+``clk`` edge after ``rst_n`` rises, and the first transfer can be made at the fourth. No
+port therefore accepts or offers a transfer while the logic behind it is in reset. A beat
+accepted at the first or second edge after ``rst_n`` falls is taken by the live logic and
+then lost with the reset.
 
 A core reset alone aborts any operation, empties the output FIFO, clears the peak list,
 the sample counter and the status, and restores the default configuration. The banks
@@ -561,15 +633,21 @@ sees its acknowledge, through any core reset, and a request still pending when t
 leaves reset is then taken. An update is therefore taken exactly once unless a core reset
 falls between its acknowledge and the ring's sight of it, in which case the same held
 word is taken again after release. Status crosses back as a snapshot that the core takes
-in the cycle in which it raises the acknowledge.
+in the cycle in which it raises the acknowledge. The snapshot is not reloaded while the
+core is in reset, so a ring that completes on an acknowledge seen before the reset reads
+the snapshot of that take.
 
 17 Clock gating and scan
 ========================
 
 Clock gates are ICG cells behind a wrapper, one for each unit and for each wide register
 group with an enable. The test enable is ``scan_en``. Every gate's enable includes the
-synchronized reset, so the reset reaches every gated register. The port handshake
-registers are on the ungated clock.
+synchronized reset, so the reset reaches every gated register, except two gates of the
+ring unit whose registers have no reset. The held command word on ``ring_clk`` loads only
+on a taken update. The core's take gate loads the command word and the status snapshot
+only on a take outside core reset (``take`` and not ``rst``), so the snapshot holds
+through a core reset while the ring may still complete on it (section 16.3). The port
+handshake registers are on the ungated clock.
 
 Full scan uses mux-D scan flops swapped in after the floorplan and stitched by location
 after the first global placement: 16 chains on ``clk`` of equal length and one chain on
@@ -617,9 +695,10 @@ from one register across the whole die.
 19.3 Pins
 ---------
 
-The north pins are on M5 at a 1.44 um pitch, at least 10 um from the corners, in the order
-of the interface specification. The ring and scan pins are on M4 on the west edge, in the
-band above the banks.
+The north pins are on M5 at a 2.208 um pitch, in the order of the interface specification.
+The pitch spreads them evenly over the edge less 10 um at each corner, rounded down to the
+0.048 um grid. The ring and scan pins are on M4 on the west edge, spread over the band above
+the banks at a 1.728 um pitch.
 
 19.4 Placement
 --------------

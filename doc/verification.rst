@@ -47,10 +47,11 @@ edge by edge, counting the rising ``clk`` edges after ``rst_n`` moves:
 - On the first and second edge after ``rst_n`` falls the core is still live, so
   ``s_axis_fe_tready`` is high, a host out beat that was stalled is still offered with the
   same data, and a load that was running keeps ``s_axis_host_tready`` high.
-- From the third edge after ``rst_n`` falls, ``s_axis_fe_tready``, ``s_axis_host_tready``
-  and ``m_axis_host_tvalid`` are low.
-- On the first three edges after ``rst_n`` rises they stay low, and from the fourth
-  ``s_axis_fe_tready`` is high.
+- ``s_axis_fe_tready``, ``s_axis_host_tready`` and ``m_axis_host_tvalid`` are low from
+  the second edge after ``rst_n`` falls, so the monitor, which samples at the edges, sees
+  them low from the third.
+- They rise at the third edge after ``rst_n`` rises, so the monitor sees them low on the
+  first three edges and ``s_axis_fe_tready`` high from the fourth.
 
 The first rule is skipped with ``scan_mode`` high, where ``rst_n`` reaches the logic
 directly. The host out monitor fails a beat that changes or drops while stalled outside a
