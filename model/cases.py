@@ -93,6 +93,10 @@ def echo_cells(delay):
 
 ECHO_CELLS = echo_cells(20)
 
+# A second path 3 dB down at 19 samples biases phi by about -3 kHz at seed 1,
+# which turns the SSS symbol by about -80 degrees, so the -90 degree lane decides
+TURN_CELLS = [Cell(22, 2, 2 * 4000, 0, 0.0, 50.0, [Path(0, 0.0), Path(19, -3.0)])]
+
 CAPTURE_CASES = [
     CaptureCase("workload", WORKLOAD_CELLS, seed=11),
     CaptureCase("gain_step", GAIN_STEP_CELLS, seed=12, candidate_count=4, gain_steps=GAIN_STEPS),
@@ -100,12 +104,14 @@ CAPTURE_CASES = [
     CaptureCase("early_path", EARLY_PATH_CELLS, seed=14, candidate_count=8),
     CaptureCase("wrap", WRAP_CELLS, seed=15, candidate_count=4),
     CaptureCase("echo_path", ECHO_CELLS, seed=1, candidate_count=1, noise_db=None),
+    CaptureCase("echo_turn", TURN_CELLS, seed=1, candidate_count=1, noise_db=None),
     CaptureCase("workload_eco", WORKLOAD_CELLS, seed=11, eco=True),
     CaptureCase("gain_step_eco", GAIN_STEP_CELLS, seed=12, candidate_count=4, gain_steps=GAIN_STEPS, eco=True),
     CaptureCase("edge_lags_eco", EDGE_CELLS, seed=13, candidate_count=6, eco=True),
     CaptureCase("early_path_eco", EARLY_PATH_CELLS, seed=14, candidate_count=8, eco=True),
     CaptureCase("wrap_eco", WRAP_CELLS, seed=15, candidate_count=4, eco=True),
     CaptureCase("echo_path_eco", ECHO_CELLS, seed=1, candidate_count=1, noise_db=None, eco=True),
+    CaptureCase("echo_turn_eco", TURN_CELLS, seed=1, candidate_count=1, noise_db=None, eco=True),
 ]
 
 
