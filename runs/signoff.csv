@@ -34,17 +34,17 @@ nwl_1100,wire_length_um,625841
 nwl_eco,bench_search_cycles,29199
 nwl_eco,bench_search_end_ns,78047
 nwl_eco,bench_search_start_ns,25469
-nwl_eco,cell_area_um2,15728.8
+nwl_eco,cell_area_um2,16136.6
 nwl_eco,core_area_um2,95091.5
 nwl_eco,die_area_um2,97827.4
-nwl_eco,eco_cells,76
-nwl_eco,excepted_endpoints,2204
+nwl_eco,eco_cells,74
+nwl_eco,excepted_endpoints,2244
 nwl_eco,exceptions,16
-nwl_eco,hold_slack_ns,0.012007
+nwl_eco,hold_slack_ns,0.010256
 nwl_eco,max_delays_ns,11
 nwl_eco,period_ns,1
-nwl_eco,power_mw,85.041
-nwl_eco,setup_slack_ns,0.041343
-nwl_eco,synth_cells,88191
-nwl_eco,timed_endpoints,84244
-nwl_eco,wire_length_um,638411
+nwl_eco,power_mw,84.7831
+nwl_eco,setup_slack_ns,0.035089
+nwl_eco,synth_cells,91231
+nwl_eco,timed_endpoints,85432
+nwl_eco,wire_length_um,625977
