@@ -76,7 +76,6 @@
       "+test=early_path",
       "+test=reset_edges +seed=5",
       "+test=echo_path",
-      "+test=echo_turn",
       "+test=snapshot_race +seed=6"
     ]
   },

@@ -91,11 +91,9 @@ def echo_cells(delay):
     return [Cell(22, 2, 2 * 4000, 0, 0.0, 50.0, [Path(0, 0.0), Path(delay, -7.5)])]
 
 
-ECHO_CELLS = echo_cells(20)
-
-# A second path 3 dB down at 19 samples biases phi by about -3 kHz at seed 1,
-# which turns the SSS symbol by about -80 degrees, so the -90 degree lane decides
-TURN_CELLS = [Cell(22, 2, 2 * 4000, 0, 0.0, 50.0, [Path(0, 0.0), Path(19, -3.0)])]
+# Beside it, cell 120 with a second path 3 dB down turns cell 68's SSS symbol by
+# about -80 degrees, so cell 68 is decided in the -90 degree lane
+ECHO_CELLS = echo_cells(20) + [Cell(40, 0, 2 * 6800, 0, 0.0, 50.0, [Path(0, 0.0), Path(20, -3.0)])]
 
 CAPTURE_CASES = [
     CaptureCase("workload", WORKLOAD_CELLS, seed=11),
@@ -103,15 +101,13 @@ CAPTURE_CASES = [
     CaptureCase("edge_lags", EDGE_CELLS, seed=13, candidate_count=6),
     CaptureCase("early_path", EARLY_PATH_CELLS, seed=14, candidate_count=8),
     CaptureCase("wrap", WRAP_CELLS, seed=15, candidate_count=4),
-    CaptureCase("echo_path", ECHO_CELLS, seed=1, candidate_count=1, noise_db=None),
-    CaptureCase("echo_turn", TURN_CELLS, seed=1, candidate_count=1, noise_db=None),
+    CaptureCase("echo_path", ECHO_CELLS, seed=1, candidate_count=2, noise_db=None),
     CaptureCase("workload_eco", WORKLOAD_CELLS, seed=11, eco=True),
     CaptureCase("gain_step_eco", GAIN_STEP_CELLS, seed=12, candidate_count=4, gain_steps=GAIN_STEPS, eco=True),
     CaptureCase("edge_lags_eco", EDGE_CELLS, seed=13, candidate_count=6, eco=True),
     CaptureCase("early_path_eco", EARLY_PATH_CELLS, seed=14, candidate_count=8, eco=True),
     CaptureCase("wrap_eco", WRAP_CELLS, seed=15, candidate_count=4, eco=True),
-    CaptureCase("echo_path_eco", ECHO_CELLS, seed=1, candidate_count=1, noise_db=None, eco=True),
-    CaptureCase("echo_turn_eco", TURN_CELLS, seed=1, candidate_count=1, noise_db=None, eco=True),
+    CaptureCase("echo_path_eco", ECHO_CELLS, seed=1, candidate_count=2, noise_db=None, eco=True),
 ]
 
 
