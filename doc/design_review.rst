@@ -247,9 +247,9 @@ listed below with their fixes and covers.
      - Mutant 18 survives although its unit proof shows the halfband's outputs differ.
      - medium
      - The difference is traced to every reader in the RTL, and a lockstep check runs
-       the mutant beside the unchanged top on the bench's ten runs; it stays a survivor,
+       the mutant beside the unchanged top on the bench's 12 runs; it stays a survivor,
        since this is not a proof.
-     - ``make mutant-lockstep`` (10 of 10 runs with no difference) and its bad case
+     - ``make mutant-lockstep`` (12 of 12 runs with no difference) and its bad case
        ``make mutant-lockstep-bad`` on mutant 107, which fails; verification
        description 3.3
    * - U4

@@ -36,6 +36,13 @@ edge_lags           none                  lag 136
 early_path          none                  lag 9,599 and a path 8 samples early
 reset_edges         ``+seed=5``           stream handshakes edge by edge through a core reset:
                                           a stalled dump beat, a running load, the release
+echo_path           none                  two cells without noise: cell 68 with a second path 7.5
+                                          dB down at 20 samples (identity, peak bin 8, first path
+                                          6), decided in the -90 degree lane, and cell 120 with a
+                                          second path 3 dB down at 20 samples
+snapshot_race       ``+seed=6``           a core reset between the core's take and the ring's
+                                          sight of the acknowledge: the next update returns the
+                                          snapshot of that take
 ==================  ====================  ==========================================================
 
 2 Checks in every run
@@ -110,7 +117,7 @@ has been read ahead and before the sample writes it, because every window and fl
 On the nine runs of the bench before ``reset_edges`` was added, each of the three gave
 port outputs equal in every cycle to those of the unchanged RTL (Verilator, the sign-off
 build of the mutated design, ``m_axis_host_tdata`` compared whether valid or not). For
-mutant 18 the lockstep check of 3.3 repeats this comparison on all ten runs, together
+mutant 18 the lockstep check of 3.3 repeats this comparison on all 12 runs, together
 with the state inside the block that the trace relies on.
 
 3.2 Flush valid
@@ -149,8 +156,8 @@ FIFO's passage: ``workload`` with ``tready`` high 90% of cycles, ``core_reset`` 
 
 The results are these:
 
-- The bench passes all ten runs on the unchanged RTL, in Verilator and in the project's
-  simulator (``tools/README.rst``).
+- The bench passed all ten runs of that time on the unchanged RTL, in Verilator and in
+  the project's simulator (``tools/README.rst``).
 - On a copy of the RTL with ``tests/cases/mutants/flush_valid.patch``, the mutant's
   change, it fails seven runs with the record timing message, in both simulators:
   ``workload``, ``core_reset``, ``ring_reset``, ``wrap``, ``gain_step``, ``edge_lags``
@@ -320,10 +327,11 @@ difference. A failed build, a run without its summary or a run past 120 s fails 
 check. ``make mutant-lockstep-bad`` makes the same check of mutant 107
 (``flush_valid.patch``), which must fail with port differences.
 
-The script was run on the current RTL with each patch. With mutant 18 all ten runs passed
-with no difference, in 58 s of which the build took 54 s. With mutant 107 all ten runs
-failed on shared state, in 56 s, and seven of them also on port differences, the same
-seven that fail the record timing check (3.2). In ``gain_step`` the mutant offers its
+The script was run on the RTL of release 1.3 with each patch (run 016). With mutant 18
+all 12 runs passed with no difference, in 87 s with the build. With mutant 107 all 12
+runs failed on shared state, and eight of them also on port differences: the seven that
+fail the record timing check (3.2) and ``echo_path``. The per-run figures below are
+those of release 1.2's ten runs. In ``gain_step`` the mutant offers its
 first record word early, which gives 107 port differences from the wrapper's cycle
 64,125. The next table gives what differs inside mutant 18 in each run, from the summary
 lines of its logs.
