@@ -67,6 +67,12 @@ def echo_trial(job):
     return delay, seed, phi, peak, first, right
 
 
+def equal_trial(seed):
+    cell = Cell(22, 2, 8000, 0, 0.0, 50.0, [Path(0, 0.0), Path(20, 0.0)])
+    identity, metric, phi, (peak, first) = replay(cell, [cell], seed)
+    return seed, phi, identity, metric, peak, first
+
+
 # -----------------------------------------------------------------------------
 # Two-path cell among two weaker cells
 # -----------------------------------------------------------------------------
@@ -90,12 +96,20 @@ def main():
     with multiprocessing.Pool(arguments.processes) as pool:
         echoes = pool.map(echo_trial, [(delay, seed) for delay in ECHO_DELAYS for seed in ECHO_PHASES])
         mixed = pool.map(mixed_trial, range(arguments.trials))
+        equals = pool.map(equal_trial, range(12))
 
     print("clean cell 68, paths 0 dB at 0 and -7.5 dB at d, CFO 0, no noise")
     print(f"{'delay':>5}  {'right':>5}  peak bins by phase")
     for delay in ECHO_DELAYS:
         rows = [row for row in echoes if row[0] == delay]
         print(f"{delay:>5}  {sum(row[5] for row in rows):>2} / {len(rows)}  {' '.join(str(row[3]) for row in rows)}")
+
+    print()
+    print("clean cell 68, two equal paths at 0 and 20 samples, CFO 0, no noise, 12 phases")
+    print(f"identity right  {sum(row[2] for row in equals)} of {len(equals)}")
+    for row in equals:
+        print(f"  phase {row[0]:>2}: phi {row[1]:>6}, identity {'right' if row[2] else 'missed'}, "
+              f"metric {row[3]}, peak {row[4]}, first {row[5]}")
 
     print()
     print("two-path cell at 50 dB with two cells at 38 to 40 dB, noise at 20 dB")
