@@ -33,23 +33,19 @@ match rule                        any root, within 2 lags         same root, wit
 routed database                   ``build/route/14_hold.odb``     ``build/eco/14_eco.odb``
 layout                            ``build/route/nwl.gds``         ``build/eco/nwl_eco.gds``
 sign-off configuration            ``signoff/nwl.toml``            ``signoff/nwl_eco.toml``
-placed cells                      98,054                          98,063
-cells added, moved, removed                                       74, 2, 65
-setup WNS at SS, layout tool      +33.9 ps                        +33.9 ps
+placed cells                      102,624                         102,630
+cells added, moved, removed                                       67, 7, 61
+setup WNS at SS, layout tool      +30.7 ps                        +30.7 ps
 hold WNS at FF, layout tool       +13.1 ps                        +13.1 ps
-setup WNS at SS, sign-off         +41.3 ps                        +41.3 ps
-hold WNS at FF, sign-off          +12.0 ps                        +12.0 ps
-peak list loop at SS, sign-off    +119.0 ps                       +116.5 ps
-power, sign-off workload          85.15 mW                        85.04 mW
-sign-off, release 1.1             ``SIGNOFF PASS``, record and    ``SIGNOFF PASS``, record and
-                                  release bars (run 014)          release bars (run 014)
-sign-off, release 1.0             ``SIGNOFF PASS``, release       ``SIGNOFF PASS``, release
-                                  bars (run 012)                  bars (run 012)
+setup WNS at SS, sign-off         +35.3 ps                        +35.1 ps
+hold WNS at FF, sign-off          +10.2 ps                        +10.3 ps
+peak list loop at SS, sign-off    +95.7 ps                        +108.5 ps
+power, sign-off workload          84.89 mW                        84.78 mW
+sign-off, release 1.3             ``SIGNOFF FAIL``, electrical    release run not made
 ================================  ==============================  ==============================
 
-The figures come from the records of release 1.1 (run 014); its release runs, on a clean
-checkout, held every recorded figure within 2%. The ECO's routed netlist is proved
-equivalent to the patched RTL (``make eco-equiv``, runs 009, 010 and 012).
+The figures come from the records of release 1.3 (run 016). The ECO's routed netlist is
+proved equivalent to the patched RTL (``make eco-equiv``, run 016).
 
 Ports, pins and their order, the outline, the clock tree, the macros and the supply grid
 are frozen, and ``nwl_eco`` holds them exactly as ``nwl`` does. Sign-off's ``frozen`` check
@@ -223,15 +219,15 @@ after the specification's 8 ps hold uncertainty, in both modes and on both clock
 specification (section 20.3) derives the 10 ps from an allowance of 6 ps for the chip's
 flat timing of the block, which is assumed and not measured in this repository, and from
 the differences between two extractions (2.6 ps) and two timers (1.1 ps), which were. The margin that each revision leaves is given in the next
-table (ps, FF, release 1.1).
+table (ps, FF, release 1.3).
 
 ============  =========  ===============================================  ==========
 Revision      Worst      Endpoint                                         Run
 ============  =========  ===============================================  ==========
-``nwl``       +12.0      ``u_halfband.g_component[0].odd_q[5]``, a scan   013, 014
-                         link
-``nwl_eco``   +12.0      the same endpoint; the ECO's own paths keep       013, 014
-                         +14.0 or more
+``nwl``       +10.2      ``u_bank_2.u_macro/wd_in[20]``, a memory data    016
+                         pin
+``nwl_eco``   +10.3      the same endpoint                                016
+``nwl_1100``  +11.0      ``u_derotator.sum_im_q[14]``, a scan link        016
 ============  =========  ===============================================  ==========
 
 The chip's own hold uncertainty replaces the block's 8 ps. Any part of it over 8 ps comes
@@ -475,27 +471,19 @@ stand in ``build/views/nwl_1100/`` under the names ``nwl_1100.gds``, ``.lef``, `
 ``.pg.v``, ``_ss.spef``, ``_ff.spef``, ``_ss.lib``, ``_ff.lib``, ``_func.sdc`` and
 ``_shift.sdc``. The hand-off SDC creates ``clk`` at 909 ps and bounds the crossings and
 ``rst_n`` to that period. The figures of the grade are given in the next table (sign-off
-record of run 015, times in ps).
+records of run 016, times in ps).
 
 =========================================  ==============  ==============
 Figure                                     ``nwl``         ``nwl_1100``
 =========================================  ==============  ==============
 ``clk`` period in ``func``                 1,000           909
-setup at SS, worst                         +41.3           +35.0
-worst port path at SS                      +64.7           +57.4
-hold at FF, worst (both modes)             +12.0           +12.0
-worst input at FF                          +15.2           +13.4
-peak list loop at SS                       +119.0          +96.8
-``clk`` latency, mean at the registers SS  291.1           282.6
-``clk`` latency, mean at the registers FF  174.2           168.5
-``clk`` spread at the port registers SS    22.2            24.5
-``ring_clk`` latency SS, FF                176.9, 105.0    180.3, 108.0
-power, sustained workload                  85.15 mW        91.53 mW
-static drop, ``VDD`` and ``VSS``           1.78%, 1.47%    1.93%, 1.60%
+setup at SS, worst                         +35.3           +34.6
+hold at FF, worst (both modes)             +10.2           +11.0
+peak list loop at SS                       +95.7           +106.0
+worst path into the list at SS             +73.0           +66.9
+``clk`` insertion at SS, check-targets     283.7 to 372.7  264.1 to 339.8
+power, sustained workload                  84.89 mW        91.41 mW
 =========================================  ==============  ==============
 
-The views' checks passed against the record of run 015: the abstract with 204 pins and 206
-labels, the Liberty models with 337 port checks at SS and at FF (limits on ``clk`` of 47.4
-and 30.3 ps), and the SDC of both modes read back within 2% of the block's own. The hold
-margin for flat chip timing (section 7) holds as in ``nwl``, with every endpoint at FF at
-+12.0 ps or more.
+The hold margin for flat chip timing (section 7) holds in both, with every endpoint at FF
+at +10.2 ps or more (``make hold-margin``).

@@ -2,7 +2,61 @@
 Caura-NWL network-listen engine: release notes
 =================================================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 mends two faults of the RTL in every revision and lays out ``nwl``,
+``nwl_eco`` and ``nwl_1100`` again from the mended RTL (run 016). Ports, outline, macros,
+supply grid, feed points, cycle counts and the replay cycles of interface 5.3 are those
+of release 1.2. The changes from release 1.2 (commit ``0a7b5ec``) are listed in the next
+table.
+
+==========================  ===============================================================
+Change                      Effect
+==========================  ===============================================================
+SSS detector                three decision lanes (0, +90, -90 degrees) and the measured
+                            turn of the SSS symbol, so the CRS windows are derotated with
+                            ``phi_crs``; a clean cell with an echo near 20 samples keeps
+                            its peak and first path (specification 13 and 14.2)
+configuration ring          the core's take gate loads the command word and status
+                            snapshot only on a take outside core reset, so a status read
+                            raced by a core reset returns the snapshot of its take
+                            (specification 17)
+bench runs                  ``echo_path`` and ``snapshot_race``, each failing on release
+                            1.2's RTL
+layouts                     all three revisions laid out again by the same flow; the ECO
+                            re-applied by its script on the new base
+ECO cut                     non-inverting buffers on a window bit are traced back, which
+                            the new base's synthesis needed
+flow settings               ``pin_pitch_north`` and ``pin_pitch_west``, which no script
+                            read, are gone
+documents                   corrections of the reset edges, the delay profile's range,
+                            the search record's timing, the north pin pitch, the dump
+                            rate, ``core_in_reset``, rounding, the power-up order of the
+                            resets and the search's CFO range
+==========================  ===============================================================
+
+The state of the release is given in the next table.
+
+==========================  ===============================================================
+Step                        State
+==========================  ===============================================================
+records                     renewed for all three revisions on the working build
+                            (commits ``ef3d0eb``, ``3c0aa49``, ``265332e``)
+release of ``nwl``          ``SIGNOFF FAIL nwl: 28 passed; failed: electrical`` on a
+                            clean checkout of ``7d042e9``: two hold buffers at 0.421 ns of
+                            slew at SS (limit 0.32 ns); record 18 of 18, loop +95.7 ps,
+                            hold margin met
+release of ``nwl_eco``,     not run
+``nwl_1100``
+own checks                  passed on all three layouts; bad cases not run
+state                       open; release 1.2 stays the signed-off release
+==========================  ===============================================================
+
+Release 1.2 stays buildable from its own commit ``0a7b5ec``, release 1.1 from
+``a3742f2`` and release 1.0 from ``8925bca``.
+
+2 Release 1.2
 =============
 
 Release 1.2 adds the 1.1 GHz speed grade ``nwl_1100`` of the base revision, built from the
@@ -56,7 +110,7 @@ open items                  none in ``signoff/pending``; ``make signoff`` was no
 Release 1.1 stays buildable from its own commit ``a3742f2``, and release 1.0 from
 ``8925bca``.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 repairs hold on the routed wires of both revisions, so that every hold
@@ -109,7 +163,7 @@ open items                  none in ``signoff/pending``
 Release 1.0 stays buildable from its own commit: a checkout of ``8925bca`` and its
 ``make signoff`` rebuild it, since no file outside the repository is needed.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 hands over both revisions of the block: the base ``nwl`` and the ECO revision
@@ -140,17 +194,17 @@ The record of ``nwl_eco`` was written in run 012 by three ``--record --only`` ru
 the release run of ``nwl``, because two whole sign-off runs do not fit in the machine's
 memory. Its release run then judged every check in one run.
 
-3 Contents
+5 Contents
 ==========
 
 The hand-off views of each revision are built by ``make views`` into ``build/views/REV/``
 and listed in the integration notes (section 3): GDS, LEF abstract, Liberty at SS and FF,
 the gate-level netlist with and without supply pins, SPEF at the slow and fast RC corners,
 and the resolved SDC of each mode. Netlists, GDS and SPEF are not kept in the repository.
-The views of both revisions are checked by ``make views-check`` (integration notes,
+The views of every revision are checked by ``make views-check`` (integration notes,
 section 12).
 
-4 Known limitations
+6 Known limitations
 ===================
 
 The limitations are those that the README lists as open: three mutants that survive

@@ -944,7 +944,9 @@ so that both ends lie near the west pins. No chain ends on a synchronizer's firs
 =============
 
 The RTL is frozen at commit ``e085f01``. Later RTL changes need a reason from a report, a
-review or a failing test. The outline is frozen with it, from that netlist: 14,846.6 um2 of
+review or a failing test. Release 1.3 changes it for two failing tests (run 016): the SSS
+detector's decision lanes and ``phi_crs`` (sections 13 and 14.2), and the ring's take gate
+(section 17). The outline is frozen with it, from that netlist: 14,846.6 um2 of
 cells with their scan flops and 36,070.1 um2 of macros at 54% give a core of 376.272 x
 252.720 um (aspect 1.489, 53.5% after rounding up to the grid), and the die is 380.592 x
 257.040 um, 97,827 um2. The chip's bump grid then gives 40 bumps (120 feed points) on VDD
@@ -974,34 +976,35 @@ commit ``e085f01``, both at four threads. These grouped runs come out 3.0% and 2
 than the flat counts, so each figure is a unit's share and not an exact part of the flat
 netlist. A flat rerun of ``aafd77a`` gave 79,820 cells, 0.8% below run 001.
 ``make unit-cells`` repeats this grouped synthesis on the RTL in ``rtl/`` and prints the
-Freeze and Registers columns from its cell usage report by module
-(``scripts/unit_cells.py``). The First column was counted the same way, with the
-boundaries kept in the script of commit ``aafd77a``.
+Release 1.3 and Registers columns from its cell usage report by module
+(``scripts/unit_cells.py``). The First and Freeze columns were counted the same way, on
+the RTL and script of their commits.
 
-The next table gives the synthesized cells of each unit at the first synthesis and at RTL
-freeze, with the registers of each unit at freeze.
+The next table gives the synthesized cells of each unit at the first synthesis, at RTL
+freeze and in release 1.3, with the registers of each unit in release 1.3. The SSS
+detector's lanes, lane sums and CORDIC (section 13) add 2,502 cells and 297 registers to it.
 
-=======================  ===============  ===========  ===========  ===========
-Unit                     Instance         First        Freeze       Registers
-=======================  ===============  ===========  ===========  ===========
-FFT                      u_fft                 24,018       28,633        5,848
-PSS correlator           u_correlator          27,205       28,483        5,757
-SSS detector             u_sss                  8,301        9,556        2,832
-CRS delay profile        u_crs                  4,525        5,025        1,093
-peak list                u_peak_list            3,751        3,766          671
-derotator                u_derotator            3,460        3,716          512
-CFO estimator            u_cfo                  2,885        2,714          462
-host out                 u_host                 2,219        2,155        1,145
-sequencer                u_sequencer            2,063        2,001          388
-capture                  u_capture              1,590        1,851          762
-replay mux               u_replay               1,287        1,286          655
-halfband decimator       u_halfband               851        1,073          154
-configuration ring       u_ring                   715          716          280
-clocks and resets        u_clock_reset             19           27            8
-top level                                          34           34            0
-grouped total                                  82,923       91,036       20,567
-flat netlist                                   80,489       89,194       20,548
-=======================  ===============  ===========  ===========  ===========
+=======================  ===============  ===========  ===========  ===========  ===========
+Unit                     Instance         First        Freeze       Release 1.3  Registers
+=======================  ===============  ===========  ===========  ===========  ===========
+FFT                      u_fft                 24,018       28,633     28,585        5,848
+PSS correlator           u_correlator          27,205       28,483     28,458        5,757
+SSS detector             u_sss                  8,301        9,556     12,058        3,129
+CRS delay profile        u_crs                  4,525        5,025      5,028        1,093
+peak list                u_peak_list            3,751        3,766      3,814          671
+derotator                u_derotator            3,460        3,716      3,756          512
+CFO estimator            u_cfo                  2,885        2,714      2,715          462
+host out                 u_host                 2,219        2,155      2,146        1,145
+sequencer                u_sequencer            2,063        2,001      2,014          388
+capture                  u_capture              1,590        1,851      1,843          762
+replay mux               u_replay               1,287        1,286      1,286          655
+halfband decimator       u_halfband               851        1,073      1,033          154
+configuration ring       u_ring                   715          716        711          280
+clocks and resets        u_clock_reset             19           27         27            8
+top level                                          34           34         52            0
+grouped total                                  82,923       91,036     93,526       20,864
+flat netlist                                   80,489       89,194  FLATCELLS     FLATREGS
+=======================  ===============  ===========  ===========  ===========  ===========
 
 24.2 What drives the size
 -------------------------
@@ -1041,9 +1044,10 @@ correlator's registered reference bits and the CRS unit's registered profile rea
 ====================
 
 Sign-off reads ``constraints/nwl_func.sdc`` and ``constraints/nwl_shift.sdc`` and counts 16
-exceptions, which cover 2,204 endpoints (346 in ``func`` and 1,858 in ``shift``). Each has a
-written reason and matches paths (run 008, sign-off's timing check). A case analysis sets a
-constant and covers no endpoint of its own, and every maximum delay is set with
+exceptions, which cover 2,244 endpoints (346 in ``func`` and 1,898 in ``shift``). Each has a
+written reason and matches paths (run 016, sign-off's timing check of the record of
+``nwl``). A case analysis sets a constant and covers no endpoint of its own, and every
+maximum delay is set with
 ``-ignore_clock_latency``.
 
 Synthesis and the layout stages read ``nwl_func.sdc`` with ``nwl_scan_en_free`` set, which
@@ -1082,12 +1086,12 @@ shift   ``set_case_analysis 1`` on ``scan_mode``    none                        
                                                                                                 chains shift
 shift   ``set_case_analysis 1`` on ``scan_en``      none                                        scan enable is high while the chains
                                                                                                 shift
-shift   ``set_max_delay 10000`` from ``rst_n``      759: the data inputs of 681 registers       the tester holds ``rst_n`` through shift
+shift   ``set_max_delay 10000`` from ``rst_n``      779: the data inputs of 701 registers       the tester holds ``rst_n`` through shift
                                                     with synchronous reset, the enables of 75   and capture and changes it only between
                                                     clock gates, and ``s_axis_fe_tready``,      patterns, so it is bounded to one shift
                                                     ``s_axis_host_tready`` and                  period
                                                     ``m_axis_host_tvalid``
-shift   ``set_false_path -hold`` from ``rst_n``     the same 759                                the same, with no hold check
+shift   ``set_false_path -hold`` from ``rst_n``     the same 779                                the same, with no hold check
 shift   ``set_max_delay 1000``, ``ring_clk`` to     the same 44 as in ``func``                  separate tester sources and no chain
         ``clk``                                                                                 across the domains, so the handshake
                                                                                                 keeps its functional bound
@@ -1097,10 +1101,10 @@ shift   ``set_max_delay 1000``, ``clk`` to          the same 126 as in ``func`` 
         ``ring_clk``                                                                            the ring, bounded the same way
 shift   ``set_false_path -hold``, ``clk`` to        the same 126                                the same, with no hold check
         ``ring_clk``
-layout  ``set_multicycle_path 10 -setup`` from      20,448: the scan enable pins of the         ``scan_en`` switches only between shift
-        ``scan_en``                                 20,373 scan flops on ``clk`` and the test   cycles of ten core periods, so its setup
+layout  ``set_multicycle_path 10 -setup`` from      20,745: the scan enable pins of the         ``scan_en`` switches only between shift
+        ``scan_en``                                 20,670 scan flops on ``clk`` and the test   cycles of ten core periods, so its setup
                                                     enables of the 75 clock gates on ``clk``    is checked over ten periods
-layout  ``set_multicycle_path 9 -hold`` from        the same 20,448                             its hold is checked at the launching
+layout  ``set_multicycle_path 9 -hold`` from        the same 20,745                             its hold is checked at the launching
         ``scan_en``                                                                             edge
 ======  ==========================================  ==========================================  ==========================================
 
@@ -1250,3 +1254,8 @@ and 24.5 ps at the port registers, against 37.2 and 22.2 ps in ``nwl``. No usefu
 used. The port budgets are absolute, so an input with 450 ps of budget leaves the block
 459 ps of the 909 ps period, less 30 ps of uncertainty, and the worst port path keeps
 +57.4 ps at SS.
+
+Release 1.3 lays the grade out again from the mended RTL by the same flow and settings
+(run 016). Synthesis gives 94,513 cells, the layout tool reads +25.3 ps of setup after
+routing, and sign-off's record reads +34.6 ps of setup, +11.0 ps of hold at FF in both
+modes, +106.0 ps on the peak list loop and 91.41 mW. SLVT stands in 3.9% of the cells.

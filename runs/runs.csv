@@ -23,3 +23,10 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 015_speed_grade_1100 (nwl_1100),8a6fe7d,first sign-off record (SIGNOFF FAIL: port hold at FF -0.9 ps),28.2,0,13.1,0,0,15819.4,99271,77.1,015_speed_grade_1100.rst
 015_speed_grade_1100 (nwl_1100),6197f33,sign-off record (SIGNOFF PASS),28.2,0,13.1,0,0,15820.6,99284,77.1,015_speed_grade_1100.rst
 015_speed_grade_1100 (nwl_1100),ba3d4b4,sign-off release on a clean checkout (SIGNOFF PASS),28.2,0,13.1,0,0,15820.6,99284,77.1,015_speed_grade_1100.rst
+016_echo_and_snapshot (nwl),1f0353e,routed and hold stage of the mended RTL (layout tool),30.7,0,13.1,0,0,16133.3,102624,74.2,016_echo_and_snapshot.rst
+016_echo_and_snapshot (nwl_eco),16f3425,ECO re-applied on the relaid base (layout tool),30.7,0,13.1,0,0,16136.6,102630,86.8,016_echo_and_snapshot.rst
+016_echo_and_snapshot (nwl_1100),1f0353e,routed and hold stage of the mended RTL at 909 ps (layout tool),25.3,0,13.1,0,0,16330.7,103376,92.0,016_echo_and_snapshot.rst
+016_echo_and_snapshot (nwl),ef3d0eb,sign-off record of the moved figures (9 checks; sign-off's figures),35.3,0,10.2,0,0,16133.3,102624,95.7,016_echo_and_snapshot.rst
+016_echo_and_snapshot (nwl_eco),3c0aa49,sign-off record of the moved figures (11 checks; sign-off's figures),35.1,0,10.3,0,0,16136.6,102630,108.5,016_echo_and_snapshot.rst
+016_echo_and_snapshot (nwl_1100),265332e,sign-off record of the moved figures (11 checks; sign-off's figures),34.6,0,11.0,0,0,16330.7,103376,106.0,016_echo_and_snapshot.rst
+016_echo_and_snapshot (nwl),7d042e9,sign-off release on a clean checkout (SIGNOFF FAIL: electrical, 2 hold-buffer slews at SS),35.3,0,10.2,0,0,16133.3,102624,95.7,016_echo_and_snapshot.rst

@@ -13,60 +13,60 @@ patch (`eco/nwl_eco.patch`).
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed layout of the base `nwl` (releases 1.1 and 1.2), drawn by `flow/routed_picture.tcl` in `make gds`; the grade's is in [runs/015](runs/015_speed_grade_1100.rst).*
+*Routed layout of the base `nwl` in release 1.3, drawn by `flow/routed_picture.tcl` in `make gds`; the grade's is in [runs/016](runs/016_echo_and_snapshot.rst).*
 
-**Status: release 1.2 adds the 1.1 GHz speed grade `nwl_1100`
-([doc/release_notes.rst](doc/release_notes.rst)).** The grade is the base revision built
-from the frozen RTL for a core clock of 909 ps, a drop-in for `nwl` with the same outline,
-ports, pins and feed points (specification 26). Its record (run 015, commit `6197f33`)
-ended `SIGNOFF PASS nwl_1100: 29 passed`, with setup +35.0 ps, hold +12.0 ps, the peak
-list loop +96.8 ps and SLVT in 6.8% of the cells.
-Its release run, on a clean checkout of commit `ba3d4b4` against that record
-([runs/015](runs/015_speed_grade_1100.rst), section 6), ended:
+**Status: release 1.3 mends two faults of the RTL in every revision
+([doc/release_notes.rst](doc/release_notes.rst)).** The SSS detector now decides in three
+lanes and measures the turn of the SSS symbol, so the CRS windows are derotated with the
+corrected `phi_crs` and an echo that biases the CFO estimate no longer puts a false path
+into the delay profile (specification 13 and 14.2). The ring's take gate no longer reloads
+the status snapshot during a core reset (specification 17). All three revisions, `nwl`,
+`nwl_eco` and the 1.1 GHz grade `nwl_1100`, were laid out again from the mended RTL by the
+same flow (run 016).
 
-```
-SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
-```
-
-`nwl` and `nwl_eco` are as released in 1.1: their routed databases rebuild byte for byte
-equal to release 1.1's (run 015, section 2), so their release runs on a clean checkout of
-commit `642dda6` ([runs/014](runs/014_release_1_1.rst), section 4) stand:
+Release 1.3 is not signed off. The release run of `nwl` on a clean checkout of commit
+`7d042e9` passed 28 checks, with every recorded figure within 2%, the loop at +95.7 ps and
+the hold margin met, but failed `electrical` on two buffers of the hold stage whose output
+slew at SS is 0.421 ns against 0.32 ns:
 
 ```
-SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+FAIL  electrical   11 of 13 items passed, 3397 s
+        fail slew/func/SS: 2 pins over; worst hold10794/Y 0.4212 ns (at most 0.32), hold10807/Y 0.4204 ns (at most 0.32)
+SIGNOFF FAIL nwl (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-The ECO revision at 1.1 GHz is not part of release 1.2. Release 1.1 is commit `a3742f2`,
-and release 1.0 is commit `8925bca`.
+The records of all three revisions are renewed (run 016), and every own check passed on
+the three layouts, but the release runs of `nwl_eco` and `nwl_1100` were not made.
+Release 1.2 (commit `0a7b5ec`) stays the signed-off release.
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured for each
-revision. Every figure comes from the records of release 1.1 (run 014, the build of commit
-`54c9cc0`, [runs/014](runs/014_release_1_1.rst)) unless the row names another run.
-Figures that involve the memories rest on their typical-only views with a 10% derate and
-are estimates.
+revision of release 1.3. Every figure comes from run 016
+([runs/016](runs/016_echo_and_snapshot.rst)): the records of the moved figures, the release
+runs on a clean checkout, `make own-checks` and `make loop-slack`/`make hold-margin` on
+sign-off's reports. Figures that involve the memories rest on their typical-only views with
+a 10% derate and are estimates.
 
 | Target | Specification | `nwl` | `nwl_eco` | `nwl_1100` (1.1 GHz grade) |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +41.3 ps, both modes, every corner (layout tool +33.9 ps) | +41.3 ps, the same path (layout tool +33.9 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +35.0 ps, both modes (layout tool +28.2 ps); run 015, commit `6197f33` |
-| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +12.0 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`); release 1.0 +3.5 ps | +12.0 ps, 0 under 10 ps; release 1.0 +3.5 ps | +12.0 ps in both modes, 0 endpoints under 10 ps; run 015, `6197f33` |
-| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +119.0 ps from sign-off's parasitics (`make loop-slack`), layout tool +99.7 ps; worst path into the list +70.8 ps (needs only positive slack) | +116.5 ps, layout tool +97.0 ps; worst path into the list +56.9 ps | +96.8 ps at 909 ps (layout tool +77.1 ps); worst path into the list +52.0 ps; run 015, `6197f33` |
-| Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles | 29,199 cycles (run 015) |
-| Synthesized cells | planned at about 50,000, corrected to 89,194 with one root lane, by unit in specification section 24 (ceiling 100,000) | 89,194 (sign-off's count), 80,489 at the first synthesis (run 001); nothing padded or cut | 88,191 (sign-off's count of the patched RTL's synthesis) | 90,210 (sign-off's count, ceiling 190,000); run 015, `6197f33` |
-| ECO size | <= 400 cells added plus moved | | 74 added (50 on spares) and 2 moved: 76; 65 removed (sign-off goal `eco_cells`) | |
-| Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 65 removed and 2 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) | ports, pins, pin order and outline of `nwl`: sign-off's `frozen` check passed (run 015); macros and supply grid built by the same scripts |
-| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL | sign-off `equiv` and `rtl` passed (run 015) |
-| Starting utilization | 54% | 53.5% (frozen outline, scan flops counted) | same floorplan | 53.6% (`make check-targets`, run 015) |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +35.3 ps, both modes, every corner (layout tool +30.7 ps) | +35.1 ps (layout tool +30.7 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +34.6 ps, both modes (layout tool +25.3 ps) |
+| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +10.2 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`) | +10.3 ps, 0 under 10 ps | +11.0 ps in both modes, 0 under 10 ps |
+| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +95.7 ps from sign-off's parasitics (`make loop-slack`), layout tool +74.2 ps; worst path into the list +73.0 ps (needs only positive slack) | +108.5 ps, layout tool +86.8 ps; worst path into the list +76.7 ps | +106.0 ps at 909 ps (layout tool +92.0 ps); worst path into the list +66.9 ps |
+| Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles | 29,199 cycles |
+| Synthesized cells | planned at about 50,000, corrected with one root lane, by unit in specification section 24 (ceiling 100,000) | 93,017 (sign-off's count); 89,194 at RTL freeze, 80,489 at the first synthesis (run 001); nothing padded or cut | 91,231 (sign-off's count of the patched RTL's synthesis) | 94,513 (sign-off's count, ceiling 190,000) |
+| ECO size | <= 400 cells added plus moved | | 67 added (54 on spares) and 7 moved: 74; 61 removed (sign-off goal `eco_cells`) | |
+| Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 61 removed and 7 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) | ports, pins, pin order and outline of `nwl`: sign-off's `frozen` check passed; macros and supply grid built by the same scripts |
+| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL | sign-off `equiv` and `rtl` passed |
+| Starting utilization | 54% | 54.0% (frozen outline, scan flops counted; `make check-targets`) | same floorplan | 54.2% |
 | Outline | near 3:2, long edge north; die at most 97,828 um2 | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | the same (frozen) | the same as `nwl`, 97,827 um2 |
-| SLVT share | <= 28% of cells | 3.8% routed | 3.8% routed | 6.8% routed (`make check-targets`, run 015) |
-| Signal layers | M1 to M7 | M2 to M7 used, 636,794 um, sign-off routing check passed | M2 to M7, 638,411 um, passed | M2 to M7, 625,841 um, sign-off routing check passed (run 015) |
+| SLVT share | <= 28% of cells | 2.4% routed (`make check-targets`) | 2.5% routed | 3.9% routed |
+| Signal layers | M1 to M7 | M2 to M7 used, 623,953 um, sign-off routing check passed | M2 to M7, 625,977 um, passed | M2 to M7, 627,788 um, passed |
 | Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat | the same | the same |
-| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.47% at 85.15 mW | VDD 1.78%, VSS 1.47% at 85.0 mW | VDD 1.93%, VSS 1.60% at 91.53 mW (run 015) |
-| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed (run 015) |
-| Clock skew and insertion (clk) | reported | sign-off 37.2 ps at the registers (midway arrivals), port skew 22.2 ps; `make check-targets` 261.9 to 342.6 ps at SS, 80.7 ps early to late with macros (specification 20.2) | 37.2 ps, port skew 22.2 ps; `make check-targets` 262.3 to 343.0 ps, 80.7 ps | sign-off 41.5 ps, port skew 24.5 ps; `make check-targets` 250.7 to 333.4 ps at SS (run 015) |
-| Testbench | coverage and mutants at 90% | lines 99.0%, branches 97.5%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | lines 99.0%, branches 97.5%; mutants 28 of 30 and 19 of 20, the same survivors | lines 99.0%, branches 97.5%; mutants 28 of 30 and 19 of 20, the same survivors (run 015) |
+| Static IR drop per rail | <= 3% | sign-off `ir` passed in the release run (run 016) at 84.89 mW | not measured (release run not made) at 84.78 mW | not measured (release run not made) at 91.41 mW |
+| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | not run (release run not made) | not run (release run not made) |
+| Clock skew and insertion (clk) | reported | sign-off `clocks` passed (release run); `make check-targets` 283.7 to 372.7 ps at SS, 89.0 ps at the registers | not run; `make check-targets` 284.0 to 372.9 ps, 89.0 ps | not run; `make check-targets` 264.1 to 339.8 ps at SS, 75.7 ps |
+| Testbench | coverage and mutants at 90% | lines 98.9%, branches 97.5%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | not run on the ECO's RTL; mutants not run | the RTL of `nwl`; mutants those of `nwl` |
 
 ## Open items and known weaknesses
 
@@ -75,18 +75,28 @@ are estimates.
   after 2,046 s, and the unit proof (`make mutant-proofs`) gave no answer for 12 and 98 in
   2,400 s each and cannot answer 18, whose halfband outputs do differ. Mutant 18's
   difference is traced to every reader in the RTL, and `make mutant-lockstep` finds no
-  difference at any port on the ten bench runs, which is evidence and not a proof
+  difference at any port on the 12 bench runs, which is evidence and not a proof
   ([doc/verification.rst](doc/verification.rst), section 3). Mutant 107 is caught since
   the interface states the record timing (section 5.3).
-- A sign-off run holds up to 23 GB and takes from about 75 minutes (runs 014 and 015) to
+- Release 1.3 is open: the hold stage of `nwl` leaves two delay buffers (`hold10794`,
+  `hold10807`) with 0.421 ns of slew at SS, over the 0.32 ns limit, so its release run
+  failed `electrical`. The stage needs a slew repair of its own buffers before the routed
+  database is written; then `nwl`, `nwl_eco` and `nwl_1100` need their release runs.
+- A sign-off run holds up to 23 GB and takes from about 75 minutes (runs 014 to 016) to
   about three hours (on an earlier machine), so the runs of a release go one after the
   other. `make signoff` with its three release runs (about four hours here) was not run as
-  one command for release 1.2; its steps ran one at a time (run 015, section 6).
+  one command for release 1.3; its steps ran one at a time (run 016, section 4).
+- The SSS lanes reach a turn of about 135 degrees. A second path as strong as the first
+  at 20 samples moves `phi` by up to 5.5 kHz, past that reach, and a clean cell then loses
+  its identity in 4 of 12 echo phases (`scripts/echo_study.py`, run 016; 9 of 12 before
+  the mend). An equal second path at 64 samples left one of 12 phases without a valid
+  decision in `scripts/model_ranges.py`. Neither was studied further.
 - Paths through the memories rest on typical-only views with a 10% derate, so their slack
   is an estimate.
 - The hold stage aims at 13 ps, and 17 ps at the memories' pins, from differences between
-  its timing and sign-off's measured on one layout (run 013); a later layout can differ,
-  which `make hold-margin` after each sign-off run would show.
+  its timing and sign-off's measured on one layout (run 013). On the layouts of release 1.3
+  the worst hold endpoint at sign-off is a memory data pin at +10.2 ps, so the margin over
+  the block's 10 ps is thin there.
 - The ECO edit script's own check is a guard, not a proof: the proofs above decide. The
   top-level testbench passed gate simulation of run 008's wrong ECO netlist (runs/009).
   The directed window case (`make eco-window-gatesim`, run 011) fails on that netlist and
@@ -112,14 +122,14 @@ are estimates.
 | `make layout` | synthesized netlist, placed and routed database, the hold repair on the routed wires (`make hold`, `build/route/14_hold.*`), GDS and pictures of `nwl` under `build/` |
 | `make GRADE=1100 layout`, `make grade-layout` | the same for the 1.1 GHz speed grade `nwl_1100`, with the settings of `flow/grade_1100.tcl`, under `build/grade_1100/`; `make grade-layout` also writes its design description |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
-| `make views` | hand-off views of both revisions under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
+| `make views` | hand-off views of every revision under `build/views/REV/` ([doc/integration.rst](doc/integration.rst), section 11) |
 | `make signoff` | everything above from the committed files, the own checks of every revision, then a release run of `nwl`, `nwl_eco` and `nwl_1100` one after the other (`--release`, which compares each with its record committed in `runs/signoff.csv`), each into `build/signoff/REV` and followed by the checks that read its reports (the peak list loop, `loop-slack`, and the block's hold margin, `hold-margin`); the views are checked last (`views-check`). Each run takes 75 minutes to three hours, by machine, and holds up to 23 GB, so two never run side by side on a 47 GB machine. The steps run one at a time as `make signoff-release-REV` after `make own-checks views`. A record, `make signoff-record-REV` (`--record`), writes a revision's figures into `runs/signoff.csv` again, and is made only after a change that moves them. `SIGNOFF_STEPS` picks steps for `make signoff` (such as `record-nwl_1100`), and `make signoff-run-REV SIGNOFF_ARGS=...` runs one with other arguments |
-| `make own-checks` | for each revision (`REV=nwl`, `REV=nwl_eco`): feed points against the routed straps (`feed-points-check`), a buffer on every switching port (`check-port-buffers`), scan shift through every chain with the scan enable's timing rule (`scan-flush`), the four-state reset run (`xcheck`), the targets that sign-off does not measure (`check-targets`); for `nwl_eco` also its macros and supply grid against the base (`frozen-check`), its proof against the patched RTL (`eco-equiv`) and its benches (`eco-bench`). Each check has a `-bad` case that must fail |
+| `make own-checks` | for each revision (`REV=nwl`, `REV=nwl_eco`, `REV=nwl_1100`): feed points against the routed straps (`feed-points-check`), a buffer on every switching port (`check-port-buffers`), scan shift through every chain with the scan enable's timing rule (`scan-flush`), the four-state reset run (`xcheck`), the targets that sign-off does not measure (`check-targets`); for `nwl_eco` also its macros and supply grid against the base (`frozen-check`), its proof against the patched RTL (`eco-equiv`) and its benches (`eco-bench`). Each check has a `-bad` case that must fail |
 | `make worst-paths`, `make loop-slack`, `make hold-margin` | worst endpoints by path group from sign-off's reports and a timing session on sign-off's parasitics, the loop's setup slack at SS against 60 ps, and every hold endpoint at FF of both modes against the block's 10 ps (specification 20.3); `REV` picks the revision |
 | `make ir-estimate` | the layout tool's own static drop estimate, a design aid for the grid |
 | `make model` | the reference model's checks and the generated test cases |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the unit proofs of the surviving mutants 12, 18 and 98 (about 50 minutes; fails until a proof passes), and the two bad cases, which must end not equivalent ([doc/verification.rst](doc/verification.rst), section 3.3) |
-| `make mutant-lockstep`, `make mutant-lockstep-bad` | mutant 18 beside the unchanged top on the ten bench runs, which must show no difference at any port or in the traced state (about a minute), and its bad case, mutant 107, which must fail with port differences ([doc/verification.rst](doc/verification.rst), section 3.3) |
+| `make mutant-lockstep`, `make mutant-lockstep-bad` | mutant 18 beside the unchanged top on the 12 bench runs, which must show no difference at any port or in the traced state (about a minute and a half), and its bad case, mutant 107, which must fail with port differences ([doc/verification.rst](doc/verification.rst), section 3.3) |
 | `make unit-cells` | synthesized cells and registers by unit, from a second synthesis of the RTL that keeps every module boundary, for the table of specification section 24.1 (`build/size/`) |
 
 `build/` is created on first use; a link to a cache folder keeps it out of the checkout.
