@@ -99,12 +99,22 @@ foreach port [all_inputs -no_clocks] {
 set_input_delay -clock clk -reference_pin $ff_reference -min 0 -add_delay $clk_inputs
 puts "port hold: [llength $clk_inputs] inputs on clk also timed from [get_full_name $ff_reference] at FF"
 
+# Slew, load and fanout on the routed wires. The repairs of the earlier stages
+# judged estimated wires, and the global route stage's hold repair comes after
+# its design repair: one of its delay buffers, a BUFx2, came to drive eleven
+# 5 fF mask pins of a memory (0.42 ns at SS, against the library's 0.32 ns).
+# Repaired here, ahead of the hold repair, so that it times the drivers kept.
+repair_design -slew_margin $routed_slew_margin
+
 # Only ends under the margin get cells; by default the repair also pads
 # ends that meet it, some 3,000 buffers on this block
 repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_guard -skip_cell_moves \
     -hold_missed_only
 buffer_bare_ports
 unset_clock_uncertainty -hold $memory_clock_pins
+# The stage's own delay cells are held to the same limits; the run record's
+# limits check fails the stage on any that remains
+repair_design -slew_margin $routed_slew_margin
 
 set added {}
 set resized {}

@@ -199,6 +199,9 @@ set routed_hold_margin  13
 set memory_hold_uncertainty 12
 set routed_setup_guard  30
 set hold_column_keepout 3.0
+# The design repair on routed wires keeps every driver's slew 10% under the
+# library's limit (0.32 ns), since sign-off times its own extraction
+set routed_slew_margin 10
 
 #------------------------------------------------------------------------------
 # Speed grade
