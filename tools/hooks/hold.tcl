@@ -8,4 +8,4 @@ if {[llength $bare]} {
     error "port buffers: [llength $bare] ports meet logic with no buffer of their own: [join $bare {, }]"
 }
 check_run -note [list port_buffers pass "every switching port meets a buffer or inverter of its own"]
-check_run {placement power_grid clocked routed route_violations}
+check_run {placement power_grid clocked routed route_violations limits}
