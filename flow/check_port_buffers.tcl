@@ -3,7 +3,8 @@
 #------------------------------------------------------------------------------
 # The routed stage's hook makes the same check. Run alone on the routed
 # database, with NWL_CHECK_BAD=1 it first takes away the buffer of the input
-# s_axis_host_tvalid, joining its loads to the port, and must then fail.
+# s_axis_host_tvalid, and any buffer or inverter that follows it alone,
+# joining their loads to the port, and must then fail.
 
 source $::env(NWL_ROOT)/flow/common.tcl
 set stage 14_hold
@@ -14,16 +15,25 @@ if {[info exists ::env(NWL_CHECK_BAD)] && $::env(NWL_CHECK_BAD)} {
     set port_net [[[block] findBTerm s_axis_host_tvalid] getNet]
     set buffers [lmap iterm [$port_net getITerms] { $iterm getInst }]
     if {[llength $buffers] != 1} { error "bad case: s_axis_host_tvalid has [llength $buffers] cells, not one buffer" }
-    set buffer [lindex $buffers 0]
-    set out_net [[$buffer findITerm Y] getNet]
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
-        $iterm disconnect
-        $iterm connect $port_net
+    # The buffer may drive a single inverter, which would then serve the port
+    # as its own; every buffer or inverter of such a chain is taken away, so
+    # that the port meets logic
+    set taken {}
+    while {[llength [$port_net getITerms]] == 1} {
+        set cell [[lindex [$port_net getITerms] 0] getInst]
+        set master [[$cell getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} break
+        set out_net [[$cell findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] eq $cell} continue
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+        lappend taken "[$cell getName] ($master)"
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $out_net
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out_net
-    puts "bad case: buffer of s_axis_host_tvalid taken away"
+    puts "bad case: [llength $taken] cells of s_axis_host_tvalid taken away: [join $taken {, }]"
 }
 
 set bare [lmap bterm [bare_ports] { $bterm getName }]
