@@ -38,13 +38,13 @@ cells added, moved, removed                                       67, 7, 61
 setup WNS at SS, layout tool      +30.7 ps                        +30.7 ps
 hold WNS at FF, layout tool       +13.1 ps                        +13.1 ps
 setup WNS at SS, sign-off         +35.3 ps                        +35.1 ps
-hold WNS at FF, sign-off          +10.2 ps                        +10.3 ps
+hold WNS at FF, sign-off          +10.3 ps                        +10.3 ps
 peak list loop at SS, sign-off    +95.7 ps                        +108.5 ps
 power, sign-off workload          84.89 mW                        84.78 mW
-sign-off, release 1.3             ``SIGNOFF FAIL``, electrical    release run not made
+sign-off, release 1.3             ``SIGNOFF PASS`` (``9cc12fa``)    ``SIGNOFF PASS`` (``9cc12fa``)
 ================================  ==============================  ==============================
 
-The figures come from the records of release 1.3 (run 016). The ECO's routed netlist is
+The sign-off figures come from the release runs of release 1.3 (run 016, section 6). The ECO's routed netlist is
 proved equivalent to the patched RTL (``make eco-equiv``, run 016).
 
 Ports, pins and their order, the outline, the clock tree, the macros and the supply grid
@@ -224,7 +224,7 @@ table (ps, FF, release 1.3).
 ============  =========  ===============================================  ==========
 Revision      Worst      Endpoint                                         Run
 ============  =========  ===============================================  ==========
-``nwl``       +10.2      ``u_bank_2.u_macro/wd_in[20]``, a memory data    016
+``nwl``       +10.3      ``u_bank_2.u_macro/wd_in[20]``, a memory data    016
                          pin
 ``nwl_eco``   +10.3      the same endpoint                                016
 ``nwl_1100``  +11.0      ``u_derotator.sum_im_q[14]``, a scan link        016
@@ -470,15 +470,15 @@ Its views are made and checked as those of the other revisions (sections 11 and 
 stand in ``build/views/nwl_1100/`` under the names ``nwl_1100.gds``, ``.lef``, ``.v``,
 ``.pg.v``, ``_ss.spef``, ``_ff.spef``, ``_ss.lib``, ``_ff.lib``, ``_func.sdc`` and
 ``_shift.sdc``. The hand-off SDC creates ``clk`` at 909 ps and bounds the crossings and
-``rst_n`` to that period. The figures of the grade are given in the next table (sign-off
-records of run 016, times in ps).
+``rst_n`` to that period. The figures of the grade are given in the next table (run 016:
+the release run of ``nwl`` and the record of ``nwl_1100``, times in ps).
 
 =========================================  ==============  ==============
 Figure                                     ``nwl``         ``nwl_1100``
 =========================================  ==============  ==============
 ``clk`` period in ``func``                 1,000           909
 setup at SS, worst                         +35.3           +34.6
-hold at FF, worst (both modes)             +10.2           +11.0
+hold at FF, worst (both modes)             +10.3           +11.0
 peak list loop at SS                       +95.7           +106.0
 worst path into the list at SS             +73.0           +66.9
 ``clk`` insertion at SS, check-targets     283.7 to 372.7  264.1 to 339.8
@@ -486,4 +486,5 @@ power, sustained workload                  84.89 mW        91.41 mW
 =========================================  ==============  ==============
 
 The hold margin for flat chip timing (section 7) holds in both, with every endpoint at FF
-at +10.2 ps or more (``make hold-margin``).
+at +10.3 ps or more in ``nwl`` and +11.0 ps in ``nwl_1100`` (``make hold-margin``;
+``nwl_1100`` from its record, before the slew repair).

@@ -28,6 +28,11 @@ layouts                     all three revisions laid out again by the same flow;
                             re-applied by its script on the new base
 ECO cut                     non-inverting buffers on a window bit are traced back, which
                             the new base's synthesis needed
+hold stage                  slew, load and fanout repaired on the extracted wires before
+                            and after the hold repair, each driver's slew 10% under the
+                            library's 0.32 ns; the hold and ECO stages fail on any limit
+                            left over (two delay buffers of the global route stage had
+                            0.42 ns at SS in the first release run of ``nwl``)
 flow settings               ``pin_pitch_north`` and ``pin_pitch_west``, which no script
                             read, are gone
 documents                   corrections of the reset edges, the delay profile's range,
@@ -42,15 +47,25 @@ The state of the release is given in the next table.
 Step                        State
 ==========================  ===============================================================
 records                     renewed for all three revisions on the working build
-                            (commits ``ef3d0eb``, ``3c0aa49``, ``265332e``)
-release of ``nwl``          ``SIGNOFF FAIL nwl: 28 passed; failed: electrical`` on a
-                            clean checkout of ``7d042e9``: two hold buffers at 0.421 ns of
-                            slew at SS (limit 0.32 ns); record 18 of 18, loop +95.7 ps,
-                            hold margin met
-release of ``nwl_eco``,     not run
-``nwl_1100``
-own checks                  passed on all three layouts; bad cases not run
-state                       open; release 1.2 stays the signed-off release
+                            (commits ``ef3d0eb``, ``3c0aa49``, ``265332e``), before the
+                            slew repair; the release runs compare with them
+first release of ``nwl``    ``SIGNOFF FAIL nwl: 28 passed; failed: electrical`` on a
+                            clean checkout of ``7d042e9``: two delay buffers at 0.421 ns
+                            of slew at SS (limit 0.32 ns)
+release of ``nwl``          ``SIGNOFF PASS nwl: 29 passed`` on a clean checkout of
+                            ``9cc12fa``, record 18 of 18, worst slew 0.270 ns, setup
+                            +35.3 ps, hold +10.3 ps with the hold margin met, loop
+                            +95.7 ps; its views passed their checks
+release of ``nwl_eco``      ``SIGNOFF PASS nwl_eco: 30 passed`` on the same checkout,
+                            record 19 of 19, frozen passed, ``eco_cells`` 75, setup
+                            +35.3 ps, hold +10.3 ps with the hold margin met, loop
+                            +110.4 ps; its views passed their checks
+release of ``nwl_1100``     not run
+own checks                  passed on all three layouts of ``9cc12fa``; every bad case
+                            failed as it must (the port buffer and window cases after
+                            their edits were renewed)
+state                       open for ``nwl_1100``; release 1.2 stays its signed-off
+                            release
 ==========================  ===============================================================
 
 Release 1.2 stays buildable from its own commit ``0a7b5ec``, release 1.1 from

@@ -849,7 +849,10 @@ routed block.
 From release 1.1 a stage after detailed routing (``flow/hold.tcl``) repairs hold on the
 routed wires. It extracts them as sign-off does, with the platform's wire and via values,
 and reads the SPEF once for each corner. It then repairs hold at FF on the endpoints under
-its aim only, with setup at SS guarded at 30 ps. The new delay cells are placed alone,
+its aim only, with setup at SS guarded at 30 ps. Before the hold repair and again after
+it, slew, load and fanout are repaired on the extracted wires, with each driver's slew kept
+10% under the library's 0.32 ns, and the stage fails on any limit left over (release 1.3).
+The new delay cells are placed alone,
 every other cell keeps its place, and a 3 um band in front of each memory's pin column is
 kept free of them, so that the M4 pin access of the banks is not crowded. Only the nets of
 new and resized cells are routed again. Clock tree, macros, supply grid and pins are not
@@ -1003,7 +1006,7 @@ configuration ring       u_ring                   715          716        711   
 clocks and resets        u_clock_reset             19           27         27            8
 top level                                          34           34         52            0
 grouped total                                  82,923       91,036     93,526       20,864
-flat netlist                                   80,489       89,194  FLATCELLS     FLATREGS
+flat netlist                                   80,489       89,194       93,017       20,845
 =======================  ===============  ===========  ===========  ===========  ===========
 
 24.2 What drives the size

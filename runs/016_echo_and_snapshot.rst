@@ -3,7 +3,7 @@ Run 016: the echo-biased delay profile and the raced status snapshot
 =====================================================================
 
 Release 1.3 mends two faults of the RTL of every revision, lays out ``nwl``, ``nwl_eco``
-and ``nwl_1100`` once more from the mended RTL, and signs all three off. Times are in ps,
+and ``nwl_1100`` once more from the mended RTL, and takes them to sign-off. Times are in ps,
 setup at SS and hold at FF, and every layout was made on this machine at 8 threads.
 
 1 Faults
@@ -160,18 +160,123 @@ twelve); the two echo cases were then merged into one. The run failed one check:
     nwl hold margin: every endpoint at or above +10.0 ps
     nwl pass  peak list loop: +95.7 ps at SS (limit +60.0)
 
-Both pins are outputs of delay buffers that the hold stage added on the routed wires. The
-stage repairs hold only and does not repair the slew of its own buffers, which sign-off
-then reads over the limit. The mutants check kept the survivors 12, 18 and 98 (28 of 30,
-19 of 20). The release runs of ``nwl_eco`` and ``nwl_1100`` were not made.
+Both pins are outputs of BUFx2 delay buffers that the global route stage's hold repair
+added after its design repair, on estimated wires. Each drives eleven 5 fF mask pins of a
+CRS profile memory (``wmask_in[20]`` to ``[30]`` and ``[34]`` to ``[44]``, 55 fF in all),
+and the hold stage on the routed wires repaired hold only, so the slew stayed over the
+limit (0.424 ns in the layout tool's timing of the routed wires, section 5). The mutants
+check kept the survivors 12, 18 and 98 (28 of 30, 19 of 20). The release runs of
+``nwl_eco`` and ``nwl_1100`` were not made on that layout.
 
-5 Not checked
+5 Slew repair in the hold stage
+===============================
+
+The repairs before detailed routing judge design rules on estimated wires, and the global
+route stage repairs hold after its design repair, so nothing after it repaired slew. The
+hold stage (``flow/hold.tcl``, commit ``557658c``) now repairs slew, load and fanout on
+the extracted wires before its hold repair and again after it, with each driver's slew
+kept 10% under the library's 0.32 ns (``routed_slew_margin``). The run records of the hold
+and ECO stages now end with the layout tool's limits check (commit ``9cc12fa``), which
+failed on the layout of section 4 with the two pins over the limit, and passes on the new
+ones.
+
+In ``nwl`` the design repair resized ``hold10794`` and ``hold10807`` from BUFx2 RVT to
+BUFx3 SLVT and touched nothing else; the worst slew at SS in the layout tool's timing of
+the routed wires fell from 0.424 ns to 0.270 ns (``hold8844/Y``; the two buffers now
+0.204 and 0.205 ns). In ``nwl_1100`` it resized one buffer (``hold7806``, BUFx2 RVT to
+SLVT); its worst slew is 0.269 ns. Every stage figure of section 3 is unchanged (setup
++30.7 and +25.3, hold +13.1, loop +74.2 and +92.0, 178 and 282 delay cells added, 0
+router markers), and so are the ECO's 74 cells and its ``[frozen]`` except list, which
+``build/eco/eco_cells.rpt`` gives again. The records of section 4 stand, since no recorded
+figure moved by more than the rounding of its table.
+
+The layouts repeat bit for bit: the working build and a clean clone of commit ``9cc12fa``
+give the same SHA-256 for ``14_hold.def`` (``e57a99d6...``), the grade's ``14_hold.def``
+(``642ffc17...``) and ``14_eco.def`` (``247f4b1d...``).
+
+The bad case of the port buffer check (``make check-port-buffers-bad``) passed on the new
+``nwl`` at first: the buffer of ``s_axis_host_tvalid`` now drives a single inverter, which
+served the port once the buffer was gone. The bad case now takes away each lone buffer or
+inverter of the chain (commit ``a264ff5``) and fails as it must. The bad case of the
+directed window case (``make eco-window-gatesim-bad``) could not run: its edit named a pin
+on ``eco_window_17_Y``, which the re-applied ECO now routes through a spare inverter
+(``eco_window_18_Y``). Of the four ties tried on the two pins of entry 9 on that net, each
+low and high, only ``_080_ B1`` tied low fails the case (at result word 61, as before), so
+it is the new edit (commit ``a3346cf``); the other three pass it, which adds to the case's
+partial reach (section 7). Every other bad case of the own checks failed as it must on
+all three new layouts (``feed-points-check``, ``check-targets``, ``xcheck``,
+``scan-flush``, ``scan-flush-enable``, and for ``nwl_eco`` ``frozen-check``), on the
+working build.
+
+6 Release runs after the slew repair
+====================================
+
+The release runs were made on a clean clone of commit ``9cc12fa`` with an empty build
+folder: ``make layout eco-layout grade-layout views own-checks``, then ``make
+signoff-release-nwl`` (12:57 to 15:15, beside the own checks and the bad cases of
+section 5) and ``make signoff-release-nwl_eco`` (from 15:16), one after the other, each at
+``SIGNOFF_CORES`` 12 or 14. Every own check passed on the three layouts of the clone
+(scan flush 36 of 36, four-state reset 6 and 6, 0 target misses, frozen and proofs of
+``nwl_eco``).
+
+::
+
+    PASS  electrical   13 of 13 items passed, 5356 s
+    PASS  slack        36 of 36 items passed, 5364 s
+    PASS  ir           2 of 2 items passed, 5680 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    nwl hold margin: every endpoint at or above +10.0 ps
+    nwl pass  peak list loop: +95.7 ps at SS (limit +60.0)
+    nwl info  peak list, worst path into the list: +73.0 ps at SS
+
+::
+
+    PASS  frozen       7 of 7 items passed, 752 s
+            note: placement: frozen.except allows 68 changes
+    PASS  electrical   13 of 13 items passed, 3975 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    nwl_eco hold margin: every endpoint at or above +10.0 ps
+    nwl_eco pass  peak list loop: +110.4 ps at SS (limit +60.0)
+    nwl_eco info  peak list, worst path into the list: +48.2 ps at SS
+
+The ECO run ended at 17:19. Its ``eco_cells`` is 75 (68 added, 54 of them on spares, and 7
+moved; 61 removed), one more than its record's 74, and its worst path into the list reads
++48.2 ps against the record's +76.7 ps (that path needs only positive slack).
+
+The figures of the release runs are given in the next table (ps unless named).
+
+===============================  ==============  ==============
+Figure                           ``nwl``         ``nwl_eco``
+===============================  ==============  ==============
+setup at SS, worst               +35.3           +35.3
+hold at FF, worst (both modes)   +10.3           +10.3
+peak list loop at SS             +95.7           +110.4
+worst slew at SS, ns             0.270           0.270
+IR drop VDD / VSS, %             1.78 / 1.47     1.77 / 1.47
+lines / branches covered, %      98.9 / 97.5     98.9 / 97.5
+mutants caught                   28/30, 19/20    28/30, 19/20
+===============================  ==============  ==============
+
+The worst hold endpoint of both revisions is still the memory data pin
+``u_bank_2.u_macro/wd_in[20]``, now at +10.3 ps (+10.2 before the slew repair). The views
+of ``nwl`` and of ``nwl_eco`` passed their checks against their release runs (abstract 204
+pins and 206 labels, Liberty SS and FF 337 port checks each, SDC of both modes read back
+within 2%), and the three bad cases of the views check failed as they must.
+
+The release run of ``nwl_1100`` was not made: with one sign-off run at a time, the three
+runs need about four to six hours on this machine, more than was left.
+
+7 Not checked
 =============
 
-- Release 1.3 is not signed off: the slew of two hold buffers fails ``electrical`` in
-  ``nwl``, and the release runs of ``nwl_eco`` and ``nwl_1100`` were not made. Their layouts
-  come from the same hold stage and may hold the same fault.
-- The views were built but not checked against a release run of release 1.3.
-- The bad cases of the own checks were not run on the new layouts.
+- The release run of ``nwl_1100`` on the layout with the slew repair, and the check of its
+  views against it. Its layout passed the hold stage's limits check and every own check.
 - Equal second paths near 20 samples can bias ``phi`` past the lanes' reach (section 2 and
   ``runs/016_echo_study.txt``).
+- The directed window case caught one of four ties tried on one window bit of entry 9
+  (section 5); the other three pass it, and only the ECO's proof against the patched RTL
+  (``make eco-equiv``) stands against such faults.

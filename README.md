@@ -24,49 +24,54 @@ the status snapshot during a core reset (specification 17). All three revisions,
 `nwl_eco` and the 1.1 GHz grade `nwl_1100`, were laid out again from the mended RTL by the
 same flow (run 016).
 
-Release 1.3 is not signed off. The release run of `nwl` on a clean checkout of commit
-`7d042e9` passed 28 checks, with every recorded figure within 2%, the loop at +95.7 ps and
-the hold margin met, but failed `electrical` on two buffers of the hold stage whose output
-slew at SS is 0.421 ns against 0.32 ns:
+Release runs of release 1.3 on a clean checkout of commit `9cc12fa` (run 016, section 6):
 
 ```
-FAIL  electrical   11 of 13 items passed, 3397 s
-        fail slew/func/SS: 2 pins over; worst hold10794/Y 0.4212 ns (at most 0.32), hold10807/Y 0.4204 ns (at most 0.32)
-SIGNOFF FAIL nwl (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-The records of all three revisions are renewed (run 016), and every own check passed on
-the three layouts, but the release runs of `nwl_eco` and `nwl_1100` were not made.
-Release 1.2 (commit `0a7b5ec`) stays the signed-off release.
+`nwl_1100` has no release run of release 1.3 yet, so release 1.3 is not complete: its
+layout passed every own check and the hold stage's limits check, and the SS timing reports
+of a partial sign-off run, stopped before its verdict, show a worst slew of 0.267 ns, but
+the release bars were not run on it. The first release
+run of `nwl` (commit `7d042e9`) had failed `electrical` on two delay buffers of the global
+route stage, each driving eleven memory mask pins at 0.421 ns of slew at SS (limit 0.32
+ns). The hold stage now repairs slew, load and fanout on the routed wires (commit
+`557658c`), and the worst slew at SS is 0.270 ns. Release 1.2 (commit `0a7b5ec`) stays the
+signed-off release of `nwl_1100`. No ECO or metal-change script was retired by the new
+layouts: the mends came in by a new layout of each revision, and the ECO script of
+`nwl_eco` runs as before.
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured for each
 revision of release 1.3. Every figure comes from run 016
-([runs/016](runs/016_echo_and_snapshot.rst)): the records of the moved figures, the release
-runs on a clean checkout, `make own-checks` and `make loop-slack`/`make hold-margin` on
+([runs/016](runs/016_echo_and_snapshot.rst)): the release runs of `nwl` and `nwl_eco` on a
+clean checkout of commit `9cc12fa` and, for `nwl_1100`, the record of commit `265332e` on
+the layout before the slew repair, `make own-checks` and `make loop-slack`/`make hold-margin` on
 sign-off's reports. Figures that involve the memories rest on their typical-only views with
 a 10% derate and are estimates.
 
 | Target | Specification | `nwl` | `nwl_eco` | `nwl_1100` (1.1 GHz grade) |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +35.3 ps, both modes, every corner (layout tool +30.7 ps) | +35.1 ps (layout tool +30.7 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +34.6 ps, both modes (layout tool +25.3 ps) |
-| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +10.2 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`) | +10.3 ps, 0 under 10 ps | +11.0 ps in both modes, 0 under 10 ps |
-| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +95.7 ps from sign-off's parasitics (`make loop-slack`), layout tool +74.2 ps; worst path into the list +73.0 ps (needs only positive slack) | +108.5 ps, layout tool +86.8 ps; worst path into the list +76.7 ps | +106.0 ps at 909 ps (layout tool +92.0 ps); worst path into the list +66.9 ps |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +35.3 ps, both modes, every corner (layout tool +30.7 ps) | +35.3 ps (layout tool +30.7 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +34.6 ps, both modes (layout tool +25.3 ps) |
+| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +10.3 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`) | +10.3 ps in both modes, 0 under 10 ps | +11.0 ps in both modes, 0 under 10 ps |
+| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +95.7 ps from sign-off's parasitics (`make loop-slack`), layout tool +74.2 ps; worst path into the list +73.0 ps (needs only positive slack) | +110.4 ps, layout tool +89.4 ps; worst path into the list +48.2 ps | +106.0 ps at 909 ps (layout tool +92.0 ps); worst path into the list +66.9 ps |
 | Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles | 29,199 cycles |
 | Synthesized cells | planned at about 50,000, corrected with one root lane, by unit in specification section 24 (ceiling 100,000) | 93,017 (sign-off's count); 89,194 at RTL freeze, 80,489 at the first synthesis (run 001); nothing padded or cut | 91,231 (sign-off's count of the patched RTL's synthesis) | 94,513 (sign-off's count, ceiling 190,000) |
-| ECO size | <= 400 cells added plus moved | | 67 added (54 on spares) and 7 moved: 74; 61 removed (sign-off goal `eco_cells`) | |
+| ECO size | <= 400 cells added plus moved | | 68 added (54 on spares) and 7 moved: 75; 61 removed (sign-off goal `eco_cells`, release run) | |
 | Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 61 removed and 7 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) | ports, pins, pin order and outline of `nwl`: sign-off's `frozen` check passed; macros and supply grid built by the same scripts |
 | Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL | sign-off `equiv` and `rtl` passed |
 | Starting utilization | 54% | 54.0% (frozen outline, scan flops counted; `make check-targets`) | same floorplan | 54.2% |
 | Outline | near 3:2, long edge north; die at most 97,828 um2 | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | the same (frozen) | the same as `nwl`, 97,827 um2 |
-| SLVT share | <= 28% of cells | 2.4% routed (`make check-targets`) | 2.5% routed | 3.9% routed |
+| SLVT share | <= 28% of cells | 2.5% routed (`make check-targets`) | 2.5% routed | 3.9% routed |
 | Signal layers | M1 to M7 | M2 to M7 used, 623,953 um, sign-off routing check passed | M2 to M7, 625,977 um, passed | M2 to M7, 627,788 um, passed |
 | Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat | the same | the same |
-| Static IR drop per rail | <= 3% | sign-off `ir` passed in the release run (run 016) at 84.89 mW | not measured (release run not made) at 84.78 mW | not measured (release run not made) at 91.41 mW |
-| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | not run (release run not made) | not run (release run not made) |
-| Clock skew and insertion (clk) | reported | sign-off `clocks` passed (release run); `make check-targets` 283.7 to 372.7 ps at SS, 89.0 ps at the registers | not run; `make check-targets` 284.0 to 372.9 ps, 89.0 ps | not run; `make check-targets` 264.1 to 339.8 ps at SS, 75.7 ps |
-| Testbench | coverage and mutants at 90% | lines 98.9%, branches 97.5%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | not run on the ECO's RTL; mutants not run | the RTL of `nwl`; mutants those of `nwl` |
+| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.47% at 84.89 mW (sign-off `ir`, release run) | VDD 1.77%, VSS 1.47% at 84.78 mW (release run) | not measured (release run not made) at 91.41 mW |
+| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed | not run (release run not made) |
+| Clock skew and insertion (clk) | reported | sign-off `clocks` passed (release run); `make check-targets` 283.7 to 372.7 ps at SS, 89.0 ps at the registers | sign-off `clocks` passed (release run); `make check-targets` 284.0 to 372.9 ps, 89.0 ps | not run; `make check-targets` 264.1 to 339.8 ps at SS, 75.8 ps |
+| Testbench | coverage and mutants at 90% | lines 98.9%, branches 97.5%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | on the patched RTL: lines 98.9%, branches 97.5%; mutants 28 of 30 and 19 of 20 (release run) | the RTL of `nwl`; mutants those of `nwl` |
 
 ## Open items and known weaknesses
 
@@ -78,14 +83,13 @@ a 10% derate and are estimates.
   difference at any port on the 12 bench runs, which is evidence and not a proof
   ([doc/verification.rst](doc/verification.rst), section 3). Mutant 107 is caught since
   the interface states the record timing (section 5.3).
-- Release 1.3 is open: the hold stage of `nwl` leaves two delay buffers (`hold10794`,
-  `hold10807`) with 0.421 ns of slew at SS, over the 0.32 ns limit, so its release run
-  failed `electrical`. The stage needs a slew repair of its own buffers before the routed
-  database is written; then `nwl`, `nwl_eco` and `nwl_1100` need their release runs.
+- Release 1.3 is open for `nwl_1100`: its release run (`make signoff-release-nwl_1100`,
+  about 80 to 140 minutes) was not made after the slew repair, and its views were not
+  checked against a release run.
 - A sign-off run holds up to 23 GB and takes from about 75 minutes (runs 014 to 016) to
   about three hours (on an earlier machine), so the runs of a release go one after the
   other. `make signoff` with its three release runs (about four hours here) was not run as
-  one command for release 1.3; its steps ran one at a time (run 016, section 4).
+  one command for release 1.3; its steps ran one at a time (run 016, section 6).
 - The SSS lanes reach a turn of about 135 degrees. A second path as strong as the first
   at 20 samples moves `phi` by up to 5.5 kHz, past that reach, and a clean cell then loses
   its identity in 4 of 12 echo phases (`scripts/echo_study.py`, run 016; 9 of 12 before
@@ -95,14 +99,16 @@ a 10% derate and are estimates.
   is an estimate.
 - The hold stage aims at 13 ps, and 17 ps at the memories' pins, from differences between
   its timing and sign-off's measured on one layout (run 013). On the layouts of release 1.3
-  the worst hold endpoint at sign-off is a memory data pin at +10.2 ps, so the margin over
+  the worst hold endpoint at sign-off is a memory data pin at +10.3 ps, so the margin over
   the block's 10 ps is thin there.
 - The ECO edit script's own check is a guard, not a proof: the proofs above decide. The
   top-level testbench passed gate simulation of run 008's wrong ECO netlist (runs/009).
   The directed window case (`make eco-window-gatesim`, run 011) fails on that netlist and
   passes on the shipped one, but reaches only part of the window tests: 5 of the 42 single
   ties at entry 9's test, and neither the high bound nor the new metric's same-root term,
-  which a search with one root lane almost never decides.
+  which a search with one root lane almost never decides. On the re-applied ECO netlist of
+  release 1.3 it caught one of four ties tried on entry 9's two pins of one window bit
+  (run 016, section 5).
 - Sign-off's `rtl` check rests the CFO CORDIC's compare points on random cycles, as its
   note says.
 
