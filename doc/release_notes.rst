@@ -60,7 +60,8 @@ release of ``nwl_eco``      ``SIGNOFF PASS nwl_eco: 30 passed`` on the same chec
                             record 19 of 19, frozen passed, ``eco_cells`` 75, setup
                             +35.3 ps, hold +10.3 ps with the hold margin met, loop
                             +110.4 ps; its views passed their checks
-release of ``nwl_1100``     not run
+release of ``nwl_1100``     ``SIGNOFF PASS nwl_1100: 30 passed`` on the same checkout,
+                            record 18 of 18; loop, hold margin and views not yet checked
 own checks                  passed on all three layouts of ``9cc12fa``; every bad case
                             failed as it must (the port buffer and window cases after
                             their edits were renewed)

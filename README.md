@@ -29,9 +29,11 @@ Release runs of release 1.3 on a clean checkout of commit `9cc12fa` (run 016, se
 ```
 SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults (17:21 to 19:52, record 18 of 18)
 ```
 
-`nwl_1100` has no release run of release 1.3 yet, so release 1.3 is not complete: its
+`nwl_1100` passed its release run last, after the text below was written; its loop, hold
+margin and views were not yet checked against that run. Before it: its
 layout passed every own check and the hold stage's limits check, and the SS timing reports
 of a partial sign-off run, stopped before its verdict, show a worst slew of 0.267 ns, but
 the release bars were not run on it. The first release
