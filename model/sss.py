@@ -30,16 +30,16 @@ class SssDecision:
     phi_crs: int = 0
 
 
-# Decision lanes: the SSS bits are cut at 0, +90 and -90 degrees from the PSS
-# channel estimate, so a residual CFO that turns the SSS symbol by up to about
-# 135 degrees still gives one lane with clean bits.
+# Decision lanes: the SSS bits are cut at 0, +90, -90 and 180 degrees from the PSS
+# channel estimate, so a residual CFO that turns the SSS symbol by any angle
+# still leaves one lane within 45 degrees of it.
 LANE_0 = 0
 LANE_PLUS_90 = 1
 LANE_MINUS_90 = 2
+LANE_180 = 3
 
-PRODUCT_SHIFT = 6
-PRODUCT_WIDTH = 14
-SUM_WIDTH = 20
+SUM_WIDTH = 40
+TURN_WIDTH = 20
 CORDIC_ITERATIONS = 12
 CORDIC_WIDTH = 22
 
@@ -62,20 +62,25 @@ def products(pss_re, pss_im, sss_re, sss_im, root):
 
 
 def lane_bits(real, imag):
+    zero = (real < 0).astype(np.int64)
     plus_90 = (imag < 0).astype(np.int64)
-    return [(real < 0).astype(np.int64), plus_90, 1 - plus_90]
+    return [zero, plus_90, 1 - plus_90, 1 - zero]
 
 
 def lane_sums(real, imag, bits):
-    """Decision-directed sums of each lane, sum of (1 - 2 b) x."""
-    x_re = sat(real >> PRODUCT_SHIFT, PRODUCT_WIDTH)
-    x_im = sat(imag >> PRODUCT_SHIFT, PRODUCT_WIDTH)
+    """Decision-directed sums of lanes 0 and +90, sum of (1 - 2 b) x, at full precision.
+    Lanes 180 and -90 are their negations."""
     sums = []
     for lane_bits_ in bits[:2]:
         sign = 1 - 2 * lane_bits_
-        sums.append((wrap(int(np.sum(sign * x_re)), SUM_WIDTH), wrap(int(np.sum(sign * x_im)), SUM_WIDTH)))
-    sums.append((-sums[1][0], -sums[1][1]))
+        sums.append((wrap(int(np.sum(sign * real)), SUM_WIDTH), wrap(int(np.sum(sign * imag)), SUM_WIDTH)))
     return sums
+
+
+def turn_shift(z_re, z_im):
+    """Right shift that brings both components of a lane sum into TURN_WIDTH bits."""
+    magnitude = max(z if z >= 0 else ~z for z in (z_re, z_im))
+    return max(0, magnitude.bit_length() - (TURN_WIDTH - 1))
 
 
 def best_shift(descrambled):
@@ -86,9 +91,13 @@ def best_shift(descrambled):
     return agreements.index(best), best
 
 
-def residual_phase(z_re, z_im):
-    """SSS against PSS turn in 2^-16 turns, and the matching phi step."""
-    theta = cfo.vectoring_angle(z_re, z_im, CORDIC_ITERATIONS, CORDIC_WIDTH)
+def residual_phase(z_re, z_im, negated=False):
+    """SSS against PSS turn in 2^-16 turns, and the matching phi step. A negated
+    lane takes the angle of its positive sum, turned by 180 degrees."""
+    shift = turn_shift(z_re, z_im)
+    theta = cfo.vectoring_angle(z_re >> shift, z_im >> shift, CORDIC_ITERATIONS, CORDIC_WIDTH)
+    if negated:
+        theta = wrap(theta + 32768, 16)
     return theta, (theta * PHASE_GAIN + (1 << 15)) >> 16
 
 
@@ -119,6 +128,7 @@ def decide(pss_re, pss_im, sss_re, sss_im, root, phi=0):
     in_table = n_id_1 != 0xFF
     cell_id = 3 * n_id_1 + root if in_table else 0x1FF
     valid = in_table and metric >= METRIC_THRESHOLD
-    theta, step = residual_phase(*sums[lane])
+    positive = LANE_PLUS_90 if lane in (LANE_PLUS_90, LANE_MINUS_90) else LANE_0
+    theta, step = residual_phase(*sums[positive], negated=lane in (LANE_MINUS_90, LANE_180))
     phi_crs = sat(phi - step, 16)
     return SssDecision(valid, half_frame, metric, n_id_1, cell_id, m0, m1, lane, theta, phi_crs)

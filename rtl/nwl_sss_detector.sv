@@ -32,7 +32,8 @@ module nwl_sss_detector
   localparam int         ELEMENTS         = 62;
   localparam int         SHIFTS           = 31;
   localparam int         METRIC_THRESHOLD = 50;
-  localparam int         SUM_WIDTH        = 20;
+  localparam int         SUM_WIDTH        = 40;
+  localparam int         TURN_WIDTH       = 20;
   localparam int         CORDIC_WIDTH     = 22;
   localparam int         CORDIC_STEPS     = 12;
   localparam int         PHASE_GAIN       = 15308;
@@ -224,35 +225,14 @@ module nwl_sss_detector
   // Step 4: total
   // --------------------------------------------------------------------------
 
-  // Only bits 33:11 are kept: the estimate is the sum shifted by 11, and the
-  // SSS decision needs the sign alone.
-  // verilator lint_off UNUSEDSIGNAL
-  logic signed [33:0] real_sum;
-  logic signed [33:0] imag_sum;
-  // verilator lint_on UNUSEDSIGNAL
-  logic signed [22:0] real_q;
-  logic signed [22:0] imag_q;
-  logic signed [13:0] lane_re_q;
-  logic signed [13:0] lane_im_q;
-
-  assign real_sum = (34'(real_high_q) <<< 8) + 34'(real_low_q);
-  assign imag_sum = (34'(imag_high_q) <<< 8) + 34'(imag_low_q);
-
-  function automatic logic signed [13:0] sat14_from28(input logic signed [27:0] value);
-    if (value > 28'sd8191) begin
-      sat14_from28 = 14'sh1fff;
-    end else if (value < -28'sd8192) begin
-      sat14_from28 = 14'sh2000;
-    end else begin
-      sat14_from28 = value[13:0];
-    end
-  endfunction
+  // The product is kept whole: the estimate takes bits 33:11, the SSS bits the
+  // sign, and the lane sums every bit.
+  logic signed [33:0] real_q;
+  logic signed [33:0] imag_q;
 
   always_ff @(posedge unit_clk) begin
-    real_q    <= real_sum[33:11];
-    imag_q    <= imag_sum[33:11];
-    lane_re_q <= sat14_from28(real_sum[33:6]);
-    lane_im_q <= sat14_from28(imag_sum[33:6]);
+    real_q <= (34'(real_high_q) <<< 8) + 34'(real_low_q);
+    imag_q <= (34'(imag_high_q) <<< 8) + 34'(imag_low_q);
   end
 
   // --------------------------------------------------------------------------
@@ -277,8 +257,8 @@ module nwl_sss_detector
 
   assign estimate_load  = bin_valid_q[4] & ~sss_q[4];
   assign estimate_shift = estimate_load | (take & in_sss_q);
-  assign estimate_re    = sat16_from23(real_q);
-  assign estimate_im    = sat16_from23(imag_q);
+  assign estimate_re    = sat16_from23(real_q[33:11]);
+  assign estimate_im    = sat16_from23(imag_q[33:11]);
 
   nwl_clock_gate u_gate_estimate (
     .clk         (clk),
@@ -295,14 +275,14 @@ module nwl_sss_detector
   end
 
   // Hard decisions of lane 0 (b = 1 where Re(Y' conj(P)) < 0) and of lane
-  // +90 (Im < 0), stored by element index; lane -90 takes the complement of +90
+  // +90 (Im < 0), stored by element index; lanes 180 and -90 take their complements
   logic [ELEMENTS-1:0] bits_q;
   logic [ELEMENTS-1:0] bits_90_q;
 
   always_ff @(posedge unit_clk) begin
     if (bin_valid_q[4] & sss_q[4]) begin
-      bits_q[element_q[4]]    <= real_q[22];
-      bits_90_q[element_q[4]] <= imag_q[22];
+      bits_q[element_q[4]]    <= real_q[33];
+      bits_90_q[element_q[4]] <= imag_q[33];
     end
   end
 
@@ -310,8 +290,9 @@ module nwl_sss_detector
   // Decision-directed lane sums
   // --------------------------------------------------------------------------
 
-  // Each lane sums (1 - 2b) Y' conj(P) over the SSS elements, so its angle is
-  // the turn of the SSS symbol against the PSS when the lane's bits are right
+  // Each lane sums (1 - 2b) Y' conj(P) over the SSS elements at full precision,
+  // so its angle is the turn of the SSS symbol against the PSS at every level
+  // when the lane's bits are right
   logic signed [SUM_WIDTH-1:0] sum_0_re_q;
   logic signed [SUM_WIDTH-1:0] sum_0_im_q;
   logic signed [SUM_WIDTH-1:0] sum_90_re_q;
@@ -319,8 +300,8 @@ module nwl_sss_detector
   logic signed [SUM_WIDTH-1:0] lane_re;
   logic signed [SUM_WIDTH-1:0] lane_im;
 
-  assign lane_re = SUM_WIDTH'(lane_re_q);
-  assign lane_im = SUM_WIDTH'(lane_im_q);
+  assign lane_re = SUM_WIDTH'(real_q);
+  assign lane_im = SUM_WIDTH'(imag_q);
 
   always_ff @(posedge unit_clk) begin
     if (bin_valid_q[4] & ~sss_q[4]) begin
@@ -329,10 +310,10 @@ module nwl_sss_detector
       sum_90_re_q <= '0;
       sum_90_im_q <= '0;
     end else if (bin_valid_q[4]) begin
-      sum_0_re_q  <= real_q[22] ? sum_0_re_q - lane_re : sum_0_re_q + lane_re;
-      sum_0_im_q  <= real_q[22] ? sum_0_im_q - lane_im : sum_0_im_q + lane_im;
-      sum_90_re_q <= imag_q[22] ? sum_90_re_q - lane_re : sum_90_re_q + lane_re;
-      sum_90_im_q <= imag_q[22] ? sum_90_im_q - lane_im : sum_90_im_q + lane_im;
+      sum_0_re_q  <= real_q[33] ? sum_0_re_q - lane_re : sum_0_re_q + lane_re;
+      sum_0_im_q  <= real_q[33] ? sum_0_im_q - lane_im : sum_0_im_q + lane_im;
+      sum_90_re_q <= imag_q[33] ? sum_90_re_q - lane_re : sum_90_re_q + lane_re;
+      sum_90_im_q <= imag_q[33] ? sum_90_im_q - lane_im : sum_90_im_q + lane_im;
     end
   end
 
@@ -374,7 +355,8 @@ module nwl_sss_detector
     unique case (lane)
       2'd0:    odd_bits = odd_0_bits;
       2'd1:    odd_bits = odd_90_bits;
-      default: odd_bits = ~odd_90_bits;
+      2'd2:    odd_bits = ~odd_90_bits;
+      default: odd_bits = ~odd_0_bits;
     endcase
     odd_bits = odd_bits ^ c1_bits ^ z1_bits;
   end
@@ -395,6 +377,8 @@ module nwl_sss_detector
   logic        count_valid_q;
   logic [5:0]  best_q;
   logic [4:0]  best_shift_q;
+  logic [5:0]  worst_q;
+  logic [4:0]  worst_shift_q;
   logic        phase_end;
   logic [30:0] mismatch_90_bits;
   logic [4:0]  mismatch_90_count;
@@ -424,16 +408,22 @@ module nwl_sss_detector
   logic [4:0] count_0;
   logic [4:0] count_90;
   logic [4:0] count_minus_90;
+  logic [4:0] count_180;
 
   assign count_0        = 5'(SHIFTS) - best_q[4:0];
   assign count_90       = 5'(SHIFTS) - best_90_q[4:0];
   assign count_minus_90 = worst_90_q[4:0];
+  assign count_180      = worst_q[4:0];
 
   always_comb begin
     if (state_q != EVEN) begin
       lane       = lane_q;
       lane_shift = even_shift_q;
       lane_count = even_count_q;
+    end else if ((count_180 > count_0) & (count_180 > count_90) & (count_180 > count_minus_90)) begin
+      lane       = 2'd3;
+      lane_shift = worst_shift_q;
+      lane_count = count_180;
     end else if ((count_minus_90 > count_0) & (count_minus_90 > count_90)) begin
       lane       = 2'd2;
       lane_shift = worst_90_shift_q;
@@ -498,6 +488,7 @@ module nwl_sss_detector
       pattern_q  <= SSS_S;
       best_q     <= 6'd63;
       best_90_q  <= 6'd63;
+      worst_q    <= 6'd0;
       worst_90_q <= 6'd0;
       target_q   <= (state_q == IDLE) ? even_bits : odd_bits;
     end else begin
@@ -506,6 +497,10 @@ module nwl_sss_detector
       if (count_valid_q & (6'(count_q) < best_q)) begin
         best_q       <= 6'(count_q);
         best_shift_q <= count_shift_q;
+      end
+      if (count_valid_q & (state_q == EVEN) & (6'(count_q) > worst_q)) begin
+        worst_q       <= 6'(count_q);
+        worst_shift_q <= count_shift_q;
       end
       if (count_valid_q & (state_q == EVEN) & (6'(count_90_q) < best_90_q)) begin
         best_90_q       <= 6'(count_90_q);
@@ -561,29 +556,84 @@ module nwl_sss_detector
   // Residual turn of the chosen lane
   // --------------------------------------------------------------------------
 
-  // Vectoring CORDIC on the lane sum, one iteration a cycle from the end of
-  // the even half, so the angle is ready long before the odd half ends
+  // Lanes 180 and -90 take the angle of the lane 0 or +90 sum, turned by 180
+  // degrees. The sum is taken at the end of the even half, brought into 20 bits
+  // by one shift, and turned by a vectoring CORDIC, one iteration a cycle, so
+  // the angle is ready long before the odd half ends.
+  logic signed [SUM_WIDTH-1:0]    turn_re_q;
+  logic signed [SUM_WIDTH-1:0]    turn_im_q;
+  logic                           turn_negated_q;
+  logic                           turn_take_q;
+  logic                           turn_scale_q;
+  logic [SUM_WIDTH-2:0]           turn_magnitude;
+  logic [5:0]                     turn_length;
+  logic [4:0]                     turn_shift;
+  logic [4:0]                     turn_shift_q;
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [SUM_WIDTH-1:0]    turn_re_shifted;
+  logic signed [SUM_WIDTH-1:0]    turn_im_shifted;
+  // verilator lint_on UNUSEDSIGNAL
+  logic signed [TURN_WIDTH-1:0]   turn_re;
+  logic signed [TURN_WIDTH-1:0]   turn_im;
+  logic                           cordic_load;
   logic signed [CORDIC_WIDTH-1:0] cordic_x_q;
   logic signed [CORDIC_WIDTH-1:0] cordic_y_q;
   logic signed [15:0]             angle_q;
   logic [3:0]                     cordic_step_q;
-  logic signed [SUM_WIDTH-1:0]    chosen_re;
-  logic signed [SUM_WIDTH-1:0]    chosen_im;
-  logic                           cordic_load;
   logic signed [CORDIC_WIDTH-1:0] cordic_x_shifted;
   logic signed [CORDIC_WIDTH-1:0] cordic_y_shifted;
 
-  assign cordic_load      = (state_q == EVEN) & phase_end;
-  assign cordic_x_shifted = cordic_x_q >>> cordic_step_q;
-  assign cordic_y_shifted = cordic_y_q >>> cordic_step_q;
+  always_ff @(posedge unit_clk) begin
+    if ((state_q == EVEN) & phase_end) begin
+      turn_negated_q <= lane[1];
+      if ((lane == 2'd1) | (lane == 2'd2)) begin
+        turn_re_q <= sum_90_re_q;
+        turn_im_q <= sum_90_im_q;
+      end else begin
+        turn_re_q <= sum_0_re_q;
+        turn_im_q <= sum_0_im_q;
+      end
+    end
+  end
+
+  // Shift from the larger magnitude of the two components
+  assign turn_magnitude = (SUM_WIDTH-1)'(turn_re_q ^ {SUM_WIDTH{turn_re_q[SUM_WIDTH-1]}})
+                        | (SUM_WIDTH-1)'(turn_im_q ^ {SUM_WIDTH{turn_im_q[SUM_WIDTH-1]}});
 
   always_comb begin
-    unique case (lane)
-      2'd0:    {chosen_re, chosen_im} = {sum_0_re_q, sum_0_im_q};
-      2'd1:    {chosen_re, chosen_im} = {sum_90_re_q, sum_90_im_q};
-      default: {chosen_re, chosen_im} = {-sum_90_re_q, -sum_90_im_q};
-    endcase
+    turn_length = '0;
+    for (int i = 0; i < SUM_WIDTH - 1; i++) begin
+      if (turn_magnitude[i]) begin
+        turn_length = 6'(i + 1);
+      end
+    end
+    turn_shift = (turn_length > 6'(TURN_WIDTH - 1)) ? 5'(turn_length - 6'(TURN_WIDTH - 1)) : 5'd0;
   end
+
+  assign turn_re_shifted = turn_re_q >>> turn_shift_q;
+  assign turn_im_shifted = turn_im_q >>> turn_shift_q;
+  assign turn_re         = turn_re_shifted[TURN_WIDTH-1:0];
+  assign turn_im         = turn_im_shifted[TURN_WIDTH-1:0];
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      turn_take_q  <= 1'b0;
+      turn_scale_q <= 1'b0;
+    end else begin
+      turn_take_q  <= (state_q == EVEN) & phase_end;
+      turn_scale_q <= turn_take_q;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (turn_take_q) begin
+      turn_shift_q <= turn_shift;
+    end
+  end
+
+  assign cordic_load      = turn_scale_q;
+  assign cordic_x_shifted = cordic_x_q >>> cordic_step_q;
+  assign cordic_y_shifted = cordic_y_q >>> cordic_step_q;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -597,14 +647,14 @@ module nwl_sss_detector
 
   always_ff @(posedge unit_clk) begin
     if (cordic_load) begin
-      if (chosen_re < 0) begin
-        cordic_x_q <= -CORDIC_WIDTH'(chosen_re);
-        cordic_y_q <= -CORDIC_WIDTH'(chosen_im);
-        angle_q    <= 16'sh8000;
+      if (turn_re < 0) begin
+        cordic_x_q <= -CORDIC_WIDTH'(turn_re);
+        cordic_y_q <= -CORDIC_WIDTH'(turn_im);
+        angle_q    <= {~turn_negated_q, 15'd0};
       end else begin
-        cordic_x_q <= CORDIC_WIDTH'(chosen_re);
-        cordic_y_q <= CORDIC_WIDTH'(chosen_im);
-        angle_q    <= '0;
+        cordic_x_q <= CORDIC_WIDTH'(turn_re);
+        cordic_y_q <= CORDIC_WIDTH'(turn_im);
+        angle_q    <= {turn_negated_q, 15'd0};
       end
     end else if (cordic_step_q != 4'(CORDIC_STEPS)) begin
       if (cordic_y_q >= 0) begin
