@@ -69,7 +69,7 @@
       "+test=fe_capture +seed=1",
       "+test=core_reset +seed=2",
       "+test=ring_reset +case=workload +seed=3",
-      "+test=dump_backpressure +case=wrap +seed=4",
+      "+test=dump_backpressure +case=strong_echo +seed=4",
       "+test=wrap",
       "+test=gain_step",
       "+test=edge_lags",

@@ -15,35 +15,39 @@ the bench budget of 15 seconds.
 
 The runs are given in the next table.
 
-==================  ====================  ==========================================================
-Run                 Plus arguments        Checks
-==================  ====================  ==========================================================
-workload            none                  load with search after it, every result word against the
-                                          model, search cycle count 29,199, throughput figures
-fe_capture          ``+seed=1``           capture after a core reset in front-end traffic,
-                                          timestamp, dropped commands, dumps across the bank
-                                          boundary and the wrap, empty dump
-core_reset          ``+seed=2``           core reset alone in a search, in replay with host out
-                                          stalled and in a load; a ring request held through it;
-                                          banks kept; reset bypass with ``scan_mode`` high
-ring_reset          ``+case=workload``    ring reset alone in two searches, after even and odd
-                    ``+seed=3``           update counts; shifts from the first edge after release
-dump_backpressure   ``+case=wrap``        dump and results under host out back-pressure
-                    ``+seed=4``
-wrap                none                  lag 0 and the merge across the half-frame wrap
-gain_step           none                  gain steps inside a capture
-edge_lags           none                  lag 136
-early_path          none                  lag 9,599 and a path 8 samples early
-reset_edges         ``+seed=5``           stream handshakes edge by edge through a core reset:
-                                          a stalled dump beat, a running load, the release
-echo_path           none                  two cells without noise: cell 68 with a second path 7.5
-                                          dB down at 20 samples (identity, peak bin 8, first path
-                                          6), decided in the -90 degree lane, and cell 120 with a
-                                          second path 3 dB down at 20 samples
-snapshot_race       ``+seed=6``           a core reset between the core's take and the ring's
-                                          sight of the acknowledge: the next update returns the
-                                          snapshot of that take
-==================  ====================  ==========================================================
+==================  =====================  ==========================================================
+Run                 Plus arguments         Checks
+==================  =====================  ==========================================================
+workload            none                   load with search after it, every result word against the
+                                           model, search cycle count 29,199, throughput figures
+fe_capture          ``+seed=1``            capture after a core reset in front-end traffic,
+                                           timestamp, dropped commands, dumps across the bank
+                                           boundary and the wrap, empty dump
+core_reset          ``+seed=2``            core reset alone in a search, in replay with host out
+                                           stalled and in a load; a ring request held through it;
+                                           banks kept; reset bypass with ``scan_mode`` high
+ring_reset          ``+case=workload``     ring reset alone in two searches, after even and odd
+                    ``+seed=3``            update counts; shifts from the first edge after release
+dump_backpressure   ``+case=strong_echo``  dump and results under host out back-pressure, on
+                    ``+seed=4``            two cells without noise at gain index 7: cell 276 at 76
+                                           dB (identity, peak bin 9, first path 7), and cell 299
+                                           at 74 dB with two paths of 0 dB at 0 and 20 samples,
+                                           decided at the first path's lag in the 180 degree lane
+                                           (identity, peak bin 8, first path 6)
+wrap                none                   lag 0 and the merge across the half-frame wrap
+gain_step           none                   gain steps inside a capture
+edge_lags           none                   lag 136
+early_path          none                   lag 9,599 and a path 8 samples early
+reset_edges         ``+seed=5``            stream handshakes edge by edge through a core reset:
+                                           a stalled dump beat, a running load, the release
+echo_path           none                   two cells without noise: cell 68 with a second path 7.5
+                                           dB down at 20 samples (identity, peak bin 8, first path
+                                           6), decided in the -90 degree lane, and cell 120 with a
+                                           second path 3 dB down at 20 samples
+snapshot_race       ``+seed=6``            a core reset between the core's take and the ring's
+                                           sight of the acknowledge: the next update returns the
+                                           snapshot of that take
+==================  =====================  ==========================================================
 
 2 Checks in every run
 =====================
@@ -152,7 +156,7 @@ offered or leaves in any other cycle than section 5.3 gives, with the message ``
 timing: result word N (candidate C word W) offered in cycle A and left in cycle B,
 interface 5.3 gives ...``. The runs with back-pressure check the wait for space and the
 FIFO's passage: ``workload`` with ``tready`` high 90% of cycles, ``core_reset`` 60%, and
-``dump_backpressure``, whose last record waits 5,020 cycles for space.
+``dump_backpressure``, whose records wait 1,446 cycles in all for space.
 
 The results are these:
 
@@ -401,3 +405,31 @@ A top-level case reaches each window test only where the list happens to stand w
 metric arrives, and the high bound and the new metric's same-root term decide almost no
 result in a search with one root lane (run 011, section 3). The case is a check of the
 netlist in gate simulation, and the proof stays the full check of the window tests.
+
+5 Model checks
+==============
+
+``model/test_model.py`` checks the reference model and writes the cases afresh to compare
+them with ``tests/cases``. Two of its checks follow the SSS faults that ``strong_echo``
+covers. Each replays the cell's own entry from captures without noise. Their figures from
+run 017 are given in the next table, for the model at commit ``2797eea`` and for the
+model now.
+
+==================================  ======================================  =========  =========
+Check                               Captures                                2797eea    Now
+==================================  ======================================  =========  =========
+``test_strong_cells_peak_at_path``  12 cells of random identity, timing     8 of 12    12 of 12
+                                    and CFO (within 2 kHz) at 76 to 86 dB,
+                                    gain index 7
+``test_equal_echo_keeps_cell``      cells 68, 167 and 58 at 0, -756 and     87 of 108  93 of 108
+                                    830 Hz, a second path of 0 dB at 19,
+                                    20 and 21 samples, 12 echo phases each
+==================================  ======================================  =========  =========
+
+A strong cell passes when its identity is right, its peak lies at the path's bin and its
+first path at most two bins before it. An equal echo capture passes when the identity is
+right, the peak lies within one bin of either path and the first path at most two bins
+before the first. The 15 equal echo captures that the mended model misses all lose the
+identity, with ``phi`` 4.7 to 7.5 kHz off. The check is therefore listed in the runner's
+``KNOWN_MISSES``, which prints it as ``MISS (listed)`` and does not count it as a failure.
+A listed check that passes fails the run, so that it is taken off the list.

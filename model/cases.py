@@ -40,9 +40,10 @@ class CaptureCase:
     noise_db: float = NOISE_DB
     gain_steps: list = field(default_factory=list)
     timestamp: int = 0
+    gain: int = CAPTURE_GAIN
 
     def gains(self):
-        gains = np.full(capture.CAPTURE_WORDS, CAPTURE_GAIN, dtype=np.int64)
+        gains = np.full(capture.CAPTURE_WORDS, self.gain, dtype=np.int64)
         for word, gain in self.gain_steps:
             gains[word:] = gain
         return gains
@@ -95,6 +96,19 @@ def echo_cells(delay):
 # about -80 degrees, so cell 68 is decided in the -90 degree lane
 ECHO_CELLS = echo_cells(20) + [Cell(40, 0, 2 * 6800, 0, 0.0, 50.0, [Path(0, 0.0), Path(20, -3.0)])]
 
+# Two cells at gain index 7. The SSS products of cell 276 are far wider than 14
+# bits, so the turn for its CRS windows must come from lane sums at full
+# precision, or its profile peak moves to the image at bin 52. Cell 299 has two
+# equal paths at 0 and 20 samples, which pull phi about 6 kHz off at the first
+# path's lag (8,354) and turn its SSS symbol by about -150 degrees; only the
+# 180 degree lane decides it there. The echo's own entry, 10 lags later, is
+# candidate 0.
+STRONG_GAIN = 7
+STRONG_ECHO_CELLS = [
+    Cell(92, 0, 2 * 3001 + 1, 0, -1698.0, 76.0),
+    Cell(99, 2, 2 * 8354, 0, 724.0, 74.0, [Path(0, 0.0), Path(20, 0.0)]),
+]
+
 CAPTURE_CASES = [
     CaptureCase("workload", WORKLOAD_CELLS, seed=11),
     CaptureCase("gain_step", GAIN_STEP_CELLS, seed=12, candidate_count=4, gain_steps=GAIN_STEPS),
@@ -102,12 +116,16 @@ CAPTURE_CASES = [
     CaptureCase("early_path", EARLY_PATH_CELLS, seed=14, candidate_count=8),
     CaptureCase("wrap", WRAP_CELLS, seed=15, candidate_count=4),
     CaptureCase("echo_path", ECHO_CELLS, seed=1, candidate_count=2, noise_db=None),
+    CaptureCase("strong_echo", STRONG_ECHO_CELLS, seed=622270, candidate_count=4, noise_db=None,
+                gain=STRONG_GAIN),
     CaptureCase("workload_eco", WORKLOAD_CELLS, seed=11, eco=True),
     CaptureCase("gain_step_eco", GAIN_STEP_CELLS, seed=12, candidate_count=4, gain_steps=GAIN_STEPS, eco=True),
     CaptureCase("edge_lags_eco", EDGE_CELLS, seed=13, candidate_count=6, eco=True),
     CaptureCase("early_path_eco", EARLY_PATH_CELLS, seed=14, candidate_count=8, eco=True),
     CaptureCase("wrap_eco", WRAP_CELLS, seed=15, candidate_count=4, eco=True),
     CaptureCase("echo_path_eco", ECHO_CELLS, seed=1, candidate_count=2, noise_db=None, eco=True),
+    CaptureCase("strong_echo_eco", STRONG_ECHO_CELLS, seed=622270, candidate_count=4, noise_db=None,
+                gain=STRONG_GAIN, eco=True),
 ]
 
 

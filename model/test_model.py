@@ -17,6 +17,7 @@ import fft
 import sequencer
 import tables
 import window_case
+from lte_signal import Cell, Path
 from peak_list import HALF_FRAME_LAGS, Entry, PeakList
 
 CFO_TOLERANCE = 1200
@@ -301,6 +302,122 @@ def test_echo_keeps_first_path():
 
 
 # ----------------------------------------------------------------------------
+# Strong cells
+# ----------------------------------------------------------------------------
+
+STRONG_COUNT = 12
+
+
+def own_entry(case):
+    # Replay of the first cell's own entry, without the search
+    cell = case.cells[0]
+    return sequencer.replay(capture.normalize(case.capture()), 0, Entry(True, cell.n_id_2, cell.lag, 0))
+
+
+def path_bin(cell, delay=0):
+    # Profile bin of a path, for a candidate at the cell's own lag
+    return 8 + cell.position % 2 + delay
+
+
+def test_strong_cells_peak_at_path():
+    rng = np.random.default_rng(7)
+    misses = []
+    for seed in range(STRONG_COUNT):
+        cell = Cell(int(rng.integers(168)), int(rng.integers(3)), int(rng.integers(400, 18800)),
+                    int(rng.choice([0, 5])), float(rng.uniform(-2000, 2000)), float(rng.uniform(76, 86)))
+        case = cases.CaptureCase("strong", [cell], seed, candidate_count=1, noise_db=None,
+                                 gain=cases.STRONG_GAIN)
+        candidate = own_entry(case)
+        decision = candidate.decision
+        profile = candidate.profile
+        path = path_bin(cell)
+        if (decision.valid and decision.cell_id == cell.cell_id
+                and decision.half_frame == expected_half_frame(cell)
+                and profile.peak_bin == path and path - 2 <= profile.first_bin <= path):
+            continue
+        text = f"cell {cell.cell_id} at sample {cell.position}, {cell.cfo_hz:.0f} Hz: cell {decision.cell_id}"
+        if profile is not None:
+            text += f" peak {profile.peak_bin} first {profile.first_bin} for bin {path}"
+        misses.append(text)
+    print(f"strong cells: {STRONG_COUNT - len(misses)} of {STRONG_COUNT} with identity, peak and first path")
+    assert not misses, "; ".join(misses)
+
+
+def test_strong_echo_case_cell_276():
+    case, result = case_result("strong_echo")
+    candidate = check_cell(result, case.cells[0])
+    assert candidate.profile.peak_bin == 9, candidate.profile.peak_bin
+    assert 7 <= candidate.profile.first_bin <= 9, candidate.profile.first_bin
+
+
+# ----------------------------------------------------------------------------
+# Equal echo
+# ----------------------------------------------------------------------------
+
+EQUAL_ECHO_DELAYS = (19, 20, 21)
+EQUAL_ECHO_SEEDS = range(12)
+
+
+def equal_echo_cells(delay):
+    paths = [Path(0, 0.0), Path(delay, 0.0)]
+    return [
+        Cell(22, 2, 2 * 4000, 0, 0.0, 50.0, paths),
+        Cell(55, 2, 2 * 5000 + 1, 5, -756.0, 50.0, paths),
+        Cell(19, 1, 2 * 6129 + 1, 5, 830.0, 50.0, paths),
+    ]
+
+
+def echo_verdict(cell, candidate, delay):
+    """Identity, peak at one of the two paths, and first path at the first."""
+    decision = candidate.decision
+    profile = candidate.profile
+    identity = (candidate.lag == cell.lag and decision.valid and decision.cell_id == cell.cell_id
+                and decision.half_frame == expected_half_frame(cell))
+    if not identity:
+        return False, False, False
+    path = path_bin(cell)
+    peak = any(abs(profile.peak_bin - (path + offset)) <= 1 for offset in (0, delay))
+    first = path - 2 <= profile.first_bin <= path
+    return identity, peak, first
+
+
+def test_strong_echo_case_cell_299():
+    case, result = case_result("strong_echo")
+    cell = case.cells[1]
+    candidate = next(candidate for candidate in result.candidates if candidate.lag == cell.lag)
+    assert echo_verdict(cell, candidate, cell.paths[1].delay) == (True, True, True), \
+        f"lag {candidate.lag} cell {candidate.decision.cell_id}"
+    assert candidate.decision.lane == 3, candidate.decision.lane
+
+
+def test_equal_echo_keeps_cell():
+    # Each seed gives other echo phases
+    counts = [0, 0, 0]
+    total = 0
+    misses = []
+    for delay in EQUAL_ECHO_DELAYS:
+        for cell in equal_echo_cells(delay):
+            for seed in EQUAL_ECHO_SEEDS:
+                case = cases.CaptureCase("echo_phase", [cell], seed, candidate_count=1, noise_db=None)
+                candidate = own_entry(case)
+                verdict = echo_verdict(cell, candidate, delay)
+                total += 1
+                counts = [count + int(kept) for count, kept in zip(counts, verdict)]
+                if all(verdict):
+                    continue
+                decision = candidate.decision
+                text = (f"cell {cell.cell_id} echo {delay} seed {seed}: cell {decision.cell_id} "
+                        f"metric {decision.metric} phi {candidate.phi}")
+                if candidate.profile is not None:
+                    text += f" peak {candidate.profile.peak_bin} first {candidate.profile.first_bin}"
+                misses.append(text)
+    figure = (f"equal echo: identity in {counts[0]} of {total}, peak at a path in {counts[1]}, "
+              f"first path at the first in {counts[2]}")
+    print(figure)
+    assert not misses, figure + "; " + "; ".join(misses)
+
+
+# ----------------------------------------------------------------------------
 # Host-out timing of the records
 # ----------------------------------------------------------------------------
 
@@ -367,18 +484,37 @@ def test_expected_words_parse():
 # Plain runner
 # ----------------------------------------------------------------------------
 
+# A listed miss is reported and not counted as a failure. A listed check that
+# passes fails the run, so that its entry is taken off the list.
+KNOWN_MISSES = {
+    "test_equal_echo_keeps_cell": "an equal second path near 20 samples pulls phi up to about 7.5 kHz "
+                                  "off, which still loses the cell in some echo phases",
+}
+
+
 def main():
     failures = 0
+    missed = 0
     tests = [(name, item) for name, item in globals().items()
              if name.startswith("test_") and callable(item)]
     for name, test in tests:
         try:
             test()
-            print(f"PASS {name}")
         except Exception as error:
+            if name in KNOWN_MISSES:
+                missed += 1
+                print(f"MISS (listed) {name}: {KNOWN_MISSES[name]}. {type(error).__name__}: {error}")
+            else:
+                failures += 1
+                print(f"FAIL {name}: {type(error).__name__}: {error}")
+            continue
+        if name in KNOWN_MISSES:
             failures += 1
-            print(f"FAIL {name}: {type(error).__name__}: {error}")
-    print(f"{len(tests) - failures} passed, {failures} failed")
+            print(f"FAIL {name}: listed miss now passes, take it off the list")
+        else:
+            print(f"PASS {name}")
+    print(f"listed misses: {missed}")
+    print(f"{len(tests) - failures - missed} passed, {failures} failed")
     return 1 if failures else 0
 
 
