@@ -350,6 +350,7 @@ class Edits:
         self.reconnects = []
         self.moves = []
         self.net_map = {}
+        self.inverters = {}
 
     def routed_net(self, cell, pin):
         """Net of a routed cell pin, the cell found by its synthesis name."""
@@ -427,9 +428,20 @@ class Edits:
                 sys.exit(f"eco_cone: {len(pending)} gates of the cone are not reached, such as {pending[0]}")
         return len(cone), twins
 
+    def inverter(self, key, target):
+        """Output of one new inverter of a window bit, shared by its inverted readers."""
+        if key not in self.inverters:
+            name = f"eco_window_{len(self.cells)}"
+            self.cells.append((name, "INVx1_ASAP7_75t_R", [("A", *target), ("Y", "new", f"{name}_Y")],
+                               f"inverse of {key}"))
+            self.inverters[key] = f"{name}_Y"
+        return self.inverters[key]
+
     def move_window_pins(self, window):
         """Every match pin that carries an old window bit moves to the new bit.
-        Bits that were equal must stay equal, and no pin may read one inverted."""
+        Bits that were equal must stay equal. A pin that reads an old bit inverted
+        (layout may drive it through an inverter of its own) moves to an inverter
+        of the new bit."""
         targets = {}
         for key, bits in window.items():
             old = self.base_values.value(bits["base"])
@@ -446,7 +458,10 @@ class Edits:
             for pin, net in self.routed.inputs(cell).items():
                 value = self.routed_values.value(net)
                 if value ^ mask in targets and value not in targets and targets[value ^ mask][1]:
-                    sys.exit(f"eco_cone: {cell}/{pin} reads {targets[value ^ mask][2]} inverted")
+                    _, target, key = targets[value ^ mask]
+                    self.reconnects.append((cell, pin, net, "new", self.inverter(key, target)))
+                    moved[key] += 1
+                    continue
                 if value not in targets:
                     continue
                 _, target, key = targets[value]
