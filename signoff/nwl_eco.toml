@@ -16,24 +16,25 @@ def   = "build/eco/14_eco.def"
 gds   = "build/eco/nwl_eco.gds"
 
 # What the specification freezes, against the routed base
-# The ECO stage removes the old window's gates, and legalization moves seven
+# The ECO stage removes the old window's gates, and legalization moves six
 # cells beside its new ones; the list is copied from the removed and moved
 # rows of build/eco/eco_cells.rpt
 [frozen]
 start  = "build/route/14_hold.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "rebuffer503", "_137009_", "remap7321", "_153148_", "remap7438", "_153150_",
-    "remap7453", "_150072_", "rebuffer4897", "_153143_", "_153142_", "remap8023",
-    "_153144_", "remap7351", "_153146_", "remap7415", "_110715_", "rebuffer2141",
-    "rebuffer2215", "rebuffer2145", "_110714_", "rebuffer2192", "_110713_", "rebuffer2214",
-    "_153917_", "_160900_", "remap7320", "remap7437", "remap7452", "_153130_", "_153030_",
-    "remap7400", "remap8022", "remap7350", "_153134_", "_153129_", "remap7414", "_110700_",
-    "_137008_", "_137006_", "_137151_", "_110698_", "_153138_", "_153140_", "_153029_",
-    "_135627_", "_153136_", "_110712_", "_110706_", "_153139_", "_110710_", "_153137_",
-    "_110709_", "_153135_", "_110707_", "_153133_", "_110705_", "_153132_", "_110704_",
-    "_153131_", "_137010_", "_110111_", "_110113_", "_110119_", "spare_2", "spare_18",
-    "spare_76", "spare_139"]
+    "rebuffer228", "_106995_", "_107001_", "rebuffer8465", "remap6601", "rebuffer1689",
+    "rebuffer1735", "rebuffer1690", "rebuffer1744", "_107010_", "_107002_", "_106999_",
+    "_106893_", "rebuffer1590", "rebuffer1687", "_106993_", "rebuffer1745", "_106891_",
+    "rebuffer1781", "rebuffer1592", "rebuffer1591", "rebuffer1627", "_130758_",
+    "rebuffer1688", "rebuffer1782", "_107004_", "_107003_", "_106998_", "_107006_",
+    "_107007_", "_107008_", "rebuffer4476", "_106997_", "_106878_", "_106994_",
+    "u_peak_list.u_match_14/_054_", "_130757_", "_106996_", "_106866_", "remap6600",
+    "_107009_", "_106872_", "_106871_", "_106892_", "_130756_", "_106991_", "_107000_",
+    "_106864_", "_106877_", "_106868_", "_106876_", "_106870_", "_106869_", "_106890_",
+    "_106867_", "_106888_", "_106865_", "_106887_", "_106863_", "_106885_", "rebuffer8455",
+    "_106884_", "_106879_", "u_peak_list.u_match_10/_089_", "u_peak_list.u_match_4/_087_",
+    "spare_18", "spare_33", "spare_89", "spare_114"]
 reason = "the ECO replaces the peak list's window logic; every other cell keeps its place"
 
 # Cells added plus cells moved, at most 400
