@@ -352,21 +352,29 @@ exactly, as 40-bit components, and takes its angle with a 16-iteration vectoring
 3. ``phi`` is ``z`` as a 16-bit signed number (wrapping).
 
 ``phi`` is the phase advance over 32 samples at 1.92 Msps (64 samples at 3.84 Msps). It
-covers offsets up to +-30 kHz, but the search ranks a single cell first only up to 15 kHz
+covers offsets up to +-30 kHz, but the search ranks a single cell first only up to 13 kHz
 either way. Each CORDIC iteration takes two cycles, a shift and an add, so the estimate is
 ready 87 cycles after the segment sums. No other unit depends on that
 count, because the sequencer waits for the estimator's done signal.
 
 The segments take a delayed copy of the Zadoff-Chu sequence for a frequency offset, so an
-echo biases ``phi``. A path 7.5 dB down at 18 to 22 samples moves it by up to 1.9 kHz. The
-record reports ``phi`` as estimated, and the SSS detector measures the residual for the
-CRS windows (section 13).
+echo biases ``phi``. A path 7.5 dB down at 18 to 22 samples moves it by up to 1.9 kHz, and
+a path as strong as the first at 18 to 21 samples by up to about 8.6 kHz. The record
+reports ``phi`` as estimated, and the SSS detector measures the residual for the CRS
+windows (section 13). A residual beyond about 6 kHz can still lose the cell there: with
+the model, 8 cells with a second path of 0 dB at 1 to 53 samples and 12 echo phases each
+(``scripts/echo_study.py``, run 017) lose the identity in 45 of 5,088 cases, 41 of them at
+18 to 21 samples.
 
-Beyond 15 kHz, ambiguity peaks of the Zadoff-Chu sequence, mostly 10 lags from the cell,
-can outrank it (in 3 of 30 captures at 16 kHz, 10 of 30 at 18 kHz and 25 of 30 at 22 kHz),
-and the cell is then replayed only as a later candidate. These figures are measured with
-the model by ``scripts/model_ranges.py``, with one path 32 dB above the noise and 30
-captures at each offset.
+Beyond 13 kHz, ambiguity peaks of the Zadoff-Chu sequence, mostly 10 or 11 lags from the
+cell, can outrank it, and the cell is then replayed only as a later candidate. A cell whose
+PSS lies on an even capture sample is first in every capture up to 15 kHz, in 110 of 120
+at 16 kHz, 79 at 18 kHz and 18 at 22 kHz. One whose PSS lies on an odd sample is first in
+107 of 120 at 14 kHz, 72 at 15 kHz, 54 at 16 kHz and none at 18 to 22 kHz. From 8 to 13 kHz
+the cell is first in all 1,440 captures. These figures are measured with the model by
+``scripts/model_ranges.py`` (run 017), with one path 32 dB above the noise and, at each
+offset and timing, 60 captures without data and 60 with QPSK data on the other resource
+elements.
 
 11 Derotator
 ============
@@ -447,9 +455,10 @@ same bin of the SSS symbol it forms ``x_k = Y'_k conj(P_k)`` exactly.
 
 A residual CFO of ``f`` Hz after the derotator turns every ``x_k`` by the same angle,
 ``2 pi f 274 / 3.84e6`` (the SSS symbol lies 274 samples before the PSS), and an echo
-can leave a residual of about 2 kHz (section 10). The unit therefore cuts the SSS bits
-in three lanes, given in the next table. For a clean cell at least one lane has every bit
-right while the turn stays within about 135 degrees (a residual of about 5 kHz).
+can leave a residual of several kHz (section 10). The unit therefore cuts the SSS bits
+in four lanes, given in the next table, so one lane lies within 45 degrees of any turn.
+Beyond a residual of about 6 kHz (a turn of about 155 degrees) the energy of each bin
+spreads into its neighbours, and the bits of every lane degrade.
 
 ==========  ===============================  =================================
 Lane        ``b_k = 1`` when                 Right for a turn of
@@ -457,6 +466,7 @@ Lane        ``b_k = 1`` when                 Right for a turn of
 0           ``Re(x_k) < 0``                  -90 to +90 degrees
 +90         ``Im(x_k) < 0``                  0 to +180 degrees
 -90         ``Im(x_k) >= 0``                 -180 to 0 degrees
+180         ``Re(x_k) >= 0``                 +90 to +270 degrees
 ==========  ===============================  =================================
 
 The SSS elements ``d(0 .. 61)`` lie on the same subcarriers as the PSS elements (section
@@ -464,7 +474,7 @@ The SSS elements ``d(0 .. 61)`` lie on the same subcarriers as the PSS elements 
 specification, as +-1 values. The even elements ``d(2n)``, ``n = 0 .. 30``, of every lane
 are descrambled with ``c0`` (root ``r``) and correlated with the 31 cyclic shifts of
 ``s``. In each lane the shift with the most agreements wins (the lowest shift on a tie),
-and the lane with the most agreements goes on (lane 0, then +90, then -90 on a tie),
+and the lane with the most agreements goes on (lane 0, then +90, -90 and 180 on a tie),
 giving ``e``. The odd bins of that lane are descrambled with ``c1`` and ``z1^(e)`` and
 correlated in the same way, giving ``o``. Both half-frame hypotheses are decided by this
 one pass, because in both the odd elements are scrambled by the even elements' shift: if
@@ -475,22 +485,28 @@ valid when the pair is in the table and the metric is at least 50. The cell iden
 ``3 N_ID_1 + r``. When the pair is not in the table, ``N_ID_1`` reads 255 and the cell
 identity 511. When ``e`` equals ``o`` the half-frame reads 1.
 
-The threshold follows from the score of random bits: their sum of two best-of-31 counts
-averages 42.7 and reaches 40 in 98% of trials, but reaches 50 in under 0.1%, while the
-cells of the test cases score 56 to 62.
+The threshold follows from the score of candidates on noise alone. Over 200,000 such
+candidates of random lag and root (``scripts/noise_study.py``, run 017) the metric of the
+four lanes averages 44.1 and reaches 50 in 0.22% of them, and 0.085% are decided valid,
+while the cells of the test cases score 53 to 62.
 
-The unit also measures the turn for the CRS windows. Each lane sums
-``(1 - 2 b_k) x'_k`` over the 62 elements in 20 bits, with
-``x'_k = sat14(x_k >>> 6)`` per component (the -90 lane's sum is the negated +90 sum).
-At the end of the even half the chosen lane's sum goes through a vectoring CORDIC as in
-section 10, with 12 iterations of one cycle and the components held in 22 bits, and gives
-the turn ``theta`` in 2^16 units. The CRS windows are derotated with
+The unit also measures the turn for the CRS windows. Lanes 0 and +90 sum
+``(1 - 2 b_k) x_k`` over the 62 elements exactly, in 40 bits, and lanes 180 and -90 are
+their negations. The products grow with the square of the signal, so no element is
+scaled or clamped on its own. At the end of the even half the sum of the chosen lane, or
+of lane 0 for lane 180 and of +90 for -90, is shifted right by
+``s = max(0, L - 19)``, where ``L`` is the bit length of the larger of ``|Re|`` and
+``|Im|`` (of ``v`` or ``~v`` for negative ``v``), which brings both components into 20
+bits. That sum goes through a vectoring CORDIC as in section 10, with 12 iterations of
+one cycle and the components held in 22 bits, and gives an angle in 2^16 units. For
+lanes 180 and -90 the angle is turned by 180 degrees (``+32768``, wrapping), which gives
+the turn ``theta``. The CRS windows are derotated with
 
 ``phi_crs = sat16(phi - ((theta * 15308 + 2^15) >>> 16))``
 
 where ``15308 / 2^16`` is ``64 / 274``, the step of ``phi`` that turns 274 samples by
-``theta``. The CORDIC runs during the odd half, so the decision is ready in the same cycle
-as without it, and ``phi`` itself is what the record reports.
+``theta``. The shift and the CORDIC run during the odd half, so the decision is ready in
+the same cycle as without them, and ``phi`` itself is what the record reports.
 
 14 CRS delay profile
 ====================
@@ -525,9 +541,11 @@ phase step of ``2 pi d / 256`` between the upper and lower halves for a path at 
 Symbols 0 and 4 lie 1,096 samples apart, so a residual CFO of ``f`` Hz turns the pilots of
 symbol 4 by ``2 pi f 1096 / 3.84e6`` against those of symbol 0. Past about 880 Hz (90
 degrees) the image at half the 85.3-bin period outgrows the path, which is why the CRS
-windows are derotated with ``phi_crs`` (section 13). With the model, a clean cell with
-paths of 0 dB at 0 and -7.5 dB at 18 to 22 samples has its peak at bin 8 in 40 of 40
-echo phases (``scripts/echo_study.py``, run 016).
+windows are derotated with ``phi_crs`` (section 13). With the model
+(``scripts/echo_study.py``, run 017), a clean cell with paths of 0 dB at 0 and -7.5 dB at
+18 to 22 samples has its peak at bin 8 in 40 of 40 echo phases, and 12 clean cells of one
+path at gain index 7, from 72 dB to the 9-bit full scale at 92 dB, have their peak at
+the path at every level.
 
 Each port's tones are read out in address order through the FFT in inverse mode, with
 zero at every address that is not a pilot of that port. Each output bin ``t`` adds
@@ -551,22 +569,30 @@ bins before the path that made it. Bin values are power over 2^8, so a weak cell
 peak falls below 8 counts any bin of 1 as its first path.
 
 A path that reaches past bin 84 wraps into the first bins, where the first-path rule takes it.
-Paths at 0 and 76 samples, the second 6 dB below the first, give the peak at bin 8 and, in
-11 of 12 echo phases, the first path at bin 0 or 1. A second path within 3 dB of the first
-also moves the first path to bin 2 or 3 in some echo phases at delays beyond 53 samples.
-Paths from 8 samples early to 53 samples late are therefore seen without moving the first
-path, and a second path 6 dB below the first up to 74 samples late. The next table gives
-the delays of a second path that move the first path, measured with the model by
-``scripts/model_ranges.py`` (one cell without noise, a second path from 30 to 80 samples,
-12 echo phases).
+Paths at 0 and 76 samples, the second 6 dB below the first, leave the peak in place and
+give the first path at bin 0 or 1 in 136 of 192 cases. The wrap begins at 72 samples for a
+second path as strong as the first and at 73 samples for one 3 or 6 dB below it. Before
+that, a second path can move the first path 3 or 4 samples early in some echo phases,
+from a delay that grows as the second path weakens, and one only 1 or 2 samples late
+merges with the first and can move it up to 4 samples early. Paths from 8 samples early
+are therefore seen, and a second path keeps the first path in place up to 20 samples late
+at 0 dB, 40 at -3 dB and 62 at -6 dB (from 3 samples late at 0 and -3 dB). The next table
+gives the delays that move the first path, measured with the model by
+``scripts/model_ranges.py`` (run 017) over 8 cells of all three roots, each with its PSS
+on an even and on an odd capture sample, without noise and at CFO 0, for a second path
+from 1 to 80 samples in 12 echo phases (192 cases at each delay). Cases whose SSS decision
+is not valid or names another cell are left out (185 at 0 dB, most of them at 4 to 6 and
+18 to 22 samples, and one at -3 dB).
 
 ==============  ====================  ==========================================================
-Second path     In place up to        Delays that move the first path (echo phases of 12)
+Second path     In place up to        Delays that move the first path (cases of 192)
 ==============  ====================  ==========================================================
-0 dB            53 samples            54 to 57 (1 to 3), 61 to 65 (3 to 5), 69 to 71 (3 or 4),
-                                      74 to 80 (12)
--3 dB           61 samples            62 to 64 (3), 70 and 71 (1 or 3), 74 to 80 (7 to 12)
--6 dB           74 samples            75 to 80 (6 to 12)
+0 dB            20 samples            1 and 2 (48 or 73), 21 (1), 27 to 29 (1 to 6), 38 (1),
+                                      40 to 43 (1 to 10), 48 and 49 (2 or 3), 54 to 58 (1 to 31),
+                                      61 to 65 (6 to 32), 68 to 72 (1 to 73), 73 to 80 (63 to 192)
+-3 dB           40 samples            1 and 2 (16 or 48), 41 and 42 (2), 56 (1), 62 to 64 (6 or 7),
+                                      69 to 71 (9 to 44), 73 to 80 (28 to 192)
+-6 dB           62 samples            63 (1), 70 (2), 73 to 80 (3 to 183)
 ==============  ====================  ==========================================================
 
 15 Host out
