@@ -34,17 +34,17 @@ nwl_1100,wire_length_um,627788
 nwl_eco,bench_search_cycles,29199
 nwl_eco,bench_search_end_ns,78047
 nwl_eco,bench_search_start_ns,25469
-nwl_eco,cell_area_um2,16136.6
+nwl_eco,cell_area_um2,16272.6
 nwl_eco,core_area_um2,95091.5
 nwl_eco,die_area_um2,97827.4
-nwl_eco,eco_cells,74
-nwl_eco,excepted_endpoints,2244
+nwl_eco,eco_cells,65
+nwl_eco,excepted_endpoints,2248
 nwl_eco,exceptions,16
-nwl_eco,hold_slack_ns,0.010256
+nwl_eco,hold_slack_ns,0.011383
 nwl_eco,max_delays_ns,11
 nwl_eco,period_ns,1
-nwl_eco,power_mw,84.7831
-nwl_eco,setup_slack_ns,0.035089
-nwl_eco,synth_cells,91231
-nwl_eco,timed_endpoints,85432
-nwl_eco,wire_length_um,625977
+nwl_eco,power_mw,85.0998
+nwl_eco,setup_slack_ns,0.03882
+nwl_eco,synth_cells,92812
+nwl_eco,timed_endpoints,86172
+nwl_eco,wire_length_um,639058
