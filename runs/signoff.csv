@@ -2,19 +2,19 @@ name,figure,value
 nwl,bench_search_cycles,29199
 nwl,bench_search_end_ns,79832
 nwl,bench_search_start_ns,25469
-nwl,cell_area_um2,16133.3
+nwl,cell_area_um2,16271.3
 nwl,core_area_um2,95091.5
 nwl,die_area_um2,97827.4
-nwl,excepted_endpoints,2244
+nwl,excepted_endpoints,2248
 nwl,exceptions,16
-nwl,hold_slack_ns,0.010205
+nwl,hold_slack_ns,0.01138
 nwl,max_delays_ns,11
 nwl,period_ns,1
-nwl,power_mw,84.8854
-nwl,setup_slack_ns,0.03533
-nwl,synth_cells,93017
-nwl,timed_endpoints,85432
-nwl,wire_length_um,623953
+nwl,power_mw,85.205
+nwl,setup_slack_ns,0.03882
+nwl,synth_cells,92622
+nwl,timed_endpoints,86172
+nwl,wire_length_um,637522
 nwl_1100,bench_search_cycles,29199
 nwl_1100,bench_search_end_ns,72809
 nwl_1100,bench_search_start_ns,23392
