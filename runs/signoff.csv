@@ -18,19 +18,19 @@ nwl,wire_length_um,637522
 nwl_1100,bench_search_cycles,29199
 nwl_1100,bench_search_end_ns,72809
 nwl_1100,bench_search_start_ns,23392
-nwl_1100,cell_area_um2,16330.7
+nwl_1100,cell_area_um2,16396.4
 nwl_1100,core_area_um2,95091.5
 nwl_1100,die_area_um2,97827.4
-nwl_1100,excepted_endpoints,2244
+nwl_1100,excepted_endpoints,2248
 nwl_1100,exceptions,16
-nwl_1100,hold_slack_ns,0.011006
+nwl_1100,hold_slack_ns,0.011859
 nwl_1100,max_delays_ns,10.909
 nwl_1100,period_ns,0.909
-nwl_1100,power_mw,91.4132
-nwl_1100,setup_slack_ns,0.034634
-nwl_1100,synth_cells,94513
-nwl_1100,timed_endpoints,85432
-nwl_1100,wire_length_um,627788
+nwl_1100,power_mw,91.6112
+nwl_1100,setup_slack_ns,0.033239
+nwl_1100,synth_cells,94294
+nwl_1100,timed_endpoints,86172
+nwl_1100,wire_length_um,645817
 nwl_eco,bench_search_cycles,29199
 nwl_eco,bench_search_end_ns,78047
 nwl_eco,bench_search_start_ns,25469
