@@ -973,9 +973,9 @@ so that both ends lie near the west pins. No chain ends on a synchronizer's firs
 =============
 
 The RTL is frozen at commit ``e085f01``. Later RTL changes need a reason from a report, a
-review or a failing test. Release 1.3 changes it for two failing tests (run 016): the SSS
-detector's decision lanes and ``phi_crs`` (sections 13 and 14.2), and the ring's take gate
-(section 17). The outline is frozen with it, from that netlist: 14,846.6 um2 of
+review or a failing test. Release 1.3 changes it for four failing tests (runs 016 and
+017): the SSS detector's decision lanes, its lane sums and ``phi_crs`` (sections 13 and
+14.2), and the ring's take gate (section 17). The outline is frozen with it, from that netlist: 14,846.6 um2 of
 cells with their scan flops and 36,070.1 um2 of macros at 54% give a core of 376.272 x
 252.720 um (aspect 1.489, 53.5% after rounding up to the grid), and the die is 380.592 x
 257.040 um, 97,827 um2. The chip's bump grid then gives 40 bumps (120 feed points) on VDD
@@ -1011,28 +1011,29 @@ the RTL and script of their commits.
 
 The next table gives the synthesized cells of each unit at the first synthesis, at RTL
 freeze and in release 1.3, with the registers of each unit in release 1.3. The SSS
-detector's lanes, lane sums and CORDIC (section 13) add 2,502 cells and 297 registers to it.
+detector's four lanes, exact lane sums, turn shift and CORDIC (section 13) add 3,676 cells
+and 482 registers to it.
 
 =======================  ===============  ===========  ===========  ===========  ===========
 Unit                     Instance         First        Freeze       Release 1.3  Registers
 =======================  ===============  ===========  ===========  ===========  ===========
-FFT                      u_fft                 24,018       28,633     28,585        5,848
-PSS correlator           u_correlator          27,205       28,483     28,458        5,757
-SSS detector             u_sss                  8,301        9,556     12,058        3,129
-CRS delay profile        u_crs                  4,525        5,025      5,028        1,093
+FFT                      u_fft                 24,018       28,633     28,670        5,848
+PSS correlator           u_correlator          27,205       28,483     28,408        5,757
+SSS detector             u_sss                  8,301        9,556     13,232        3,314
+CRS delay profile        u_crs                  4,525        5,025      5,064        1,093
 peak list                u_peak_list            3,751        3,766      3,814          671
-derotator                u_derotator            3,460        3,716      3,756          512
-CFO estimator            u_cfo                  2,885        2,714      2,715          462
-host out                 u_host                 2,219        2,155      2,146        1,145
-sequencer                u_sequencer            2,063        2,001      2,014          388
-capture                  u_capture              1,590        1,851      1,843          762
+derotator                u_derotator            3,460        3,716      3,797          512
+CFO estimator            u_cfo                  2,885        2,714      2,702          462
+host out                 u_host                 2,219        2,155      2,156        1,145
+sequencer                u_sequencer            2,063        2,001      1,995          388
+capture                  u_capture              1,590        1,851      1,847          762
 replay mux               u_replay               1,287        1,286      1,286          655
-halfband decimator       u_halfband               851        1,073      1,033          154
-configuration ring       u_ring                   715          716        711          280
+halfband decimator       u_halfband               851        1,073      1,015          154
+configuration ring       u_ring                   715          716        714          280
 clocks and resets        u_clock_reset             19           27         27            8
-top level                                          34           34         52            0
-grouped total                                  82,923       91,036     93,526       20,864
-flat netlist                                   80,489       89,194       93,017       20,845
+top level                                          34           34         50            0
+grouped total                                  82,923       91,036     94,777       21,049
+flat netlist                                   80,489       89,194       92,622       21,030
 =======================  ===============  ===========  ===========  ===========  ===========
 
 24.2 What drives the size
@@ -1073,9 +1074,8 @@ correlator's registered reference bits and the CRS unit's registered profile rea
 ====================
 
 Sign-off reads ``constraints/nwl_func.sdc`` and ``constraints/nwl_shift.sdc`` and counts 16
-exceptions, which cover 2,244 endpoints (346 in ``func`` and 1,898 in ``shift``). Each has a
-written reason and matches paths (run 016, sign-off's timing check of the record of
-``nwl``). A case analysis sets a constant and covers no endpoint of its own, and every
+exceptions, which cover 2,248 endpoints. Each has a written reason and matches paths
+(run 017, sign-off's timing check of the release run of ``nwl``). A case analysis sets a constant and covers no endpoint of its own, and every
 maximum delay is set with
 ``-ignore_clock_latency``.
 
@@ -1277,14 +1277,15 @@ The power at 1.1 GHz is that of the sustained workload run at 909 ps, 91.53 mW, 
 follows at 1.93% on ``VDD`` (1.78% in ``nwl``), so the grid of ``nwl`` serves the grade
 with no change.
 
-The clock tree is built as in ``nwl``. At SS the registers of ``clk`` see 250.7 to
-333.4 ps (``make check-targets``) and sign-off reads a spread of 41.5 ps at the registers
-and 24.5 ps at the port registers, against 37.2 and 22.2 ps in ``nwl``. No useful skew is
+The clock tree is built as in ``nwl``. At SS the registers of ``clk`` see 251.5 to
+334.2 ps (``make check-targets``, run 017), and in release 1.2 sign-off read a spread of
+41.5 ps at the registers and 24.5 ps at the port registers, against 37.2 and 22.2 ps in
+``nwl``. No useful skew is
 used. The port budgets are absolute, so an input with 450 ps of budget leaves the block
 459 ps of the 909 ps period, less 30 ps of uncertainty, and the worst port path keeps
-+57.4 ps at SS.
++52.4 ps at SS (run 017).
 
 Release 1.3 lays the grade out again from the mended RTL by the same flow and settings
-(run 016). Synthesis gives 94,513 cells, the layout tool reads +25.3 ps of setup after
-routing, and sign-off's record reads +34.6 ps of setup, +11.0 ps of hold at FF in both
-modes, +106.0 ps on the peak list loop and 91.41 mW. SLVT stands in 3.9% of the cells.
+(run 017). Synthesis gives 94,294 cells, the layout tool reads +25.0 ps of setup after
+routing, and sign-off's record reads +33.2 ps of setup, +11.9 ps of hold at FF in both
+modes, +106.2 ps on the peak list loop and 91.61 mW. SLVT stands in 4.9% of the cells.
