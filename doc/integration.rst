@@ -33,19 +33,20 @@ match rule                        any root, within 2 lags         same root, wit
 routed database                   ``build/route/14_hold.odb``     ``build/eco/14_eco.odb``
 layout                            ``build/route/nwl.gds``         ``build/eco/nwl_eco.gds``
 sign-off configuration            ``signoff/nwl.toml``            ``signoff/nwl_eco.toml``
-placed cells                      102,624                         102,630
-cells added, moved, removed                                       67, 7, 61
-setup WNS at SS, layout tool      +30.7 ps                        +30.7 ps
+placed cells                      102,176                         102,172
+cells added, moved, removed                                       59, 6, 63
+setup WNS at SS, layout tool      +32.0 ps                        +32.0 ps
 hold WNS at FF, layout tool       +13.1 ps                        +13.1 ps
-setup WNS at SS, sign-off         +35.3 ps                        +35.1 ps
-hold WNS at FF, sign-off          +10.3 ps                        +10.3 ps
-peak list loop at SS, sign-off    +95.7 ps                        +108.5 ps
-power, sign-off workload          84.89 mW                        84.78 mW
-sign-off, release 1.3             ``SIGNOFF PASS`` (``9cc12fa``)    ``SIGNOFF PASS`` (``9cc12fa``)
+setup WNS at SS, sign-off         +38.8 ps                        +38.8 ps
+hold WNS at FF, sign-off          +11.4 ps                        +11.4 ps
+peak list loop at SS, sign-off    +89.5 ps                        +95.6 ps
+power, sign-off workload          85.21 mW                        85.10 mW
+sign-off, release 1.3             ``SIGNOFF PASS`` (``3d18ec1``)    ``SIGNOFF PASS`` (``d9049b1``)
 ================================  ==============================  ==============================
 
-The sign-off figures come from the release runs of release 1.3 (run 016, section 6). The ECO's routed netlist is
-proved equivalent to the patched RTL (``make eco-equiv``, run 016).
+The sign-off figures come from the release runs of release 1.3 on the layouts of commit
+``23b436e`` (run 017, section 4). The ECO's routed netlist is proved equivalent to the
+patched RTL (``make eco-equiv``, run 017).
 
 Ports, pins and their order, the outline, the clock tree, the macros and the supply grid
 are frozen, and ``nwl_eco`` holds them exactly as ``nwl`` does. Sign-off's ``frozen`` check
@@ -200,13 +201,13 @@ timed to ``ring_clk``. ``rst_n`` is asynchronous and has no input delay. Inside 
 its paths to the reset synchronizer and the reset bypass are bounded to one core period.
 Inputs are driven by a BUFx4 and outputs load 10 fF.
 
-At sign-off of release 1.1 (run 014) the worst port path at SS has +64.7 ps of setup slack
-(``m_axis_host_tready`` to ``u_host.space_q[4]``) and the worst at FF +15.2 ps of hold
-(``s_axis_host_tdata[13]`` to ``u_host.load_data[13]``), from ``runs/worst_paths_nwl.txt``.
-Release 1.0 read +65.1 ps of setup on the same path and +9.7 ps of hold at
-``s_axis_fe_tdata[9]``, before the hold stage. ``nwl_eco``
-reads +15.4 ps of hold at the same input on the 1.1 base (run 013), and +65.6 ps of setup
-in release 1.0 (run 012, ``runs/worst_paths_nwl_eco.txt``).
+At sign-off of release 1.3 (run 017) the worst port path at SS of ``nwl`` has +110.0 ps
+of setup slack (``m_axis_host_tready`` to the enable of ``u_host.u_gate_head``) and the
+worst at FF +12.0 ps of hold (``s_axis_host_tdata[36]`` to ``u_host.load_data[36]``), from
+``runs/worst_paths_nwl.txt``. ``nwl_eco`` reads +110.2 ps of setup on the same path
+(``runs/worst_paths_nwl_eco.txt``), and ``nwl_1100`` +52.4 ps at 909 ps
+(``m_axis_host_tready`` to ``u_host.space_q[4]``) and +14.2 ps of hold
+(``runs/worst_paths_nwl_1100.txt``).
 The SDC of the views resolves every port delay to a reference pin at the register nearest
 the mean clock arrival (section 11.4), and the Liberty models are checked against
 sign-off's port slacks (section 12).
@@ -224,10 +225,10 @@ table (ps, FF, release 1.3).
 ============  =========  ===============================================  ==========
 Revision      Worst      Endpoint                                         Run
 ============  =========  ===============================================  ==========
-``nwl``       +10.3      ``u_bank_2.u_macro/wd_in[20]``, a memory data    016
+``nwl``       +11.4      ``u_bank_2.u_macro/wd_in[23]``, a memory data    017
                          pin
-``nwl_eco``   +10.3      the same endpoint                                016
-``nwl_1100``  +11.0      ``u_derotator.sum_im_q[14]``, a scan link        016
+``nwl_eco``   +11.4      the same endpoint                                017
+``nwl_1100``  +11.9      ``u_capture.g_bank[6].data_q[3]``, a scan link   017
 ============  =========  ===============================================  ==========
 
 The chip's own hold uncertainty replaces the block's 8 ps. Any part of it over 8 ps comes
@@ -290,13 +291,12 @@ two points. ``scripts/feed_points.py`` derives the points from the routed DEF, a
 (``[power]``) for both revisions. ``make feed-points-check`` holds them to the straps of
 each routed revision.
 
-Sign-off's static analysis of ``nwl`` read 1.78% on ``VDD`` (12.5 mV, at the CRS profile
-register file) and 1.47% on ``VSS`` (10.3 mV, at the FFT's 64 x 64 register file) at
-85.1 mW, against the limit of 3% per rail (runs 008 and 012), and the same at 85.15 mW
-after the hold stage (run 014). On ``nwl_eco`` it read 1.78%
-and 1.47% at the same two macros, at 85.0 mW (run 012). It takes the bumps as ideal sources.
+Sign-off's static analysis of ``nwl`` read 1.78% on ``VDD`` (12.4 mV, at the CRS profile
+register file) and 1.48% on ``VSS`` (10.3 mV, at the FFT's 64 x 64 register file) at
+85.2 mW, against the limit of 3% per rail (run 017). On ``nwl_eco`` it read 1.77% and 1.47%
+at the same two macros, at 85.1 mW (run 017). It takes the bumps as ideal sources.
 The drop from the chip's supply to the bumps adds to the block's, so if the 3% holds from
-the chip's supply to the cells, the chip's part of it is at most 1.22% on ``VDD`` and 1.53%
+the chip's supply to the cells, the chip's part of it is at most 1.22% on ``VDD`` and 1.52%
 on ``VSS``. The memories' power figures are those
 of the specification (1.5 mW per capture bank, 0.6 mW per other macro), because their views
 have no power model.
@@ -470,21 +470,21 @@ Its views are made and checked as those of the other revisions (sections 11 and 
 stand in ``build/views/nwl_1100/`` under the names ``nwl_1100.gds``, ``.lef``, ``.v``,
 ``.pg.v``, ``_ss.spef``, ``_ff.spef``, ``_ss.lib``, ``_ff.lib``, ``_func.sdc`` and
 ``_shift.sdc``. The hand-off SDC creates ``clk`` at 909 ps and bounds the crossings and
-``rst_n`` to that period. The figures of the grade are given in the next table (run 016:
+``rst_n`` to that period. The figures of the grade are given in the next table (run 017:
 the release run of ``nwl`` and the record of ``nwl_1100``, times in ps).
 
 =========================================  ==============  ==============
 Figure                                     ``nwl``         ``nwl_1100``
 =========================================  ==============  ==============
 ``clk`` period in ``func``                 1,000           909
-setup at SS, worst                         +35.3           +34.6
-hold at FF, worst (both modes)             +10.3           +11.0
-peak list loop at SS                       +95.7           +106.0
-worst path into the list at SS             +73.0           +66.9
-``clk`` insertion at SS, check-targets     283.7 to 372.7  264.1 to 339.8
-power, sustained workload                  84.89 mW        91.41 mW
+setup at SS, worst                         +38.8           +33.2
+hold at FF, worst (both modes)             +11.4           +11.9
+peak list loop at SS                       +89.5           +106.2
+worst path into the list at SS             +62.7           +47.3
+``clk`` insertion at SS, check-targets     280.0 to 357.4  251.5 to 334.2
+power, sustained workload                  85.21 mW        91.61 mW
 =========================================  ==============  ==============
 
 The hold margin for flat chip timing (section 7) holds in both, with every endpoint at FF
-at +10.3 ps or more in ``nwl`` and +11.0 ps in ``nwl_1100`` (``make hold-margin``;
-``nwl_1100`` from its record, before the slew repair).
+at +11.4 ps or more in ``nwl`` and +11.9 ps in ``nwl_1100`` (``make hold-margin``;
+``nwl_1100`` from its record).

@@ -5,8 +5,8 @@ Caura-NWL network-listen engine: release notes
 1 Release 1.3
 =============
 
-Release 1.3 mends two faults of the RTL in every revision and lays out ``nwl``,
-``nwl_eco`` and ``nwl_1100`` again from the mended RTL (run 016). Ports, outline, macros,
+Release 1.3 mends four faults of the RTL in every revision and lays out ``nwl``,
+``nwl_eco`` and ``nwl_1100`` again from the mended RTL (runs 016 and 017). Ports, outline, macros,
 supply grid, feed points, cycle counts and the replay cycles of interface 5.3 are those
 of release 1.2. The changes from release 1.2 (commit ``0a7b5ec``) are listed in the next
 table.
@@ -14,20 +14,24 @@ table.
 ==========================  ===============================================================
 Change                      Effect
 ==========================  ===============================================================
-SSS detector                three decision lanes (0, +90, -90 degrees) and the measured
-                            turn of the SSS symbol, so the CRS windows are derotated with
-                            ``phi_crs``; a clean cell with an echo near 20 samples keeps
-                            its peak and first path (specification 13 and 14.2)
+SSS detector                four decision lanes (0, +90, -90 and 180 degrees) and the
+                            turn of the SSS symbol measured from exact lane sums, so the
+                            CRS windows are derotated with ``phi_crs`` at every signal
+                            level; a clean cell with an echo near 20 samples keeps its
+                            peak and first path, and a strong cell at gain index 7 its
+                            peak (specification 13 and 14.2)
 configuration ring          the core's take gate loads the command word and status
                             snapshot only on a take outside core reset, so a status read
                             raced by a core reset returns the snapshot of its take
                             (specification 17)
 bench runs                  ``echo_path`` and ``snapshot_race``, each failing on release
-                            1.2's RTL
+                            1.2's RTL, and ``dump_backpressure`` on the new capture
+                            ``strong_echo``, failing on the RTL of commit ``2797eea``
 layouts                     all three revisions laid out again by the same flow; the ECO
                             re-applied by its script on the new base
-ECO cut                     non-inverting buffers on a window bit are traced back, which
-                            the new base's synthesis needed
+ECO cut                     non-inverting buffers on a window bit are traced back, and a
+                            match pin that reads a window bit inverted moves to an
+                            inverter of the new bit, which the new bases needed
 hold stage                  slew, load and fanout repaired on the extracted wires before
                             and after the hold repair, each driver's slew 10% under the
                             library's 0.32 ns; the hold and ECO stages fail on any limit
@@ -38,33 +42,33 @@ flow settings               ``pin_pitch_north`` and ``pin_pitch_west``, which no
 documents                   corrections of the reset edges, the delay profile's range,
                             the search record's timing, the north pin pitch, the dump
                             rate, ``core_in_reset``, rounding, the power-up order of the
-                            resets and the search's CFO range
+                            resets, and the search's CFO range (13 kHz) and the delay
+                            profile's range, measured over several cells and both sample
+                            timings
 ==========================  ===============================================================
 
-The state of the release is given in the next table.
+The state of the release is given in the next table (run 017, on the layouts of commit
+``23b436e``).
 
 ==========================  ===============================================================
 Step                        State
 ==========================  ===============================================================
-records                     renewed for all three revisions on the working build
-                            (commits ``ef3d0eb``, ``3c0aa49``, ``265332e``), before the
-                            slew repair; the release runs compare with them
-first release of ``nwl``    ``SIGNOFF FAIL nwl: 28 passed; failed: electrical`` on a
-                            clean checkout of ``7d042e9``: two delay buffers at 0.421 ns
-                            of slew at SS (limit 0.32 ns)
-release of ``nwl``          ``SIGNOFF PASS nwl: 29 passed`` on a clean checkout of
-                            ``9cc12fa``, record 18 of 18, worst slew 0.270 ns, setup
-                            +35.3 ps, hold +10.3 ps with the hold margin met, loop
-                            +95.7 ps; its views passed their checks
-release of ``nwl_eco``      ``SIGNOFF PASS nwl_eco: 30 passed`` on the same checkout,
-                            record 19 of 19, frozen passed, ``eco_cells`` 75, setup
-                            +35.3 ps, hold +10.3 ps with the hold margin met, loop
-                            +110.4 ps; its views passed their checks
-release of ``nwl_1100``     ``SIGNOFF PASS nwl_1100: 30 passed`` on the same checkout,
-                            record 18 of 18; loop, hold margin and views not yet checked
-own checks                  passed on all three layouts of ``9cc12fa``; every bad case
-                            failed as it must (the port buffer and window cases after
-                            their edits were renewed)
+records                     renewed for all three revisions (commits ``b2c2541``,
+                            ``d9049b1``, ``3af1edb``), since the wire length grew by 2.1
+                            to 2.9%; the first release run of ``nwl`` had failed
+                            ``record`` alone
+release of ``nwl``          ``SIGNOFF PASS nwl: 29 passed`` on the clean clone at
+                            ``3d18ec1``, record 18 of 18, worst slew 0.240 ns, setup
+                            +38.8 ps, hold +11.4 ps with the hold margin met, loop
+                            +89.5 ps; its views passed their checks
+release of ``nwl_eco``      ``SIGNOFF PASS nwl_eco: 30 passed`` on a clean clone at
+                            ``d9049b1``, record 19 of 19, frozen passed, ``eco_cells`` 65,
+                            setup +38.8 ps, hold +11.4 ps with the hold margin met, loop
+                            +95.6 ps; its views passed their checks
+release of ``nwl_1100``     not made on this layout; its record run passed 11 of 11,
+                            loop +106.2 ps, hold +11.9 ps with the hold margin met
+own checks                  passed on all three layouts; every bad case failed as it must
+                            (the window case after its edit was renewed)
 state                       open for ``nwl_1100``; release 1.2 stays its signed-off
                             release
 ==========================  ===============================================================

@@ -34,3 +34,10 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 016_echo_and_snapshot (nwl_1100),557658c,hold stage with the slew repair at 909 ps (layout tool),25.3,0,13.1,0,0,16330.7,103376,92.0,016_echo_and_snapshot.rst
 016_echo_and_snapshot (nwl),9cc12fa,sign-off release on a clean checkout (SIGNOFF PASS),35.3,0,10.3,0,0,16133,102624,95.7,016_echo_and_snapshot.rst
 016_echo_and_snapshot (nwl_eco),9cc12fa,sign-off release on a clean checkout (SIGNOFF PASS),35.3,0,10.3,0,0,16137,102631,110.4,016_echo_and_snapshot.rst
+017_sss_turn_and_lanes (nwl),23b436e,hold stage (layout tool),32.0,0,13.1,0,0,16271.3,102176,68.9,017_sss_turn_and_lanes.rst
+017_sss_turn_and_lanes (nwl_1100),23b436e,hold stage at 909 ps (layout tool),25.0,0,13.1,0,0,16396.4,103563,86.8,017_sss_turn_and_lanes.rst
+017_sss_turn_and_lanes (nwl_eco),23b436e,ECO stage (layout tool),32.0,0,13.1,0,0,16272.6,102172,75.7,017_sss_turn_and_lanes.rst
+017_sss_turn_and_lanes (nwl),23b436e,first sign-off release on a clean checkout (SIGNOFF FAIL: record only),38.8,0,11.4,0,0,16271.3,102176,89.5,017_sss_turn_and_lanes.rst
+017_sss_turn_and_lanes (nwl_1100),3af1edb,sign-off record of the moved figures (11 checks; sign-off's figures),33.2,0,11.9,0,0,16396.4,103563,106.2,017_sss_turn_and_lanes.rst
+017_sss_turn_and_lanes (nwl_eco),d9049b1,sign-off release on a clean checkout (SIGNOFF PASS),38.8,0,11.4,0,0,16272.6,102172,95.6,017_sss_turn_and_lanes.rst
+017_sss_turn_and_lanes (nwl),3d18ec1,sign-off release on a clean checkout (SIGNOFF PASS),38.8,0,11.4,0,0,16271.3,102176,89.5,017_sss_turn_and_lanes.rst

@@ -13,67 +13,61 @@ patch (`eco/nwl_eco.patch`).
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed layout of the base `nwl` in release 1.3, drawn by `flow/routed_picture.tcl` in `make gds`; the grade's is in [runs/016](runs/016_echo_and_snapshot.rst).*
+*Routed layout of the base `nwl` in release 1.3 (commit `23b436e`), drawn by `flow/routed_picture.tcl` in `make gds`; the grade's is `doc/images/routed_1100.png`.*
 
-**Status: release 1.3 mends two faults of the RTL in every revision
-([doc/release_notes.rst](doc/release_notes.rst)).** The SSS detector now decides in three
-lanes and measures the turn of the SSS symbol, so the CRS windows are derotated with the
-corrected `phi_crs` and an echo that biases the CFO estimate no longer puts a false path
-into the delay profile (specification 13 and 14.2). The ring's take gate no longer reloads
-the status snapshot during a core reset (specification 17). All three revisions, `nwl`,
-`nwl_eco` and the 1.1 GHz grade `nwl_1100`, were laid out again from the mended RTL by the
-same flow (run 016).
+**Status: release 1.3 mends four faults of the RTL in every revision
+([doc/release_notes.rst](doc/release_notes.rst)).** The SSS detector cuts the SSS bits in
+four lanes (0, +90, -90 and 180 degrees) and measures the turn of the SSS symbol from
+exact lane sums, so the CRS windows are derotated with the corrected `phi_crs` at every
+signal level and an echo that biases the CFO estimate no longer puts a false path into the
+delay profile (specification 13 and 14.2). The ring's take gate no longer reloads the
+status snapshot during a core reset (specification 17). All three revisions, `nwl`,
+`nwl_eco` and the 1.1 GHz grade `nwl_1100`, were laid out once from the RTL that mends all
+four, by the same flow (run 017).
 
-Release runs of release 1.3 on a clean checkout of commit `9cc12fa` (run 016, section 6):
+Sign-off verdicts of the layouts of commit `23b436e`, on a clean clone (run 017, section 4):
 
 ```
-SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults (17:21 to 19:52, record 18 of 18)
+SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (02:32 to 03:53, record 18 of 18)
+SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults (01:04 to 02:28, record 19 of 19)
 ```
 
-`nwl_1100` passed its release run last, after the text below was written; its loop, hold
-margin and views were not yet checked against that run. Before it: its
-layout passed every own check and the hold stage's limits check, and the SS timing reports
-of a partial sign-off run, stopped before its verdict, show a worst slew of 0.267 ns, but
-the release bars were not run on it. The first release
-run of `nwl` (commit `7d042e9`) had failed `electrical` on two delay buffers of the global
-route stage, each driving eleven memory mask pins at 0.421 ns of slew at SS (limit 0.32
-ns). The hold stage now repairs slew, load and fanout on the routed wires (commit
-`557658c`), and the worst slew at SS is 0.270 ns. Release 1.2 (commit `0a7b5ec`) stays the
-signed-off release of `nwl_1100`. No ECO or metal-change script was retired by the new
-layouts: the mends came in by a new layout of each revision, and the ECO script of
-`nwl_eco` runs as before.
+`nwl_1100` has no release run on this layout yet: its record (`3af1edb`) was renewed by a
+run of the checks that give its figures, which passed 11 of 11, and its own checks passed.
+Release 1.2 (commit `0a7b5ec`) stays the signed-off release of `nwl_1100` until then. The
+records of all three revisions were renewed on the new layouts, since the wire length
+grew by 2.1 to 2.9%. No ECO or metal-change script was retired by the new layouts: the
+mends came in by a new layout of each revision, and the ECO script of `nwl_eco` runs as
+before.
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured for each
-revision of release 1.3. Every figure comes from run 016
-([runs/016](runs/016_echo_and_snapshot.rst)): the release runs of `nwl` and `nwl_eco` on a
-clean checkout of commit `9cc12fa` and, for `nwl_1100`, the record of commit `265332e` on
-the layout before the slew repair, `make own-checks` and `make loop-slack`/`make hold-margin` on
-sign-off's reports. Figures that involve the memories rest on their typical-only views with
-a 10% derate and are estimates.
+revision of release 1.3. Every figure comes from run 017
+([runs/017](runs/017_sss_turn_and_lanes.rst)) on the layouts of commit `23b436e`: the
+release runs of `nwl` and `nwl_eco` and, for `nwl_1100`, its record, with `make own-checks`
+and `make loop-slack`/`make hold-margin` on sign-off's reports. Figures that involve the
+memories rest on their typical-only views with a 10% derate and are estimates.
 
 | Target | Specification | `nwl` | `nwl_eco` | `nwl_1100` (1.1 GHz grade) |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +35.3 ps, both modes, every corner (layout tool +30.7 ps) | +35.3 ps (layout tool +30.7 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +34.6 ps, both modes (layout tool +25.3 ps) |
-| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +10.3 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`) | +10.3 ps in both modes, 0 under 10 ps | +11.0 ps in both modes, 0 under 10 ps |
-| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +95.7 ps from sign-off's parasitics (`make loop-slack`), layout tool +74.2 ps; worst path into the list +73.0 ps (needs only positive slack) | +110.4 ps, layout tool +89.4 ps; worst path into the list +48.2 ps | +106.0 ps at 909 ps (layout tool +92.0 ps); worst path into the list +66.9 ps |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +38.8 ps, both modes, every corner (layout tool +32.0 ps) | +38.8 ps (layout tool +32.0 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +33.2 ps, both modes (layout tool +25.0 ps) |
+| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +11.4 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`) | +11.4 ps in both modes, 0 under 10 ps | +11.9 ps in both modes, 0 under 10 ps |
+| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +89.5 ps from sign-off's parasitics (`make loop-slack`), layout tool +68.9 ps; worst path into the list +62.7 ps (needs only positive slack) | +95.6 ps, layout tool +75.7 ps; worst path into the list +64.6 ps | +106.2 ps at 909 ps (layout tool +86.8 ps); worst path into the list +47.3 ps |
 | Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles | 29,199 cycles |
-| Synthesized cells | planned at about 50,000, corrected with one root lane, by unit in specification section 24 (ceiling 100,000) | 93,017 (sign-off's count); 89,194 at RTL freeze, 80,489 at the first synthesis (run 001); nothing padded or cut | 91,231 (sign-off's count of the patched RTL's synthesis) | 94,513 (sign-off's count, ceiling 190,000) |
-| ECO size | <= 400 cells added plus moved | | 68 added (54 on spares) and 7 moved: 75; 61 removed (sign-off goal `eco_cells`, release run) | |
-| Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 61 removed and 7 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) | ports, pins, pin order and outline of `nwl`: sign-off's `frozen` check passed; macros and supply grid built by the same scripts |
-| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL | sign-off `equiv` and `rtl` passed |
-| Starting utilization | 54% | 54.0% (frozen outline, scan flops counted; `make check-targets`) | same floorplan | 54.2% |
+| Synthesized cells | planned at about 50,000, corrected with one root lane, by unit in specification section 24 (ceiling 100,000) | 92,622 (sign-off's count); 89,194 at RTL freeze, 80,489 at the first synthesis (run 001); nothing padded or cut | 92,812 (sign-off's count of the patched RTL's synthesis) | 94,294 (sign-off's count, ceiling 190,000) |
+| ECO size | <= 400 cells added plus moved | | 59 added (63 spares used) and 6 moved: 65; 63 removed (sign-off goal `eco_cells`, release run) | |
+| Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 63 removed and 6 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) | ports, pins, pin order and outline of `nwl`: sign-off's `frozen` check passed in the record run; macros and supply grid built by the same scripts |
+| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL | not run on this layout (release run not made) |
+| Starting utilization | 54% | 54.1% (frozen outline, scan flops counted; `make check-targets`) | same floorplan | 54.2% |
 | Outline | near 3:2, long edge north; die at most 97,828 um2 | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | the same (frozen) | the same as `nwl`, 97,827 um2 |
-| SLVT share | <= 28% of cells | 2.5% routed (`make check-targets`) | 2.5% routed | 3.9% routed |
-| Signal layers | M1 to M7 | M2 to M7 used, 623,953 um, sign-off routing check passed | M2 to M7, 625,977 um, passed | M2 to M7, 627,788 um, passed |
+| SLVT share | <= 28% of cells | 2.9% routed (`make check-targets`) | 2.9% routed | 4.9% routed |
+| Signal layers | M1 to M7 | M2 to M7 used, 637,522 um, sign-off routing check passed | M2 to M7, 639,058 um, passed | M2 to M7, 645,817 um, passed (record) |
 | Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat | the same | the same |
-| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.47% at 84.89 mW (sign-off `ir`, release run) | VDD 1.77%, VSS 1.47% at 84.78 mW (release run) | not measured (release run not made) at 91.41 mW |
+| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.48% at 85.21 mW (sign-off `ir`, release run) | VDD 1.77%, VSS 1.47% at 85.10 mW (release run) | not measured (release run not made) at 91.61 mW |
 | DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed | not run (release run not made) |
-| Clock skew and insertion (clk) | reported | sign-off `clocks` passed (release run); `make check-targets` 283.7 to 372.7 ps at SS, 89.0 ps at the registers | sign-off `clocks` passed (release run); `make check-targets` 284.0 to 372.9 ps, 89.0 ps | not run; `make check-targets` 264.1 to 339.8 ps at SS, 75.8 ps |
-| Testbench | coverage and mutants at 90% | lines 98.9%, branches 97.5%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | on the patched RTL: lines 98.9%, branches 97.5%; mutants 28 of 30 and 19 of 20 (release run) | the RTL of `nwl`; mutants those of `nwl` |
+| Clock skew and insertion (clk) | reported | sign-off `clocks` passed (release run); `make check-targets` 280.0 to 357.4 ps at SS, 77.4 ps at the registers | sign-off `clocks` passed (release run); `make check-targets` 280.0 to 357.3 ps, 77.4 ps | not run; `make check-targets` 251.5 to 334.2 ps at SS, 82.7 ps |
+| Testbench | coverage and mutants at 90% | lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | on the patched RTL: lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (release run) | the RTL of `nwl`; mutants those of `nwl` |
 
 ## Open items and known weaknesses
 
@@ -86,17 +80,24 @@ a 10% derate and are estimates.
   ([doc/verification.rst](doc/verification.rst), section 3). Mutant 107 is caught since
   the interface states the record timing (section 5.3).
 - Release 1.3 is open for `nwl_1100`: its release run (`make signoff-release-nwl_1100`,
-  about 80 to 140 minutes) was not made after the slew repair, and its views were not
-  checked against a release run.
-- A sign-off run holds up to 23 GB and takes from about 75 minutes (runs 014 to 016) to
+  about 90 to 150 minutes) was not made on the layout of commit `23b436e`, so its static
+  drop, DRC, LVS, electrical and clock checks and its views are not checked there.
+- A sign-off run holds up to 23 GB and takes from about 85 minutes (runs 014 to 017) to
   about three hours (on an earlier machine), so the runs of a release go one after the
-  other. `make signoff` with its three release runs (about four hours here) was not run as
-  one command for release 1.3; its steps ran one at a time (run 016, section 6).
-- The SSS lanes reach a turn of about 135 degrees. A second path as strong as the first
-  at 20 samples moves `phi` by up to 5.5 kHz, past that reach, and a clean cell then loses
-  its identity in 4 of 12 echo phases (`scripts/echo_study.py`, run 016; 9 of 12 before
-  the mend). An equal second path at 64 samples left one of 12 phases without a valid
-  decision in `scripts/model_ranges.py`. Neither was studied further.
+  other. `make signoff` with its three release runs was not run as one command for release
+  1.3; its steps ran one at a time (run 017, section 4).
+- A second path as strong as the first at 18 to 21 samples moves `phi` by up to about
+  8.6 kHz, and past a residual of about 6 kHz the energy of each SSS bin spreads into its
+  neighbours, so the cell can still lose its identity. With the model, 8 cells with a
+  second path of 0 dB at 1 to 53 samples in 12 echo phases lose it in 45 of 5,088 cases,
+  41 of them at 18 to 21 samples (62 with three lanes; `scripts/echo_study.py`, run 017),
+  and `model/test_model.py` lists its equal echo check as a miss (93 of 108 cases kept).
+  Through the search, with the PSS on an odd capture sample, a second path of 0 dB at 4 to
+  6 or 18 to 22 samples loses up to 30 of 96 decisions at one delay
+  (`scripts/model_ranges.py`, run 017). The fourth lane also lifts the share of noise
+  candidates decided valid from 0.065% to 0.085% (`scripts/noise_study.py`, run 017). A
+  replay of the PSS and SSS windows with the measured turn was not tried, since it would
+  change the replay cycles of interface 5.3.
 - Paths through the memories rest on typical-only views with a 10% derate, so their slack
   is an estimate.
 - The hold stage aims at 13 ps, and 17 ps at the memories' pins, from differences between
