@@ -471,7 +471,7 @@ stand in ``build/views/nwl_1100/`` under the names ``nwl_1100.gds``, ``.lef``, `
 ``.pg.v``, ``_ss.spef``, ``_ff.spef``, ``_ss.lib``, ``_ff.lib``, ``_func.sdc`` and
 ``_shift.sdc``. The hand-off SDC creates ``clk`` at 909 ps and bounds the crossings and
 ``rst_n`` to that period. The figures of the grade are given in the next table (run 017:
-the release run of ``nwl`` and the record of ``nwl_1100``, times in ps).
+the release runs of ``nwl`` and ``nwl_1100``, times in ps).
 
 =========================================  ==============  ==============
 Figure                                     ``nwl``         ``nwl_1100``
@@ -483,8 +483,9 @@ peak list loop at SS                       +89.5           +106.2
 worst path into the list at SS             +62.7           +47.3
 ``clk`` insertion at SS, check-targets     280.0 to 357.4  251.5 to 334.2
 power, sustained workload                  85.21 mW        91.61 mW
+static drop, ``VDD`` and ``VSS``           1.78%, 1.48%    1.93%, 1.60%
 =========================================  ==============  ==============
 
 The hold margin for flat chip timing (section 7) holds in both, with every endpoint at FF
-at +11.4 ps or more in ``nwl`` and +11.9 ps in ``nwl_1100`` (``make hold-margin``;
-``nwl_1100`` from its record).
+at +11.4 ps or more in ``nwl`` and +11.9 ps in ``nwl_1100`` (``make hold-margin`` on
+each release run).

@@ -65,12 +65,14 @@ release of ``nwl_eco``      ``SIGNOFF PASS nwl_eco: 30 passed`` on a clean clone
                             ``d9049b1``, record 19 of 19, frozen passed, ``eco_cells`` 65,
                             setup +38.8 ps, hold +11.4 ps with the hold margin met, loop
                             +95.6 ps; its views passed their checks
-release of ``nwl_1100``     not made on this layout; its record run passed 11 of 11,
-                            loop +106.2 ps, hold +11.9 ps with the hold margin met
+release of ``nwl_1100``     ``SIGNOFF PASS nwl_1100: 30 passed`` on the clean clone at
+                            ``f31877e``, whose design files equal ``23b436e``'s, record
+                            18 of 18, frozen passed, setup +33.2 ps at 909 ps, hold
+                            +11.9 ps with the hold margin met, loop +106.2 ps; its views
+                            passed their checks
 own checks                  passed on all three layouts; every bad case failed as it must
                             (the window case after its edit was renewed)
-state                       open for ``nwl_1100``; release 1.2 stays its signed-off
-                            release
+state                       signed off for all three revisions
 ==========================  ===============================================================
 
 Release 1.2 stays buildable from its own commit ``0a7b5ec``, release 1.1 from

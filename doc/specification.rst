@@ -1287,5 +1287,6 @@ used. The port budgets are absolute, so an input with 450 ps of budget leaves th
 
 Release 1.3 lays the grade out again from the mended RTL by the same flow and settings
 (run 017). Synthesis gives 94,294 cells, the layout tool reads +25.0 ps of setup after
-routing, and sign-off's record reads +33.2 ps of setup, +11.9 ps of hold at FF in both
-modes, +106.2 ps on the peak list loop and 91.61 mW. SLVT stands in 4.9% of the cells.
+routing, and sign-off's release run reads +33.2 ps of setup, +11.9 ps of hold at FF in
+both modes, +106.2 ps on the peak list loop, 91.61 mW and a static drop of 1.93% on
+``VDD`` and 1.60% on ``VSS``. SLVT stands in 4.9% of the cells.

@@ -186,6 +186,31 @@ lines 99.1% and branches 97.7% covered, and mutants 28 of 30 and 19 of 20 (survi
 18 and 98). Its views passed their checks against this run, and ``make views-check-bad``
 failed as it must.
 
+The release run of ``nwl_1100`` (``make signoff-release-nwl_1100`` on the same clone at
+``f31877e``, whose design files equal ``23b436e``'s, 04:13 to 05:44, 10 cores) passed:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 474 s
+    PASS  ir           2 of 2 items passed, 4772 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    nwl_1100 hold margin: every endpoint at or above +10.0 ps
+    nwl_1100 pass  peak list loop: +106.2 ps at SS (limit +60.0)
+    nwl_1100 info  peak list, worst path into the list: +47.3 ps at SS
+
+Its figures equal those of its record: setup +33.2 ps at 909 ps
+(``u_correlator.reference_re_q[68]`` to ``group_re_q[2][0][11]``), hold +11.9 ps at FF in
+both modes at a scan link (``u_capture.g_bank[6].data_q[3]``), the loop +106.2 ps, a worst
+slew at SS of 0.226 ns (``_122979_/Y``), static drop 1.93% on ``VDD`` and 1.60% on
+``VSS`` at 91.61 mW, a clock slew of 27.6 ps at TT and a port skew of 13.9 ps at SS, lines
+99.1% and branches 97.7% covered, and mutants 28 of 30 and 19 of 20 (survivors 12, 18 and
+98). Its views passed ``make views-check-nwl_1100-lef``, ``-lib-ss`` (337 checks, 0
+misses), ``-lib-ff`` (337 checks, 0 misses), ``-sdc-func`` and ``-sdc-shift`` against this
+run, and ``make worst-paths REV=nwl_1100`` on this run gives the same tables as on the
+record (``runs/worst_paths_nwl_1100.txt``).
+
 5 Own checks and bad cases
 ==========================
 
@@ -205,10 +230,6 @@ edit (commit ``3d18ec1``); it fails at result word 61.
 6 Not checked
 =============
 
-- ``nwl_1100`` has no release run on the new layout, so its static drop, DRC, LVS,
-  electrical, clock and equivalence checks were not run there. Its record run passed the
-  11 checks it ran, and its views passed ``make views-check-nwl_1100-*`` against that
-  record run's reports, not against a release run.
 - The new cases ran in the project's simulator and, through sign-off's bench, in Verilator;
   the equal echo check of the model stays a listed miss (section 2).
 - A replay of the PSS and SSS windows with the measured turn, which could recover more of

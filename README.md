@@ -30,12 +30,10 @@ Sign-off verdicts of the layouts of commit `23b436e`, on a clean clone (run 017,
 ```
 SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (02:32 to 03:53, record 18 of 18)
 SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults (01:04 to 02:28, record 19 of 19)
+SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults (04:13 to 05:44, record 18 of 18)
 ```
 
-`nwl_1100` has no release run on this layout yet: its record (`3af1edb`) was renewed by a
-run of the checks that give its figures, which passed 11 of 11, and its own checks passed.
-Release 1.2 (commit `0a7b5ec`) stays the signed-off release of `nwl_1100` until then. The
-records of all three revisions were renewed on the new layouts, since the wire length
+The records of all three revisions were renewed on the new layouts, since the wire length
 grew by 2.1 to 2.9%. No ECO or metal-change script was retired by the new layouts: the
 mends came in by a new layout of each revision, and the ECO script of `nwl_eco` runs as
 before.
@@ -45,29 +43,29 @@ before.
 The table gives each target of the specification with the figure measured for each
 revision of release 1.3. Every figure comes from run 017
 ([runs/017](runs/017_sss_turn_and_lanes.rst)) on the layouts of commit `23b436e`: the
-release runs of `nwl` and `nwl_eco` and, for `nwl_1100`, its record, with `make own-checks`
+release runs of the three revisions, with `make own-checks`
 and `make loop-slack`/`make hold-margin` on sign-off's reports. Figures that involve the
 memories rest on their typical-only views with a 10% derate and are estimates.
 
 | Target | Specification | `nwl` | `nwl_eco` | `nwl_1100` (1.1 GHz grade) |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +38.8 ps, both modes, every corner (layout tool +32.0 ps) | +38.8 ps (layout tool +32.0 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +33.2 ps, both modes (layout tool +25.0 ps) |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +38.8 ps, both modes, every corner (layout tool +32.0 ps) | +38.8 ps (layout tool +32.0 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +33.2 ps, both modes, every corner (layout tool +25.0 ps) |
 | Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +11.4 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`) | +11.4 ps in both modes, 0 under 10 ps | +11.9 ps in both modes, 0 under 10 ps |
 | Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +89.5 ps from sign-off's parasitics (`make loop-slack`), layout tool +68.9 ps; worst path into the list +62.7 ps (needs only positive slack) | +95.6 ps, layout tool +75.7 ps; worst path into the list +64.6 ps | +106.2 ps at 909 ps (layout tool +86.8 ps); worst path into the list +47.3 ps |
 | Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles | 29,199 cycles |
 | Synthesized cells | planned at about 50,000, corrected with one root lane, by unit in specification section 24 (ceiling 100,000) | 92,622 (sign-off's count); 89,194 at RTL freeze, 80,489 at the first synthesis (run 001); nothing padded or cut | 92,812 (sign-off's count of the patched RTL's synthesis) | 94,294 (sign-off's count, ceiling 190,000) |
 | ECO size | <= 400 cells added plus moved | | 59 added (63 spares used) and 6 moved: 65; 63 removed (sign-off goal `eco_cells`, release run) | |
-| Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 63 removed and 6 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) | ports, pins, pin order and outline of `nwl`: sign-off's `frozen` check passed in the record run; macros and supply grid built by the same scripts |
-| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL | not run on this layout (release run not made) |
+| Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 63 removed and 6 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) | ports, pins, pin order and outline of `nwl`: sign-off's `frozen` check passed (release run); macros and supply grid built by the same scripts |
+| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL | sign-off `equiv` and `rtl` passed |
 | Starting utilization | 54% | 54.1% (frozen outline, scan flops counted; `make check-targets`) | same floorplan | 54.2% |
 | Outline | near 3:2, long edge north; die at most 97,828 um2 | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | the same (frozen) | the same as `nwl`, 97,827 um2 |
 | SLVT share | <= 28% of cells | 2.9% routed (`make check-targets`) | 2.9% routed | 4.9% routed |
-| Signal layers | M1 to M7 | M2 to M7 used, 637,522 um, sign-off routing check passed | M2 to M7, 639,058 um, passed | M2 to M7, 645,817 um, passed (record) |
+| Signal layers | M1 to M7 | M2 to M7 used, 637,522 um, sign-off routing check passed | M2 to M7, 639,058 um, passed | M2 to M7, 645,817 um, passed |
 | Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat | the same | the same |
-| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.48% at 85.21 mW (sign-off `ir`, release run) | VDD 1.77%, VSS 1.47% at 85.10 mW (release run) | not measured (release run not made) at 91.61 mW |
-| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed | not run (release run not made) |
-| Clock skew and insertion (clk) | reported | sign-off `clocks` passed (release run); `make check-targets` 280.0 to 357.4 ps at SS, 77.4 ps at the registers | sign-off `clocks` passed (release run); `make check-targets` 280.0 to 357.3 ps, 77.4 ps | not run; `make check-targets` 251.5 to 334.2 ps at SS, 82.7 ps |
-| Testbench | coverage and mutants at 90% | lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | on the patched RTL: lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (release run) | the RTL of `nwl`; mutants those of `nwl` |
+| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.48% at 85.21 mW (sign-off `ir`, release run) | VDD 1.77%, VSS 1.47% at 85.10 mW (release run) | VDD 1.93%, VSS 1.60% at 91.61 mW (release run) |
+| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed |
+| Clock skew and insertion (clk) | reported | sign-off `clocks` passed (release run); `make check-targets` 280.0 to 357.4 ps at SS, 77.4 ps at the registers | sign-off `clocks` passed (release run); `make check-targets` 280.0 to 357.3 ps, 77.4 ps | sign-off `clocks` passed (release run); `make check-targets` 251.5 to 334.2 ps at SS, 82.7 ps |
+| Testbench | coverage and mutants at 90% | lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | on the patched RTL: lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (release run) | the RTL of `nwl`: lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (release run) |
 
 ## Open items and known weaknesses
 
@@ -79,9 +77,6 @@ memories rest on their typical-only views with a 10% derate and are estimates.
   difference at any port on the 12 bench runs, which is evidence and not a proof
   ([doc/verification.rst](doc/verification.rst), section 3). Mutant 107 is caught since
   the interface states the record timing (section 5.3).
-- Release 1.3 is open for `nwl_1100`: its release run (`make signoff-release-nwl_1100`,
-  about 90 to 150 minutes) was not made on the layout of commit `23b436e`, so its static
-  drop, DRC, LVS, electrical and clock checks and its views are not checked there.
 - A sign-off run holds up to 23 GB and takes from about 85 minutes (runs 014 to 017) to
   about three hours (on an earlier machine), so the runs of a release go one after the
   other. `make signoff` with its three release runs was not run as one command for release
@@ -102,16 +97,17 @@ memories rest on their typical-only views with a 10% derate and are estimates.
   is an estimate.
 - The hold stage aims at 13 ps, and 17 ps at the memories' pins, from differences between
   its timing and sign-off's measured on one layout (run 013). On the layouts of release 1.3
-  the worst hold endpoint at sign-off is a memory data pin at +10.3 ps, so the margin over
-  the block's 10 ps is thin there.
+  the worst hold endpoint at sign-off of `nwl` and `nwl_eco` is a memory data pin at
+  +11.4 ps, and that of `nwl_1100` a scan link at +11.9 ps, so the margin over the block's
+  10 ps is thin there (run 017).
 - The ECO edit script's own check is a guard, not a proof: the proofs above decide. The
   top-level testbench passed gate simulation of run 008's wrong ECO netlist (runs/009).
   The directed window case (`make eco-window-gatesim`, run 011) fails on that netlist and
   passes on the shipped one, but reaches only part of the window tests: 5 of the 42 single
   ties at entry 9's test, and neither the high bound nor the new metric's same-root term,
-  which a search with one root lane almost never decides. On the re-applied ECO netlist of
-  release 1.3 it caught one of four ties tried on entry 9's two pins of one window bit
-  (run 016, section 5).
+  which a search with one root lane almost never decides. On the ECO netlist of release
+  1.3 it catches 10 of 80 single ties tried on entry 9's 40 window pins, each low and high
+  (run 017, section 5).
 - Sign-off's `rtl` check rests the CFO CORDIC's compare points on random cycles, as its
   note says.
 
