@@ -227,6 +227,9 @@ on the 40 window pins of ``u_match_9`` (each low and high), the case catches 10,
 one of them ties low. The first, ``_068_`` A1 on ``eco_window_32_Y`` tied low, is the new
 edit (commit ``3d18ec1``); it fails at result word 61.
 
+The test command, ``.ci/run`` (``make ci``), passed on a clean clone of commit
+``7863676`` with an empty ``HOME``: 11 passed, 0 failed, in 656 s.
+
 6 Not checked
 =============
 
