@@ -363,8 +363,12 @@ SIGNOFF_CORES ?= 14
 SIGNOFF_STEPS ?= $(addprefix release-,$(REVISIONS))
 SIGNOFF_ARGS  ?=
 
-signoff: layout eco-layout grade-layout views
-	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+# The views are made by a make of their own once the layouts exist: their
+# content sums are read when make starts, and as a prerequisite here their
+# copies of the GDS raced the layouts under make -j2 (run 018).
+signoff: layout eco-layout grade-layout
+	@status=0; $(MAKE) --no-print-directory views || { echo "FAIL  views"; status=1; }; \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory signoff-$$step || status=1; done; \
 	    $(MAKE) --no-print-directory views-check > $(BUILD)/views_check.log 2>&1 || { echo "FAIL  views-check"; status=1; }; \
 	    grep -E "^(MISS|FAIL|pass|views)" $(BUILD)/views_check.log | tail -20; exit $$status
