@@ -72,6 +72,10 @@ release of ``nwl_1100``     ``SIGNOFF PASS nwl_1100: 30 passed`` on the clean cl
                             passed their checks
 own checks                  passed on all three layouts; every bad case failed as it must
                             (the window case after its edit was renewed)
+whole release again         ``make -j2 signoff`` on a clean clone of ``2f49d38`` with an
+                            empty build folder: the same layouts, own checks passed, the
+                            three release runs passed with the same figures, views
+                            checked, 276 minutes (run 018)
 state                       signed off for all three revisions
 ==========================  ===============================================================
 

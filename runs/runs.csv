@@ -42,3 +42,6 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 017_sss_turn_and_lanes (nwl_eco),d9049b1,sign-off release on a clean checkout (SIGNOFF PASS),38.8,0,11.4,0,0,16272.6,102172,95.6,017_sss_turn_and_lanes.rst
 017_sss_turn_and_lanes (nwl),3d18ec1,sign-off release on a clean checkout (SIGNOFF PASS),38.8,0,11.4,0,0,16271.3,102176,89.5,017_sss_turn_and_lanes.rst
 017_sss_turn_and_lanes (nwl_1100),f31877e,sign-off release on a clean checkout (SIGNOFF PASS),33.2,0,11.9,0,0,16396.4,103563,106.2,017_sss_turn_and_lanes.rst
+018_make_signoff (nwl),2f49d38,sign-off release by make signoff on a clean clone (SIGNOFF PASS),38.8,0,11.4,0,0,16271.3,102176,89.5,018_make_signoff.rst
+018_make_signoff (nwl_eco),2f49d38,sign-off release by make signoff on a clean clone (SIGNOFF PASS),38.8,0,11.4,0,0,16272.6,102172,95.6,018_make_signoff.rst
+018_make_signoff (nwl_1100),2f49d38,sign-off release by make signoff on a clean clone (SIGNOFF PASS),33.2,0,11.9,0,0,16396.4,103563,106.2,018_make_signoff.rst

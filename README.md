@@ -33,6 +33,17 @@ SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, fault
 SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults (04:13 to 05:44, record 18 of 18)
 ```
 
+`make -j2 signoff` then made the whole release again as one command, on a clean clone of
+commit `2f49d38` (whose design files equal `23b436e`'s) with an empty build folder: the
+three layouts with the same stage figures, the own checks, the three release runs with
+the same figures as run 017's, and the views' checks, in 276 minutes (run 018):
+
+```
+SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (07:15 to 08:28, record 18 of 18)
+SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults (08:33 to 09:49, record 19 of 19)
+SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults (09:54 to 11:13, record 18 of 18)
+```
+
 The records of all three revisions were renewed on the new layouts, since the wire length
 grew by 2.1 to 2.9%. No ECO or metal-change script was retired by the new layouts: the
 mends came in by a new layout of each revision, and the ECO script of `nwl_eco` runs as
@@ -79,8 +90,8 @@ memories rest on their typical-only views with a 10% derate and are estimates.
   the interface states the record timing (section 5.3).
 - A sign-off run holds up to 23 GB and takes from about 85 minutes (runs 014 to 017) to
   about three hours (on an earlier machine), so the runs of a release go one after the
-  other. `make signoff` with its three release runs was not run as one command for release
-  1.3; its steps ran one at a time (run 017, section 4).
+  other. `make -j2 signoff`, with its three release runs, took 276 minutes from an empty
+  build folder (run 018).
 - A second path as strong as the first at 18 to 21 samples moves `phi` by up to about
   8.6 kHz, and past a residual of about 6 kHz the energy of each SSS bin spreads into its
   neighbours, so the cell can still lose its identity. With the model, 8 cells with a
