@@ -187,8 +187,8 @@ Type   Word    Bits         Field
 
 When the SSS decision is not valid, the CRS steps are skipped and word 3 holds only its
 type. Bin ``t`` is a path at ``t - 8`` samples of 3.84 Msps from the PSS timing ``L``.
-Word 2 holds the estimate ``phi`` from the PSS segments, which an echo can bias by about
-2 kHz. The delay profile of word 3 is measured with the SSS decision's corrected phase
+Word 2 holds the estimate ``phi`` from the PSS segments, which an echo can bias by up to
+about 11 kHz (specification, section 10). The delay profile of word 3 is measured with the SSS decision's corrected phase
 (specification, section 13), which the record does not carry.
 
 5.3 Record timing

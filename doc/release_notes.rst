@@ -42,9 +42,8 @@ flow settings               ``pin_pitch_north`` and ``pin_pitch_west``, which no
 documents                   corrections of the reset edges, the delay profile's range,
                             the search record's timing, the north pin pitch, the dump
                             rate, ``core_in_reset``, rounding, the power-up order of the
-                            resets, and the search's CFO range (13 kHz) and the delay
-                            profile's range, measured over several cells and both sample
-                            timings
+                            resets, and the search's CFO range and the delay profile's
+                            range, measured over several cells and both sample timings
 ==========================  ===============================================================
 
 The state of the release is given in the next table (run 017, on the layouts of commit

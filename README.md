@@ -92,9 +92,10 @@ memories rest on their typical-only views with a 10% derate and are estimates.
   about three hours (on an earlier machine), so the runs of a release go one after the
   other. `make -j2 signoff`, with its three release runs, took 276 minutes from an empty
   build folder (run 018).
-- A second path as strong as the first at 18 to 21 samples moves `phi` by up to about
-  8.6 kHz, and past a residual of about 6 kHz the energy of each SSS bin spreads into its
-  neighbours, so the cell can still lose its identity. With the model, 8 cells with a
+- A second path as strong as the first at 17 to 23 samples moves `phi` by up to about
+  11 kHz for roots 1 and 2 (`scripts/phi_bias_study.py`, run 019), and past a residual of
+  about 6 kHz the energy of each SSS bin spreads into its neighbours, so the cell can
+  still lose its identity or, near the threshold, be decided as another cell. With the model, 8 cells with a
   second path of 0 dB at 1 to 53 samples in 12 echo phases lose it in 45 of 5,088 cases,
   41 of them at 18 to 21 samples (62 with three lanes; `scripts/echo_study.py`, run 017),
   and `model/test_model.py` lists its equal echo check as a miss (93 of 108 cases kept).
