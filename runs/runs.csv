@@ -29,7 +29,7 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 016_echo_and_snapshot (nwl),ef3d0eb,sign-off record of the moved figures (9 checks; sign-off's figures),35.3,0,10.2,0,0,16133.3,102624,95.7,016_echo_and_snapshot.rst
 016_echo_and_snapshot (nwl_eco),3c0aa49,sign-off record of the moved figures (11 checks; sign-off's figures),35.1,0,10.3,0,0,16136.6,102630,108.5,016_echo_and_snapshot.rst
 016_echo_and_snapshot (nwl_1100),265332e,sign-off record of the moved figures (11 checks; sign-off's figures),34.6,0,11.0,0,0,16330.7,103376,106.0,016_echo_and_snapshot.rst
-016_echo_and_snapshot (nwl),7d042e9,sign-off release on a clean checkout (SIGNOFF FAIL: electrical, 2 hold-buffer slews at SS),35.3,0,10.2,0,0,16133.3,102624,95.7,016_echo_and_snapshot.rst
+016_echo_and_snapshot (nwl),7d042e9,sign-off release on a clean checkout (SIGNOFF FAIL: electrical with 2 hold-buffer slews at SS),35.3,0,10.2,0,0,16133.3,102624,95.7,016_echo_and_snapshot.rst
 016_echo_and_snapshot (nwl),557658c,hold stage with the slew repair (layout tool),30.7,0,13.1,0,0,16133.3,102624,74.2,016_echo_and_snapshot.rst
 016_echo_and_snapshot (nwl_1100),557658c,hold stage with the slew repair at 909 ps (layout tool),25.3,0,13.1,0,0,16330.7,103376,92.0,016_echo_and_snapshot.rst
 016_echo_and_snapshot (nwl),9cc12fa,sign-off release on a clean checkout (SIGNOFF PASS),35.3,0,10.3,0,0,16133,102624,95.7,016_echo_and_snapshot.rst
