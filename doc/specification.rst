@@ -353,37 +353,37 @@ exactly, as 40-bit components, and takes its angle with a 16-iteration vectoring
 
 ``phi`` is the phase advance over 32 samples at 1.92 Msps (64 samples at 3.84 Msps). It
 covers offsets up to +-30 kHz, but the search ranks a single cell first in every capture
-only up to 9 kHz either way. Each CORDIC iteration takes two cycles, a shift and an add, so the estimate is
-ready 87 cycles after the segment sums. No other unit depends on that
+only up to 9 kHz either way. Each CORDIC iteration takes two cycles, a shift and an add,
+so the estimate is ready 87 cycles after the segment sums. No other unit depends on that
 count, because the sequencer waits for the estimator's done signal.
 
 The segments take a delayed copy of the Zadoff-Chu sequence for a frequency offset, so an
-echo biases ``phi``. A path 7.5 dB down at 18 to 22 samples moves it by up to 1.9 kHz
-(run 017). A path as strong as the first at 17 to 23 samples moves it by up to about 11
-kHz for roots 1 and 2, and by up to about 2 kHz for root 0 at any delay up to 40 samples
-(``scripts/phi_bias_study.py``, run 019). The record reports ``phi`` as estimated, and the SSS detector measures the residual for the CRS
-windows (section 13). A residual beyond about 6 kHz can still lose the cell there: with
-the model, 8 cells with a second path of 0 dB at 1 to 53 samples and 12 echo phases each
-(``scripts/echo_study.py``, run 017) lose the identity in 45 of 5,088 cases, 41 of them at
-18 to 21 samples.
+echo biases ``phi``. A path 7.5 dB down at 18 to 22 samples moves it by up to 1.9 kHz (run
+017). A path as strong as the first at 17 to 23 samples moves it by up to about 11 kHz for
+roots 1 and 2, and by up to about 2 kHz for root 0 at any delay up to 40 samples
+(``scripts/phi_bias_study.py``, run 019). The record reports ``phi`` as estimated, and the
+SSS detector measures the residual for the CRS windows (section 13). A residual beyond
+about 6 kHz can still lose the cell there: with the model, 8 cells with a second path of 0
+dB at 1 to 53 samples and 12 echo phases each (``scripts/echo_study.py``, run 017) lose
+the identity in 45 of 5,088 cases, 41 of them at 18 to 21 samples.
 
 Beyond 9 kHz, an ambiguity peak of the cell's own Zadoff-Chu sequence can outrank the
 cell, which is then replayed only as a later candidate. A root-0 cell whose PSS lies on an
 odd capture sample loses its place first, to a peak 50 lags before it and, from 13 kHz,
 mostly to one 26 lags before it. Of 2,000 such captures in each 1 kHz band, it ranked
 behind the peak in none from 7 to 10 kHz, in 4 at 10 to 11 kHz, 8 at 11 to 12 kHz, 19 at
-12 to 13 kHz (1 in 105), 99 at 13 to 14 kHz, 325 at 14 to 15 kHz and 843 at 15 to 16
-kHz. It ranked behind in 279 of 400 captures at 16 to 17 kHz and in all 400 from 18 kHz.
-With its PSS on an even sample a root-0 cell was first in all 2,000 captures from 13 to
-18 kHz, and ranked behind in 2 of 400 at 18 to 19 kHz, 5 at 19 to 20 kHz, 39 at 20 to 21
-kHz and 134 at 21 to 22 kHz. These figures are measured with the model by
+12 to 13 kHz (1 in 105), 99 at 13 to 14 kHz, 325 at 14 to 15 kHz and 843 at 15 to 16 kHz.
+It ranked behind in 279 of 400 captures at 16 to 17 kHz and in all 400 from 18 kHz. With
+its PSS on an even sample a root-0 cell was first in all 2,000 captures from 13 to 18 kHz,
+and ranked behind in 2 of 400 at 18 to 19 kHz, 5 at 19 to 20 kHz, 39 at 20 to 21 kHz and
+134 at 21 to 22 kHz. These figures are measured with the model by
 ``scripts/cfo_rank_study.py`` (run 019), with one path 32 dB above the noise, the offset
 drawn uniformly in each band with alternating sign, and QPSK data on the other resource
 elements in half of the captures. Cells of roots 1 and 2 lose their place to peaks 10 or
 11 lags away. Over all roots, with 120 captures at each offset, a cell on an odd sample
 was first in 107 at 14 kHz, 72 at 15 kHz, 54 at 16 kHz and none at 18 to 22 kHz, and one
-on an even sample in every capture up to 15 kHz, 110 at 16 kHz, 79 at 18 kHz and 18 at
-22 kHz (``scripts/model_ranges.py``, run 017).
+on an even sample in every capture up to 15 kHz, 110 at 16 kHz, 79 at 18 kHz and 18 at 22
+kHz (``scripts/model_ranges.py``, run 017).
 
 11 Derotator
 ============
