@@ -45,3 +45,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 018_make_signoff (nwl),2f49d38,sign-off release by make signoff on a clean clone (SIGNOFF PASS),38.8,0,11.4,0,0,16271.3,102176,89.5,018_make_signoff.rst
 018_make_signoff (nwl_eco),2f49d38,sign-off release by make signoff on a clean clone (SIGNOFF PASS),38.8,0,11.4,0,0,16272.6,102172,95.6,018_make_signoff.rst
 018_make_signoff (nwl_1100),2f49d38,sign-off release by make signoff on a clean clone (SIGNOFF PASS),33.2,0,11.9,0,0,16396.4,103563,106.2,018_make_signoff.rst
+019_sss_trials_and_cfo_range (nwl),8991e0e,sign-off run of branch sss-trials (SIGNOFF FAIL: lock and record),40.5,0,12.0,0,0,16247.5,101938,89.9,019_sss_trials_and_cfo_range.rst
+019_sss_trials_and_cfo_range (nwl_eco),075dedc,sign-off run of branch sss-trials (SIGNOFF FAIL: lock and record),40.5,0,12.0,0,0,16248.4,101928,114.7,019_sss_trials_and_cfo_range.rst

@@ -95,16 +95,22 @@ memories rest on their typical-only views with a 10% derate and are estimates.
 - A second path as strong as the first at 17 to 23 samples moves `phi` by up to about
   11 kHz for roots 1 and 2 (`scripts/phi_bias_study.py`, run 019), and past a residual of
   about 6 kHz the energy of each SSS bin spreads into its neighbours, so the cell can
-  still lose its identity or, near the threshold, be decided as another cell. With the model, 8 cells with a
-  second path of 0 dB at 1 to 53 samples in 12 echo phases lose it in 45 of 5,088 cases,
-  41 of them at 18 to 21 samples (62 with three lanes; `scripts/echo_study.py`, run 017),
-  and `model/test_model.py` lists its equal echo check as a miss (93 of 108 cases kept).
-  Through the search, with the PSS on an odd capture sample, a second path of 0 dB at 4 to
+  still lose its identity or, near the threshold, be decided as another cell. With the
+  model, 8 cells with a second path of 0 dB at 1 to 53 samples in 12 echo phases lose it
+  in 45 of 5,088 cases, 41 of them at 18 to 21 samples (62 with three lanes;
+  `scripts/echo_study.py`, run 017), and `model/test_model.py` lists its equal echo check
+  as a miss (93 of 108 cases kept). Through the search, with the PSS on an odd capture sample, a second path of 0 dB at 4 to
   6 or 18 to 22 samples loses up to 30 of 96 decisions at one delay
   (`scripts/model_ranges.py`, run 017). The fourth lane also lifts the share of noise
-  candidates decided valid from 0.065% to 0.085% (`scripts/noise_study.py`, run 017). A
-  replay of the PSS and SSS windows with the measured turn was not tried, since it would
-  change the replay cycles of interface 5.3.
+  candidates decided valid from 0.065% to 0.085% (`scripts/noise_study.py`, run 017).
+  Branch `sss-trials` replays the PSS and SSS windows for six SSS trials (at `phi`, at
+  `phi` +- 5.6 and +- 11.2 kHz, then at the best trial's `phi_crs`). Its model decides all
+  420 captures of its equal echo check, where this model keeps 367, and loses 1 of the
+  5,088 cases above. It lengthens `R` of interface 5.3 to 5,538 and 7,323 cycles, while
+  the testbench's record timing table gives 1,123 and 2,908 and sign-off's `lock` check
+  holds the testbench file unchanged. So the trials cannot pass sign-off and are not on
+  `main`. Their layout of `nwl` passes every check but `lock` and `record`, whose figures
+  move with the longer replay (run 019).
 - Paths through the memories rest on typical-only views with a 10% derate, so their slack
   is an estimate.
 - The hold stage aims at 13 ps, and 17 ps at the memories' pins, from differences between
