@@ -141,7 +141,7 @@ memories rest on their typical-only views with a 10% derate and are estimates.
 
 | Command | Result |
 |---|---|---|
-| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL and of `nwl_1100` on its design description, the flow of `nwl` and of `nwl_1100` through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early` of both; its last line counts passes and failures. From a clean clone of commit `7863676` with an empty `HOME` it took 656 s, 11 passed, on an otherwise quiet machine (run 017) |
+| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL and of `nwl_1100` on its design description, the flow of `nwl` and of `nwl_1100` through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early` of both; its last line counts passes and failures. From a clean clone of commit `596df28` with an empty `HOME` it took 648 s, 11 passed, 0 failed (run 019) |
 | `make layout` | synthesized netlist, placed and routed database, the hold repair on the routed wires (`make hold`, `build/route/14_hold.*`), GDS and pictures of `nwl` under `build/` |
 | `make GRADE=1100 layout`, `make grade-layout` | the same for the 1.1 GHz speed grade `nwl_1100`, with the settings of `flow/grade_1100.tcl`, under `build/grade_1100/`; `make grade-layout` also writes its design description |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
