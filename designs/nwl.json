@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=fe_capture +seed=1",
       "+test=core_reset +seed=2",
-      "+test=ring_reset +case=workload +seed=3",
+      "+test=ring_reset +case=equal_echo +candidates=4 +seed=3",
       "+test=dump_backpressure +case=strong_echo +seed=4",
       "+test=wrap",
       "+test=gain_step",

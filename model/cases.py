@@ -96,6 +96,16 @@ def echo_cells(delay):
 # about -80 degrees, so cell 68 is decided in the -90 degree lane
 ECHO_CELLS = echo_cells(20) + [Cell(40, 0, 2 * 6800, 0, 0.0, 50.0, [Path(0, 0.0), Path(20, -3.0)])]
 
+# Two cells of root 2, each with a second path as strong as the first, 20 and 21
+# samples late at fixed phases, at gain index 1. The echo pulls phi 7 to 8 kHz
+# off at the first path's lag, where a single SSS decision at phi leaves cell
+# 167 undecided and decides cell 35 as cell 362; the SSS trials decide both.
+EQUAL_ECHO_CELLS = [
+    Cell(55, 2, 529, 0, -756.0, 50.0, [Path(0, 0.0, 0.0), Path(20, 0.0, 5.93)]),
+    Cell(11, 2, 14925, 5, -790.0, 50.0, [Path(0, 0.0, 0.0), Path(21, 0.0, 1.90)]),
+]
+EQUAL_ECHO_GAIN = 1
+
 # Two cells at gain index 7. The SSS products of cell 276 are far wider than 14
 # bits, so the turn for its CRS windows must come from lane sums at full
 # precision, or its profile peak moves to the image at bin 52. Cell 299 has two
@@ -116,6 +126,8 @@ CAPTURE_CASES = [
     CaptureCase("early_path", EARLY_PATH_CELLS, seed=14, candidate_count=8),
     CaptureCase("wrap", WRAP_CELLS, seed=15, candidate_count=4),
     CaptureCase("echo_path", ECHO_CELLS, seed=1, candidate_count=2, noise_db=None),
+    CaptureCase("equal_echo", EQUAL_ECHO_CELLS, seed=1, candidate_count=4, noise_db=None,
+                gain=EQUAL_ECHO_GAIN),
     CaptureCase("strong_echo", STRONG_ECHO_CELLS, seed=622270, candidate_count=4, noise_db=None,
                 gain=STRONG_GAIN),
     CaptureCase("workload_eco", WORKLOAD_CELLS, seed=11, eco=True),
@@ -124,6 +136,8 @@ CAPTURE_CASES = [
     CaptureCase("early_path_eco", EARLY_PATH_CELLS, seed=14, candidate_count=8, eco=True),
     CaptureCase("wrap_eco", WRAP_CELLS, seed=15, candidate_count=4, eco=True),
     CaptureCase("echo_path_eco", ECHO_CELLS, seed=1, candidate_count=2, noise_db=None, eco=True),
+    CaptureCase("equal_echo_eco", EQUAL_ECHO_CELLS, seed=1, candidate_count=4, noise_db=None,
+                gain=EQUAL_ECHO_GAIN, eco=True),
     CaptureCase("strong_echo_eco", STRONG_ECHO_CELLS, seed=622270, candidate_count=4, noise_db=None,
                 gain=STRONG_GAIN, eco=True),
 ]

@@ -24,6 +24,7 @@ MARGIN = 4096
 class Path:
     delay: int
     gain_db: float
+    phase: float = None     # radians; a random phase if None
 
 
 @dataclass
@@ -123,7 +124,11 @@ def cell_signal(cell, rng):
     for port in range(2):
         transmitted = port_signal(cell, port, frame_start, length)
         for path in cell.paths:
-            gain = 10 ** (path.gain_db / 20) * np.exp(2j * np.pi * rng.random())
+            # The draw is made for a fixed phase too, so that the other cells
+            # of a capture keep their draws
+            turn = rng.random()
+            angle = 2 * np.pi * turn if path.phase is None else path.phase
+            gain = 10 ** (path.gain_db / 20) * np.exp(1j * angle)
             start = MARGIN - path.delay
             received += gain * transmitted[start:start + CAPTURE_SAMPLES]
     n = np.arange(CAPTURE_SAMPLES)

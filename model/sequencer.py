@@ -14,6 +14,7 @@ import derotator
 import fft
 import halfband
 import sss
+from numeric import wrap
 from peak_list import HALF_FRAME_LAGS, PeakList
 
 PASS_WORDS = HALF_FRAME_LAGS + correlator.WINDOW
@@ -118,6 +119,28 @@ def fft_window(normalized, reference, name, phi):
     return fft.forward(out_re << 6, out_im << 6)
 
 
+# SSS trials: the PSS and SSS windows are derotated and decided at phi plus
+# each offset in turn, then once more at the phi_crs of the first trial with
+# the highest metric, whose decision the candidate keeps. 6144 is 5.6 kHz.
+TRIAL_OFFSETS = (0, 6144, -6144, 12288, -12288)
+TRIALS = len(TRIAL_OFFSETS) + 1
+
+
+def sss_trial(normalized, reference, root, phi):
+    pss_spectrum = fft_window(normalized, reference, "pss", phi)
+    sss_spectrum = fft_window(normalized, reference, "sss", phi)
+    return sss.decide(*pss_spectrum, *sss_spectrum, root, phi)
+
+
+def sss_trials(normalized, reference, root, phi):
+    best_metric, best_phi = -1, 0
+    for offset in TRIAL_OFFSETS:
+        decision = sss_trial(normalized, reference, root, wrap(phi + offset, 16))
+        if decision.metric > best_metric:
+            best_metric, best_phi = decision.metric, decision.phi_crs
+    return sss_trial(normalized, reference, root, best_phi)
+
+
 def replay(normalized, position, entry):
     candidate = Candidate(position, entry.lag, entry.root, entry.metric)
     reference = entry.lag + HALF_FRAME_LAGS
@@ -129,9 +152,7 @@ def replay(normalized, position, entry):
     seg_re, seg_im = correlator.segment_sums(c_re, c_im, entry.root)
     candidate.phi = cfo.estimate(seg_re[-first], seg_im[-first])
 
-    pss_spectrum = fft_window(normalized, reference, "pss", candidate.phi)
-    sss_spectrum = fft_window(normalized, reference, "sss", candidate.phi)
-    candidate.decision = sss.decide(*pss_spectrum, *sss_spectrum, entry.root, candidate.phi)
+    candidate.decision = sss_trials(normalized, reference, entry.root, candidate.phi)
     if not candidate.decision.valid:
         return candidate
 
@@ -178,15 +199,17 @@ def candidate_records(candidate):
 # previous record's last word (the search record's one word before candidate
 # 0) is written to the host-out FIFO. Candidate setup, then the CFO window's 131
 # reads from REPLAY_CFO_READ; the PSS and SSS windows (128 reads each, one in
-# every second cycle) and their 256 flush samples; the SSS detector's done is
-# taken in cycle REPLAY_SSS_DECIDED. With a valid decision the CRS windows and
+# every second cycle) and their 256 flush samples, once for each SSS trial,
+# TRIAL_CYCLES a trial; the SSS detector's done of the last trial is taken in
+# cycle REPLAY_SSS_DECIDED. With a valid decision the CRS windows and
 # their flush, the tone readout through the inverse FFT (512 samples) and its
 # flush, and the two passes of the profile search follow, and the CRS unit's
 # done is taken in cycle REPLAY_CRS_DONE. The record waits there for four free
 # FIFO words, and its first word is written RECORD_WRITE cycles later.
 REPLAY_CFO_READ = 2
-REPLAY_SSS_DECIDED = 1121
-REPLAY_CRS_DONE = 2906
+TRIAL_CYCLES = 883
+REPLAY_SSS_DECIDED = 1121 + (TRIALS - 1) * TRIAL_CYCLES
+REPLAY_CRS_DONE = 2906 + (TRIALS - 1) * TRIAL_CYCLES
 RECORD_WRITE = 2
 
 # The tone readout starts only once the last pilot of CRS symbol 4 is written to

@@ -354,16 +354,23 @@ def test_strong_echo_case_cell_276():
 # Equal echo
 # ----------------------------------------------------------------------------
 
-EQUAL_ECHO_DELAYS = (19, 20, 21)
-EQUAL_ECHO_SEEDS = range(12)
+EQUAL_ECHO_DELAYS = (18, 19, 20, 21, 22)
+EQUAL_ECHO_PHASES = 12
+EQUAL_ECHO_SEED = 0
 
 
-def equal_echo_cells(delay):
-    paths = [Path(0, 0.0), Path(delay, 0.0)]
+def equal_echo_cells(delay, phase):
+    """Seven cells of all three roots, on even and odd samples and in both half-frames,
+    each with a second path as strong as the first, delay samples late at a fixed phase."""
+    paths = [Path(0, 0.0, 0.0), Path(delay, 0.0, phase)]
     return [
         Cell(22, 2, 2 * 4000, 0, 0.0, 50.0, paths),
         Cell(55, 2, 2 * 5000 + 1, 5, -756.0, 50.0, paths),
         Cell(19, 1, 2 * 6129 + 1, 5, 830.0, 50.0, paths),
+        Cell(128, 0, 2 * 3000, 0, 1500.0, 50.0, paths),
+        Cell(11, 2, 2 * 7462 + 1, 5, -790.0, 50.0, paths),
+        Cell(90, 1, 2 * 2500, 0, -2200.0, 50.0, paths),
+        Cell(150, 0, 2 * 8200 + 1, 5, 2600.0, 50.0, paths),
     ]
 
 
@@ -387,18 +394,24 @@ def test_strong_echo_case_cell_299():
     candidate = next(candidate for candidate in result.candidates if candidate.lag == cell.lag)
     assert echo_verdict(cell, candidate, cell.paths[1].delay) == (True, True, True), \
         f"lag {candidate.lag} cell {candidate.decision.cell_id}"
-    assert candidate.decision.lane == 3, candidate.decision.lane
+    # The first SSS trial, at phi itself, decides it in the 180 degree lane
+    words = capture.normalize(case.capture())
+    first = sequencer.sss_trial(words, candidate.lag + HALF_FRAME_LAGS, candidate.root, candidate.phi)
+    assert first.valid and first.cell_id == cell.cell_id and first.lane == 3, \
+        f"first trial: cell {first.cell_id} lane {first.lane}"
 
 
 def test_equal_echo_keeps_cell():
-    # Each seed gives other echo phases
+    # Each cell alone, at every delay and echo phase
     counts = [0, 0, 0]
     total = 0
     misses = []
     for delay in EQUAL_ECHO_DELAYS:
-        for cell in equal_echo_cells(delay):
-            for seed in EQUAL_ECHO_SEEDS:
-                case = cases.CaptureCase("echo_phase", [cell], seed, candidate_count=1, noise_db=None)
+        for step in range(EQUAL_ECHO_PHASES):
+            phase = 2 * np.pi * step / EQUAL_ECHO_PHASES
+            for cell in equal_echo_cells(delay, phase):
+                case = cases.CaptureCase("echo_phase", [cell], EQUAL_ECHO_SEED, candidate_count=1,
+                                         noise_db=None)
                 candidate = own_entry(case)
                 verdict = echo_verdict(cell, candidate, delay)
                 total += 1
@@ -406,8 +419,8 @@ def test_equal_echo_keeps_cell():
                 if all(verdict):
                     continue
                 decision = candidate.decision
-                text = (f"cell {cell.cell_id} echo {delay} seed {seed}: cell {decision.cell_id} "
-                        f"metric {decision.metric} phi {candidate.phi}")
+                text = (f"cell {cell.cell_id} echo {delay} phase {step}/{EQUAL_ECHO_PHASES}: "
+                        f"cell {decision.cell_id} metric {decision.metric} phi {candidate.phi}")
                 if candidate.profile is not None:
                     text += f" peak {candidate.profile.peak_bin} first {candidate.profile.first_bin}"
                 misses.append(text)
@@ -417,6 +430,17 @@ def test_equal_echo_keeps_cell():
     assert not misses, figure + "; " + "; ".join(misses)
 
 
+def test_equal_echo_case():
+    # Cells 167 and 35, which a single SSS decision at phi loses or names as
+    # cell 362, are decided at their first paths' lags
+    case, result = case_result("equal_echo")
+    for cell in case.cells:
+        candidate = min(result.candidates, key=lambda candidate: abs(candidate.lag - cell.lag))
+        assert abs(candidate.lag - cell.lag) <= 1, f"no candidate at lag {cell.lag}"
+        assert candidate.decision.valid and candidate.decision.cell_id == cell.cell_id, \
+            f"lag {candidate.lag} cell {candidate.decision.cell_id}"
+
+
 # ----------------------------------------------------------------------------
 # Host-out timing of the records
 # ----------------------------------------------------------------------------
@@ -424,15 +448,15 @@ def test_equal_echo_keeps_cell():
 # Cycles in which the results of edge_lags left host out in the RTL (Verilator,
 # tb/nwl_tb.sv +test=edge_lags +trace_out, tready high), from the search record's
 # cycle 61,222: candidates 0 and 3 have a valid SSS decision, of roots 0 and 2
-EDGE_LAGS_RTL_CYCLES = [61222, 64130, 64132, 64133, 64134, 65256, 65258, 65259, 65260, 66382, 66384,
-                        66385, 66386, 69295, 69297, 69298, 69299, 70421, 70423, 70424, 70425, 71547,
-                        71549, 71550, 71551]
+EDGE_LAGS_RTL_CYCLES = [61222, 68545, 68547, 68548, 68549, 74086, 74088, 74089, 74090, 79627, 79629,
+                        79630, 79631, 86955, 86957, 86958, 86959, 92496, 92498, 92499, 92500, 98037,
+                        98039, 98040, 98041]
 
 
 def test_replay_cycles():
-    assert sequencer.replay_cycles(False, 0) == sequencer.replay_cycles(False, 2) == 1123
-    assert sequencer.replay_cycles(True, 0) == sequencer.replay_cycles(True, 1) == 2908
-    assert sequencer.replay_cycles(True, 2) == 2910
+    assert sequencer.replay_cycles(False, 0) == sequencer.replay_cycles(False, 2) == 5538
+    assert sequencer.replay_cycles(True, 0) == sequencer.replay_cycles(True, 1) == 7323
+    assert sequencer.replay_cycles(True, 2) == 7325
 
 
 def test_fifo_passage():
@@ -486,10 +510,7 @@ def test_expected_words_parse():
 
 # A listed miss is reported and not counted as a failure. A listed check that
 # passes fails the run, so that its entry is taken off the list.
-KNOWN_MISSES = {
-    "test_equal_echo_keeps_cell": "an equal second path near 20 samples pulls phi up to about 7.5 kHz "
-                                  "off, which still loses the cell in some echo phases",
-}
+KNOWN_MISSES = {}
 
 
 def main():

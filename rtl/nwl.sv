@@ -393,6 +393,8 @@ module nwl #(
   logic [2:0]  rotate_tag;
   logic [11:0] rotate_offset;
   logic [15:0] phi_crs;
+  logic [15:0] trial_phi;
+  logic [2:0]  sss_trial;
   logic [15:0] rotate_phi;
   logic        rot_valid;
   logic        rot_first;
@@ -400,8 +402,9 @@ module nwl #(
   logic [15:0] rot_re;
   logic [15:0] rot_im;
 
-  // The CRS windows (tags 3 and 4) take phi less the SSS decision's residual
-  assign rotate_phi = ((rotate_tag == 3'd3) | (rotate_tag == 3'd4)) ? phi_crs : phi;
+  // The PSS and SSS windows take the SSS trial's phi, and the CRS windows
+  // (tags 3 and 4) phi less the last SSS decision's residual
+  assign rotate_phi = ((rotate_tag == 3'd3) | (rotate_tag == 3'd4)) ? phi_crs : trial_phi;
 
   nwl_derotator u_derotator (
     .clk           (clk),
@@ -479,6 +482,8 @@ module nwl #(
     .fft_re     (fft_re),
     .fft_im     (fft_im),
     .phi        (phi),
+    .trial      (sss_trial),
+    .trial_phi  (trial_phi),
     .done       (sss_done),
     .sss_valid  (sss_valid),
     .half_frame (half_frame),
@@ -617,6 +622,7 @@ module nwl #(
     .sss_metric        (sss_metric),
     .n_id_1            (n_id_1),
     .cell_id           (cell_id),
+    .trial             (sss_trial),
     .crs_prepare       (crs_prepare),
     .ifft_start        (ifft_start),
     .tone_valid        (tone_valid),

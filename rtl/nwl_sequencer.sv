@@ -70,6 +70,7 @@ module nwl_sequencer (
   input  logic [5:0]  sss_metric,
   input  logic [7:0]  n_id_1,
   input  logic [8:0]  cell_id,
+  output logic [2:0]  trial,
 
   // CRS profile
   output logic        crs_prepare,
@@ -103,6 +104,7 @@ module nwl_sequencer (
   localparam int CFO_WORDS    = 131;
   localparam int GROUP_OUTPUT = 512;
   localparam int FLUSH_LENGTH = 256;
+  localparam int TRIALS       = 6;
 
   localparam logic [3:0] COMMAND_CAPTURE = 4'd1;
   localparam logic [3:0] COMMAND_LOAD    = 4'd2;
@@ -494,6 +496,14 @@ module nwl_sequencer (
   logic [8:0] flush_left_q;
   logic [1:0] group_q;
 
+  // The SSS detector decides once in each of TRIALS trials, each a replay of
+  // the PSS and SSS windows; the candidate goes on after the last.
+  logic [2:0] trial_q;
+  logic       trial_next;
+
+  assign trial_next = (state_q == S_SSS_WAIT) & sss_seen_q & (trial_q != 3'(TRIALS - 1));
+  assign trial      = trial_q;
+
   always_ff @(posedge clk) begin
     if (rst || state_q == S_CANDIDATE) begin
       cfo_seen_q   <= 1'b0;
@@ -502,7 +512,7 @@ module nwl_sequencer (
       crs_seen_q   <= 1'b0;
     end else begin
       cfo_seen_q   <= cfo_seen_q | cfo_done;
-      sss_seen_q   <= sss_seen_q | sss_done;
+      sss_seen_q   <= ~trial_next & (sss_seen_q | sss_done);
       tone_ready_q <= tone_ready_q | (fft_valid & fft_last & (fft_tag == 3'd4));
       crs_seen_q   <= crs_seen_q | crs_done;
     end
@@ -535,6 +545,7 @@ module nwl_sequencer (
       flush_left_q   <= '0;
       search_count_q <= '0;
       dropped_q      <= 1'b0;
+      trial_q        <= '0;
     end else begin
       if (command_valid) begin
         dropped_q <= command_drop;
@@ -601,6 +612,7 @@ module nwl_sequencer (
 
         S_CANDIDATE: begin
           window_q <= 3'd0;
+          trial_q  <= '0;
           state_q  <= S_SETUP;
         end
 
@@ -648,7 +660,12 @@ module nwl_sequencer (
         end
 
         S_SSS_WAIT: begin
-          if (sss_seen_q) begin
+          if (trial_next) begin
+            window_q <= 3'd1;
+            group_q  <= 2'd0;
+            trial_q  <= trial_q + 3'd1;
+            state_q  <= S_SETUP;
+          end else if (sss_seen_q) begin
             state_q <= sss_valid ? S_PREPARE : S_RECORD_WAIT;
           end
         end
@@ -722,7 +739,7 @@ module nwl_sequencer (
     end else begin
       list_clear  <= search_begin;
       flush_valid <= (state_q == S_FLUSH);
-      crs_prepare <= (state_q == S_SSS_WAIT) & sss_seen_q & sss_valid;
+      crs_prepare <= (state_q == S_SSS_WAIT) & sss_seen_q & ~trial_next & sss_valid;
       ifft_start  <= (state_q == S_TONE_WAIT) & tone_ready_q;
       dump_start  <= dump_begin;
     end

@@ -18,6 +18,8 @@ module nwl_sss_detector
   input  logic [23:0] fft_im,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [15:0] phi,
+  input  logic [2:0]  trial,
+  output logic [15:0] trial_phi,
   output logic        done,
   output logic        sss_valid,
   output logic        half_frame,
@@ -37,6 +39,9 @@ module nwl_sss_detector
   localparam int         CORDIC_WIDTH     = 22;
   localparam int         CORDIC_STEPS     = 12;
   localparam int         PHASE_GAIN       = 15308;
+  // phi of SSS trials 1 to 4 against the CFO estimate: +-5.6 and +-11.2 kHz
+  localparam logic [15:0] TRIAL_STEP      = 16'd6144;
+  localparam logic [2:0]  LAST_TRIAL      = 3'd5;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -678,7 +683,7 @@ module nwl_sss_detector
   logic signed [16:0] phi_difference;
 
   assign step_product   = 32'(angle_q) * 32'(PHASE_GAIN) + 32'sd32768;
-  assign phi_difference = 17'($signed(phi)) - 17'(step_q);
+  assign phi_difference = 17'($signed(trial_phi)) - 17'(step_q);
 
   always_ff @(posedge unit_clk) begin
     if (state_q == DECIDE) begin
@@ -697,6 +702,37 @@ module nwl_sss_detector
       end else begin
         phi_crs <= phi_difference[15:0];
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // SSS trials
+  // --------------------------------------------------------------------------
+
+  // The PSS and SSS windows of a candidate are derotated with trial_phi. Trials
+  // 0 to 4 take phi, phi + 6144, phi - 6144, phi + 12288 and phi - 12288 (a
+  // whole turn wraps), and trial 5 takes the phi_crs of the first of them with
+  // the highest metric. The sequencer moves trial only between trials, and
+  // trial_phi follows it in the next cycle, long before the first window word
+  // reaches the derotator.
+  logic [5:0]  best_metric_q;
+  logic [15:0] best_phi_q;
+
+  always_ff @(posedge clk) begin
+    unique case (trial)
+      3'd0:    trial_phi <= phi;
+      3'd1:    trial_phi <= phi + TRIAL_STEP;
+      3'd2:    trial_phi <= phi - TRIAL_STEP;
+      3'd3:    trial_phi <= phi + (TRIAL_STEP << 1);
+      3'd4:    trial_phi <= phi - (TRIAL_STEP << 1);
+      default: trial_phi <= best_phi_q;
+    endcase
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if ((state_q == REPORT) & (trial < LAST_TRIAL) & ((trial == 3'd0) | (metric_q > best_metric_q))) begin
+      best_metric_q <= metric_q;
+      best_phi_q    <= phi_crs;
     end
   end
 

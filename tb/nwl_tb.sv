@@ -21,8 +21,8 @@ module nwl_tb;
   // its SSS decision and root, and the host out FIFO's words
   localparam int FIFO_WORDS     = 16;
   localparam int RECORD_WORDS   = 4;
-  localparam int REPLAY_INVALID = 1123;
-  localparam int REPLAY_VALID   = 2908;
+  localparam int REPLAY_INVALID = 5538;
+  localparam int REPLAY_VALID   = 7323;
   localparam int REPLAY_ROOT_2  = 2;
 
   localparam logic [3:0] CMD_NONE    = 4'd0;
@@ -1453,7 +1453,7 @@ module nwl_tb;
     ready_pct = 50;
     ready_hold = 1'b1;
     ring_write(config_word(CMD_SEARCH, 1'b1, count, 1'b0, 0, 0), status);
-    wait_cycles(SEARCH_CYCLES + 10000);
+    wait_cycles(SEARCH_CYCLES + 4 * REPLAY_VALID + 10000);
     if (out_words.size() != 0) fail("host out word taken while tready was low");
     ready_hold = 1'b0;
     collect(1 + 4 * count, 40000 + 8000 * count, "results under back-pressure");
