@@ -16,25 +16,25 @@ def   = "build/eco/14_eco.def"
 gds   = "build/eco/nwl_eco.gds"
 
 # What the specification freezes, against the routed base
-# The ECO stage removes the old window's gates, and legalization moves six
+# The ECO stage removes the old window's gates, and legalization moves seven
 # cells beside its new ones; the list is copied from the removed and moved
 # rows of build/eco/eco_cells.rpt
 [frozen]
 start  = "build/route/14_hold.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "rebuffer228", "_106995_", "_107001_", "rebuffer8465", "remap6601", "rebuffer1689",
-    "rebuffer1735", "rebuffer1690", "rebuffer1744", "_107010_", "_107002_", "_106999_",
-    "_106893_", "rebuffer1590", "rebuffer1687", "_106993_", "rebuffer1745", "_106891_",
-    "rebuffer1781", "rebuffer1592", "rebuffer1591", "rebuffer1627", "_130758_",
-    "rebuffer1688", "rebuffer1782", "_107004_", "_107003_", "_106998_", "_107006_",
-    "_107007_", "_107008_", "rebuffer4476", "_106997_", "_106878_", "_106994_",
-    "u_peak_list.u_match_14/_054_", "_130757_", "_106996_", "_106866_", "remap6600",
-    "_107009_", "_106872_", "_106871_", "_106892_", "_130756_", "_106991_", "_107000_",
-    "_106864_", "_106877_", "_106868_", "_106876_", "_106870_", "_106869_", "_106890_",
-    "_106867_", "_106888_", "_106865_", "_106887_", "_106863_", "_106885_", "rebuffer8455",
-    "_106884_", "_106879_", "u_peak_list.u_match_10/_089_", "u_peak_list.u_match_4/_087_",
-    "spare_18", "spare_33", "spare_89", "spare_114"]
+    "rebuffer1588", "_140177_", "rebuffer4772", "_140178_", "rebuffer1590", "rebuffer1606",
+    "rebuffer1631", "_140181_", "rebuffer1591", "_140183_", "_140186_", "_140176_",
+    "_140185_", "rebuffer1667", "rebuffer1630", "rebuffer1713", "_163760_", "rebuffer1752",
+    "_156286_", "rebuffer1770", "_163763_", "rebuffer1718", "rebuffer1771", "_163761_",
+    "rebuffer1589", "rebuffer1625", "rebuffer7160", "_156287_", "_140161_", "_156289_",
+    "_140180_", "_140158_", "_140179_", "_156288_", "_140174_", "_140175_", "_140165_",
+    "_140173_", "_140184_", "_163762_", "_156285_", "_140182_", "_140152_", "_114709_",
+    "_140151_", "_140167_", "_140160_", "_140172_", "_140171_", "_156283_", "_140169_",
+    "_140170_", "_140159_", "_156282_", "_140168_", "_156280_", "_140166_", "_156279_",
+    "_156277_", "_156276_", "_114710_", "_142372_", "u_peak_list.u_match_11/_087_",
+    "u_peak_list.u_match_4/_087_", "spare_5", "spare_82", "spare_98", "spare_100",
+    "spare_106"]
 reason = "the ECO replaces the peak list's window logic; every other cell keeps its place"
 
 # Cells added plus cells moved, at most 400
