@@ -14,7 +14,7 @@ nwl,power_mw,88.1016
 nwl,setup_slack_ns,0.03882
 nwl,synth_cells,92622
 nwl,timed_endpoints,86172
-nwl,wire_length_um,637522
+nwl,wire_length_um,618565
 nwl_1100,bench_search_cycles,29199
 nwl_1100,bench_search_end_ns,137021
 nwl_1100,bench_search_start_ns,23392
@@ -30,7 +30,7 @@ nwl_1100,power_mw,94.9979
 nwl_1100,setup_slack_ns,0.033239
 nwl_1100,synth_cells,94294
 nwl_1100,timed_endpoints,86172
-nwl_1100,wire_length_um,645817
+nwl_1100,wire_length_um,650458
 nwl_eco,bench_search_cycles,29199
 nwl_eco,bench_search_end_ns,148689
 nwl_eco,bench_search_start_ns,25469
@@ -47,4 +47,4 @@ nwl_eco,power_mw,88.0802
 nwl_eco,setup_slack_ns,0.03882
 nwl_eco,synth_cells,96108
 nwl_eco,timed_endpoints,86172
-nwl_eco,wire_length_um,639058
+nwl_eco,wire_length_um,620345
