@@ -206,18 +206,20 @@ candidate only where its record waits for FIFO space.
 
 Each candidate takes ``R`` cycles, from the write of the previous record's last word (the
 search record, for candidate 0) to the write of its own first word. ``R`` depends only on
-the SSS decision and the root, which its record carries (word 1 bit 55, word 0 bits
-51:50), and not on the candidate count, the position or the data otherwise.
+the last SSS decision and the root, which its record carries (word 1 bit 55, word 0 bits
+51:50), and not on the candidate count, the position, the earlier SSS trials or the data
+otherwise.
 
 =============================  =======  ==================================================
 Candidate                      ``R``    Steps (specification, section 9)
 =============================  =======  ==================================================
-SSS decision not valid         1,123    CFO window and estimate; PSS and SSS windows and
-                                        their flush; SSS decision
-SSS decision valid, root 0, 1  2,908    as above, then CRS windows and their flush, the
+SSS decision not valid         5,538    CFO window and estimate; six SSS trials, each
+                                        the PSS and SSS windows, their flush and an SSS
+                                        decision (883 cycles a trial)
+SSS decision valid, root 0, 1  7,323    as above, then CRS windows and their flush, the
                                         tones of both ports through the inverse FFT and
                                         their flush, and the profile search
-SSS decision valid, root 2     2,910    as above; the tone readout starts two cycles
+SSS decision valid, root 2     7,325    as above; the tone readout starts two cycles
                                         later, because the last output of CRS symbol 4,
                                         bin 255 (``k = 35``), is then a pilot still on its
                                         way into its tone buffer
@@ -253,8 +255,8 @@ words 1, 2 and 3 of a candidate    its word 0, plus 2, 3 and 4
 =================================  ==================================================
 
 Word 1 is written in the cycle in which word 0 leaves, which gives the gap after word 0.
-For example, word 0 of candidate 0 with a valid decision of root 0 leaves 2,908 cycles
-after the search record, and word 0 of a next candidate without a valid decision 1,126
+For example, word 0 of candidate 0 with a valid decision of root 0 leaves 7,323 cycles
+after the search record, and word 0 of a next candidate without a valid decision 5,541
 cycles after that. A core reset ends the replay and empties the FIFO.
 
 6 Requests that meet

@@ -327,12 +327,13 @@ window runs through the halfband and correlator with root ``r``, and its third l
 (relative lag 2) gives the segment sums at ``L'``. The FFT windows read one word every
 second cycle, because the derotator and the FFT take one sample per cycle.
 
-The sequence for one candidate is: CFO window and CFO estimate; PSS and SSS windows,
-then 256 flush samples; SSS decision and its residual turn; CRS windows, derotated with
-the corrected ``phi_crs`` (section 13), then 256 flush samples; the inverse
-FFT of port 0 and port 1 tones, then 256 flush samples; delay profile search; result
-record. The CRS windows are replayed only after the SSS decision, because the pilot
-positions and the scrambling follow from the cell identity.
+The sequence for one candidate is: CFO window and CFO estimate; six SSS trials, each
+the PSS and SSS windows derotated with the trial's ``phi``, then 256 flush samples, then
+an SSS decision and its residual turn (section 13); CRS windows, derotated with the
+corrected ``phi_crs`` of the last trial, then 256 flush samples; the inverse FFT of port
+0 and port 1 tones, then 256 flush samples; delay profile search; result record. Each
+trial takes 883 cycles. The CRS windows are replayed only after the last SSS decision,
+because the pilot positions and the scrambling follow from the cell identity.
 
 10 CFO estimator
 ================
@@ -361,11 +362,13 @@ The segments take a delayed copy of the Zadoff-Chu sequence for a frequency offs
 echo biases ``phi``. A path 7.5 dB down at 18 to 22 samples moves it by up to 1.9 kHz (run
 017). A path as strong as the first at 17 to 23 samples moves it by up to about 11 kHz for
 roots 1 and 2, and by up to about 2 kHz for root 0 at any delay up to 40 samples
-(``scripts/phi_bias_study.py``, run 019). The record reports ``phi`` as estimated, and the
-SSS detector measures the residual for the CRS windows (section 13). A residual beyond
-about 6 kHz can still lose the cell there: with the model, 8 cells with a second path of 0
-dB at 1 to 53 samples and 12 echo phases each (``scripts/echo_study.py``, run 017) lose
-the identity in 45 of 5,088 cases, 41 of them at 18 to 21 samples.
+(``scripts/phi_bias_study.py``, run 019). The record reports ``phi`` as estimated. The SSS
+detector decides at ``phi`` and at offsets of +-5.6 and +-11.2 kHz from it, and then at the
+residual that the best of those trials measured (section 13), so that such a bias does
+not lose the cell. With the model, 8 cells with a second path of 0 dB at 1 to 53 samples and
+12 echo phases each lose the identity in 1 of 5,088 cases, at 35 samples
+(``scripts/echo_study.py``, run 020), where a single decision at ``phi`` lost it in 45
+(run 017).
 
 Beyond 9 kHz, an ambiguity peak of the cell's own Zadoff-Chu sequence can outrank the
 cell, which is then replayed only as a later candidate. A root-0 cell whose PSS lies on an
@@ -393,7 +396,8 @@ The derotator takes one 3.84 Msps sample per cycle. Its NCO phase for a sample a
 ``theta = (-phi) * s mod 2^22`` (22-bit, so ``-phi`` is the per-sample increment in units
 of ``2^-22`` turn). At the start of each window the phase is set from the window's first
 offset (-274 for SSS, 0 for PSS, +276 and +1372 for the CRS windows), and it advances by
-``-phi`` per sample. The CRS windows take ``phi_crs`` (section 13) in place of ``phi``.
+``-phi`` per sample. The PSS and SSS windows take the ``phi`` of the SSS trial (section
+13), and the CRS windows take ``phi_crs``.
 With ``i = theta[21:12]``, ``C = COS[i]`` and ``S = SIN[i]``, where
 ``COS[i] = round(2047 cos(2 pi i / 1024))`` and ``SIN[i] = round(2047 sin(2 pi i / 1024))``
 from the generated table package:
@@ -495,9 +499,12 @@ valid when the pair is in the table and the metric is at least 50. The cell iden
 identity 511. When ``e`` equals ``o`` the half-frame reads 1.
 
 The threshold follows from the score of candidates on noise alone. Over 200,000 such
-candidates of random lag and root (``scripts/noise_study.py``, run 017) the metric of the
-four lanes averages 44.1 and reaches 50 in 0.22% of them, and 0.085% are decided valid,
-while the cells of the test cases score 53 to 62.
+candidates of random lag and root, each decided by the six trials below
+(``scripts/noise_study.py``, run 020), the metric that the candidate keeps averages 44.3
+and reaches 50 in 0.39% of them, and 0.157% are decided valid, while the cells of the test
+cases score 53 to 62. A single decision at ``phi`` gave 44.1, 0.22% and 0.085% (run 017):
+the last trial starts from the offset at which the noise gave its best metric, which
+lifts the metric it keeps.
 
 The unit also measures the turn for the CRS windows. Lanes 0 and +90 sum
 ``(1 - 2 b_k) x_k`` over the 62 elements exactly, in 40 bits, and lanes 180 and -90 are
@@ -511,11 +518,38 @@ one cycle and the components held in 22 bits, and gives an angle in 2^16 units. 
 lanes 180 and -90 the angle is turned by 180 degrees (``+32768``, wrapping), which gives
 the turn ``theta``. The CRS windows are derotated with
 
-``phi_crs = sat16(phi - ((theta * 15308 + 2^15) >>> 16))``
+``phi_crs = sat16(phi_t - ((theta * 15308 + 2^15) >>> 16))``
 
-where ``15308 / 2^16`` is ``64 / 274``, the step of ``phi`` that turns 274 samples by
+where ``phi_t`` is the ``phi`` with which the trial's PSS and SSS windows were derotated,
+and ``15308 / 2^16`` is ``64 / 274``, the step of ``phi`` that turns 274 samples by
 ``theta``. The shift and the CORDIC run during the odd half, so the decision is ready in
-the same cycle as without them, and ``phi`` itself is what the record reports.
+the same cycle as without them.
+
+An echo can bias ``phi`` by up to about 11 kHz (section 10), where the spread between bins
+breaks the bits of every lane and the turn over 274 samples aliases past about 7 kHz. The
+unit therefore decides in six trials, each a replay of the PSS and SSS windows through the
+derotator and the FFT, with ``phi_t`` as follows (each sum wraps in 16 bits):
+
+=======  ===========================  ====================================
+Trial    ``phi_t``                    Offset from ``phi``
+=======  ===========================  ====================================
+0        ``phi``                      0
+1        ``phi + 6144``               +5.6 kHz
+2        ``phi - 6144``               -5.6 kHz
+3        ``phi + 12288``              +11.2 kHz
+4        ``phi - 12288``              -11.2 kHz
+5        ``phi_crs`` of the best of   the residual that trial measured
+         trials 0 to 4
+=======  ===========================  ====================================
+
+The best of trials 0 to 4 is the first with the highest SSS metric. The decision, the
+half-frame, the metric and ``phi_crs`` of trial 5 are the candidate's, whatever the
+earlier trials gave, and ``phi`` itself is what the record reports. Each trial takes 883
+cycles, so the trials add 4,415 cycles to every candidate (interface specification, 5.3).
+With the model, 7 cells of all three roots, each alone with a second path of 0 dB at 18 to
+22 samples in 12 fixed echo phases, are decided with the right identity, peak and first
+path in 420 of 420 captures, where a single decision at ``phi`` keeps the identity in 391
+(``model/test_model.py``, run 020).
 
 14 CRS delay profile
 ====================
@@ -551,7 +585,7 @@ Symbols 0 and 4 lie 1,096 samples apart, so a residual CFO of ``f`` Hz turns the
 symbol 4 by ``2 pi f 1096 / 3.84e6`` against those of symbol 0. Past about 880 Hz (90
 degrees) the image at half the 85.3-bin period outgrows the path, which is why the CRS
 windows are derotated with ``phi_crs`` (section 13). With the model
-(``scripts/echo_study.py``, run 017), a clean cell with paths of 0 dB at 0 and -7.5 dB at
+(``scripts/echo_study.py``, runs 017 and 020), a clean cell with paths of 0 dB at 0 and -7.5 dB at
 18 to 22 samples has its peak at bin 8 in 40 of 40 echo phases, and 12 clean cells of one
 path at gain index 7, from 72 dB to the 9-bit full scale at 92 dB, have their peak at
 the path at every level.
@@ -579,29 +613,30 @@ peak falls below 8 counts any bin of 1 as its first path.
 
 A path that reaches past bin 84 wraps into the first bins, where the first-path rule takes it.
 Paths at 0 and 76 samples, the second 6 dB below the first, leave the peak in place and
-give the first path at bin 0 or 1 in 136 of 192 cases. The wrap begins at 72 samples for a
-second path as strong as the first and at 73 samples for one 3 or 6 dB below it. Before
-that, a second path can move the first path 3 or 4 samples early in some echo phases,
-from a delay that grows as the second path weakens, and one only 1 or 2 samples late
-merges with the first and can move it up to 4 samples early. Paths from 8 samples early
-are therefore seen, and a second path keeps the first path in place up to 20 samples late
-at 0 dB, 40 at -3 dB and 62 at -6 dB (from 3 samples late at 0 and -3 dB). The next table
-gives the delays that move the first path, measured with the model by
-``scripts/model_ranges.py`` (run 017) over 8 cells of all three roots, each with its PSS
-on an even and on an odd capture sample, without noise and at CFO 0, for a second path
-from 1 to 80 samples in 12 echo phases (192 cases at each delay). Cases whose SSS decision
-is not valid or names another cell are left out (185 at 0 dB, most of them at 4 to 6 and
-18 to 22 samples, and one at -3 dB).
+give the first path at bin 0 or 1 in 136 of 192 cases. A second path as strong as the first
+wraps the first path in a few cases from 69 samples and in most from 74, and one 3 or 6 dB
+below it from 73 samples. Before that, a second path can move the first path 3 or 4
+samples early in some echo phases, from a delay that grows as the second path weakens, and
+one only 1 or 2 samples late merges with the first and can move it up to 4 samples early.
+Paths from 8 samples early are therefore seen, and a second path keeps the first path in
+place up to 26 samples late at 0 dB, 40 at -3 dB and 62 at -6 dB (from 3 samples late at 0
+and -3 dB). The next table gives the delays that move the first path, measured with the
+model by ``scripts/model_ranges.py`` (run 020) over 8 cells of all three roots, each with
+its PSS on an even and on an odd capture sample, without noise and at CFO 0, for a second
+path from 1 to 80 samples in 12 echo phases (192 cases at each delay). Cases whose SSS
+decision is not valid or names another cell are left out: 56 at 0 dB, 49 of them at 4 to
+6 samples, and none at -3 or -6 dB. No decision names another cell. The cases at 4 to 6
+samples are not traced to their cause.
 
 ==============  ====================  ==========================================================
 Second path     In place up to        Delays that move the first path (cases of 192)
 ==============  ====================  ==========================================================
-0 dB            20 samples            1 and 2 (48 or 73), 21 (1), 27 to 29 (1 to 6), 38 (1),
-                                      40 to 43 (1 to 10), 48 and 49 (2 or 3), 54 to 58 (1 to 31),
-                                      61 to 65 (6 to 32), 68 to 72 (1 to 73), 73 to 80 (63 to 192)
--3 dB           40 samples            1 and 2 (16 or 48), 41 and 42 (2), 56 (1), 62 to 64 (6 or 7),
-                                      69 to 71 (9 to 44), 73 to 80 (28 to 192)
--6 dB           62 samples            63 (1), 70 (2), 73 to 80 (3 to 183)
+0 dB            26 samples            1 and 2 (48 or 74), 27 to 29 (1 to 6), 40 to 43 (1 to 10),
+                                      48 and 49 (1 or 3), 54 to 58 (1 to 31), 61 to 65 (6 to 32),
+                                      68 to 72 (1 to 74), 73 to 80 (63 to 192)
+-3 dB           40 samples            1 and 2 (48 or 17), 41 and 42 (2), 56 (2), 62 to 64 (6 or
+                                      7), 69 to 71 (8 to 44), 73 to 80 (28 to 192)
+-6 dB           62 samples            63 (1), 70 (3), 73 to 80 (4 to 184)
 ==============  ====================  ==========================================================
 
 15 Host out
@@ -1014,35 +1049,37 @@ commit ``e085f01``, both at four threads. These grouped runs come out 3.0% and 2
 than the flat counts, so each figure is a unit's share and not an exact part of the flat
 netlist. A flat rerun of ``aafd77a`` gave 79,820 cells, 0.8% below run 001.
 ``make unit-cells`` repeats this grouped synthesis on the RTL in ``rtl/`` and prints the
-Release 1.3 and Registers columns from its cell usage report by module
+Release 1.4 and Registers columns from its cell usage report by module
 (``scripts/unit_cells.py``). The First and Freeze columns were counted the same way, on
 the RTL and script of their commits.
 
 The next table gives the synthesized cells of each unit at the first synthesis, at RTL
-freeze and in release 1.3, with the registers of each unit in release 1.3. The SSS
-detector's four lanes, exact lane sums, turn shift and CORDIC (section 13) add 3,676 cells
-and 482 registers to it.
+freeze and in release 1.4, with the registers of each unit in release 1.4 (run 020). The
+SSS detector's four lanes, exact lane sums, turn shift and CORDIC (section 13) added 3,676
+cells and 482 registers to it in release 1.3 (13,232 cells and 3,314 registers), and its
+SSS trials add 100 cells and 38 registers, the sequencer's trial count 42 cells and 3
+registers.
 
 =======================  ===============  ===========  ===========  ===========  ===========
-Unit                     Instance         First        Freeze       Release 1.3  Registers
+Unit                     Instance         First        Freeze       Release 1.4  Registers
 =======================  ===============  ===========  ===========  ===========  ===========
-FFT                      u_fft                 24,018       28,633     28,670        5,848
-PSS correlator           u_correlator          27,205       28,483     28,408        5,757
-SSS detector             u_sss                  8,301        9,556     13,232        3,314
-CRS delay profile        u_crs                  4,525        5,025      5,064        1,093
-peak list                u_peak_list            3,751        3,766      3,814          671
-derotator                u_derotator            3,460        3,716      3,797          512
-CFO estimator            u_cfo                  2,885        2,714      2,702          462
-host out                 u_host                 2,219        2,155      2,156        1,145
-sequencer                u_sequencer            2,063        2,001      1,995          388
-capture                  u_capture              1,590        1,851      1,847          762
-replay mux               u_replay               1,287        1,286      1,286          655
-halfband decimator       u_halfband               851        1,073      1,015          154
-configuration ring       u_ring                   715          716        714          280
-clocks and resets        u_clock_reset             19           27         27            8
-top level                                          34           34         50            0
-grouped total                                  82,923       91,036     94,777       21,049
-flat netlist                                   80,489       89,194       92,622       21,030
+FFT                      u_fft                 24,018       28,633      28,733        5,848
+PSS correlator           u_correlator          27,205       28,483      28,316        5,757
+SSS detector             u_sss                  8,301        9,556      13,332        3,352
+CRS delay profile        u_crs                  4,525        5,025       5,042        1,093
+peak list                u_peak_list            3,751        3,766       3,778          671
+derotator                u_derotator            3,460        3,716       3,756          512
+CFO estimator            u_cfo                  2,885        2,714       2,666          462
+host out                 u_host                 2,219        2,155       2,157        1,145
+sequencer                u_sequencer            2,063        2,001       2,037          391
+capture                  u_capture              1,590        1,851       1,843          762
+replay mux               u_replay               1,287        1,286       1,286          655
+halfband decimator       u_halfband               851        1,073       1,020          154
+configuration ring       u_ring                   715          716         710          280
+clocks and resets        u_clock_reset             19           27          27            8
+top level                                          34           34          53            0
+grouped total                                  82,923       91,036      94,756       21,090
+flat netlist                                   80,489       89,194      93,131       21,071
 =======================  ===============  ===========  ===========  ===========  ===========
 
 24.2 What drives the size
@@ -1083,8 +1120,8 @@ correlator's registered reference bits and the CRS unit's registered profile rea
 ====================
 
 Sign-off reads ``constraints/nwl_func.sdc`` and ``constraints/nwl_shift.sdc`` and counts 16
-exceptions, which cover 2,248 endpoints. Each has a written reason and matches paths
-(run 017, sign-off's timing check of the release run of ``nwl``). A case analysis sets a constant and covers no endpoint of its own, and every
+exceptions, which cover 2,254 endpoints. Each has a written reason and matches paths
+(run 020, sign-off's timing check of the release run of ``nwl``). A case analysis sets a constant and covers no endpoint of its own, and every
 maximum delay is set with
 ``-ignore_clock_latency``.
 
@@ -1124,12 +1161,12 @@ shift   ``set_case_analysis 1`` on ``scan_mode``    none                        
                                                                                                 chains shift
 shift   ``set_case_analysis 1`` on ``scan_en``      none                                        scan enable is high while the chains
                                                                                                 shift
-shift   ``set_max_delay 10000`` from ``rst_n``      779: the data inputs of 701 registers       the tester holds ``rst_n`` through shift
+shift   ``set_max_delay 10000`` from ``rst_n``      784: the data inputs of 706 registers       the tester holds ``rst_n`` through shift
                                                     with synchronous reset, the enables of 75   and capture and changes it only between
                                                     clock gates, and ``s_axis_fe_tready``,      patterns, so it is bounded to one shift
                                                     ``s_axis_host_tready`` and                  period
                                                     ``m_axis_host_tvalid``
-shift   ``set_false_path -hold`` from ``rst_n``     the same 779                                the same, with no hold check
+shift   ``set_false_path -hold`` from ``rst_n``     the same 784                                the same, with no hold check
 shift   ``set_max_delay 1000``, ``ring_clk`` to     the same 44 as in ``func``                  separate tester sources and no chain
         ``clk``                                                                                 across the domains, so the handshake
                                                                                                 keeps its functional bound
@@ -1299,3 +1336,11 @@ Release 1.3 lays the grade out again from the mended RTL by the same flow and se
 routing, and sign-off's release run reads +33.2 ps of setup, +11.9 ps of hold at FF in
 both modes, +106.2 ps on the peak list loop, 91.61 mW and a static drop of 1.93% on
 ``VDD`` and 1.60% on ``VSS``. SLVT stands in 4.9% of the cells.
+
+Release 1.4 lays the grade out again from the RTL with the SSS trials by the same flow and
+settings (run 020). Synthesis gives 96,092 cells, and the layout tool reads +34.3 ps of
+setup after routing, +13.1 ps of hold at FF and +83.8 ps on the peak list loop. SLVT
+stands in 4.4% of the cells. Sign-off's timing of the grade (``signoff run --only slack,clocks,electrical``, not a
+release run) reads +36.1 ps of setup, +11.2 ps of hold at FF in both modes and +96.5 ps on
+the peak list loop, and its record run reads 95.00 mW for the sustained workload. Its
+release run was not made in release 1.4.

@@ -26,14 +26,21 @@ fe_capture          ``+seed=1``            capture after a core reset in front-e
 core_reset          ``+seed=2``            core reset alone in a search, in replay with host out
                                            stalled and in a load; a ring request held through it;
                                            banks kept; reset bypass with ``scan_mode`` high
-ring_reset          ``+case=workload``     ring reset alone in two searches, after even and odd
-                    ``+seed=3``            update counts; shifts from the first edge after release
+ring_reset          ``+case=equal_echo``   ring reset alone in two searches, after even and odd
+                    ``+candidates=4``      update counts; shifts from the first edge after release;
+                    ``+seed=3``            on two cells of root 2 without noise at gain index 1,
+                                           each with a second path of 0 dB: cell 167 at 20
+                                           samples and cell 35 at 21 samples, which the SSS
+                                           trials decide at both paths' lags (a single decision at
+                                           ``phi`` leaves cell 167 undecided and names cell 35 as
+                                           cell 362)
 dump_backpressure   ``+case=strong_echo``  dump and results under host out back-pressure, on
                     ``+seed=4``            two cells without noise at gain index 7: cell 276 at 76
                                            dB (identity, peak bin 9, first path 7), and cell 299
                                            at 74 dB with two paths of 0 dB at 0 and 20 samples,
-                                           decided at the first path's lag in the 180 degree lane
-                                           (identity, peak bin 8, first path 6)
+                                           decided at the first path's lag, where its first SSS
+                                           trial decides it in the 180 degree lane (identity, peak
+                                           bin 8, first path 6)
 wrap                none                   lag 0 and the merge across the half-frame wrap
 gain_step           none                   gain steps inside a capture
 edge_lags           none                   lag 136
@@ -128,17 +135,16 @@ with the state inside the block that the trace relies on.
 ---------------
 
 Mutant 107 feeds the FFT zero samples in every cycle without a sample, not only during a
-flush. The pipeline then pushes the last symbol of a group out three cycles earlier, and
-each candidate finishes earlier: six cycles with a valid SSS decision and two without
-(sequencer states traced in a copy of the bench). Every result word is unchanged and only
+flush. The pipeline then pushes the last symbol of a group out earlier, and each candidate
+finishes earlier (sequencer states traced in a copy of the bench, release 1.2). Every result word is unchanged and only
 the cycle in which the records leave differs. The specification of release 1.0 gave no
 cycle count for a candidate's replay, so no check written from it could catch this
 mutant.
 
 The interface specification now states the record timing (section 5.3). A candidate takes
 ``R`` cycles from the write of the previous record's last word to the write of its own
-first word: 1,123 without a valid SSS decision, 2,908 with one and 2,910 with one of root
-2. A record waits for four free FIFO words, and the FIFO passes each word on by a stated
+first word: 5,538 without a valid SSS decision, 7,323 with one and 7,325 with one of root
+2, of which 4,415 are the five SSS trials after the first. A record waits for four free FIFO words, and the FIFO passes each word on by a stated
 rule, so the cycle in which each result word leaves follows from the search record's
 cycle and ``m_axis_host_tready`` alone. The model gives the same cycles
 (``model/sequencer.py``, ``replay_cycles`` and ``result_cycles``) and writes, for each
@@ -331,7 +337,11 @@ difference. A failed build, a run without its summary or a run past 120 s fails 
 check. ``make mutant-lockstep-bad`` makes the same check of mutant 107
 (``flush_valid.patch``), which must fail with port differences.
 
-The script was run on the RTL of release 1.3 with each patch (run 016). With mutant 18
+On the RTL of release 1.4 (run 020) mutant 18 passed all 12 runs with no difference (62
+s with the build), and mutant 107 failed all 12, eight of them with port differences
+(``workload``, ``core_reset``, ``ring_reset``, ``wrap``, ``gain_step``, ``edge_lags``,
+``early_path`` and ``echo_path``). The script was run on the RTL of release
+1.3 with each patch (run 016). With mutant 18
 all 12 runs passed with no difference, in 87 s with the build. With mutant 107 all 12
 runs failed on shared state, and eight of them also on port differences: the seven that
 fail the record timing check (3.2) and ``echo_path``. The per-run figures below are
@@ -410,26 +420,30 @@ netlist in gate simulation, and the proof stays the full check of the window tes
 ==============
 
 ``model/test_model.py`` checks the reference model and writes the cases afresh to compare
-them with ``tests/cases``. Two of its checks follow the SSS faults that ``strong_echo``
-covers. Each replays the cell's own entry from captures without noise. Their figures from
-run 017 are given in the next table, for the model at commit ``2797eea`` and for the
-model now.
+them with ``tests/cases``. Three of its checks follow the SSS faults that ``strong_echo``
+and ``equal_echo`` cover. The first two replay the cell's own entry from captures without
+noise. Their figures are given in the next table, for the model at commit ``2797eea``
+(run 017), for the single SSS decision of release 1.3 and for the SSS trials now (run
+020).
 
-==================================  ======================================  =========  =========
-Check                               Captures                                2797eea    Now
-==================================  ======================================  =========  =========
-``test_strong_cells_peak_at_path``  12 cells of random identity, timing     8 of 12    12 of 12
+==================================  ======================================  =========  ============  ==========
+Check                               Captures                                2797eea    Release 1.3   Now
+==================================  ======================================  =========  ============  ==========
+``test_strong_cells_peak_at_path``  12 cells of random identity, timing     8 of 12    12 of 12      12 of 12
                                     and CFO (within 2 kHz) at 76 to 86 dB,
                                     gain index 7
-``test_equal_echo_keeps_cell``      cells 68, 167 and 58 at 0, -756 and     87 of 108  93 of 108
-                                    830 Hz, a second path of 0 dB at 19,
-                                    20 and 21 samples, 12 echo phases each
-==================================  ======================================  =========  =========
+``test_equal_echo_keeps_cell``      7 cells of all three roots, on even     not run    391 of 420    420 of 420
+                                    and odd samples, CFO within 2.6 kHz,
+                                    a second path of 0 dB at 18 to 22
+                                    samples, 12 fixed echo phases each
+==================================  ======================================  =========  ============  ==========
 
 A strong cell passes when its identity is right, its peak lies at the path's bin and its
 first path at most two bins before it. An equal echo capture passes when the identity is
 right, the peak lies within one bin of either path and the first path at most two bins
-before the first. The 15 equal echo captures that the mended model misses all lose the
-identity, with ``phi`` 4.7 to 7.5 kHz off. The check is therefore listed in the runner's
-``KNOWN_MISSES``, which prints it as ``MISS (listed)`` and does not count it as a failure.
-A listed check that passes fails the run, so that it is taken off the list.
+before the first. The 29 captures that a single decision misses all lose the identity
+or name another cell. ``test_equal_echo_case`` checks that the model decides cells 167
+and 35 of ``equal_echo`` at their first paths' lags. ``test_strong_echo_case_cell_299``
+checks that the first SSS trial alone decides cell 299 in the 180 degree lane. The
+runner's ``KNOWN_MISSES`` is empty. A check listed there is printed as ``MISS (listed)``
+and not counted as a failure, and a listed check that passes fails the run.
