@@ -201,12 +201,13 @@ timed to ``ring_clk``. ``rst_n`` is asynchronous and has no input delay. Inside 
 its paths to the reset synchronizer and the reset bypass are bounded to one core period.
 Inputs are driven by a BUFx4 and outputs load 10 fF.
 
-At sign-off of release 1.3 (run 017) the worst port path at SS of ``nwl`` has +110.0 ps
-of setup slack (``m_axis_host_tready`` to the enable of ``u_host.u_gate_head``) and the
-worst at FF +12.0 ps of hold (``s_axis_host_tdata[36]`` to ``u_host.load_data[36]``), from
-``runs/worst_paths_nwl.txt``. ``nwl_eco`` reads +110.2 ps of setup on the same path
-(``runs/worst_paths_nwl_eco.txt``), and ``nwl_1100`` +52.4 ps at 909 ps
-(``m_axis_host_tready`` to ``u_host.space_q[4]``) and +14.2 ps of hold
+At sign-off of release 1.4 (run 020) the worst port path at SS of ``nwl`` has +93.4 ps
+of setup slack (``m_axis_host_tready`` to ``u_host.space_q[4]``) and the worst at FF
++15.6 ps of hold (``m_axis_host_tready`` to ``u_host.space_q[0]``), from
+``runs/worst_paths_nwl.txt``. ``nwl_eco`` reads +93.4 ps of setup on the same path and +15.2 ps of hold
+(``runs/worst_paths_nwl_eco.txt``), and ``nwl_1100`` +36.1 ps at 909 ps (``m_axis_host_tready``
+to the enable of ``u_host.u_gate_head``) and +14.2 ps of hold (``scan_in[14]``), from its
+sign-off run of ``slack``, ``clocks`` and ``electrical``, which is not a release run
 (``runs/worst_paths_nwl_1100.txt``).
 The SDC of the views resolves every port delay to a reference pin at the register nearest
 the mean clock arrival (section 11.4), and the Liberty models are checked against
@@ -219,16 +220,16 @@ Inside the block every hold endpoint at FF leaves at least +10 ps in sign-off's 
 after the specification's 8 ps hold uncertainty, in both modes and on both clocks. The
 specification (section 20.3) derives the 10 ps from an allowance of 6 ps for the chip's
 flat timing of the block, which is assumed and not measured in this repository, and from
-the differences between two extractions (2.6 ps) and two timers (1.1 ps), which were. The margin that each revision leaves is given in the next
-table (ps, FF, release 1.3).
+the differences between two extractions (2.6 ps) and two timers (1.1 ps), which were. The
+margin that each revision leaves is given in the next table (ps, FF, release 1.4).
 
 ============  =========  ===============================================  ==========
 Revision      Worst      Endpoint                                         Run
 ============  =========  ===============================================  ==========
-``nwl``       +11.4      ``u_bank_2.u_macro/wd_in[23]``, a memory data    017
-                         pin
-``nwl_eco``   +11.4      the same endpoint                                017
-``nwl_1100``  +11.9      ``u_capture.g_bank[6].data_q[3]``, a scan link   017
+``nwl``       +12.1      ``u_sss.estimate_q[34][18]``, a scan link        020
+``nwl_eco``   +12.1      the same endpoint                                020
+``nwl_1100``  +11.2      ``u_correlator.line_diff_q[26][0]``, a scan      020
+                         link
 ============  =========  ===============================================  ==========
 
 The chip's own hold uncertainty replaces the block's 8 ps. Any part of it over 8 ps comes
@@ -265,14 +266,13 @@ after a rising edge of ``clk``, and neither clock may rise again within ten core
 after that edge (interface specification, section 7).
 
 The chains use scan flops with an inverting output, so each chain inverts once for every
-flop. The chains of the routed block are given in the next table (the routed stage's
-``scan_chains.rpt``). ``nwl_eco`` keeps the chains of ``nwl``.
+flop. The chains of the routed block of release 1.4 are given in the next table (the
+routed stage's ``scan_chains.rpt``, run 020). ``nwl_eco`` keeps the chains of ``nwl``.
 
 ==========  ==========  ==========  ===========
 Chains      Clock       Flops       Data out
 ==========  ==========  ==========  ===========
-0 to 4      clk         1,274       as shifted in
-5 to 15     clk         1,273       inverted
+0 to 15     clk         1,306       as shifted in
 16          ring_clk    175         inverted
 ==========  ==========  ==========  ===========
 
@@ -291,13 +291,12 @@ two points. ``scripts/feed_points.py`` derives the points from the routed DEF, a
 (``[power]``) for both revisions. ``make feed-points-check`` holds them to the straps of
 each routed revision.
 
-Sign-off's static analysis of ``nwl`` read 1.78% on ``VDD`` (12.4 mV, at the CRS profile
-register file) and 1.48% on ``VSS`` (10.3 mV, at the FFT's 64 x 64 register file) at
-85.2 mW, against the limit of 3% per rail (run 017). On ``nwl_eco`` it read 1.77% and 1.47%
-at the same two macros, at 85.1 mW (run 017). It takes the bumps as ideal sources.
-The drop from the chip's supply to the bumps adds to the block's, so if the 3% holds from
-the chip's supply to the cells, the chip's part of it is at most 1.22% on ``VDD`` and 1.52%
-on ``VSS``. The memories' power figures are those
+Sign-off's static analysis of ``nwl`` read 1.79% on ``VDD`` (12.5 mV, at the CRS profile
+register file) and 1.54% on ``VSS`` (10.7 mV, at the FFT's 128-word delay line) at
+88.1 mW, against the limit of 3% per rail (run 020). On ``nwl_eco`` it read 1.79% and 1.53% at the same two macros, at 88.1 mW (run 020). It takes the bumps as
+ideal sources. The drop from the chip's supply to the bumps adds to the block's, so if the
+3% holds from the chip's supply to the cells, the chip's part of it is at most 1.21% on
+``VDD`` and 1.46% on ``VSS``. The memories' power figures are those
 of the specification (1.5 mW per capture bank, 0.6 mW per other macro), because their views
 have no power model.
 
@@ -407,32 +406,31 @@ limit. ``ring_rst_n`` (setup) and ``ring_update`` (hold) are in that case at bot
 12.3 Results
 ------------
 
-The next table gives the results of ``make views-check`` on the views of run 012, built
-from the routed databases that sign-off judged in that run. The checks ran as the last step of
-``make signoff``, after both release runs, and each Liberty was compared with the timing of
-its revision's release run.
+The next table gives the results of ``make views-check`` on the views of release 1.4 (run
+020), built from the routed databases that sign-off judged. Each Liberty was compared with
+the timing of its revision's release run (for ``nwl``, its first release run, which failed
+only ``record``; the second gave the same timing figures).
 
 =========================  ==============================================  ============================================
 Check                      ``nwl``                                         ``nwl_eco``
 =========================  ==============================================  ============================================
 abstract                   pass: 204 pins (162 north, 42 west), 206        pass: the same
                            labels, 0 misses
-Liberty SS                 pass: 337 checks, 0 misses (limits clk          pass: 337 checks, 0 misses (limits clk
-                           48.7 ps, ``ring_clk`` 31.5 ps)                  48.7 ps, ``ring_clk`` 31.5 ps)
-Liberty FF                 pass: 336 checks, 0 misses (limits clk          pass: 336 checks, 0 misses (limits clk
-                           31.1 ps, ``ring_clk`` 20.8 ps)                  31.2 ps, ``ring_clk`` 20.8 ps)
-SDC func                   pass: setup 33.92 ps, hold 4.26 ps, both equal  pass: setup 33.92 ps, hold 4.26 ps
-SDC shift                  pass: setup 804.19 ps, hold 4.26 ps             pass: setup 804.19 ps, hold 4.26 ps
+Liberty SS                 pass: 338 checks, 0 misses (limits clk          pass: 338 checks, 0 misses (limits clk
+                           49.3 ps, ``ring_clk`` 31.5 ps)                  49.3 ps, ``ring_clk`` 31.5 ps)
+Liberty FF                 pass: 337 checks, 0 misses (limits clk          pass: 337 checks, 0 misses (limits clk
+                           31.7 ps, ``ring_clk`` 20.8 ps)                  31.7 ps, ``ring_clk`` 20.8 ps)
+SDC func                   pass: setup 24.40 ps, hold 7.31 ps, both equal  pass: setup 23.82 ps, hold 7.31 ps
+SDC shift                  pass: setup 825.67 ps, hold 13.06 ps            pass: setup 825.67 ps, hold 13.06 ps
 =========================  ==============================================  ============================================
 
 The SDC figures are the layout tool's timing of the delivered netlist with the delivered
-and with the block's own SDC, which must agree within 2%.
-
-The views of release 1.1's ``nwl`` pass the same checks against its record (run 014):
-abstract 204 pins and 206 labels, Liberty SS 337 and FF 336 checks with 0 misses and the
-same limits, SDC ``func`` with setup 33.92 ps and hold 11.20 ps, and SDC ``shift`` with
-setup 804.19 ps and hold 13.05 ps. The views of ``nwl_eco`` on the 1.1 base pass the same
-checks, with the same figures, against its record.
+and with the block's own SDC, which must agree within 2%. The views of ``nwl_1100`` pass the same checks against
+the timing of its sign-off run with ``--only slack,clocks,electrical`` (run 020, not a
+release run): abstract 204 pins and 206 labels, Liberty SS 338 and FF 338 checks with 0
+misses (limits clk 53.5 and 34.2 ps, ``ring_clk`` 35.5 and 23.3 ps), SDC ``func`` with
+setup 35.76 ps and hold 9.63 ps, and SDC ``shift`` with setup 700.60 ps and hold 13.06
+ps.
 
 In run 012 every bad case of ``make views-check-bad`` failed as it must: the abstract with
 ``north edge order``, the Liberty with ``s_axis_fe_tvalid`` setup 124.5 ps over sign-off's,
@@ -470,22 +468,24 @@ Its views are made and checked as those of the other revisions (sections 11 and 
 stand in ``build/views/nwl_1100/`` under the names ``nwl_1100.gds``, ``.lef``, ``.v``,
 ``.pg.v``, ``_ss.spef``, ``_ff.spef``, ``_ss.lib``, ``_ff.lib``, ``_func.sdc`` and
 ``_shift.sdc``. The hand-off SDC creates ``clk`` at 909 ps and bounds the crossings and
-``rst_n`` to that period. The figures of the grade are given in the next table (run 017:
-the release runs of ``nwl`` and ``nwl_1100``, times in ps).
+``rst_n`` to that period. The figures of the grade are given in the next table (run 020:
+the release run of ``nwl`` and a sign-off run of ``nwl_1100`` with ``--only
+slack,clocks,electrical``, which is not a release run; power from its record run; times
+in ps).
 
 =========================================  ==============  ==============
 Figure                                     ``nwl``         ``nwl_1100``
 =========================================  ==============  ==============
 ``clk`` period in ``func``                 1,000           909
-setup at SS, worst                         +38.8           +33.2
-hold at FF, worst (both modes)             +11.4           +11.9
-peak list loop at SS                       +89.5           +106.2
-worst path into the list at SS             +62.7           +47.3
-``clk`` insertion at SS, check-targets     280.0 to 357.4  251.5 to 334.2
-power, sustained workload                  85.21 mW        91.61 mW
-static drop, ``VDD`` and ``VSS``           1.78%, 1.48%    1.93%, 1.60%
+setup at SS, worst                         +37.7           +36.1
+hold at FF, worst (both modes)             +12.1           +11.2
+peak list loop at SS                       +91.8           +96.5
+worst path into the list at SS             +53.6           +65.8
+``clk`` insertion at SS, check-targets     259.7 to 351.8  286.2 to 377.7
+power, sustained workload                  88.10 mW        95.00 mW
+static drop, ``VDD`` and ``VSS``           1.79%, 1.54%    not run
 =========================================  ==============  ==============
 
 The hold margin for flat chip timing (section 7) holds in both, with every endpoint at FF
-at +11.4 ps or more in ``nwl`` and +11.9 ps in ``nwl_1100`` (``make hold-margin`` on
-each release run).
+at +12.1 ps or more in ``nwl`` and +11.2 ps in ``nwl_1100`` (``make hold-margin`` on each
+of those runs).

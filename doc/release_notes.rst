@@ -2,7 +2,75 @@
 Caura-NWL network-listen engine: release notes
 =================================================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 decides the cell identity in six SSS trials in every revision and lays out
+``nwl``, ``nwl_eco`` and ``nwl_1100`` again from the mended RTL (run 020). Ports, outline,
+macros, supply grid, feed points and the search's cycle count are those of release 1.3;
+the replay cycles of interface 5.3 are longer. The changes from release 1.3 (commit
+``9fd4484``) are listed in the next table.
+
+==========================  ===============================================================
+Change                      Effect
+==========================  ===============================================================
+SSS detector and            six SSS trials, each a replay of the PSS and SSS windows: at
+sequencer                   ``phi``, ``phi +- 6144`` and ``phi +- 12288`` (0, +-5.6 and
+                            +-11.2 kHz), then at the ``phi_crs`` of the first trial with
+                            the highest metric, whose decision the candidate keeps; a cell
+                            with an equal second path at 18 to 22 samples keeps its
+                            identity (specification 9, 11 and 13)
+replay cycles               ``R`` of interface 5.3 is 5,538 cycles without a valid SSS
+                            decision and 7,323 with one (7,325 for root 2), 4,415 more
+                            than in release 1.3; the top testbench gives the new cycles
+bench runs                  ``ring_reset`` runs the new capture ``equal_echo`` (cells 167
+                            and 35 with equal second paths at 20 and 21 samples), which
+                            fails on release 1.3's RTL
+model checks                the equal echo check covers 7 cells of all roots at 18 to 22
+                            samples in 12 fixed echo phases and passes 420 of 420 with no
+                            listed miss
+layouts                     all three revisions laid out again by the same flow and
+                            settings; the ECO re-applied by its script on the new base,
+                            its frozen except list and the window case's bad edit renewed
+records                     renewed in the figures that the trials move: the workload's
+                            end time, the excepted endpoints, power, and for ``nwl_eco``
+                            its ECO cells and the synthesized cells of its patched RTL
+==========================  ===============================================================
+
+The state of the release is given in the next table (run 020, on the layouts of the RTL of
+commit ``9661b08``).
+
+==========================  ===============================================================
+Step                        State
+==========================  ===============================================================
+records                     renewed in the figures that the trials move (commits
+                            ``08ddd05`` and ``91bfa01``); the first release run of ``nwl``
+                            failed ``record`` alone, on the wire length of the new layout
+release of ``nwl``          ``SIGNOFF PASS nwl: 29 passed``, record 18 of 18, setup
+                            +37.7 ps, hold +12.1 ps with the hold margin met, loop
+                            +91.8 ps, 88.10 mW, drop 1.79% and 1.54%; its views passed
+                            their checks
+release of ``nwl_eco``      ``SIGNOFF PASS nwl_eco: 30 passed``, record 19 of 19, frozen
+                            passed, ``eco_cells`` 64, setup +37.7 ps, hold +12.1 ps with
+                            the hold margin met, loop +101.7 ps; its views passed their
+                            checks
+release of ``nwl_1100``     not made; sign-off runs of ``slack``, ``clocks``,
+                            ``electrical``, ``bench``, ``exceptions``, ``power``,
+                            ``routing``, ``size``, ``equiv``, ``structure`` and
+                            ``crossings`` passed (setup +36.1 ps at 909 ps,
+                            hold +11.2 ps with the hold margin met, loop +96.5 ps,
+                            95.00 mW), none of them a release run; its views passed their
+                            checks against that timing
+own checks                  passed on all three layouts; every bad case failed as it must
+                            (the window case after its edit was moved)
+state                       signed off: ``nwl`` and ``nwl_eco``; open: ``nwl_1100``, whose last
+                            signed-off layout is release 1.3's
+==========================  ===============================================================
+
+Release 1.3 stays buildable from its own commit ``9fd4484``, release 1.2 from ``0a7b5ec``,
+release 1.1 from ``a3742f2`` and release 1.0 from ``8925bca``.
+
+2 Release 1.3
 =============
 
 Release 1.3 mends four faults of the RTL in every revision and lays out ``nwl``,
@@ -81,7 +149,7 @@ state                       signed off for all three revisions
 Release 1.2 stays buildable from its own commit ``0a7b5ec``, release 1.1 from
 ``a3742f2`` and release 1.0 from ``8925bca``.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 adds the 1.1 GHz speed grade ``nwl_1100`` of the base revision, built from the
@@ -135,7 +203,7 @@ open items                  none in ``signoff/pending``; ``make signoff`` was no
 Release 1.1 stays buildable from its own commit ``a3742f2``, and release 1.0 from
 ``8925bca``.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 repairs hold on the routed wires of both revisions, so that every hold
@@ -188,7 +256,7 @@ open items                  none in ``signoff/pending``
 Release 1.0 stays buildable from its own commit: a checkout of ``8925bca`` and its
 ``make signoff`` rebuild it, since no file outside the repository is needed.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 hands over both revisions of the block: the base ``nwl`` and the ECO revision

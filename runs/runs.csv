@@ -47,3 +47,10 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,cel
 018_make_signoff (nwl_1100),2f49d38,sign-off release by make signoff on a clean clone (SIGNOFF PASS),33.2,0,11.9,0,0,16396.4,103563,106.2,018_make_signoff.rst
 019_sss_trials_and_cfo_range (nwl),8991e0e,sign-off run of branch sss-trials (SIGNOFF FAIL: lock and record),40.5,0,12.0,0,0,16247.5,101938,89.9,019_sss_trials_and_cfo_range.rst
 019_sss_trials_and_cfo_range (nwl_eco),075dedc,sign-off run of branch sss-trials (SIGNOFF FAIL: lock and record),40.5,0,12.0,0,0,16248.4,101928,114.7,019_sss_trials_and_cfo_range.rst
+020_sss_trials (nwl),9661b08,layout after the hold stage (layout tool),24.4,0,13.1,0,0,16260.9,102752,71.9,020_sss_trials.rst
+020_sss_trials (nwl_eco),9661b08,ECO stage (layout tool),23.8,0,13.1,0,0,16262.4,102747,80.3,020_sss_trials.rst
+020_sss_trials (nwl_1100),9661b08,layout after the hold stage at 909 ps (layout tool),34.3,0,13.1,0,0,16571.5,105721,83.8,020_sss_trials.rst
+020_sss_trials (nwl),08ddd05,first sign-off release (SIGNOFF FAIL: record on wire length),37.7,0,12.1,0,0,16260.9,102752,91.8,020_sss_trials.rst
+020_sss_trials (nwl),91bfa01,sign-off release (SIGNOFF PASS),37.7,0,12.1,0,0,16260.9,102752,91.8,020_sss_trials.rst
+020_sss_trials (nwl_1100),91bfa01,sign-off --only slack clocks electrical at 909 ps (no release run),36.1,0,11.2,0,0,16571.5,105721,96.5,020_sss_trials.rst
+020_sss_trials (nwl_eco),91bfa01,sign-off release (SIGNOFF PASS),37.7,0,12.1,0,0,16262.4,102747,101.7,020_sss_trials.rst

@@ -13,70 +13,68 @@ patch (`eco/nwl_eco.patch`).
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed layout of the base `nwl` in release 1.3 (commit `23b436e`), drawn by `flow/routed_picture.tcl` in `make gds`; the grade's is `doc/images/routed_1100.png`.*
+*Routed layout of the base `nwl` in release 1.4 (the RTL of commit `9661b08`), drawn by `flow/routed_picture.tcl` in `make gds`; the grade's is `doc/images/routed_1100.png`.*
 
-**Status: release 1.3 mends four faults of the RTL in every revision
-([doc/release_notes.rst](doc/release_notes.rst)).** The SSS detector cuts the SSS bits in
-four lanes (0, +90, -90 and 180 degrees) and measures the turn of the SSS symbol from
-exact lane sums, so the CRS windows are derotated with the corrected `phi_crs` at every
-signal level and an echo that biases the CFO estimate no longer puts a false path into the
-delay profile (specification 13 and 14.2). The ring's take gate no longer reloads the
-status snapshot during a core reset (specification 17). All three revisions, `nwl`,
-`nwl_eco` and the 1.1 GHz grade `nwl_1100`, were laid out once from the RTL that mends all
-four, by the same flow (run 017).
+**Status: release 1.4 decides the cell identity in six SSS trials in every revision
+([doc/release_notes.rst](doc/release_notes.rst)).** The PSS and SSS windows of each
+candidate are replayed for SSS decisions at `phi`, at `phi` +-5.6 and +-11.2 kHz, and then
+at the residual that the best of those trials measured, so a second path as strong as the
+first near 20 samples, which biases `phi` by up to about 11 kHz, no longer loses the cell
+or decides another one (specification 13). Each candidate's replay takes 4,415 cycles
+more (interface 5.3). All three revisions, `nwl`, `nwl_eco` and the 1.1 GHz grade
+`nwl_1100`, were laid out once from the mended RTL by the same flow (run 020,
+[runs/020](runs/020_sss_trials.rst)).
 
-Sign-off verdicts of the layouts of commit `23b436e`, on a clean clone (run 017, section 4):
-
-```
-SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (02:32 to 03:53, record 18 of 18)
-SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults (01:04 to 02:28, record 19 of 19)
-SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults (04:13 to 05:44, record 18 of 18)
-```
-
-`make -j2 signoff` then made the whole release again as one command, on a clean clone of
-commit `2f49d38` (whose design files equal `23b436e`'s) with an empty build folder: the
-three layouts with the same stage figures, the own checks, the three release runs with
-the same figures as run 017's, and the views' checks, in 276 minutes (run 018):
+Sign-off verdicts of the release runs on the layouts of the RTL of commit `9661b08` (run
+020, section 6):
 
 ```
-SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (07:15 to 08:28, record 18 of 18)
-SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults (08:33 to 09:49, record 19 of 19)
-SIGNOFF PASS nwl_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults (09:54 to 11:13, record 18 of 18)
+SIGNOFF PASS nwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (02:44 to 03:57, record 18 of 18)
+SIGNOFF PASS nwl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults (04:03 to 05:25, record 19 of 19)
 ```
 
-The records of all three revisions were renewed on the new layouts, since the wire length
-grew by 2.1 to 2.9%. No ECO or metal-change script was retired by the new layouts: the
-mends came in by a new layout of each revision, and the ECO script of `nwl_eco` runs as
-before.
+`nwl_1100` was laid out and its records, own checks and views were renewed, but it had no
+release run in release 1.4, so its sign-off stays open: sign-off runs of some of its
+checks passed (`slack`, `clocks`, `electrical`, `bench`, `exceptions`, `power`, `routing`,
+`size`, `equiv`, `structure`, `crossings`; none of them a release run), and `drc`, `lvs`,
+`ir`, `rtl`, `frozen` and the rest were not run on its new layout. Its last signed-off layout is that of release
+1.3, of commit `23b436e` (runs 017 and 018). The first release run of `nwl` failed
+`record` alone, on the wire length of the new layout, which was then recorded.
+
+The records were renewed only in the figures that the trials move (run 020, section 5).
+No ECO or metal-change script was retired by the new layouts: the mend came in by a new
+layout of each revision, and the ECO script of `nwl_eco` runs as before.
 
 ## Targets and results
 
 The table gives each target of the specification with the figure measured for each
-revision of release 1.3. Every figure comes from run 017
-([runs/017](runs/017_sss_turn_and_lanes.rst)) on the layouts of commit `23b436e`: the
-release runs of the three revisions, with `make own-checks`
-and `make loop-slack`/`make hold-margin` on sign-off's reports. Figures that involve the
-memories rest on their typical-only views with a 10% derate and are estimates.
+revision of release 1.4. Every figure comes from run 020
+([runs/020](runs/020_sss_trials.rst)) on the layouts of the RTL of commit `9661b08`: the
+release runs of `nwl` and `nwl_eco`, with `make own-checks` and `make loop-slack`/`make
+hold-margin` on sign-off's reports. `nwl_1100` had no release run in release 1.4; its
+figures come from sign-off runs of some checks (`--only`), which are named. Figures that
+involve the memories rest on their typical-only views with a 10% derate and are
+estimates.
 
 | Target | Specification | `nwl` | `nwl_eco` | `nwl_1100` (1.1 GHz grade) |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +38.8 ps, both modes, every corner (layout tool +32.0 ps) | +38.8 ps (layout tool +32.0 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +33.2 ps, both modes, every corner (layout tool +25.0 ps) |
-| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +11.4 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`) | +11.4 ps in both modes, 0 under 10 ps | +11.9 ps in both modes, 0 under 10 ps |
-| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +89.5 ps from sign-off's parasitics (`make loop-slack`), layout tool +68.9 ps; worst path into the list +62.7 ps (needs only positive slack) | +95.6 ps, layout tool +75.7 ps; worst path into the list +64.6 ps | +106.2 ps at 909 ps (layout tool +86.8 ps); worst path into the list +47.3 ps |
-| Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles | 29,199 cycles |
-| Synthesized cells | planned at about 50,000, corrected with one root lane, by unit in specification section 24 (ceiling 100,000) | 92,622 (sign-off's count); 89,194 at RTL freeze, 80,489 at the first synthesis (run 001); nothing padded or cut | 92,812 (sign-off's count of the patched RTL's synthesis) | 94,294 (sign-off's count, ceiling 190,000) |
-| ECO size | <= 400 cells added plus moved | | 59 added (63 spares used) and 6 moved: 65; 63 removed (sign-off goal `eco_cells`, release run) | |
-| Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 63 removed and 6 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) | ports, pins, pin order and outline of `nwl`: sign-off's `frozen` check passed (release run); macros and supply grid built by the same scripts |
-| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL | sign-off `equiv` and `rtl` passed |
-| Starting utilization | 54% | 54.1% (frozen outline, scan flops counted; `make check-targets`) | same floorplan | 54.2% |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off slack +37.7 ps, both modes, every corner (layout tool +24.4 ps) | +37.7 ps (layout tool +23.8 ps) | 1.1 GHz (909 ps, the grade's limits): sign-off slack +36.1 ps, both modes, every corner (`signoff run --only slack,clocks,electrical`, not a release run) (layout tool +34.3 ps) |
+| Hold at FF | 8 ps uncertainty; the block's own margin of 10 ps (specification 20.3) | sign-off slack +12.1 ps in both modes, 0 endpoints under 10 ps (`make hold-margin`) | +12.1 ps in both modes, 0 under 10 ps | +11.2 ps in both modes, 0 under 10 ps (`make hold-margin` on that run) |
+| Peak list update loop at SS | >= 60 ps after routing (specification 8.3) | +91.8 ps from sign-off's parasitics (`make loop-slack`), layout tool +71.9 ps; worst path into the list +53.6 ps (needs only positive slack) | +101.7 ps; worst path into the list +41.1 ps, layout tool +80.3 ps | +96.5 ps (`make loop-slack` on that run); worst path into the list +65.8 ps (layout tool +83.8 ps) |
+| Three-root search of one half-frame | <= 30,000 cycles | 29,199 cycles | 29,199 cycles | 29,199 cycles (sign-off `bench`, record run) |
+| Synthesized cells | planned at about 50,000, corrected with one root lane, by unit in specification section 24 (ceiling 100,000) | 93,131 (sign-off's count); 89,194 at RTL freeze, 80,489 at the first synthesis (run 001); nothing padded or cut | 96,108 (sign-off's count of the patched RTL's synthesis) | 96,092 (sign-off `size`, ceiling 190,000) |
+| ECO size | <= 400 cells added plus moved | | 57 added (68 spares used) and 7 moved: 64; 62 removed (sign-off goal `eco_cells`) | |
+| Frozen items | ports, pins and order, outline, clock tree, macros, supply grid | | unchanged: sign-off's `frozen` check (placement too, but for the 62 removed and 7 moved cells) and `make frozen-check` (15 macros, every `VDD` and `VSS` wire and via) | macros and supply grid built by the same scripts; ports, pins, pin order and outline against `nwl`: not judged in release 1.4 (no release run) |
+| Equivalence | netlist equal to the RTL | sign-off `equiv` and `rtl` passed | sign-off `equiv` and `rtl` passed; `make eco-equiv` proves the ECO netlist equal to the patched RTL | sign-off `equiv` passed (an `--only` run); `rtl` not run in release 1.4 |
+| Starting utilization | 54% | 54.1% (frozen outline, scan flops counted; `make check-targets`) | same floorplan | 54.4% |
 | Outline | near 3:2, long edge north; die at most 97,828 um2 | core 376.272 x 252.720 um, die 380.592 x 257.040 um (1.481), 97,827 um2 | the same (frozen) | the same as `nwl`, 97,827 um2 |
-| SLVT share | <= 28% of cells | 2.9% routed (`make check-targets`) | 2.9% routed | 4.9% routed |
-| Signal layers | M1 to M7 | M2 to M7 used, 637,522 um, sign-off routing check passed | M2 to M7, 639,058 um, passed | M2 to M7, 645,817 um, passed |
+| SLVT share | <= 28% of cells | 3.5% routed (`make check-targets`) | 3.5% routed | 4.4% routed |
+| Signal layers | M1 to M7 | M2 to M7 used, 618,565 um, sign-off routing check passed | M2 to M7, 620,345 um, passed (record run) | M2 to M7, 650,458 um, passed (record run) |
 | Flat timing across the hierarchy | setup and hold flat | the block has one level and no hardened block inside, so sign-off's timing is already flat | the same | the same |
-| Static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.48% at 85.21 mW (sign-off `ir`, release run) | VDD 1.77%, VSS 1.47% at 85.10 mW (release run) | VDD 1.93%, VSS 1.60% at 91.61 mW (release run) |
-| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed |
-| Clock skew and insertion (clk) | reported | sign-off `clocks` passed (release run); `make check-targets` 280.0 to 357.4 ps at SS, 77.4 ps at the registers | sign-off `clocks` passed (release run); `make check-targets` 280.0 to 357.3 ps, 77.4 ps | sign-off `clocks` passed (release run); `make check-targets` 251.5 to 334.2 ps at SS, 82.7 ps |
-| Testbench | coverage and mutants at 90% | lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | on the patched RTL: lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (release run) | the RTL of `nwl`: lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (release run) |
+| Static IR drop per rail | <= 3% | VDD 1.79%, VSS 1.54% at 88.10 mW (sign-off `ir`) | VDD 1.79%, VSS 1.53% at 88.08 mW (release run) | not run in release 1.4; 95.00 mW (sign-off `power`, record run) |
+| DRC and LVS | no class beyond a stock block's | 0 DRC violations, LVS passed | 0 DRC violations, LVS passed | not run in release 1.4 |
+| Clock skew and insertion (clk) | reported | sign-off `clocks` passed; `make check-targets` 259.7 to 351.8 ps at SS, 92.1 ps at the registers | sign-off `clocks` passed (release run); `make check-targets` 260.0 to 352.1 ps, 92.1 ps | sign-off `clocks` and `electrical` passed (the `--only` run); `make check-targets` 286.2 to 377.7 ps at SS, 91.5 ps |
+| Testbench | coverage and mutants at 90% | lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (survivors 12, 18, 98) | on the patched RTL: lines 99.1%, branches 97.7%; mutants 28 of 30 and 19 of 20 (release run) | the RTL of `nwl`; bench passed (record run) |
 
 ## Open items and known weaknesses
 
@@ -92,40 +90,31 @@ memories rest on their typical-only views with a 10% derate and are estimates.
   about three hours (on an earlier machine), so the runs of a release go one after the
   other. `make -j2 signoff`, with its three release runs, took 276 minutes from an empty
   build folder (run 018).
-- A second path as strong as the first at 17 to 23 samples moves `phi` by up to about
-  11 kHz for roots 1 and 2 (`scripts/phi_bias_study.py`, run 019), and past a residual of
-  about 6 kHz the energy of each SSS bin spreads into its neighbours, so the cell can
-  still lose its identity or, near the threshold, be decided as another cell. With the
-  model, 8 cells with a second path of 0 dB at 1 to 53 samples in 12 echo phases lose it
-  in 45 of 5,088 cases, 41 of them at 18 to 21 samples (62 with three lanes;
-  `scripts/echo_study.py`, run 017), and `model/test_model.py` lists its equal echo check
-  as a miss (93 of 108 cases kept). Through the search, with the PSS on an odd capture sample, a second path of 0 dB at 4 to
-  6 or 18 to 22 samples loses up to 30 of 96 decisions at one delay
-  (`scripts/model_ranges.py`, run 017). The fourth lane also lifts the share of noise
-  candidates decided valid from 0.065% to 0.085% (`scripts/noise_study.py`, run 017).
-  Branch `sss-trials` replays the PSS and SSS windows for six SSS trials (at `phi`, at
-  `phi` +- 5.6 and +- 11.2 kHz, then at the best trial's `phi_crs`). Its model decides all
-  420 captures of its equal echo check, where this model keeps 367, and loses 1 of the
-  5,088 cases above. It lengthens `R` of interface 5.3 to 5,538 and 7,323 cycles, while
-  the testbench's record timing table gives 1,123 and 2,908 and sign-off's `lock` check
-  holds the testbench file unchanged. So the trials cannot pass sign-off and are not on
-  `main`. Their layout of `nwl` passes every check but `lock` and `record`, whose figures
-  move with the longer replay (run 019).
+- The SSS trials raise the share of noise candidates decided valid from 0.085% to 0.157%
+  (314 of 200,000 with the model, `scripts/noise_study.py`, run 020), because the last
+  trial starts from the offset at which the noise scored best. Such a candidate carries an
+  SSS metric of 50 to 55, where the cells of the test cases score 53 to 62.
+- With the model, a second path of 0 dB still loses the identity in 1 of 5,088 cases at 1
+  to 53 samples (at 35 samples, `scripts/echo_study.py`, run 020), and 49 of the 576 cases at 4
+  to 6 samples give no profile through the search, for want of the cell's entry or of a
+  valid decision (`scripts/model_ranges.py`, run 020); neither is traced to its cause.
 - Paths through the memories rest on typical-only views with a 10% derate, so their slack
   is an estimate.
 - The hold stage aims at 13 ps, and 17 ps at the memories' pins, from differences between
-  its timing and sign-off's measured on one layout (run 013). On the layouts of release 1.3
-  the worst hold endpoint at sign-off of `nwl` and `nwl_eco` is a memory data pin at
-  +11.4 ps, and that of `nwl_1100` a scan link at +11.9 ps, so the margin over the block's
-  10 ps is thin there (run 017).
+  its timing and sign-off's measured on one layout (run 013). On the layouts of release 1.4
+  the worst hold endpoint at sign-off of `nwl` is a scan link at +12.1 ps
+  (`u_sss.estimate_q[34][18]`), as is that of `nwl_eco`, and that of `nwl_1100` a scan link at +11.2 ps (an `--only` run), so the margin over the block's 10 ps is thin
+  there (run 020).
 - The ECO edit script's own check is a guard, not a proof: the proofs above decide. The
   top-level testbench passed gate simulation of run 008's wrong ECO netlist (runs/009).
   The directed window case (`make eco-window-gatesim`, run 011) fails on that netlist and
   passes on the shipped one, but reaches only part of the window tests: 5 of the 42 single
   ties at entry 9's test, and neither the high bound nor the new metric's same-root term,
   which a search with one root lane almost never decides. On the ECO netlist of release
-  1.3 it catches 10 of 80 single ties tried on entry 9's 40 window pins, each low and high
-  (run 017, section 5).
+  1.3 it caught 10 of 80 single ties tried on entry 9's 40 window pins, each low and high
+  (run 017, section 5). On that of release 1.4 its bad edit had to move: the old pin's tie
+  passes the case, and the first pin tried on the same window bit (`_065_` A1, tied low)
+  fails it at word 61 (run 020); no wider sweep of ties was made.
 - Sign-off's `rtl` check rests the CFO CORDIC's compare points on random cycles, as its
   note says.
 
@@ -141,7 +130,7 @@ memories rest on their typical-only views with a 10% derate and are estimates.
 
 | Command | Result |
 |---|---|---|
-| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL and of `nwl_1100` on its design description, the flow of `nwl` and of `nwl_1100` through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early` of both; its last line counts passes and failures. From a clean clone of commit `596df28` with an empty `HOME` it took 648 s, 11 passed, 0 failed (run 019) |
+| `make ci` | the test command: model checks, the peak list unit bench, `signoff run --only lock,design,bench,coverage,mutants` of `nwl`, `--only lock,design,bench` of `nwl_eco` on its patched RTL and of `nwl_1100` on its design description, the flow of `nwl` and of `nwl_1100` through placement with the floorplan check, equivalence of the placed netlist, `signoff run --early` of both; its last line counts passes and failures. From a clean clone of commit `2e6526a` with an empty `HOME` (`env HOME=/tmp/h21 bash .ci/run`) it took 783 s, 11 passed, 0 failed (run 020) |
 | `make layout` | synthesized netlist, placed and routed database, the hold repair on the routed wires (`make hold`, `build/route/14_hold.*`), GDS and pictures of `nwl` under `build/` |
 | `make GRADE=1100 layout`, `make grade-layout` | the same for the 1.1 GHz speed grade `nwl_1100`, with the settings of `flow/grade_1100.tcl`, under `build/grade_1100/`; `make grade-layout` also writes its design description |
 | `make eco-layout` | the ECO revision: patched copies of `rtl/` and `tb/`, their synthesis, the edits (`eco/eco_cone.py`), the ECO stage on a copy of the routed base (`eco/eco.tcl`), its GDS and design description under `build/eco/` |
